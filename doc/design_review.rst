@@ -8,7 +8,8 @@ fixed without easing any requirement. The fixes stand in *Balclutha-MUD specific
 interface* and *Balclutha-MUD integration notes*.
 
 Bench runs are runs of ``tb/mud_tb.sv`` selected by ``+test=NAME``. In the status column, "not run" means that
-the test is being written or has not yet been run against the full RTL.
+the test is being written or has not yet been run against the full RTL. "Model report" is the committed
+``tests/cases/model_error.txt`` that ``model/gen_vectors.py`` writes.
 
 First round
 ===========
@@ -71,14 +72,14 @@ First round
        per-task exponent, 24 bits since C1.
      - model error report (``model/gen_vectors.py`` writing ``tests/cases/model_error.txt``), bench
        ``random`` (two seeds) and ``corners`` at low and high SNR against the model
-     - model measured in the plan within its limits, report and bench not run
+     - model report within its limits, bench not run
    * - R7
      - 16-bit weights at a fixed scale keep about 9 LSB at 30 dB, an output SQNR near 32 dB against a
        reported SINR of 42 dB.
      - serious
      - A shared weight exponent in every record and an exponent of its own for the SINR.
      - model error report over the emitted outputs
-     - model measured in the plan within its limits, report not run
+     - model report within its limits
    * - R8
      - σ² in Q1.15 on a weak channel at 30 dB is below one LSB, so it rounds to 1 LSB (1.8 dB SINR error)
        or to 0, which saturates on legal traffic.
@@ -86,7 +87,7 @@ First round
      - σ² as a 16-bit mantissa with a 6-bit exponent.
      - bench ``corners`` (weak channel at high SNR against the model), model error report at the weak
        channel power
-     - model measured in the plan, bench not run
+     - model report within its limits, bench not run
    * - R9
      - The antenna band as a placement keep-out leaves 69 to 77% utilization in the free area before tree and
        repair, and the P store stack does not fit above it.
@@ -141,7 +142,7 @@ Second round
      - u and the pivot column carried as 24-bit mantissas, lanes 24 x 24 (estimates raised), and limits on
        the model's error against double precision in the plan.
      - model error report with the plan's limits, bench ``corners``
-     - 0.39% for this case in the plan's model run, report and bench not run
+     - model report within its limits (0.39% for this case in the plan), bench not run
    * - C2
      - With the engine idle, an end-of-slot header swaps the banks before its H arrives, FLUSH in a packet
        splits it, and an end-of-slot packet of wrong length after a sixth PRB closes an empty batch that the

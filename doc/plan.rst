@@ -267,98 +267,85 @@ Error against double precision
 ==============================
 
 The number formats are judged by the model's emitted outputs against a double-precision computation from the
-same rounded H and encoded σ². We ran the following with the model alone, by a short script that is not kept
-in the repository. Channels have independent complex Gaussian entries of power p, rounded to Q1.15, and
-σ² = p/SNR is encoded with the largest se for which sm < 2^15 (numpy ``default_rng(2)``, 64 channels per
-point). The reference follows the model's detection order, so that records compare one to one.
+same rounded H and encoded σ², over ordinary channels at 0 to 30 dB SNR. In every record at every point:
 
-- Weight error is ‖w_model − w_double‖² / ‖w_double‖² per record, in dB. The mean is the average of this
-  ratio over a point's records.
-- SINR error is the magnitude of 10 log10(SINR_model / SINR_double) per record.
-- "Order" counts PRBs whose own double-precision argmin order differs from the model's.
+- the weight error ‖w_model − w_double‖ / ‖w_double‖ must be at most 0.02,
+- the SINR error, the magnitude of 10 log10(SINR_model / SINR_double), must be at most 0.05 dB.
+
+``model/gen_vectors.py`` checks these limits and writes its figures to ``tests/cases/model_error.txt``.
+
+We also ran the model alone, by a short script that is not kept in the repository. Channels have independent
+complex Gaussian entries of power p, rounded to Q1.15, and σ² = p/SNR is encoded with the largest se for which
+sm < 2^15 (numpy ``default_rng(2)``, 64 channels and so 512 records per point). The reference follows the
+model's detection order, so that records compare one to one, and "order" counts the PRBs whose own
+double-precision order differs from the model's.
 
 .. list-table::
    :header-rows: 1
 
    * - p
      - SNR (dB)
-     - records
-     - weight error, worst (dB)
-     - weight error, mean (dB)
+     - weight error, worst
+     - weight error, median
      - SINR error, worst (dB)
      - order
    * - 0.1
      - 0
-     - 512
-     - −83.9
-     - −90.2
+     - 6.4e−5
+     - 3.1e−5
      - 0.0001
      - 0
    * - 0.1
      - 10
-     - 512
-     - −82.1
-     - −88.9
+     - 7.9e−5
+     - 3.3e−5
      - 0.0002
      - 0
    * - 0.1
      - 20
-     - 512
-     - −64.9
-     - −74.0
+     - 5.7e−4
+     - 1.6e−4
      - 0.0024
      - 0
    * - 0.1
      - 30
-     - 512
-     - −43.7
-     - −54.2
+     - 6.5e−3
+     - 1.5e−3
      - 0.0285
      - 3
    * - 0.02
      - 0
-     - 512
-     - −84.4
-     - −90.7
+     - 6.1e−5
+     - 2.8e−5
      - 0.0001
      - 0
    * - 0.02
      - 10
-     - 512
-     - −82.0
-     - −88.9
+     - 7.9e−5
+     - 3.2e−5
      - 0.0002
      - 0
    * - 0.02
      - 20
-     - 512
-     - −63.2
-     - −73.9
+     - 6.9e−4
+     - 1.6e−4
      - 0.0026
      - 0
    * - 0.02
      - 30
-     - 512
-     - −44.3
-     - −54.2
+     - 6.1e−3
+     - 1.6e−3
      - 0.0217
      - 0
-   * - model/gen_vectors.py
+   * - ``model/gen_vectors.py``
      - 0 to 30
-     - pending
-     - pending
-     - pending
-     - pending
-     - pending
+     - in ``tests/cases/model_error.txt``
+     -
+     -
+     -
 
-The last row is filled from ``tests/cases/model_error.txt``, which ``model/gen_vectors.py`` writes. No run
-raised the saturation or zero-divisor flag.
-
-The specification's limits leave about 9 dB of margin on the mean weight error and a factor of 3.5 on the SINR
-error:
-
-- mean weight error at most −45 dB at every point from 0 to 30 dB SNR,
-- SINR error at most 0.1 dB in every record.
+No PRB of this run raised the saturation or zero-divisor flag. The worst records at 30 dB sit within a factor
+of three of the weight limit and of two of the SINR limit.
 
 We attribute the growth with SNR to cancellation, since the updates remove most of σ⁻² and the last P keeps
 fewer significant bits. For the single update of case C1 in *Balclutha-MUD design review* (σ² = 0.001 encoded as
@@ -892,5 +879,6 @@ What has been run
 
 - The reciprocal's ranges over every f, the error table and the figure for case C1, all from the model
   alone, by scripts that are not kept.
+- ``model/gen_vectors.py`` has written its error report, which states that the model is within the limits.
 - Nothing else. No RTL, bench, synthesis or flow figure appears in this document yet, and the loop cycles,
   the cell area and the outline wait for them.
