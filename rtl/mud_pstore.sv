@@ -1,0 +1,253 @@
+// P store: upper triangles of six PRBs in four register-file banks.
+module mud_pstore (
+  input  logic             clk,
+  input  logic             reset,
+
+  // READ PORTS
+  input  logic [3:0]       read_valid,
+  input  logic [3:0][2:0]  read_row,
+  input  logic [3:0][2:0]  read_column,
+  input  logic [2:0]       read_slot,
+  input  logic [4:0]       read_shift,
+  input  logic             read_init,
+  input  logic [22:0]      read_init_value,
+  output logic [3:0][23:0] read_re,       // 3 cycles after the request
+  output logic [3:0][23:0] read_im,
+
+  // WRITE PORTS
+  input  logic [3:0]       write_valid,
+  input  logic [3:0][2:0]  write_slot,
+  input  logic [3:0][2:0]  write_row,
+  input  logic [3:0][2:0]  write_column,
+  input  logic [3:0][23:0] write_re,
+  input  logic [3:0][23:0] write_im
+);
+
+  // ENTRY MAP
+  function automatic logic [1:0] bank_of(logic [2:0] low, logic [2:0] high);
+    return low[1:0] + high[1:0] + 2'(low[2] & high[2]);
+  endfunction
+
+  function automatic logic [63:0][3:0] index_table();
+    logic [63:0][3:0] table_value;
+    logic [3:0][3:0] count;
+    table_value = '0;
+    count = '0;
+    for (int low = 0; low < 8; low++) begin
+      for (int high = low; high < 8; high++) begin
+        logic [1:0] bank;
+        bank = bank_of(3'(low), 3'(high));
+        table_value[8 * low + high] = count[bank];
+        count[bank] = count[bank] + 4'd1;
+      end
+    end
+    return table_value;
+  endfunction
+
+  localparam logic [63:0][3:0] INDEX = index_table();
+
+  function automatic logic [5:0] address_of(logic [2:0] slot, logic [2:0] low, logic [2:0] high);
+    return 6'({slot, 3'b000}) + 6'(slot) + 6'(INDEX[{low, high}]);
+  endfunction
+
+  // READ REQUESTS
+  logic [3:0][2:0] read_low;
+  logic [3:0][2:0] read_high;
+  logic [3:0][1:0] read_bank;
+  logic [3:0][5:0] read_address;
+  logic [3:0][3:0] read_hit;      // [bank][port]
+
+  always_comb begin
+    for (int port = 0; port < 4; port++) begin
+      if (read_row[port] <= read_column[port]) begin
+        read_low[port] = read_row[port];
+        read_high[port] = read_column[port];
+      end else begin
+        read_low[port] = read_column[port];
+        read_high[port] = read_row[port];
+      end
+      read_bank[port] = bank_of(read_low[port], read_high[port]);
+      read_address[port] = address_of(read_slot, read_low[port], read_high[port]);
+    end
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int port = 0; port < 4; port++) begin
+        read_hit[bank][port] = read_valid[port] && (read_bank[port] == 2'(bank));
+      end
+    end
+  end
+
+  logic [3:0]      bank_read_enable;
+  logic [3:0][5:0] bank_read_address;
+
+  always_comb begin
+    for (int bank = 0; bank < 4; bank++) begin
+      bank_read_enable[bank] = |read_hit[bank];
+      bank_read_address[bank] = '0;
+      for (int port = 0; port < 4; port++) begin
+        if (read_hit[bank][port]) begin
+          bank_read_address[bank] = read_address[port];
+        end
+      end
+    end
+  end
+
+  // WRITE REQUESTS
+  logic [3:0][2:0] write_low;
+  logic [3:0][2:0] write_high;
+  logic [3:0][1:0] write_bank;
+  logic [3:0][5:0] write_address;
+  logic [3:0][3:0] write_hit;
+
+  always_comb begin
+    for (int port = 0; port < 4; port++) begin
+      if (write_row[port] <= write_column[port]) begin
+        write_low[port] = write_row[port];
+        write_high[port] = write_column[port];
+      end else begin
+        write_low[port] = write_column[port];
+        write_high[port] = write_row[port];
+      end
+      write_bank[port] = bank_of(write_low[port], write_high[port]);
+      write_address[port] = address_of(write_slot[port], write_low[port], write_high[port]);
+    end
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int port = 0; port < 4; port++) begin
+        write_hit[bank][port] = write_valid[port] && (write_bank[port] == 2'(bank));
+      end
+    end
+  end
+
+  logic [3:0]       bank_write_enable;
+  logic [3:0][5:0]  bank_write_address;
+  logic [3:0][63:0] bank_write_data;
+
+  always_comb begin
+    for (int bank = 0; bank < 4; bank++) begin
+      bank_write_enable[bank] = |write_hit[bank];
+      bank_write_address[bank] = '0;
+      bank_write_data[bank] = '0;
+      for (int port = 0; port < 4; port++) begin
+        if (write_hit[bank][port]) begin
+          bank_write_address[bank] = write_address[port];
+          bank_write_data[bank] = {16'b0, write_im[port], write_re[port]};
+        end
+      end
+    end
+  end
+
+  // BANKS
+  logic [3:0][63:0] bank_read_data;
+
+  for (genvar bank = 0; bank < 4; bank++) begin : g_bank
+    mud_rf_64x64 u_bank (
+      .clk           (clk),
+      .read_enable   (bank_read_enable[bank]),
+      .read_address  (bank_read_address[bank]),
+      .read_data     (bank_read_data[bank]),
+      .write_enable  (bank_write_enable[bank]),
+      .write_address (bank_write_address[bank]),
+      .write_data    (bank_write_data[bank]),
+      .write_mask    ({64{1'b1}})
+    );
+  end
+
+  // READ PIPELINE
+  // The bank data arrives two cycles after the request; port, orientation and shift follow it.
+  logic [1:0][3:0]      stage_valid;
+  logic [1:0][3:0][1:0] stage_bank;
+  logic [1:0][3:0]      stage_conjugate;
+  logic [1:0][3:0]      stage_diagonal;
+  logic [1:0][4:0]      stage_shift;
+  logic [1:0]           stage_init;
+  logic [1:0][22:0]     stage_init_value;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      stage_valid <= '0;
+    end else begin
+      stage_valid <= {stage_valid[0], read_valid};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int port = 0; port < 4; port++) begin
+      stage_bank[0][port] <= read_bank[port];
+      stage_conjugate[0][port] <= read_row[port] > read_column[port];
+      stage_diagonal[0][port] <= read_row[port] == read_column[port];
+    end
+    stage_shift[0] <= read_shift;
+    stage_init[0] <= read_init;
+    stage_init_value[0] <= read_init_value;
+    stage_bank[1] <= stage_bank[0];
+    stage_conjugate[1] <= stage_conjugate[0];
+    stage_diagonal[1] <= stage_diagonal[0];
+    stage_shift[1] <= stage_shift[0];
+    stage_init[1] <= stage_init[0];
+    stage_init_value[1] <= stage_init_value[0];
+  end
+
+  // SHIFT, CONJUGATE, INIT
+  function automatic logic [23:0] shift_saturate(logic [23:0] value, logic [4:0] shift);
+    logic [54:0] wide;
+    wide = {{31{value[23]}}, value} << shift;
+    if (wide[54:23] == '0 || wide[54:23] == '1) begin
+      return wide[23:0];
+    end
+    return value[23] ? 24'h800000 : 24'h7fffff;
+  endfunction
+
+  function automatic logic [23:0] negate_saturate(logic [23:0] value);
+    if (value == 24'h800000) begin
+      return 24'h7fffff;
+    end
+    return -value;
+  endfunction
+
+  logic [3:0][23:0] entry_re;
+  logic [3:0][23:0] entry_im;
+  logic [3:0][23:0] shifted_re;
+  logic [3:0][23:0] shifted_im;
+  logic [3:0][23:0] result_re;
+  logic [3:0][23:0] result_im;
+
+  always_comb begin
+    for (int port = 0; port < 4; port++) begin
+      entry_re[port] = bank_read_data[stage_bank[1][port]][23:0];
+      entry_im[port] = bank_read_data[stage_bank[1][port]][47:24];
+      shifted_re[port] = shift_saturate(entry_re[port], stage_shift[1]);
+      shifted_im[port] = shift_saturate(entry_im[port], stage_shift[1]);
+      if (stage_init[1]) begin
+        result_re[port] = stage_diagonal[1][port] ? {1'b0, stage_init_value[1]} : '0;
+        result_im[port] = '0;
+      end else begin
+        result_re[port] = shifted_re[port];
+        result_im[port] = stage_conjugate[1][port] ? negate_saturate(shifted_im[port]) : shifted_im[port];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int port = 0; port < 4; port++) begin
+      if (stage_valid[1][port]) begin
+        read_re[port] <= result_re[port];
+        read_im[port] <= result_im[port];
+      end
+    end
+  end
+
+  // CHECKS
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        assert ($countones(read_hit[bank]) <= 1)
+          else $error("pstore: two reads of bank %0d in one cycle", bank);
+        assert ($countones(write_hit[bank]) <= 1)
+          else $error("pstore: two writes to bank %0d in one cycle", bank);
+        assert (!(bank_read_enable[bank] && bank_write_enable[bank]
+                  && bank_read_address[bank] == bank_write_address[bank]))
+          else $error("pstore: read and write of bank %0d address %0d in one cycle", bank, bank_read_address[bank]);
+      end
+    end
+  end
+
+endmodule
