@@ -1,0 +1,59 @@
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 8
+MUD_RTL   ?= $(sort $(wildcard rtl/*.sv))
+
+WORK    = build/flow
+RESULTS = $(WORK)/results/asap7/mud/base
+REPORTS = $(WORK)/reports/asap7/mud/base
+LOGS    = $(WORK)/logs/asap7/mud/base
+
+# The platform overwrites DONT_USE_CELLS, so it goes on the command line. DFFHQx4 has no scan twin. Synthesis
+# also leaves out scan flops, clock gates and SLVT; later stages may size scan flops and use SLVT.
+DONT_USE_COMMON = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
+DONT_USE_SYNTH  = $(DONT_USE_COMMON) SDF* *_ASAP7_75t_SL
+DONT_USE_LAYOUT = $(DONT_USE_COMMON)
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk WORK_HOME=$(WORK) \
+       NUM_CORES=$(NUM_CORES) MUD_RTL="$(MUD_RTL)"
+
+.PHONY: synth floorplan place ir-floorplan check-floorplan check-floorplan-bad ci-place cts route final signoff clean
+
+# SYNTHESIS
+synth:
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE_SYNTH)" synth
+	python3 scripts/unit_cells.py $(REPORTS)/synth_stat.txt | tee $(REPORTS)/synth_units.txt
+
+# FLOORPLAN, POWER GRID AND IR
+floorplan: synth
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE_LAYOUT)" floorplan
+
+ir-floorplan: floorplan
+	$(ORFS) run RUN_SCRIPT=flow/ir.tcl RUN_LOG_NAME_STEM=2_ir
+
+# PLACEMENT
+place: floorplan
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE_LAYOUT)" place
+	$(ORFS) run RUN_SCRIPT=flow/report_place.tcl RUN_LOG_NAME_STEM=3_report
+
+check-floorplan:
+	$(ORFS) run RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
+
+check-floorplan-bad:
+	$(ORFS) run RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_bad \
+	  MUD_CHECK_CASE=tests/cases/bad_floorplan.tcl > /dev/null 2>&1; \
+	  status=$$?; grep -E "^(FAIL|PASS)" $(LOGS)/check_floorplan_bad.log; \
+	  if [ $$status -eq 0 ]; then echo "bad case passed the floorplan check"; exit 1; fi; \
+	  echo "bad case rejected as expected"
+
+# CI: synthesis, floorplan and global placement only
+ci-place: synth
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE_LAYOUT)" GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0 \
+	  $(RESULTS)/3_3_place_gp.odb
+	$(ORFS) run RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan MUD_STAGE=3_3_place_gp
+
+# LATER STAGES
+cts route final signoff:
+	@echo "$@ is not implemented yet"; exit 1
+
+clean:
+	rm -rf $(WORK)

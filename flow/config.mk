@@ -1,0 +1,52 @@
+export PLATFORM        = asap7
+export DESIGN_NAME     = mud
+export DESIGN_NICKNAME = mud
+
+# SOURCES
+export VERILOG_FILES      = $(MUD_RTL)
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE           = constraints/mud_func.sdc
+export MUD_SDC            = constraints/mud_func.sdc
+export MUD_SCAN_FREE      = 1
+
+MACROS = fakeram_256x128 fakeram_256x64 fakeregfile_64x64
+export ADDITIONAL_LEFS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export GDS_ALLOW_EMPTY = fake.*
+
+# LIBRARIES AND CORNERS
+# RVT comes first, so flops, clock buffers, ties and hold buffers are RVT.
+export ASAP7_USE_VT   = RVT LVT SLVT
+export CORNER         = WC
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# SYNTHESIS
+export ADDER_MAP_FILE          =
+export SYNTH_ARGS              = -noabc
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export ABC_CLOCK_PERIOD_IN_PS  = 1000
+
+# FLOORPLAN
+export PRE_FLOORPLAN_TCL  = flow/outline.tcl
+export FOOTPRINT_TCL      = flow/floorplan.tcl
+export POST_FLOORPLAN_TCL = flow/scan.tcl
+export MUD_UTILIZATION    = 0.53
+export MUD_ASPECT         = 1.6
+export MUD_CORRIDOR       = 22.0
+export MACRO_ROWS_HALO_X  = 2
+export MACRO_ROWS_HALO_Y  = 2
+export PDN_TCL            = flow/pdn.tcl
+
+# PLACEMENT
+export PLACE_DENSITY       = 0.60
+export POST_GLOBAL_PLACE_TCL = flow/place.tcl
+export SETUP_SLACK_MARGIN  = 0
+export HOLD_SLACK_MARGIN   = 10
+
+# ROUTING LAYERS
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M7

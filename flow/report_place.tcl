@@ -1,0 +1,64 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 3_place.odb 3_place.sdc
+estimate_parasitics -placement
+
+# TIMING AT THE SLOW CORNER
+set report [open $::env(REPORTS_DIR)/3_place_summary.txt w]
+set setup_slack [sta::worst_slack_corner [sta::find_corner slow] max]
+set hold_slack [sta::worst_slack_corner [sta::find_corner fast] min]
+set setup_tns [sta::total_negative_slack_corner_cmd [sta::find_corner slow] max]
+puts $report [format "setup_wns_ps %.1f" [sta::time_sta_ui $setup_slack]]
+puts $report [format "setup_tns_ps %.1f" [sta::time_sta_ui $setup_tns]]
+puts $report [format "hold_wns_fast_ps %.1f" [sta::time_sta_ui $hold_slack]]
+report_checks -path_delay max -corner slow -group_path_count 1 -format full_clock_expanded > $::env(REPORTS_DIR)/3_place_setup.txt
+
+# CELLS AND AREA
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set counts [dict create R 0 L 0 SL 0]
+set cells 0
+set flops 0
+set scan_flops 0
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    continue
+  }
+  set name [$master getName]
+  if {[string match TAPCELL* $name] || [string match FILLER* $name] || [string match DECAP* $name]} {
+    continue
+  }
+  incr cells
+  set cell_area [expr {$cell_area + $area}]
+  if {[regexp {_ASAP7_75t_(R|L|SL)$} $name -> flavour]} {
+    dict incr counts $flavour
+  }
+  if {[string match DFF* $name] || [string match SDF* $name]} {
+    incr flops
+  }
+  if {[string match SDF* $name]} {
+    incr scan_flops
+  }
+}
+set core [$block getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+set free_area [lindex [exec grep free_area_um2 $::env(REPORTS_DIR)/floorplan.txt] 1]
+puts $report "cells $cells"
+puts $report "flops $flops"
+puts $report "scan_flops $scan_flops"
+foreach flavour {R L SL} {
+  puts $report [format "vt_%s_pct %.1f" $flavour [expr {100.0 * [dict get $counts $flavour] / $cells}]]
+}
+puts $report [format "cell_area_um2 %.1f" $cell_area]
+puts $report [format "macro_area_um2 %.1f" $macro_area]
+puts $report [format "utilization_pct %.2f" [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+puts $report [format "free_utilization_pct %.2f" [expr {100.0 * $cell_area / $free_area}]]
+close $report
+puts [exec cat $::env(REPORTS_DIR)/3_place_summary.txt]
+
+# PICTURE
+gui::save_image $::env(REPORTS_DIR)/3_place.png
