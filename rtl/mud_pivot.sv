@@ -1,6 +1,7 @@
 // Pivot unit: scalar work of the update and detection tasks, with the reciprocal.
 module mud_pivot #(
-  parameter int LANES = 2
+  parameter int LANES = 2,
+  parameter int READ_LATENCY = 4
 ) (
   input  logic                     clk,
   input  logic                     reset,
@@ -98,38 +99,41 @@ module mud_pivot #(
   // leaves the lanes 8 cycles after the last term is issued. Update loop at LANES = 2 (limit 60):
   //
   //   step                                        cycles   age
-  //   P read, bank and read-shift registers            3     3
-  //   u = P h, 32 terms a lane                        31    34
-  //   lane pipeline                                    5    39
-  //   d products and sum                               2    41
-  //   reciprocal of 1 + d                              8    49
-  //   r |u_j|^2, two groups on four multipliers        2    51
-  //   shift, subtract, round and saturate              3    54   first diagonal write group
-  //   second diagonal write group                      1    55
+  //   P read: request, bank and read-shift registers   4     4
+  //   u = P h, 32 terms a lane                        31    35
+  //   lane pipeline                                    5    40
+  //   d products and sum                               2    42
+  //   reciprocal of 1 + d                              8    50
+  //   r |u_j|^2, operand and two product stages        3    53
+  //   subtract, round and saturate                     2    55   first diagonal write group
+  //   second diagonal write group                      1    56
   //
-  // The detection stage reads the diagonals at 0 and 1, finds the pivot at 7, has r at 15 and writes at 20 and 22.
-  localparam int U_LAST = 64 / LANES + 7;
+  // The detection stage reads the diagonals at 0 and 1, has the pivot at 8 and r at 16, and writes at 23 and 25.
+  localparam int U_LAST = 64 / LANES + READ_LATENCY + 4;
   localparam int U_RECIP = U_LAST + 2;
   localparam int U_ROUND = U_LAST + 2;
   localparam int U_SQUARE = U_LAST + 4;
   localparam int U_RESULT = U_LAST + 10;
-  localparam int U_WRITE = U_LAST + 15;
-  localparam int U_DONE = U_LAST + 17;
+  localparam int U_PRODUCT = U_RESULT;
+  localparam int U_WRITE = U_PRODUCT + 5;
+  localparam int U_DONE = U_WRITE + 2;
   localparam int U_MUL_FIRST = U_SQUARE;
-  localparam int U_MUL_LAST = U_RESULT + 1;
+  localparam int U_MUL_LAST = U_PRODUCT + 1;
   localparam int U_LOAD = U_RESULT + 1;
 
-  localparam int D_ARGMIN = 5;
-  localparam int D_RECIP = 7;
-  localparam int D_SQUARE = 11;
-  localparam int D_RESULT = 15;
-  localparam int D_SINR = 16;
-  localparam int D_WRITE = 20;
-  localparam int D_DONE = 23;
+  localparam int D_ARGMIN = READ_LATENCY + 2;
+  localparam int D_RECIP = D_ARGMIN + 2;
+  localparam int D_SQUARE = D_RECIP + READ_LATENCY + 1;
+  localparam int D_RESULT = D_RECIP + 8;
+  localparam int D_PRODUCT = (D_RESULT > D_SQUARE + 5) ? D_RESULT : D_SQUARE + 5;
+  localparam int D_SINR = D_PRODUCT + 1;
+  localparam int D_WRITE = D_PRODUCT + 5;
+  localparam int D_DONE = D_WRITE + 3;
   localparam int D_MUL_FIRST = D_SQUARE;
-  localparam int D_MUL_LAST = D_RESULT + 2;
+  localparam int D_MUL_LAST = D_PRODUCT + 2;
   localparam int D_LOAD = D_RESULT + 1;
-  localparam int D_SINR_OUT = D_SINR + 7;
+  localparam int D_SINR_OUT = D_SINR + 8;
+  localparam int WRITE_AHEAD = READ_LATENCY + 5;
 
   // TASK CONTEXTS
   // Two tasks may overlap in the pivot, so per-task data sits in one of two contexts chosen by start order.
@@ -727,13 +731,13 @@ module mud_pivot #(
           parity = 1'(b);
         end
       end
-      if (at_age(event_update[b], ctx_age[b], U_RESULT) || at_age(event_detect[b], ctx_age[b], D_RESULT)) begin
+      if (at_age(event_update[b], ctx_age[b], U_PRODUCT) || at_age(event_detect[b], ctx_age[b], D_PRODUCT)) begin
         fixed = 1'b1;
         op = OP_PRODUCT;
         index = 2'd0;
         parity = 1'(b);
       end
-      if (at_age(event_update[b], ctx_age[b], U_RESULT + 1) || at_age(event_detect[b], ctx_age[b], D_RESULT + 2)) begin
+      if (at_age(event_update[b], ctx_age[b], U_PRODUCT + 1) || at_age(event_detect[b], ctx_age[b], D_PRODUCT + 2)) begin
         fixed = 1'b1;
         op = OP_PRODUCT;
         index = 2'd1;
@@ -817,6 +821,31 @@ module mud_pivot #(
     return a_wide * b_wide;
   endfunction
 
+  logic [3:0][26:0] operand_a;
+  logic [3:0][23:0] operand_b;
+  logic             operand_valid;
+  logic [1:0]       operand_op;
+  logic [1:0]       operand_index;
+  logic             operand_parity;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      operand_valid <= 1'b0;
+    end else begin
+      operand_valid <= mul_issue;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (mul_issue) begin
+      operand_a <= mul_a;
+      operand_b <= mul_b;
+      operand_op <= mul_op;
+      operand_index <= mul_index;
+      operand_parity <= mul_parity;
+    end
+  end
+
   logic [3:0][38:0] mul_low;
   logic [3:0][38:0] mul_high;
   logic             mul_stage_valid;
@@ -828,18 +857,18 @@ module mud_pivot #(
     if (reset) begin
       mul_stage_valid <= 1'b0;
     end else begin
-      mul_stage_valid <= mul_issue;
+      mul_stage_valid <= operand_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (mul_issue) begin
-      mul_stage_op <= mul_op;
-      mul_stage_index <= mul_index;
-      mul_stage_parity <= mul_parity;
+    if (operand_valid) begin
+      mul_stage_op <= operand_op;
+      mul_stage_index <= operand_index;
+      mul_stage_parity <= operand_parity;
       for (int i = 0; i < 4; i++) begin
-        mul_low[i] <= half_product(mul_a[i], {1'b0, mul_b[i][11:0]});
-        mul_high[i] <= half_product(mul_a[i], {mul_b[i][23], mul_b[i][23:12]});
+        mul_low[i] <= half_product(operand_a[i], {1'b0, operand_b[i][11:0]});
+        mul_high[i] <= half_product(operand_a[i], {operand_b[i][23], operand_b[i][23:12]});
       end
     end
   end
@@ -928,20 +957,20 @@ module mud_pivot #(
     end
   end
 
-  // The last scaled pair lands two cycles after its issue.
-  logic [1:0] load_tail;
+  // The last scaled pair lands three cycles after its issue.
+  logic [2:0] load_tail;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       load_tail <= '0;
     end else begin
-      load_tail <= {load_tail[0], load_issue && load_count == 3'd3};
+      load_tail <= {load_tail[1:0], load_issue && load_count == 3'd3};
     end
   end
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
-      load_finish[b] = load_tail[1] && load_parity == 1'(b);
+      load_finish[b] = load_tail[2] && load_parity == 1'(b);
     end
   end
 
@@ -971,29 +1000,6 @@ module mud_pivot #(
   // DIAGONAL UPDATE
   // P_jj - floor(r |u_j|^2 >> sh): shift, subtract, round and saturate, write.
 
-  logic             shift_valid;
-  logic             shift_group;
-  logic             shift_parity;
-  logic [3:0][39:0] shift_term;
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      shift_valid <= 1'b0;
-    end else begin
-      shift_valid <= product_valid && product_op == OP_PRODUCT;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (product_valid && product_op == OP_PRODUCT) begin
-      shift_group <= product_index[0];
-      shift_parity <= product_parity;
-      for (int i = 0; i < 4; i++) begin
-        shift_term[i] <= 40'(product[i][47:0] >> ctx_shift[product_parity]);
-      end
-    end
-  end
-
   logic             subtract_valid;
   logic             subtract_group;
   logic             subtract_parity;
@@ -1003,16 +1009,17 @@ module mud_pivot #(
     if (reset) begin
       subtract_valid <= 1'b0;
     end else begin
-      subtract_valid <= shift_valid;
+      subtract_valid <= product_valid && product_op == OP_PRODUCT;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (shift_valid) begin
-      subtract_group <= shift_group;
-      subtract_parity <= shift_parity;
+    if (product_valid && product_op == OP_PRODUCT) begin
+      subtract_group <= product_index[0];
+      subtract_parity <= product_parity;
       for (int i = 0; i < 4; i++) begin
-        subtract_acc[i] <= {ctx_diagonal[shift_parity][group_row(shift_group, i)], 16'b0} - shift_term[i];
+        subtract_acc[i] <= {ctx_diagonal[product_parity][group_row(product_index[0], i)], 16'b0}
+                           - 40'(product[i][47:0] >> ctx_shift[product_parity]);
       end
     end
   end
@@ -1115,8 +1122,10 @@ module mud_pivot #(
   always_comb begin
     diagonal_write_soon = 1'b0;
     for (int b = 0; b < 2; b++) begin
-      if (at_age(event_update[b], ctx_age[b], U_WRITE - 8) || at_age(event_update[b], ctx_age[b], U_WRITE + 1 - 8)
-          || at_age(event_detect[b], ctx_age[b], D_WRITE - 8) || at_age(event_detect[b], ctx_age[b], D_WRITE + 2 - 8)) begin
+      if (at_age(event_update[b], ctx_age[b], U_WRITE - WRITE_AHEAD)
+          || at_age(event_update[b], ctx_age[b], U_WRITE + 1 - WRITE_AHEAD)
+          || at_age(event_detect[b], ctx_age[b], D_WRITE - WRITE_AHEAD)
+          || at_age(event_detect[b], ctx_age[b], D_WRITE + 2 - WRITE_AHEAD)) begin
         diagonal_write_soon = 1'b1;
       end
     end

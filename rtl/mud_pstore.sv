@@ -11,7 +11,7 @@ module mud_pstore (
   input  logic [4:0]       read_shift,
   input  logic             read_init,
   input  logic [22:0]      read_init_value,
-  output logic [3:0][23:0] read_re,       // 3 cycles after the request
+  output logic [3:0][23:0] read_re,       // 4 cycles after the request
   output logic [3:0][23:0] read_im,
 
   // WRITE PORTS
@@ -51,6 +51,32 @@ module mud_pstore (
   endfunction
 
   // READ REQUESTS
+  // Requests are registered before the bank pins, so the issue logic ends in flops.
+  logic [3:0]      request_valid;
+  logic [3:0][2:0] request_row;
+  logic [3:0][2:0] request_column;
+  logic [2:0]      request_slot;
+  logic [4:0]      request_shift;
+  logic            request_init;
+  logic [22:0]     request_init_value;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      request_valid <= '0;
+    end else begin
+      request_valid <= read_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    request_row <= read_row;
+    request_column <= read_column;
+    request_slot <= read_slot;
+    request_shift <= read_shift;
+    request_init <= read_init;
+    request_init_value <= read_init_value;
+  end
+
   logic [3:0][2:0] read_low;
   logic [3:0][2:0] read_high;
   logic [3:0][1:0] read_bank;
@@ -59,19 +85,19 @@ module mud_pstore (
 
   always_comb begin
     for (int port = 0; port < 4; port++) begin
-      if (read_row[port] <= read_column[port]) begin
-        read_low[port] = read_row[port];
-        read_high[port] = read_column[port];
+      if (request_row[port] <= request_column[port]) begin
+        read_low[port] = request_row[port];
+        read_high[port] = request_column[port];
       end else begin
-        read_low[port] = read_column[port];
-        read_high[port] = read_row[port];
+        read_low[port] = request_column[port];
+        read_high[port] = request_row[port];
       end
       read_bank[port] = bank_of(read_low[port], read_high[port]);
-      read_address[port] = address_of(read_slot, read_low[port], read_high[port]);
+      read_address[port] = address_of(request_slot, read_low[port], read_high[port]);
     end
     for (int bank = 0; bank < 4; bank++) begin
       for (int port = 0; port < 4; port++) begin
-        read_hit[bank][port] = read_valid[port] && (read_bank[port] == 2'(bank));
+        read_hit[bank][port] = request_valid[port] && (read_bank[port] == 2'(bank));
       end
     end
   end
@@ -165,19 +191,19 @@ module mud_pstore (
     if (reset) begin
       stage_valid <= '0;
     end else begin
-      stage_valid <= {stage_valid[0], read_valid};
+      stage_valid <= {stage_valid[0], request_valid};
     end
   end
 
   always_ff @(posedge clk) begin
     for (int port = 0; port < 4; port++) begin
       stage_bank[0][port] <= read_bank[port];
-      stage_conjugate[0][port] <= read_row[port] > read_column[port];
-      stage_diagonal[0][port] <= read_row[port] == read_column[port];
+      stage_conjugate[0][port] <= request_row[port] > request_column[port];
+      stage_diagonal[0][port] <= request_row[port] == request_column[port];
     end
-    stage_shift[0] <= read_shift;
-    stage_init[0] <= read_init;
-    stage_init_value[0] <= read_init_value;
+    stage_shift[0] <= request_shift;
+    stage_init[0] <= request_init;
+    stage_init_value[0] <= request_init_value;
     stage_bank[1] <= stage_bank[0];
     stage_conjugate[1] <= stage_conjugate[0];
     stage_diagonal[1] <= stage_diagonal[0];
@@ -187,13 +213,21 @@ module mud_pstore (
   end
 
   // SHIFT, CONJUGATE, INIT
+  // sat(value << shift, 24): the shift overflows when it exceeds the redundant sign bits of the value.
   function automatic logic [23:0] shift_saturate(logic [23:0] value, logic [4:0] shift);
-    logic [54:0] wide;
-    wide = {{31{value[23]}}, value} << shift;
-    if (wide[54:23] == '0 || wide[54:23] == '1) begin
-      return wide[23:0];
+    logic [22:0] magnitude;
+    logic [4:0]  headroom;
+    magnitude = value[22:0] ^ {23{value[23]}};
+    headroom = 5'd23;
+    for (int i = 0; i < 23; i++) begin
+      if (magnitude[i]) begin
+        headroom = 5'(22 - i);
+      end
     end
-    return value[23] ? 24'h800000 : 24'h7fffff;
+    if (shift > headroom) begin
+      return value[23] ? 24'h800000 : 24'h7fffff;
+    end
+    return value << shift;
   endfunction
 
   function automatic logic [23:0] negate_saturate(logic [23:0] value);

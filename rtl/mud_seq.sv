@@ -50,6 +50,10 @@ module mud_seq #(
   localparam int LANE_BITS = $clog2(LANES);
   localparam int TAG_WIDTH = 11;
   localparam int LOOP_LIMIT = 60;
+  localparam int READ_LATENCY = 4;                  // P store request to data
+  localparam int WRITE_DELAY = READ_LATENCY + 5;    // lane operation issue to its write
+  localparam logic [3:0] STEP_PIVOT = 4'(READ_LATENCY + 4);
+  localparam logic [3:0] STEP_WEIGHTS = STEP_PIVOT + 4'd2;
 
   localparam logic [1:0] KIND_U = 2'd0;
   localparam logic [1:0] KIND_W = 2'd1;
@@ -331,7 +335,7 @@ module mud_seq #(
     term_todo_next = term_todo & ~(8'd1 << term_row);
     term_last = term_todo_next == 8'd0;
     term_ordinal = both ? {group, term_row[2]} : {1'b0, group};
-    term_issue = phase == PHASE_DETECT && detect_step == 4'd9
+    term_issue = phase == PHASE_DETECT && detect_step == STEP_WEIGHTS
                  && 6'(read_index) >= 6'((int'(term_ordinal) + 1) * LANES);
     term_pop = term_last || (both && !term_row[2] && (term_todo_next[3:0] == 4'd0));
 
@@ -398,9 +402,9 @@ module mud_seq #(
     end
     for (int port = 0; port < 4; port++) begin
       diagonal_read_row[port] = {1'(port / 2), detect_now[0], 1'(port % 2)};
-      pivot_entry[port] = {detect_now == 4'd8, 2'(port)};
+      pivot_entry[port] = {detect_now != STEP_PIVOT, 2'(port)};
     end
-    pivot_now = (detect_now == 4'd7) ? pivot_layer : current_pivot;
+    pivot_now = (detect_now == STEP_PIVOT) ? pivot_layer : current_pivot;
   end
 
   always_comb begin
@@ -453,7 +457,7 @@ module mud_seq #(
             issue_port.index[port] = diagonal_read_row[port];
           end
         end
-        4'd7, 4'd8: begin
+        STEP_PIVOT, STEP_PIVOT + 4'd1: begin
           for (int port = 0; port < 4; port++) begin
             read_valid[port] = 1'b1;
             read_row[port] = (pivot_entry[port] < pivot_now) ? pivot_entry[port] : pivot_now;
@@ -463,7 +467,7 @@ module mud_seq #(
             issue_port.index[port] = pivot_entry[port];
           end
         end
-        4'd9: begin
+        STEP_WEIGHTS: begin
           if (term_issue) begin
             for (int lane = 0; lane < LANES; lane++) begin
               issue_op[lane].valid = 1'b1;
@@ -507,9 +511,9 @@ module mud_seq #(
   end
 
   // PHASE CONTROL
-  logic [2:0]      clean_done_delay;
-  logic [7:0]      clean_write_delay;
-  logic [7:0][2:0] clean_write_slot;
+  logic [READ_LATENCY-1:0]          clean_done_delay;
+  logic [WRITE_DELAY-1:0]           clean_write_delay;
+  logic [WRITE_DELAY-1:0][2:0]      clean_write_slot;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -521,8 +525,8 @@ module mud_seq #(
       clean_write_delay <= '0;
       h_hold <= '0;
     end else begin
-      clean_done_delay <= {clean_done_delay[1:0], 1'b0};
-      clean_write_delay <= {clean_write_delay[6:0], 1'b0};
+      clean_done_delay <= {clean_done_delay[READ_LATENCY-2:0], 1'b0};
+      clean_write_delay <= {clean_write_delay[WRITE_DELAY-2:0], 1'b0};
       if (h_hold != 0) begin
         h_hold <= h_hold - 3'd1;
       end
@@ -538,7 +542,7 @@ module mud_seq #(
       if (phase == PHASE_UPDATE) begin
         update_count <= update_count + 6'd1;
       end
-      if (phase == PHASE_DETECT && detect_step != 4'd9) begin
+      if (phase == PHASE_DETECT && detect_step != STEP_WEIGHTS) begin
         detect_step <= detect_step + 4'd1;
       end
       if (phase_end) begin
@@ -547,8 +551,8 @@ module mud_seq #(
           h_hold <= 3'd5;
         end
         if (start_clean || phase == PHASE_CLEAN) begin
-          clean_done_delay <= {clean_done_delay[1:0], 1'b1};
-          clean_write_delay <= {clean_write_delay[6:0], 1'b1};
+          clean_done_delay <= {clean_done_delay[READ_LATENCY-2:0], 1'b1};
+          clean_write_delay <= {clean_write_delay[WRITE_DELAY-2:0], 1'b1};
         end
       end
       if (clean_done) begin
@@ -557,10 +561,10 @@ module mud_seq #(
     end
   end
 
-  assign clean_done = clean_done_delay[2];
+  assign clean_done = clean_done_delay[READ_LATENCY-1];
 
   always_ff @(posedge clk) begin
-    clean_write_slot <= {clean_write_slot[6:0], clean_slot};
+    clean_write_slot <= {clean_write_slot[WRITE_DELAY-2:0], clean_slot};
     if (start_clean) begin
       clean_todo <= clean_todo_next;
     end else if (phase == PHASE_CLEAN) begin
@@ -625,8 +629,10 @@ module mud_seq #(
     logic             slot;
   } beat_op_t;
 
-  beat_op_t [1:0] beat_pipe;
+  beat_op_t [2:0] beat_pipe;
   beat_op_t       beat_now;
+  logic           chan_read;
+  logic [7:0]     chan_address;
 
   assign h_fetch = batch_active && !tasks_started && !task_detect && !h_reading && h_hold == 0
                    && phase != PHASE_UPDATE && !(start_task && !task_detect) && !beat_issue
@@ -634,43 +640,52 @@ module mud_seq #(
 
   always_comb begin
     beat_now = '0;
-    chan_rd_en = 1'b0;
-    chan_rd_addr = '0;
+    chan_read = 1'b0;
+    chan_address = '0;
     if (beat_issue) begin
-      chan_rd_en = 1'b1;
-      chan_rd_addr = beat_address;
+      chan_read = 1'b1;
+      chan_address = beat_address;
       beat_now.valid = 1'b1;
       beat_now.weight = 1'b1;
       beat_now.lane = beat_lane_select;
       beat_now.slot = beat_ordinal[0];
     end else if (h_reading) begin
-      chan_rd_en = 1'b1;
-      chan_rd_addr = {h_slot, h_round[3:0], 1'b1};
+      chan_read = 1'b1;
+      chan_address = {h_slot, h_round[3:0], 1'b1};
       beat_now.valid = 1'b1;
       beat_now.half = 1'b1;
     end else if (h_fetch) begin
-      chan_rd_en = 1'b1;
-      chan_rd_addr = {task_slot, task_round[3:0], 1'b0};
+      chan_read = 1'b1;
+      chan_address = {task_slot, task_round[3:0], 1'b0};
       beat_now.valid = 1'b1;
     end
   end
 
   logic [LANES-1:0][1:0][127:0] beat_queue;
 
+  // The bank read port is registered, so a beat lands three cycles after the decision.
   always_ff @(posedge clk) begin
     if (reset) begin
       beat_pipe <= '0;
+      chan_rd_en <= 1'b0;
     end else begin
-      beat_pipe <= {beat_pipe[0], beat_now};
+      beat_pipe <= {beat_pipe[1:0], beat_now};
+      chan_rd_en <= chan_read;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (beat_pipe[1].valid) begin
-      if (beat_pipe[1].weight) begin
-        beat_queue[beat_pipe[1].lane][beat_pipe[1].slot] <= chan_rd_data;
+    if (chan_read) begin
+      chan_rd_addr <= chan_address;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (beat_pipe[2].valid) begin
+      if (beat_pipe[2].weight) begin
+        beat_queue[beat_pipe[2].lane][beat_pipe[2].slot] <= chan_rd_data;
       end else begin
-        h_beat[beat_pipe[1].half] <= chan_rd_data;
+        h_beat[beat_pipe[2].half] <= chan_rd_data;
       end
     end
   end
@@ -697,25 +712,25 @@ module mud_seq #(
   end
 
   // OPERAND PIPELINE
-  // Lane operands meet the P store data three cycles after issue.
-  lane_op_t [2:0][LANES-1:0] op_pipe;
-  port_op_t [2:0]            port_pipe;
+  // Lane operands meet the P store data READ_LATENCY cycles after issue.
+  lane_op_t [READ_LATENCY-1:0][LANES-1:0] op_pipe;
+  port_op_t [READ_LATENCY-1:0]            port_pipe;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       op_pipe <= '0;
       port_pipe <= '0;
     end else begin
-      op_pipe <= {op_pipe[1:0], issue_op};
-      port_pipe <= {port_pipe[1:0], issue_port};
+      op_pipe <= {op_pipe[READ_LATENCY-2:0], issue_op};
+      port_pipe <= {port_pipe[READ_LATENCY-2:0], issue_port};
     end
   end
 
   lane_op_t [LANES-1:0] lane_op;
   port_op_t             lane_port;
 
-  assign lane_op = op_pipe[2];
-  assign lane_port = port_pipe[2];
+  assign lane_op = op_pipe[READ_LATENCY-1];
+  assign lane_port = port_pipe[READ_LATENCY-1];
 
   // LANES
   logic [LANES-1:0]                 lane_in_valid;
@@ -887,7 +902,8 @@ module mud_seq #(
   assign sigma_mant = batch_noise_mant[16 * sigma_index +: 16];
 
   mud_pivot #(
-    .LANES (LANES)
+    .LANES        (LANES),
+    .READ_LATENCY (READ_LATENCY)
   ) u_pivot (
     .clk                 (clk),
     .reset               (reset),
@@ -1010,8 +1026,8 @@ module mud_seq #(
       if (done_valid) begin
         slot_loop[done_slot] <= 1'b0;
       end
-      if (clean_write_delay[7]) begin
-        slot_clean[clean_write_slot[7]] <= 1'b0;
+      if (clean_write_delay[WRITE_DELAY-1]) begin
+        slot_clean[clean_write_slot[WRITE_DELAY-1]] <= 1'b0;
       end
       if (batch_active && tasks_started && phase != PHASE_DETECT && release_wait == 0 && !start_task) begin
         release_wait <= 2'd3;
@@ -1154,7 +1170,7 @@ module mud_seq #(
       end
       assert (!(diagonal_valid && lane_clean_write != 0))
         else $error("seq: diagonal write in a cycle with a lane write");
-      if (phase == PHASE_DETECT && detect_step == 4'd7) begin
+      if (phase == PHASE_DETECT && detect_step == STEP_PIVOT) begin
         assert (pivot_valid)
           else $error("seq: pivot layer missing at its fixed cycle");
       end
