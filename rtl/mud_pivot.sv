@@ -3,100 +3,100 @@ module mud_pivot #(
   parameter int LANES = 2,
   parameter int READ_LATENCY = 4
 ) (
-  input  logic                     clk,
-  input  logic                     reset,
+  input  logic                  clk,
+  input  logic                  reset,
 
   // NOISE RECIPROCAL
-  input  logic                     sigma_valid,
-  input  logic [2:0]               sigma_slot,
-  input  logic [15:0]              sigma_mant,
-  output logic                     sigma_ready,
-  output logic                     sigma_done,
-  output logic [2:0]               sigma_done_slot,
-  output logic [22:0]              sigma_inverse_mant,
-  output logic [5:0]               sigma_inverse_shift,
-  output logic                     sigma_zero,
+  input  logic                  sigma_valid,
+  input  logic [2:0]            sigma_slot,
+  input  logic [15:0]           sigma_mant,
+  output logic                  sigma_ready,
+  output logic                  sigma_done,
+  output logic [2:0]            sigma_done_slot,
+  output logic [22:0]           sigma_inverse_mant,
+  output logic [5:0]            sigma_inverse_shift,
+  output logic                  sigma_zero,
 
   // TASK START
-  output logic                     accept_update,
-  output logic                     accept_detect,
-  output logic                     next_parity,
-  input  logic                     start_valid,
-  input  logic                     start_detect,
-  input  logic [2:0]               start_slot,
-  input  logic signed [9:0]        start_exponent,
-  input  logic [7:0]               start_rows,
-  input  logic [4:0]               start_read_shift,
-  input  logic                     start_read_init,
-  input  logic [22:0]              start_noise_mant,
-  input  logic signed [7:0]        start_noise_exp,
+  output logic                  accept_update,
+  output logic                  accept_detect,
+  output logic                  next_parity,
+  input  logic                  start_valid,
+  input  logic                  start_detect,
+  input  logic [2:0]            start_slot,
+  input  logic signed [9:0]     start_exponent,
+  input  logic [7:0]            start_rows,
+  input  logic [4:0]            start_read_shift,
+  input  logic                  start_read_init,
+  input  logic [22:0]           start_noise_mant,
+  input  logic signed [7:0]     start_noise_exp,
 
   // CHANNEL ROW OF THE UPDATE
-  input  logic [1:0][127:0]        h_beat,
+  input  logic [255:0]          h_beat,           // layers 0..3 in [127:0], 4..7 in [255:128]
 
   // U ACCUMULATORS
-  input  logic                     u_valid,
-  input  logic [LANES-1:0][2:0]    u_row,
-  input  logic [LANES-1:0][39:0]   u_re,
-  input  logic [LANES-1:0][39:0]   u_im,
+  input  logic                  u_valid,
+  input  logic [LANES*3-1:0]    u_row,
+  input  logic [LANES*40-1:0]   u_re,
+  input  logic [LANES*40-1:0]   u_im,
 
   // P STORE READ DATA
-  input  logic [3:0]               port_valid,
-  input  logic                     port_column,     // 0: diagonal, 1: entry of the pivot row
-  input  logic [3:0][2:0]          port_index,
-  input  logic                     port_parity,
-  input  logic [3:0][23:0]         port_re,
-  input  logic [3:0][23:0]         port_im,
+  input  logic [3:0]            port_valid,
+  input  logic                  port_column,      // 0: diagonal, 1: entry of the pivot row
+  input  logic [11:0]           port_index,
+  input  logic                  port_parity,
+  input  logic [95:0]           port_re,
+  input  logic [95:0]           port_im,
 
   // PIVOT ROW
-  output logic                     pivot_valid,
-  output logic [2:0]               pivot_layer,
-  input  logic                     row_parity,
-  input  logic [2:0]               row_select,
-  output logic [23:0]              row_re,
-  output logic [23:0]              row_im,
+  output logic                  pivot_valid,
+  output logic [2:0]            pivot_layer,
+  input  logic                  row_parity,
+  input  logic [2:0]            row_select,
+  output logic [23:0]           row_re,
+  output logic [23:0]           row_im,
 
   // RANK-ONE OPERANDS
-  output logic                     clean_ready,
-  input  logic                     clean_done,
-  output logic [2:0]               clean_slot,
-  output logic [7:0]               clean_rows,
-  output logic [4:0]               clean_read_shift,
-  output logic                     clean_read_init,
-  output logic [5:0]               clean_shift,
-  output logic [7:0][23:0]         clean_a_re,
-  output logic [7:0][23:0]         clean_a_im,
-  output logic [7:0][23:0]         clean_b_re,
-  output logic [7:0][23:0]         clean_b_im,
+  output logic                  clean_ready,
+  input  logic                  clean_done,
+  output logic [2:0]            clean_slot,
+  output logic [7:0]            clean_rows,
+  output logic [4:0]            clean_read_shift,
+  output logic                  clean_read_init,
+  output logic [5:0]            clean_shift,
+  output logic [191:0]          clean_a_re,       // row j at [24j+23:24j]
+  output logic [191:0]          clean_a_im,
+  output logic [191:0]          clean_b_re,
+  output logic [191:0]          clean_b_im,
 
   // DIAGONAL WRITES
-  output logic                     diagonal_write_soon,
-  output logic                     diagonal_valid,
-  output logic                     diagonal_last,
-  output logic                     diagonal_parity,
-  output logic [2:0]               diagonal_slot,
-  output logic [3:0]               diagonal_enable,
-  output logic [3:0][2:0]          diagonal_row,
-  output logic [3:0][23:0]         diagonal_value,
+  output logic                  diagonal_write_soon,
+  output logic                  diagonal_valid,
+  output logic                  diagonal_last,
+  output logic                  diagonal_parity,
+  output logic [2:0]            diagonal_slot,
+  output logic [3:0]            diagonal_enable,
+  output logic [11:0]           diagonal_row,
+  output logic [95:0]           diagonal_value,
 
   // TASK END
-  output logic                     done_valid,
-  output logic [2:0]               done_slot,
-  output logic [4:0]               done_shift,
-  output logic                     done_saturation,
-  output logic                     done_zero,
+  output logic                  done_valid,
+  output logic [2:0]            done_slot,
+  output logic [4:0]            done_shift,
+  output logic                  done_saturation,
+  output logic                  done_zero,
 
   // SINR
-  output logic                     sinr_valid,
-  output logic [2:0]               sinr_slot,
-  output logic [15:0]              sinr_mant,
-  output logic [7:0]               sinr_exp,
-  output logic                     sinr_zero
+  output logic                  sinr_valid,
+  output logic [2:0]            sinr_slot,
+  output logic [15:0]           sinr_mant,
+  output logic [7:0]            sinr_exp,
+  output logic                  sinr_zero
 );
 
   // TIMELINE
   // Ages count cycles from the task's first P store read. The update timeline follows the last u accumulator, which
-  // leaves the lanes 8 cycles after the last term is issued. Update loop at LANES = 2 (limit 60):
+  // leaves the lanes READ_LATENCY + 5 cycles after the last term is issued. Update loop at LANES = 2 (limit 60):
   //
   //   step                                        cycles   age
   //   P read: request, bank and read-shift registers   4     4
@@ -137,27 +137,27 @@ module mud_pivot #(
 
   // TASK CONTEXTS
   // Two tasks may overlap in the pivot, so per-task data sits in one of two contexts chosen by start order.
-  logic [1:0]            ctx_active;
-  logic [1:0]            ctx_detect;
-  logic [1:0][6:0]       ctx_age;
-  logic [1:0]            ctx_loaded;
-  logic [1:0]            ctx_done;
-  logic [1:0][2:0]       ctx_slot;
-  logic [1:0][9:0]       ctx_exponent;
-  logic [1:0][7:0]       ctx_rows;
-  logic [1:0][4:0]       ctx_read_shift;
-  logic [1:0]            ctx_read_init;
-  logic [1:0][22:0]      ctx_noise_mant;
-  logic [1:0][7:0]       ctx_noise_exp;
-  logic [1:0][22:0]      ctx_ym;
-  logic [1:0]            ctx_zero;
-  logic [1:0][4:0]       ctx_su;
-  logic [1:0][5:0]       ctx_shift;
-  logic [1:0][2:0]       ctx_pivot;
-  logic [1:0][23:0]      ctx_pivot_value;
-  logic [1:0][7:0][23:0] ctx_diagonal;
-  logic [1:0][7:0][23:0] ctx_column_re;   // u mantissas, or the stored pivot row entries
-  logic [1:0][7:0][23:0] ctx_column_im;
+  logic [1:0]  ctx_active;
+  logic [1:0]  ctx_detect;
+  logic [1:0]  ctx_loaded;
+  logic [1:0]  ctx_done;
+  logic [1:0]  ctx_read_init;
+  logic [1:0]  ctx_zero;
+  logic [6:0]  ctx_age [2];
+  logic [2:0]  ctx_slot [2];
+  logic [9:0]  ctx_exponent [2];
+  logic [7:0]  ctx_rows [2];
+  logic [4:0]  ctx_read_shift [2];
+  logic [22:0] ctx_noise_mant [2];
+  logic [7:0]  ctx_noise_exp [2];
+  logic [22:0] ctx_ym [2];
+  logic [4:0]  ctx_su [2];
+  logic [5:0]  ctx_shift [2];
+  logic [2:0]  ctx_pivot [2];
+  logic [23:0] ctx_pivot_value [2];
+  logic [23:0] ctx_diagonal [2][8];
+  logic [23:0] ctx_column_re [2][8];     // u mantissas, or the stored pivot row entries
+  logic [23:0] ctx_column_im [2][8];
 
   // AGE EVENTS
   function automatic logic at_age(logic active, logic [6:0] age, int target);
@@ -173,44 +173,28 @@ module mud_pivot #(
   // START CHECKS
   // A new task may not share a multiplier or reciprocal cycle with the task already in the pivot.
   logic       other;
-  logic [6:0] other_age;
-  logic       other_busy;
-  int         other_mul_first;
-  int         other_mul_last;
-  int         other_recip;
+  logic [7:0] other_age;
+  logic [7:0] other_mul_first;
+  logic [7:0] other_mul_last;
+  logic [7:0] other_recip;
 
   assign other = ~next_parity;
-  assign other_age = ctx_age[other];
-  assign other_busy = ctx_active[other];
+  assign other_age = {1'b0, ctx_age[other]};
+  assign other_mul_first = ctx_detect[other] ? 8'(D_MUL_FIRST) : 8'(U_MUL_FIRST);
+  assign other_mul_last = ctx_detect[other] ? 8'(D_MUL_LAST) : 8'(U_MUL_LAST);
+  assign other_recip = ctx_detect[other] ? 8'(D_RECIP) : 8'(U_RECIP);
 
-  always_comb begin
-    if (ctx_detect[other]) begin
-      other_mul_first = D_MUL_FIRST;
-      other_mul_last = D_MUL_LAST;
-      other_recip = D_RECIP;
-    end else begin
-      other_mul_first = U_MUL_FIRST;
-      other_mul_last = U_MUL_LAST;
-      other_recip = U_RECIP;
-    end
-  end
-
-  function automatic logic clash(logic busy, logic [6:0] age, int first, int last, int recip,
-                                 int new_first, int new_last, int new_recip);
-    int now;
-    now = int'(age);
-    if (!busy) begin
-      return 1'b0;
-    end
-    return (now + new_first <= last && first <= now + new_last) || (recip == now + new_recip);
+  function automatic logic clash(logic [7:0] age, logic [7:0] first, logic [7:0] last, logic [7:0] recip,
+                                 logic [7:0] new_first, logic [7:0] new_last, logic [7:0] new_recip);
+    return (age + new_first <= last && first <= age + new_last) || (recip == age + new_recip);
   endfunction
 
   assign accept_update = !ctx_active[next_parity]
-                         && !clash(other_busy, other_age, other_mul_first, other_mul_last, other_recip,
-                                   U_MUL_FIRST, U_MUL_LAST, U_RECIP);
+                         && !(ctx_active[other] && clash(other_age, other_mul_first, other_mul_last, other_recip,
+                                                         8'(U_MUL_FIRST), 8'(U_MUL_LAST), 8'(U_RECIP)));
   assign accept_detect = !ctx_active[next_parity]
-                         && !clash(other_busy, other_age, other_mul_first, other_mul_last, other_recip,
-                                   D_MUL_FIRST, D_MUL_LAST, D_RECIP);
+                         && !(ctx_active[other] && clash(other_age, other_mul_first, other_mul_last, other_recip,
+                                                         8'(D_MUL_FIRST), 8'(D_MUL_LAST), 8'(D_RECIP)));
 
   // CONTEXT CONTROL
   logic [1:0] load_finish;
@@ -221,9 +205,10 @@ module mud_pivot #(
     if (reset) begin
       next_parity <= 1'b0;
       ctx_active <= '0;
-      ctx_age <= '0;
       ctx_loaded <= '0;
       ctx_done <= '0;
+      ctx_age[0] <= '0;
+      ctx_age[1] <= '0;
     end else begin
       if (start_valid) begin
         next_parity <= ~next_parity;
@@ -235,7 +220,7 @@ module mud_pivot #(
           ctx_loaded[b] <= 1'b0;
           ctx_done[b] <= 1'b0;
         end else begin
-          if (ctx_active[b] && ctx_age[b] != '1) begin
+          if (ctx_active[b] && ctx_age[b] != 7'h7f) begin
             ctx_age[b] <= ctx_age[b] + 7'd1;
           end
           if (load_finish[b]) begin
@@ -267,32 +252,36 @@ module mud_pivot #(
     end
   end
 
-  // CHANNEL ROW
-  logic [7:0][15:0] h_re;
-  logic [7:0][15:0] h_im;
+  // U COLLECTION
+  // u enters whole; its magnitude mask and the partial products of d are formed as each group of rows arrives.
+  logic [39:0] u_acc_re [8];
+  logic [39:0] u_acc_im [8];
+  logic [2:0]  u_row_of [LANES];
+  logic [39:0] u_re_of [LANES];
+  logic [39:0] u_im_of [LANES];
+  logic [15:0] h_re_of [LANES];
+  logic [15:0] h_im_of [LANES];
+  logic        u_first;
+  logic        u_last;
 
   always_comb begin
-    for (int j = 0; j < 8; j++) begin
-      h_re[j] = h_beat[j / 4][32 * (j % 4) +: 16];
-      h_im[j] = h_beat[j / 4][32 * (j % 4) + 16 +: 16];
+    for (int lane = 0; lane < LANES; lane++) begin
+      u_row_of[lane] = u_row[3 * lane +: 3];
+      u_re_of[lane] = u_re[40 * lane +: 40];
+      u_im_of[lane] = u_im[40 * lane +: 40];
+      h_re_of[lane] = h_beat[32 * u_row_of[lane] +: 16];
+      h_im_of[lane] = h_beat[32 * u_row_of[lane] + 16 +: 16];
     end
   end
 
-  // U COLLECTION
-  // u enters whole; its magnitude mask and the partial products of d are formed as each group of rows arrives.
-  logic [7:0][39:0] u_acc_re;
-  logic [7:0][39:0] u_acc_im;
-  logic             u_first;
-  logic             u_last;
-
-  assign u_first = u_valid && (u_row[0] == 3'd0);
-  assign u_last = u_valid && (u_row[0] == 3'(8 - LANES));
+  assign u_first = u_valid && (u_row[2:0] == 3'd0);
+  assign u_last = u_valid && (u_row[2:0] == 3'(8 - LANES));
 
   always_ff @(posedge clk) begin
     if (u_valid) begin
       for (int lane = 0; lane < LANES; lane++) begin
-        u_acc_re[u_row[lane]] <= u_re[lane];
-        u_acc_im[u_row[lane]] <= u_im[lane];
+        u_acc_re[u_row_of[lane]] <= u_re_of[lane];
+        u_acc_im[u_row_of[lane]] <= u_im_of[lane];
       end
     end
   end
@@ -307,7 +296,7 @@ module mud_pivot #(
   always_comb begin
     arrival_mask = '0;
     for (int lane = 0; lane < LANES; lane++) begin
-      arrival_mask = arrival_mask | magnitude40(u_re[lane]) | magnitude40(u_im[lane]);
+      arrival_mask = arrival_mask | magnitude40(u_re_of[lane]) | magnitude40(u_im_of[lane]);
     end
   end
 
@@ -327,12 +316,12 @@ module mud_pivot #(
     return h_wide * u_wide;
   endfunction
 
-  logic [LANES-1:0][36:0] d_low_re;
-  logic [LANES-1:0][35:0] d_high_re;
-  logic [LANES-1:0][36:0] d_low_im;
-  logic [LANES-1:0][35:0] d_high_im;
-  logic                   d_valid;
-  logic                   d_first;
+  logic [36:0] d_low_re [LANES];
+  logic [36:0] d_high_re [LANES];
+  logic [36:0] d_low_im [LANES];
+  logic [36:0] d_high_im [LANES];
+  logic        d_valid;
+  logic        d_first;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -346,10 +335,10 @@ module mud_pivot #(
     if (u_valid) begin
       d_first <= u_first;
       for (int lane = 0; lane < LANES; lane++) begin
-        d_low_re[lane] <= wide_product(h_re[u_row[lane]], {1'b0, u_re[lane][19:0]});
-        d_high_re[lane] <= 36'(wide_product(h_re[u_row[lane]], {u_re[lane][39], u_re[lane][39:20]}));
-        d_low_im[lane] <= wide_product(h_im[u_row[lane]], {1'b0, u_im[lane][19:0]});
-        d_high_im[lane] <= 36'(wide_product(h_im[u_row[lane]], {u_im[lane][39], u_im[lane][39:20]}));
+        d_low_re[lane] <= wide_product(h_re_of[lane], {1'b0, u_re_of[lane][19:0]});
+        d_high_re[lane] <= wide_product(h_re_of[lane], {u_re_of[lane][39], u_re_of[lane][39:20]});
+        d_low_im[lane] <= wide_product(h_im_of[lane], {1'b0, u_im_of[lane][19:0]});
+        d_high_im[lane] <= wide_product(h_im_of[lane], {u_im_of[lane][39], u_im_of[lane][39:20]});
       end
     end
   end
@@ -410,24 +399,24 @@ module mud_pivot #(
   logic                 recip_out_zero;
   logic [RECIP_TAG-1:0] recip_out_tag;
 
-  logic [1:0]  recip_update;
-  logic [1:0]  recip_detect;
-  logic [1:0]  g_valid;
-  logic [1:0][5:0] g_shift;
+  logic [1:0]         recip_update;
+  logic [1:0]         recip_detect;
+  logic               recip_parity;
+  logic signed [10:0] g_full;
+  logic [63:0]        one_plus;
+  logic [63:0]        d_positive;
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
-      logic signed [10:0] g_full;
       recip_update[b] = at_age(event_update[b], ctx_age[b], U_RECIP);
       recip_detect[b] = at_age(event_detect[b], ctx_age[b], D_RECIP);
-      g_full = 11'sd46 - 11'($signed(ctx_exponent[b]));
-      g_valid[b] = !g_full[10];
-      g_shift[b] = (g_full > 11'sd62) ? 6'd62 : g_full[5:0];
     end
   end
 
-  logic [63:0] d_positive;
-
+  // One in the units of d: 2^g with g = min(46 - E', 62), left out when g < 0.
+  assign recip_parity = recip_update[1] || recip_detect[1];
+  assign g_full = 11'sd46 - 11'($signed(ctx_exponent[recip_parity]));
+  assign one_plus = g_full[10] ? 64'd0 : (g_full > 11'sd62) ? (64'd1 << 62) : (64'd1 << g_full[5:0]);
   assign d_positive = d_acc[60] ? 64'd0 : 64'(d_acc);
 
   always_comb begin
@@ -435,14 +424,14 @@ module mud_pivot #(
     recip_in_x = 64'(sigma_mant);
     recip_in_tag = {2'b00, sigma_slot};
     sigma_ready = 1'b0;
-    if (|recip_update) begin
+    if (recip_update != 2'b00) begin
       recip_in_valid = 1'b1;
-      recip_in_tag = {2'b01, 2'b00, recip_update[1]};
-      recip_in_x = d_positive + (g_valid[recip_update[1]] ? (64'd1 << g_shift[recip_update[1]]) : 64'd0);
-    end else if (|recip_detect) begin
+      recip_in_tag = {4'b0100, recip_parity};
+      recip_in_x = d_positive + one_plus;
+    end else if (recip_detect != 2'b00) begin
       recip_in_valid = 1'b1;
-      recip_in_tag = {2'b01, 2'b00, recip_detect[1]};
-      recip_in_x = ctx_pivot_value[recip_detect[1]][23] ? 64'd0 : 64'(ctx_pivot_value[recip_detect[1]]);
+      recip_in_tag = {4'b0100, recip_parity};
+      recip_in_x = ctx_pivot_value[recip_parity][23] ? 64'd0 : 64'(ctx_pivot_value[recip_parity]);
     end else if (sigma_valid) begin
       recip_in_valid = 1'b1;
       sigma_ready = 1'b1;
@@ -476,28 +465,21 @@ module mud_pivot #(
     end
   end
 
-  // Product shift: k - 20 - 2 su for an update, k - 16 for a detection stage, within 0..63.
-  logic [1:0][5:0] product_shift;
+  // Product shift: k - 20 - 2 su for an update, k - 16 for a detection stage, at least 0.
+  logic              result_parity;
+  logic signed [6:0] shift_full;
+  logic [5:0]        product_shift;
 
-  always_comb begin
-    for (int b = 0; b < 2; b++) begin
-      logic signed [6:0] shift_full;
-      if (ctx_detect[b]) begin
-        shift_full = 7'(recip_out_exp) - 7'sd16;
-      end else begin
-        shift_full = 7'(recip_out_exp) - 7'sd20 - 7'({ctx_su[b], 1'b0});
-      end
-      product_shift[b] = shift_full[6] ? 6'd0 : shift_full[5:0];
-    end
-  end
+  assign result_parity = recip_out_tag[0];
+  assign shift_full = ctx_detect[result_parity] ? (7'(recip_out_exp) - 7'sd16)
+                                                : (7'(recip_out_exp) - 7'sd20 - 7'({ctx_su[result_parity], 1'b0}));
+  assign product_shift = shift_full[6] ? 6'd0 : shift_full[5:0];
 
   always_ff @(posedge clk) begin
-    for (int b = 0; b < 2; b++) begin
-      if (recip_capture[b]) begin
-        ctx_ym[b] <= recip_out_mant;
-        ctx_zero[b] <= recip_out_zero;
-        ctx_shift[b] <= product_shift[b];
-      end
+    if (recip_capture != 2'b00) begin
+      ctx_ym[result_parity] <= recip_out_mant;
+      ctx_zero[result_parity] <= recip_out_zero;
+      ctx_shift[result_parity] <= product_shift;
     end
   end
 
@@ -512,9 +494,20 @@ module mud_pivot #(
     return {1'(lane / 2), group, 1'(lane % 2)};
   endfunction
 
-  logic [1:0] round_pair;
-  logic       round_issue;
-  logic       round_parity;
+  function automatic logic [24:0] round_shift(logic [39:0] value, logic [4:0] shift);
+    logic [23:0] floor_value;
+    logic        guard;
+    logic        sticky;
+    floor_value = 24'($signed(value) >>> shift);
+    guard = (shift != 5'd0) && value[6'(shift) - 6'd1];
+    sticky = (shift > 5'd1) && ((value & ((40'd1 << (shift - 5'd1)) - 40'd1)) != 40'd0);
+    return {guard && (sticky || floor_value[0]), floor_value};
+  endfunction
+
+  logic [1:0]  round_pair;
+  logic        round_issue;
+  logic        round_parity;
+  logic [24:0] round_result [4];
 
   always_comb begin
     round_issue = 1'b0;
@@ -529,35 +522,16 @@ module mud_pivot #(
         end
       end
     end
+    round_result[0] = round_shift(u_acc_re[pair_row(round_pair)], ctx_su[round_parity]);
+    round_result[1] = round_shift(u_acc_im[pair_row(round_pair)], ctx_su[round_parity]);
+    round_result[2] = round_shift(u_acc_re[pair_row(round_pair) + 3'd1], ctx_su[round_parity]);
+    round_result[3] = round_shift(u_acc_im[pair_row(round_pair) + 3'd1], ctx_su[round_parity]);
   end
 
-  logic [3:0][39:0] round_source;
-  logic [3:0][23:0] round_floor;
-  logic [3:0]       round_up;
-  logic [4:0]       round_su;
-
-  assign round_su = ctx_su[round_parity];
-
-  always_comb begin
-    round_source[0] = u_acc_re[pair_row(round_pair)];
-    round_source[1] = u_acc_im[pair_row(round_pair)];
-    round_source[2] = u_acc_re[pair_row(round_pair) + 3'd1];
-    round_source[3] = u_acc_im[pair_row(round_pair) + 3'd1];
-    for (int c = 0; c < 4; c++) begin
-      logic guard;
-      logic sticky;
-      round_floor[c] = 24'($signed(round_source[c]) >>> round_su);
-      guard = (round_su != 0) && round_source[c][6'(round_su) - 6'd1];
-      sticky = (round_su > 1) && ((round_source[c] & ((40'd1 << (round_su - 5'd1)) - 40'd1)) != 0);
-      round_up[c] = guard && (sticky || round_floor[c][0]);
-    end
-  end
-
-  logic             rounded_valid;
-  logic [1:0]       rounded_pair;
-  logic             rounded_parity;
-  logic [3:0][23:0] rounded_floor;
-  logic [3:0]       rounded_up;
+  logic        rounded_valid;
+  logic [1:0]  rounded_pair;
+  logic        rounded_parity;
+  logic [24:0] rounded [4];
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -571,8 +545,9 @@ module mud_pivot #(
     if (round_issue) begin
       rounded_pair <= round_pair;
       rounded_parity <= round_parity;
-      rounded_floor <= round_floor;
-      rounded_up <= round_up;
+      for (int c = 0; c < 4; c++) begin
+        rounded[c] <= round_result[c];
+      end
     end
   end
 
@@ -597,45 +572,41 @@ module mud_pivot #(
   always_ff @(posedge clk) begin
     for (int port = 0; port < 4; port++) begin
       if (port_valid[port] && !port_column) begin
-        ctx_diagonal[port_parity][port_index[port]] <= port_re[port];
+        ctx_diagonal[port_parity][port_index[3 * port +: 3]] <= port_re[24 * port +: 24];
       end
       if (port_valid[port] && port_column) begin
-        ctx_column_re[port_parity][port_index[port]] <= port_re[port];
-        ctx_column_im[port_parity][port_index[port]] <= port_im[port];
+        ctx_column_re[port_parity][port_index[3 * port +: 3]] <= port_re[24 * port +: 24];
+        ctx_column_im[port_parity][port_index[3 * port +: 3]] <= port_im[24 * port +: 24];
       end
     end
     if (rounded_valid) begin
-      ctx_column_re[rounded_parity][pair_row(rounded_pair)] <= rounded_floor[0] + 24'(rounded_up[0]);
-      ctx_column_im[rounded_parity][pair_row(rounded_pair)] <= rounded_floor[1] + 24'(rounded_up[1]);
-      ctx_column_re[rounded_parity][pair_row(rounded_pair) + 3'd1] <= rounded_floor[2] + 24'(rounded_up[2]);
-      ctx_column_im[rounded_parity][pair_row(rounded_pair) + 3'd1] <= rounded_floor[3] + 24'(rounded_up[3]);
+      ctx_column_re[rounded_parity][pair_row(rounded_pair)] <= rounded[0][23:0] + 24'(rounded[0][24]);
+      ctx_column_im[rounded_parity][pair_row(rounded_pair)] <= rounded[1][23:0] + 24'(rounded[1][24]);
+      ctx_column_re[rounded_parity][pair_row(rounded_pair) + 3'd1] <= rounded[2][23:0] + 24'(rounded[2][24]);
+      ctx_column_im[rounded_parity][pair_row(rounded_pair) + 3'd1] <= rounded[3][23:0] + 24'(rounded[3][24]);
     end
   end
 
   // ARGMIN
   // Smallest diagonal over the remaining layers, ties to the lower index: two levels, then the last.
-  typedef struct packed {
-    logic        valid;
-    logic [2:0]  index;
-    logic [23:0] value;
-  } candidate_t;
-
-  function automatic candidate_t smaller(candidate_t low, candidate_t high);
-    if (!high.valid || (low.valid && $signed(low.value) <= $signed(high.value))) begin
+  // A candidate is {valid, index[2:0], value[23:0]}.
+  function automatic logic [27:0] smaller(logic [27:0] low, logic [27:0] high);
+    if (!high[27] || (low[27] && $signed(low[23:0]) <= $signed(high[23:0]))) begin
       return low;
     end
     return high;
   endfunction
 
-  logic       argmin_issue;
-  logic       argmin_parity;
-  candidate_t argmin_half [2];
-  candidate_t argmin_stage [2];
-  logic       argmin_stage_valid;
-  logic       argmin_stage_parity;
+  logic        argmin_issue;
+  logic        argmin_parity;
+  logic [27:0] leaf [8];
+  logic [27:0] argmin_half [2];
+  logic [27:0] argmin_stage [2];
+  logic        argmin_stage_valid;
+  logic        argmin_stage_parity;
+  logic [27:0] argmin_result;
 
   always_comb begin
-    candidate_t leaf [8];
     argmin_issue = 1'b0;
     argmin_parity = 1'b0;
     for (int b = 0; b < 2; b++) begin
@@ -645,9 +616,7 @@ module mud_pivot #(
       end
     end
     for (int j = 0; j < 8; j++) begin
-      leaf[j].valid = ctx_rows[argmin_parity][j];
-      leaf[j].index = 3'(j);
-      leaf[j].value = ctx_diagonal[argmin_parity][j];
+      leaf[j] = {ctx_rows[argmin_parity][j], 3'(j), ctx_diagonal[argmin_parity][j]};
     end
     argmin_half[0] = smaller(smaller(leaf[0], leaf[1]), smaller(leaf[2], leaf[3]));
     argmin_half[1] = smaller(smaller(leaf[4], leaf[5]), smaller(leaf[6], leaf[7]));
@@ -669,14 +638,12 @@ module mud_pivot #(
     end
   end
 
-  candidate_t argmin_result;
-
   assign argmin_result = smaller(argmin_stage[0], argmin_stage[1]);
 
   always_ff @(posedge clk) begin
     if (argmin_stage_valid) begin
-      ctx_pivot[argmin_stage_parity] <= argmin_result.index;
-      ctx_pivot_value[argmin_stage_parity] <= argmin_result.value;
+      ctx_pivot[argmin_stage_parity] <= argmin_result[26:24];
+      ctx_pivot_value[argmin_stage_parity] <= argmin_result[23:0];
     end
   end
 
@@ -692,76 +659,72 @@ module mud_pivot #(
   end
 
   // MULTIPLIERS
-  // Four 27 x 24 bit signed multipliers, each split at bit 12 of b into two registered halves.
+  // Four 27 x 24 bit signed multipliers behind an operand register, each split at bit 12 of b into two halves.
   localparam logic [1:0] OP_SQUARE = 2'd0;
   localparam logic [1:0] OP_PRODUCT = 2'd1;
   localparam logic [1:0] OP_SCALE = 2'd2;
   localparam logic [1:0] OP_SINR = 2'd3;
 
-  logic [7:0][25:0] norm;          // rne(|u_j|^2, 22)
+  logic [25:0] norm [8];                  // rne(|u_j|^2, 22)
 
-  logic             mul_issue;
-  logic [1:0]       mul_op;
-  logic [1:0]       mul_index;
-  logic             mul_parity;
-  logic [3:0][26:0] mul_a;
-  logic [3:0][23:0] mul_b;
+  logic        mul_issue;
+  logic        mul_fixed;
+  logic [1:0]  mul_op;
+  logic [1:0]  mul_index;
+  logic        mul_parity;
+  logic [1:0]  fixed_op;
+  logic [1:0]  fixed_index;
+  logic        fixed_parity;
+  logic [26:0] mul_a [4];
+  logic [23:0] mul_b [4];
 
   // Load of the rank-one operands into the clean buffer
-  logic       load_active;
-  logic       load_parity;
-  logic [2:0] load_count;
-  logic       load_issue;
+  logic        load_active;
+  logic        load_busy;
+  logic        load_parity;
+  logic [2:0]  load_count;
+  logic        load_issue;
 
   always_comb begin
-    logic [1:0] op;
-    logic [1:0] index;
-    logic       parity;
-    logic       fixed;
-    fixed = 1'b0;
-    op = OP_SQUARE;
-    index = '0;
-    parity = 1'b0;
+    mul_fixed = 1'b0;
+    fixed_op = OP_SQUARE;
+    fixed_index = '0;
+    fixed_parity = 1'b0;
     for (int b = 0; b < 2; b++) begin
       for (int p = 0; p < 4; p++) begin
         if (at_age(event_update[b], ctx_age[b], U_SQUARE + p) || at_age(event_detect[b], ctx_age[b], D_SQUARE + p)) begin
-          fixed = 1'b1;
-          op = OP_SQUARE;
-          index = 2'(p);
-          parity = 1'(b);
+          mul_fixed = 1'b1;
+          fixed_op = OP_SQUARE;
+          fixed_index = 2'(p);
+          fixed_parity = 1'(b);
         end
       end
       if (at_age(event_update[b], ctx_age[b], U_PRODUCT) || at_age(event_detect[b], ctx_age[b], D_PRODUCT)) begin
-        fixed = 1'b1;
-        op = OP_PRODUCT;
-        index = 2'd0;
-        parity = 1'(b);
+        mul_fixed = 1'b1;
+        fixed_op = OP_PRODUCT;
+        fixed_index = 2'd0;
+        fixed_parity = 1'(b);
       end
       if (at_age(event_update[b], ctx_age[b], U_PRODUCT + 1) || at_age(event_detect[b], ctx_age[b], D_PRODUCT + 2)) begin
-        fixed = 1'b1;
-        op = OP_PRODUCT;
-        index = 2'd1;
-        parity = 1'(b);
+        mul_fixed = 1'b1;
+        fixed_op = OP_PRODUCT;
+        fixed_index = 2'd1;
+        fixed_parity = 1'(b);
       end
       if (at_age(event_detect[b], ctx_age[b], D_SINR)) begin
-        fixed = 1'b1;
-        op = OP_SINR;
-        index = 2'd0;
-        parity = 1'(b);
+        mul_fixed = 1'b1;
+        fixed_op = OP_SINR;
+        fixed_index = 2'd0;
+        fixed_parity = 1'(b);
       end
     end
-    load_issue = load_active && !fixed;
-    mul_issue = fixed || load_issue;
-    if (fixed) begin
-      mul_op = op;
-      mul_index = index;
-      mul_parity = parity;
-    end else begin
-      mul_op = OP_SCALE;
-      mul_index = load_count[1:0];
-      mul_parity = load_parity;
-    end
   end
+
+  assign load_issue = load_active && !mul_fixed;
+  assign mul_issue = mul_fixed || load_issue;
+  assign mul_op = mul_fixed ? fixed_op : OP_SCALE;
+  assign mul_index = mul_fixed ? fixed_index : load_count[1:0];
+  assign mul_parity = mul_fixed ? fixed_parity : load_parity;
 
   // Operands. The product and scale steps take ym from the reciprocal in the cycle it arrives.
   logic [22:0] mul_ym;
@@ -778,8 +741,10 @@ module mud_pivot #(
       operand_im[r] = column_im(ctx_detect[mul_parity], ctx_column_im[mul_parity][mul_row + 3'(r)],
                                 mul_row + 3'(r), ctx_pivot[mul_parity]);
     end
-    mul_a = '0;
-    mul_b = '0;
+    for (int i = 0; i < 4; i++) begin
+      mul_a[i] = '0;
+      mul_b[i] = 24'(mul_ym);
+    end
     case (mul_op)
       OP_SQUARE: begin
         mul_a[0] = 27'($signed(operand_re[0]));
@@ -794,7 +759,6 @@ module mud_pivot #(
       OP_PRODUCT: begin
         for (int i = 0; i < 4; i++) begin
           mul_a[i] = 27'(norm[group_row(mul_index[0], i)]);
-          mul_b[i] = 24'(mul_ym);
         end
       end
       OP_SCALE: begin
@@ -802,13 +766,9 @@ module mud_pivot #(
         mul_a[1] = 27'($signed(operand_im[0]));
         mul_a[2] = 27'($signed(operand_re[1]));
         mul_a[3] = 27'($signed(operand_im[1]));
-        for (int i = 0; i < 4; i++) begin
-          mul_b[i] = 24'(mul_ym);
-        end
       end
       default: begin
         mul_a[0] = 27'(ctx_noise_mant[mul_parity]);
-        mul_b[0] = 24'(mul_ym);
       end
     endcase
   end
@@ -821,12 +781,12 @@ module mud_pivot #(
     return a_wide * b_wide;
   endfunction
 
-  logic [3:0][26:0] operand_a;
-  logic [3:0][23:0] operand_b;
-  logic             operand_valid;
-  logic [1:0]       operand_op;
-  logic [1:0]       operand_index;
-  logic             operand_parity;
+  logic [26:0] operand_a [4];
+  logic [23:0] operand_b [4];
+  logic        operand_valid;
+  logic [1:0]  operand_op;
+  logic [1:0]  operand_index;
+  logic        operand_parity;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -838,20 +798,22 @@ module mud_pivot #(
 
   always_ff @(posedge clk) begin
     if (mul_issue) begin
-      operand_a <= mul_a;
-      operand_b <= mul_b;
       operand_op <= mul_op;
       operand_index <= mul_index;
       operand_parity <= mul_parity;
+      for (int i = 0; i < 4; i++) begin
+        operand_a[i] <= mul_a[i];
+        operand_b[i] <= mul_b[i];
+      end
     end
   end
 
-  logic [3:0][38:0] mul_low;
-  logic [3:0][38:0] mul_high;
-  logic             mul_stage_valid;
-  logic [1:0]       mul_stage_op;
-  logic [1:0]       mul_stage_index;
-  logic             mul_stage_parity;
+  logic [38:0] mul_low [4];
+  logic [38:0] mul_high [4];
+  logic        mul_stage_valid;
+  logic [1:0]  mul_stage_op;
+  logic [1:0]  mul_stage_index;
+  logic        mul_stage_parity;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -873,11 +835,11 @@ module mud_pivot #(
     end
   end
 
-  logic [3:0][50:0] product;
-  logic             product_valid;
-  logic [1:0]       product_op;
-  logic [1:0]       product_index;
-  logic             product_parity;
+  logic [50:0] product [4];
+  logic        product_valid;
+  logic [1:0]  product_op;
+  logic [1:0]  product_index;
+  logic        product_parity;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -924,7 +886,7 @@ module mud_pivot #(
     return 24'(floor_value + 29'(up));
   endfunction
 
-  logic load_busy;
+  logic [2:0] load_tail;                   // the last scaled pair lands three cycles after its issue
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -932,8 +894,10 @@ module mud_pivot #(
       load_busy <= 1'b0;
       load_parity <= 1'b0;
       load_count <= '0;
+      load_tail <= '0;
       clean_ready <= 1'b0;
     end else begin
+      load_tail <= {load_tail[1:0], load_issue && load_count == 3'd3};
       if (!load_busy && !clean_ready && ctx_active[load_parity] && !ctx_loaded[load_parity]
           && ctx_age[load_parity] >= (ctx_detect[load_parity] ? 7'(D_LOAD) : 7'(U_LOAD))) begin
         load_active <= 1'b1;
@@ -946,7 +910,7 @@ module mud_pivot #(
           load_active <= 1'b0;
         end
       end
-      if (load_finish[load_parity]) begin
+      if (load_tail[2]) begin
         clean_ready <= 1'b1;
         load_busy <= 1'b0;
         load_parity <= ~load_parity;
@@ -957,29 +921,14 @@ module mud_pivot #(
     end
   end
 
-  // The last scaled pair lands three cycles after its issue.
-  logic [2:0] load_tail;
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      load_tail <= '0;
-    end else begin
-      load_tail <= {load_tail[1:0], load_issue && load_count == 3'd3};
-    end
-  end
-
-  always_comb begin
-    for (int b = 0; b < 2; b++) begin
-      load_finish[b] = load_tail[2] && load_parity == 1'(b);
-    end
-  end
+  assign load_finish = load_tail[2] ? (2'b01 << load_parity) : 2'b00;
 
   always_ff @(posedge clk) begin
     if (load_issue) begin
-      clean_b_re[mul_row] <= operand_re[0];
-      clean_b_im[mul_row] <= operand_im[0];
-      clean_b_re[mul_row + 3'd1] <= operand_re[1];
-      clean_b_im[mul_row + 3'd1] <= operand_im[1];
+      clean_b_re[24 * mul_row +: 24] <= operand_re[0];
+      clean_b_im[24 * mul_row +: 24] <= operand_im[0];
+      clean_b_re[24 * mul_row + 24 +: 24] <= operand_re[1];
+      clean_b_im[24 * mul_row + 24 +: 24] <= operand_im[1];
       if (load_count == 3'd0) begin
         clean_slot <= ctx_slot[load_parity];
         clean_rows <= ctx_detect[load_parity] ? (ctx_rows[load_parity] & ~(8'd1 << ctx_pivot[load_parity]))
@@ -990,20 +939,19 @@ module mud_pivot #(
       end
     end
     if (product_valid && product_op == OP_SCALE) begin
-      clean_a_re[pair_row(product_index)] <= round_scale(product[0]);
-      clean_a_im[pair_row(product_index)] <= round_scale(product[1]);
-      clean_a_re[pair_row(product_index) + 3'd1] <= round_scale(product[2]);
-      clean_a_im[pair_row(product_index) + 3'd1] <= round_scale(product[3]);
+      clean_a_re[24 * pair_row(product_index) +: 24] <= round_scale(product[0]);
+      clean_a_im[24 * pair_row(product_index) +: 24] <= round_scale(product[1]);
+      clean_a_re[24 * pair_row(product_index) + 24 +: 24] <= round_scale(product[2]);
+      clean_a_im[24 * pair_row(product_index) + 24 +: 24] <= round_scale(product[3]);
     end
   end
 
   // DIAGONAL UPDATE
-  // P_jj - floor(r |u_j|^2 >> sh): shift, subtract, round and saturate, write.
-
-  logic             subtract_valid;
-  logic             subtract_group;
-  logic             subtract_parity;
-  logic [3:0][39:0] subtract_acc;
+  // P_jj - floor(r |u_j|^2 >> sh), then round, saturate and write.
+  logic        subtract_valid;
+  logic        subtract_group;
+  logic        subtract_parity;
+  logic [39:0] subtract_acc [4];
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -1029,15 +977,15 @@ module mud_pivot #(
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      round_diagonal_up[i] = subtract_acc[i][15] && (subtract_acc[i][16] || subtract_acc[i][14:0] != 0);
+      round_diagonal_up[i] = subtract_acc[i][15] && (subtract_acc[i][16] || subtract_acc[i][14:0] != 15'd0);
       round_diagonal_saturated[i] = round_diagonal_up[i] && subtract_acc[i][39:16] == 24'h7fffff;
     end
   end
 
-  logic       written_saturation;
+  logic        write_stage_valid;
+  logic [3:0]  write_stage_saturated;
   logic [22:0] written_mask;
-  logic       write_stage_valid;
-  logic [3:0] write_stage_saturated;
+  logic        written_saturation;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -1053,12 +1001,12 @@ module mud_pivot #(
       diagonal_parity <= subtract_parity;
       diagonal_slot <= ctx_slot[subtract_parity];
       for (int i = 0; i < 4; i++) begin
-        diagonal_row[i] <= group_row(subtract_group, i);
-        diagonal_enable[i] <= ctx_detect[subtract_parity]
-                                ? (ctx_rows[subtract_parity][group_row(subtract_group, i)]
-                                   && group_row(subtract_group, i) != ctx_pivot[subtract_parity])
-                                : 1'b1;
-        diagonal_value[i] <= subtract_acc[i][39:16] + 24'(round_diagonal_up[i] && !round_diagonal_saturated[i]);
+        diagonal_row[3 * i +: 3] <= group_row(subtract_group, i);
+        diagonal_enable[i] <= !ctx_detect[subtract_parity]
+                              || (ctx_rows[subtract_parity][group_row(subtract_group, i)]
+                                  && group_row(subtract_group, i) != ctx_pivot[subtract_parity]);
+        diagonal_value[24 * i +: 24] <= subtract_acc[i][39:16]
+                                        + 24'(round_diagonal_up[i] && !round_diagonal_saturated[i]);
         write_stage_saturated[i] <= round_diagonal_saturated[i];
       end
     end
@@ -1074,8 +1022,8 @@ module mud_pivot #(
     positive_mask = '0;
     saturation_seen = 1'b0;
     for (int i = 0; i < 4; i++) begin
-      if (diagonal_enable[i] && !diagonal_value[i][23]) begin
-        positive_mask = positive_mask | diagonal_value[i][22:0];
+      if (diagonal_enable[i] && !diagonal_value[24 * i + 23]) begin
+        positive_mask = positive_mask | diagonal_value[24 * i +: 23];
       end
       saturation_seen = saturation_seen || (diagonal_enable[i] && write_stage_saturated[i]);
     end
@@ -1096,26 +1044,21 @@ module mud_pivot #(
         length = 5'(i + 1);
       end
     end
-    if (length == 0) begin
+    if (length == 5'd0 || length >= 5'd22) begin
       return 5'd0;
     end
-    return (length >= 5'd22) ? 5'd0 : 5'(5'd22 - length);
+    return 5'd22 - length;
   endfunction
 
   always_comb begin
-    done_valid = 1'b0;
-    done_slot = ctx_slot[0];
-    done_zero = ctx_zero[0];
     for (int b = 0; b < 2; b++) begin
       task_finish[b] = at_age(event_update[b], ctx_age[b], U_DONE) || at_age(event_detect[b], ctx_age[b], D_DONE);
-      if (task_finish[b]) begin
-        done_valid = 1'b1;
-        done_slot = ctx_slot[b];
-        done_zero = ctx_zero[b];
-      end
     end
   end
 
+  assign done_valid = task_finish != 2'b00;
+  assign done_slot = ctx_slot[task_finish[1]];
+  assign done_zero = ctx_zero[task_finish[1]];
   assign done_shift = next_shift(written_mask);
   assign done_saturation = written_saturation;
 
@@ -1147,11 +1090,15 @@ module mud_pivot #(
     end
   end
 
+  // diff = product - 2^z for 0 <= z <= 62, the product itself for z < 0; z > 62 gives a fixed result.
   logic signed [11:0] sinr_z;
   logic               sinr_special;
   logic signed [63:0] sinr_difference;
 
   assign sinr_z = -12'(sinr_scale);
+  assign sinr_special = sinr_z > 12'sd62;
+  assign sinr_difference = (!sinr_z[11] && !sinr_special) ? (64'(product[0][44:0]) - (64'd1 << sinr_z[5:0]))
+                                                           : 64'(product[0][44:0]);
 
   logic               difference_valid;
   logic signed [63:0] difference;
@@ -1165,15 +1112,6 @@ module mud_pivot #(
     end
   end
 
-  always_comb begin
-    sinr_special = sinr_z > 12'sd62;
-    if (!sinr_z[11] && !sinr_special) begin
-      sinr_difference = 64'(product[0][44:0]) - (64'd1 << sinr_z[5:0]);
-    end else begin
-      sinr_difference = 64'(product[0][44:0]);
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (product_valid && product_op == OP_SINR) begin
       difference <= sinr_difference;
@@ -1181,10 +1119,10 @@ module mud_pivot #(
     end
   end
 
-  logic        magnitude_valid;
-  logic [62:0] magnitude;
+  logic               magnitude_valid;
+  logic [62:0]        magnitude;
   logic signed [63:0] magnitude_difference;
-  logic        magnitude_special;
+  logic               magnitude_special;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -1213,11 +1151,11 @@ module mud_pivot #(
     return length;
   endfunction
 
-  logic        normalize_valid;
-  logic [5:0]  normalize_shift;
+  logic               normalize_valid;
+  logic [5:0]         normalize_shift;
   logic signed [63:0] normalize_difference;
-  logic        normalize_special;
-  logic [5:0]  magnitude_length;
+  logic               normalize_special;
+  logic [5:0]         magnitude_length;
 
   assign magnitude_length = bit_length63(magnitude);
 
@@ -1237,14 +1175,13 @@ module mud_pivot #(
     end
   end
 
+  // |diff| < 2^(15 + shift), so the rounded mantissa lies in -2^15 .. 2^15 and only 2^15 saturates.
   logic signed [17:0] sinr_floor;
   logic               sinr_up;
 
-  always_comb begin
-    sinr_floor = 18'(normalize_difference >>> normalize_shift);
-    sinr_up = (normalize_shift != 0) && normalize_difference[normalize_shift - 6'd1]
-              && (sinr_floor[0] || ((normalize_difference & ((64'd1 << (normalize_shift - 6'd1)) - 64'd1)) != 0));
-  end
+  assign sinr_floor = 18'(normalize_difference >>> normalize_shift);
+  assign sinr_up = (normalize_shift != 6'd0) && normalize_difference[normalize_shift - 6'd1]
+                   && (sinr_floor[0] || ((normalize_difference & ((64'd1 << (normalize_shift - 6'd1)) - 64'd1)) != 64'd0));
 
   logic               rounded_sinr_valid;
   logic signed [17:0] rounded_sinr;
@@ -1287,13 +1224,7 @@ module mud_pivot #(
         sinr_mant <= 16'hc000;
         sinr_exp <= 8'd1;
       end else begin
-        if (rounded_sinr > 18'sd32767) begin
-          sinr_mant <= 16'h7fff;
-        end else if (rounded_sinr < -18'sd32768) begin
-          sinr_mant <= 16'h8000;
-        end else begin
-          sinr_mant <= rounded_sinr[15:0];
-        end
+        sinr_mant <= (rounded_sinr == 18'sd32768) ? 16'h7fff : rounded_sinr[15:0];
         if (sinr_exponent_full > 13'sd127) begin
           sinr_exp <= 8'h7f;
         end else if (sinr_exponent_full < -13'sd128) begin
@@ -1322,10 +1253,12 @@ module mud_pivot #(
             else $error("pivot: SINR missing at its fixed cycle");
         end
       end
-      assert (!(|recip_update && |recip_detect))
+      assert (!(recip_update != 2'b00 && recip_detect != 2'b00))
         else $error("pivot: two reciprocal requests in one cycle");
+      assert (!(task_finish == 2'b11))
+        else $error("pivot: two tasks end in one cycle");
       if (argmin_stage_valid) begin
-        assert (argmin_result.valid)
+        assert (argmin_result[27])
           else $error("pivot: detection stage without a remaining layer");
       end
     end

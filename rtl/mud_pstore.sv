@@ -1,26 +1,26 @@
 // P store: upper triangles of six PRBs in four register-file banks.
 module mud_pstore (
-  input  logic             clk,
-  input  logic             reset,
+  input  logic        clk,
+  input  logic        reset,
 
   // READ PORTS
-  input  logic [3:0]       read_valid,
-  input  logic [3:0][2:0]  read_row,
-  input  logic [3:0][2:0]  read_column,
-  input  logic [2:0]       read_slot,
-  input  logic [4:0]       read_shift,
-  input  logic             read_init,
-  input  logic [22:0]      read_init_value,
-  output logic [3:0][23:0] read_re,       // 4 cycles after the request
-  output logic [3:0][23:0] read_im,
+  input  logic [3:0]  read_valid,
+  input  logic [11:0] read_row,            // port p at [3p+2:3p]
+  input  logic [11:0] read_column,
+  input  logic [2:0]  read_slot,
+  input  logic [4:0]  read_shift,
+  input  logic        read_init,
+  input  logic [22:0] read_init_value,
+  output logic [95:0] read_re,             // port p at [24p+23:24p], 4 cycles after the request
+  output logic [95:0] read_im,
 
   // WRITE PORTS
-  input  logic [3:0]       write_valid,
-  input  logic [3:0][2:0]  write_slot,
-  input  logic [3:0][2:0]  write_row,
-  input  logic [3:0][2:0]  write_column,
-  input  logic [3:0][23:0] write_re,
-  input  logic [3:0][23:0] write_im
+  input  logic [3:0]  write_valid,
+  input  logic [11:0] write_slot,
+  input  logic [11:0] write_row,
+  input  logic [11:0] write_column,
+  input  logic [95:0] write_re,
+  input  logic [95:0] write_im
 );
 
   // ENTRY MAP
@@ -28,37 +28,38 @@ module mud_pstore (
     return low[1:0] + high[1:0] + 2'(low[2] & high[2]);
   endfunction
 
-  function automatic logic [63:0][3:0] index_table();
-    logic [63:0][3:0] table_value;
-    logic [3:0][3:0] count;
+  // Rank of each entry among its bank's entries, 4 bits for entry (low, high) at bit 4 (8 low + high).
+  function automatic logic [255:0] index_table();
+    logic [255:0] table_value;
+    logic [15:0]  count;
+    logic [1:0]   bank;
     table_value = '0;
     count = '0;
     for (int low = 0; low < 8; low++) begin
       for (int high = low; high < 8; high++) begin
-        logic [1:0] bank;
         bank = bank_of(3'(low), 3'(high));
-        table_value[8 * low + high] = count[bank];
-        count[bank] = count[bank] + 4'd1;
+        table_value[4 * (8 * low + high) +: 4] = count[4 * bank +: 4];
+        count[4 * bank +: 4] = count[4 * bank +: 4] + 4'd1;
       end
     end
     return table_value;
   endfunction
 
-  localparam logic [63:0][3:0] INDEX = index_table();
+  localparam logic [255:0] INDEX = index_table();
 
   function automatic logic [5:0] address_of(logic [2:0] slot, logic [2:0] low, logic [2:0] high);
-    return 6'({slot, 3'b000}) + 6'(slot) + 6'(INDEX[{low, high}]);
+    return 6'({slot, 3'b000}) + 6'(slot) + 6'(INDEX[4 * {low, high} +: 4]);
   endfunction
 
   // READ REQUESTS
   // Requests are registered before the bank pins, so the issue logic ends in flops.
-  logic [3:0]      request_valid;
-  logic [3:0][2:0] request_row;
-  logic [3:0][2:0] request_column;
-  logic [2:0]      request_slot;
-  logic [4:0]      request_shift;
-  logic            request_init;
-  logic [22:0]     request_init_value;
+  logic [3:0]  request_valid;
+  logic [11:0] request_row;
+  logic [11:0] request_column;
+  logic [2:0]  request_slot;
+  logic [4:0]  request_shift;
+  logic        request_init;
+  logic [22:0] request_init_value;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -77,20 +78,20 @@ module mud_pstore (
     request_init_value <= read_init_value;
   end
 
-  logic [3:0][2:0] read_low;
-  logic [3:0][2:0] read_high;
-  logic [3:0][1:0] read_bank;
-  logic [3:0][5:0] read_address;
-  logic [3:0][3:0] read_hit;      // [bank][port]
+  logic [2:0] read_low [4];
+  logic [2:0] read_high [4];
+  logic [1:0] read_bank [4];
+  logic [5:0] read_address [4];
+  logic [3:0] read_hit [4];             // [bank][port]
 
   always_comb begin
     for (int port = 0; port < 4; port++) begin
-      if (request_row[port] <= request_column[port]) begin
-        read_low[port] = request_row[port];
-        read_high[port] = request_column[port];
+      if (request_row[3 * port +: 3] <= request_column[3 * port +: 3]) begin
+        read_low[port] = request_row[3 * port +: 3];
+        read_high[port] = request_column[3 * port +: 3];
       end else begin
-        read_low[port] = request_column[port];
-        read_high[port] = request_row[port];
+        read_low[port] = request_column[3 * port +: 3];
+        read_high[port] = request_row[3 * port +: 3];
       end
       read_bank[port] = bank_of(read_low[port], read_high[port]);
       read_address[port] = address_of(request_slot, read_low[port], read_high[port]);
@@ -102,12 +103,12 @@ module mud_pstore (
     end
   end
 
-  logic [3:0]      bank_read_enable;
-  logic [3:0][5:0] bank_read_address;
+  logic [3:0] bank_read_enable;
+  logic [5:0] bank_read_address [4];
 
   always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
-      bank_read_enable[bank] = |read_hit[bank];
+      bank_read_enable[bank] = read_hit[bank] != 4'd0;
       bank_read_address[bank] = '0;
       for (int port = 0; port < 4; port++) begin
         if (read_hit[bank][port]) begin
@@ -118,23 +119,23 @@ module mud_pstore (
   end
 
   // WRITE REQUESTS
-  logic [3:0][2:0] write_low;
-  logic [3:0][2:0] write_high;
-  logic [3:0][1:0] write_bank;
-  logic [3:0][5:0] write_address;
-  logic [3:0][3:0] write_hit;
+  logic [2:0]  write_low [4];
+  logic [2:0]  write_high [4];
+  logic [1:0]  write_bank [4];
+  logic [5:0]  write_address [4];
+  logic [3:0]  write_hit [4];
 
   always_comb begin
     for (int port = 0; port < 4; port++) begin
-      if (write_row[port] <= write_column[port]) begin
-        write_low[port] = write_row[port];
-        write_high[port] = write_column[port];
+      if (write_row[3 * port +: 3] <= write_column[3 * port +: 3]) begin
+        write_low[port] = write_row[3 * port +: 3];
+        write_high[port] = write_column[3 * port +: 3];
       end else begin
-        write_low[port] = write_column[port];
-        write_high[port] = write_row[port];
+        write_low[port] = write_column[3 * port +: 3];
+        write_high[port] = write_row[3 * port +: 3];
       end
       write_bank[port] = bank_of(write_low[port], write_high[port]);
-      write_address[port] = address_of(write_slot[port], write_low[port], write_high[port]);
+      write_address[port] = address_of(write_slot[3 * port +: 3], write_low[port], write_high[port]);
     end
     for (int bank = 0; bank < 4; bank++) begin
       for (int port = 0; port < 4; port++) begin
@@ -143,26 +144,26 @@ module mud_pstore (
     end
   end
 
-  logic [3:0]       bank_write_enable;
-  logic [3:0][5:0]  bank_write_address;
-  logic [3:0][63:0] bank_write_data;
+  logic [3:0]  bank_write_enable;
+  logic [5:0]  bank_write_address [4];
+  logic [63:0] bank_write_data [4];
 
   always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
-      bank_write_enable[bank] = |write_hit[bank];
+      bank_write_enable[bank] = write_hit[bank] != 4'd0;
       bank_write_address[bank] = '0;
       bank_write_data[bank] = '0;
       for (int port = 0; port < 4; port++) begin
         if (write_hit[bank][port]) begin
           bank_write_address[bank] = write_address[port];
-          bank_write_data[bank] = {16'b0, write_im[port], write_re[port]};
+          bank_write_data[bank] = {16'b0, write_im[24 * port +: 24], write_re[24 * port +: 24]};
         end
       end
     end
   end
 
   // BANKS
-  logic [3:0][63:0] bank_read_data;
+  logic [63:0] bank_read_data [4];
 
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank
     mud_rf_64x64 u_bank (
@@ -179,32 +180,34 @@ module mud_pstore (
 
   // READ PIPELINE
   // The bank data arrives two cycles after the request; port, orientation and shift follow it.
-  logic [1:0][3:0]      stage_valid;
-  logic [1:0][3:0][1:0] stage_bank;
-  logic [1:0][3:0]      stage_conjugate;
-  logic [1:0][3:0]      stage_diagonal;
-  logic [1:0][4:0]      stage_shift;
-  logic [1:0]           stage_init;
-  logic [1:0][22:0]     stage_init_value;
+  logic [3:0]  stage_valid [2];
+  logic [1:0]  stage_bank [2][4];
+  logic [3:0]  stage_conjugate [2];
+  logic [3:0]  stage_diagonal [2];
+  logic [4:0]  stage_shift [2];
+  logic        stage_init [2];
+  logic [22:0] stage_init_value [2];
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      stage_valid <= '0;
+      stage_valid[0] <= '0;
+      stage_valid[1] <= '0;
     end else begin
-      stage_valid <= {stage_valid[0], request_valid};
+      stage_valid[0] <= request_valid;
+      stage_valid[1] <= stage_valid[0];
     end
   end
 
   always_ff @(posedge clk) begin
     for (int port = 0; port < 4; port++) begin
       stage_bank[0][port] <= read_bank[port];
-      stage_conjugate[0][port] <= request_row[port] > request_column[port];
-      stage_diagonal[0][port] <= request_row[port] == request_column[port];
+      stage_bank[1][port] <= stage_bank[0][port];
+      stage_conjugate[0][port] <= request_row[3 * port +: 3] > request_column[3 * port +: 3];
+      stage_diagonal[0][port] <= request_row[3 * port +: 3] == request_column[3 * port +: 3];
     end
     stage_shift[0] <= request_shift;
     stage_init[0] <= request_init;
     stage_init_value[0] <= request_init_value;
-    stage_bank[1] <= stage_bank[0];
     stage_conjugate[1] <= stage_conjugate[0];
     stage_diagonal[1] <= stage_diagonal[0];
     stage_shift[1] <= stage_shift[0];
@@ -237,19 +240,17 @@ module mud_pstore (
     return -value;
   endfunction
 
-  logic [3:0][23:0] entry_re;
-  logic [3:0][23:0] entry_im;
-  logic [3:0][23:0] shifted_re;
-  logic [3:0][23:0] shifted_im;
-  logic [3:0][23:0] result_re;
-  logic [3:0][23:0] result_im;
+  logic [63:0] entry [4];
+  logic [23:0] shifted_re [4];
+  logic [23:0] shifted_im [4];
+  logic [23:0] result_re [4];
+  logic [23:0] result_im [4];
 
   always_comb begin
     for (int port = 0; port < 4; port++) begin
-      entry_re[port] = bank_read_data[stage_bank[1][port]][23:0];
-      entry_im[port] = bank_read_data[stage_bank[1][port]][47:24];
-      shifted_re[port] = shift_saturate(entry_re[port], stage_shift[1]);
-      shifted_im[port] = shift_saturate(entry_im[port], stage_shift[1]);
+      entry[port] = bank_read_data[stage_bank[1][port]];
+      shifted_re[port] = shift_saturate(entry[port][23:0], stage_shift[1]);
+      shifted_im[port] = shift_saturate(entry[port][47:24], stage_shift[1]);
       if (stage_init[1]) begin
         result_re[port] = stage_diagonal[1][port] ? {1'b0, stage_init_value[1]} : '0;
         result_im[port] = '0;
@@ -263,8 +264,8 @@ module mud_pstore (
   always_ff @(posedge clk) begin
     for (int port = 0; port < 4; port++) begin
       if (stage_valid[1][port]) begin
-        read_re[port] <= result_re[port];
-        read_im[port] <= result_im[port];
+        read_re[24 * port +: 24] <= result_re[port];
+        read_im[24 * port +: 24] <= result_im[port];
       end
     end
   end

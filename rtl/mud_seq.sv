@@ -2,46 +2,46 @@
 module mud_seq #(
   parameter int LANES = 2
 ) (
-  input  logic                   clk,
-  input  logic                   reset,
+  input  logic                clk,
+  input  logic                reset,
 
   // ENGINE BANK
-  input  logic                   batch_valid,
-  input  logic [2:0]             batch_size,
-  input  logic [6*16-1:0]        batch_noise_mant,
-  input  logic [6*6-1:0]         batch_noise_exp,
-  input  logic [6*16-1:0]        batch_tag,
-  output logic                   batch_release,
-  output logic                   chan_rd_en,
-  output logic [7:0]             chan_rd_addr,
-  input  logic [127:0]           chan_rd_data,
+  input  logic                batch_valid,
+  input  logic [2:0]          batch_size,
+  input  logic [6*16-1:0]     batch_noise_mant,
+  input  logic [6*6-1:0]      batch_noise_exp,
+  input  logic [6*16-1:0]     batch_tag,
+  output logic                batch_release,
+  output logic                chan_rd_en,
+  output logic [7:0]          chan_rd_addr,
+  input  logic [127:0]        chan_rd_data,
 
   // RECORDS
-  output logic                   rec_start,
-  output logic [15:0]            rec_tag,
-  output logic [2:0]             rec_layer,
-  output logic [2:0]             rec_stage,
-  output logic signed [9:0]      rec_exponent,
-  output logic                   rec_first_of_prb,
-  output logic                   rec_last_of_prb,
-  output logic [2:0]             rec_slot,
-  output logic                   rec_sinr_valid,
-  output logic [15:0]            rec_sinr_mant,
-  output logic [7:0]             rec_sinr_exp,
-  output logic                   rec_zero_divisor,
-  output logic                   rec_saturation,
-  output logic [LANES-1:0]       wacc_valid,
-  output logic [LANES*4-1:0]     wacc_antenna,
-  output logic [LANES*40-1:0]    wacc_re,
-  output logic [LANES*40-1:0]    wacc_im,
-  input  logic                   packer_ready,
-  input  logic [9:0]             out_free_words,
+  output logic                rec_start,
+  output logic [15:0]         rec_tag,
+  output logic [2:0]          rec_layer,
+  output logic [2:0]          rec_stage,
+  output logic signed [9:0]   rec_exponent,
+  output logic                rec_first_of_prb,
+  output logic                rec_last_of_prb,
+  output logic [2:0]          rec_slot,
+  output logic                rec_sinr_valid,
+  output logic [15:0]         rec_sinr_mant,
+  output logic [7:0]          rec_sinr_exp,
+  output logic                rec_zero_divisor,
+  output logic                rec_saturation,
+  output logic [LANES-1:0]    wacc_valid,
+  output logic [LANES*4-1:0]  wacc_antenna,
+  output logic [LANES*40-1:0] wacc_re,
+  output logic [LANES*40-1:0] wacc_im,
+  input  logic                packer_ready,
+  input  logic [9:0]          out_free_words,
 
   // CONTROL AND STATUS
-  input  logic                   cfg_enable,
-  output logic                   core_busy,
-  output logic                   zero_divisor_event,
-  output logic                   saturation_event
+  input  logic                cfg_enable,
+  output logic                core_busy,
+  output logic                zero_divisor_event,
+  output logic                saturation_event
 );
 
   localparam int A_CYCLES = 64 / LANES;
@@ -66,31 +66,24 @@ module mud_seq #(
 
   // OFF-DIAGONAL ENTRIES BY LANE
   // Lane l takes the entries of banks m with m mod LANES = l, so lane reads and writes never meet in a bank.
-  function automatic logic [1:0] bank_of(int low, int high);
-    int sum;
-    sum = low + high + ((low / 4) * (high / 4));
-    return 2'(sum % 4);
-  endfunction
-
-  function automatic logic [LANES-1:0][CLEAN_ENTRIES-1:0][5:0] clean_table();
-    logic [LANES-1:0][CLEAN_ENTRIES-1:0][5:0] table_value;
-    int count [LANES];
+  // Entry e of lane l is {low, high} at bit 6 (CLEAN_ENTRIES l + e).
+  function automatic logic [167:0] clean_table();
+    logic [167:0] table_value;
+    logic [19:0]  count;
+    int           lane;
     table_value = '0;
-    for (int lane = 0; lane < LANES; lane++) begin
-      count[lane] = 0;
-    end
+    count = '0;
     for (int low = 0; low < 8; low++) begin
       for (int high = low + 1; high < 8; high++) begin
-        int lane;
-        lane = int'(bank_of(low, high)) % LANES;
-        table_value[lane][count[lane]] = {3'(low), 3'(high)};
-        count[lane] = count[lane] + 1;
+        lane = ((low + high + (low / 4) * (high / 4)) % 4) % LANES;
+        table_value[6 * (CLEAN_ENTRIES * lane + int'(count[5 * lane +: 5])) +: 6] = {3'(low), 3'(high)};
+        count[5 * lane +: 5] = count[5 * lane +: 5] + 5'd1;
       end
     end
     return table_value;
   endfunction
 
-  localparam logic [LANES-1:0][CLEAN_ENTRIES-1:0][5:0] CLEAN_TABLE = clean_table();
+  localparam logic [167:0] CLEAN_TABLE = clean_table();
 
   function automatic logic [2:0] lowest8(logic [7:0] value);
     logic [2:0] index;
@@ -114,113 +107,90 @@ module mud_seq #(
     return index;
   endfunction
 
-  // LANE OPERATIONS
-  typedef struct packed {
-    logic       valid;
-    logic [1:0] kind;
-    logic       first;
-    logic       last;
-    logic [2:0] row;
-    logic [2:0] column;
-    logic [2:0] slot;
-    logic [3:0] antenna;
-    logic       buffer;
-  } lane_op_t;
-
-  typedef struct packed {
-    logic [3:0]      valid;
-    logic            column;
-    logic [3:0][2:0] index;
-    logic            parity;
-    logic [5:0]      shift;
-  } port_op_t;
-
   // SUBMODULE SIGNALS
-  logic [3:0]       read_valid;
-  logic [3:0][2:0]  read_row;
-  logic [3:0][2:0]  read_column;
-  logic [2:0]       read_slot;
-  logic [4:0]       read_shift;
-  logic             read_init;
-  logic [22:0]      read_init_value;
-  logic [3:0][23:0] read_re;
-  logic [3:0][23:0] read_im;
-  logic [3:0]       write_valid;
-  logic [3:0][2:0]  write_slot;
-  logic [3:0][2:0]  write_row;
-  logic [3:0][2:0]  write_column;
-  logic [3:0][23:0] write_re;
-  logic [3:0][23:0] write_im;
+  logic [3:0]              read_valid;
+  logic [11:0]             read_row;
+  logic [11:0]             read_column;
+  logic [2:0]              read_slot;
+  logic [4:0]              read_shift;
+  logic                    read_init;
+  logic [22:0]             read_init_value;
+  logic [95:0]             read_re;
+  logic [95:0]             read_im;
+  logic [3:0]              write_valid;
+  logic [11:0]             write_slot;
+  logic [11:0]             write_row;
+  logic [11:0]             write_column;
+  logic [95:0]             write_re;
+  logic [95:0]             write_im;
 
-  logic             sigma_valid;
-  logic [2:0]       sigma_slot;
-  logic [15:0]      sigma_mant;
-  logic             sigma_ready;
-  logic             sigma_done;
-  logic [2:0]       sigma_done_slot;
-  logic [22:0]      sigma_inverse_mant;
-  logic [5:0]       sigma_inverse_shift;
-  logic             sigma_zero;
-  logic             accept_update;
-  logic             accept_detect;
-  logic             next_parity;
-  logic             start_valid;
-  logic             start_detect;
-  logic signed [9:0] start_exponent;
-  logic [7:0]       start_rows;
-  logic [1:0][127:0] h_beat;
-  logic             u_valid;
-  logic [LANES-1:0][2:0]  u_row;
-  logic [LANES-1:0][39:0] u_re;
-  logic [LANES-1:0][39:0] u_im;
-  logic             pivot_valid;
-  logic [2:0]       pivot_layer;
-  logic [23:0]      row_re;
-  logic [23:0]      row_im;
-  logic             clean_ready;
-  logic             clean_done;
-  logic [2:0]       clean_slot;
-  logic [7:0]       clean_rows;
-  logic [4:0]       clean_read_shift;
-  logic             clean_read_init;
-  logic [5:0]       clean_shift;
-  logic [7:0][23:0] clean_a_re;
-  logic [7:0][23:0] clean_a_im;
-  logic [7:0][23:0] clean_b_re;
-  logic [7:0][23:0] clean_b_im;
-  logic             diagonal_write_soon;
-  logic             diagonal_valid;
-  logic             diagonal_last;
-  logic             diagonal_parity;
-  logic [2:0]       diagonal_slot;
-  logic [3:0]       diagonal_enable;
-  logic [3:0][2:0]  diagonal_row;
-  logic [3:0][23:0] diagonal_value;
-  logic             done_valid;
-  logic [2:0]       done_slot;
-  logic [4:0]       done_shift;
-  logic             done_saturation;
-  logic             done_zero;
-  logic             sinr_valid;
-  logic [2:0]       sinr_slot;
-  logic [15:0]      sinr_mant;
-  logic [7:0]       sinr_exp;
-  logic             sinr_zero;
+  logic                    sigma_valid;
+  logic [2:0]              sigma_slot;
+  logic [15:0]             sigma_mant;
+  logic                    sigma_ready;
+  logic                    sigma_done;
+  logic [2:0]              sigma_done_slot;
+  logic [22:0]             sigma_inverse_mant;
+  logic [5:0]              sigma_inverse_shift;
+  logic                    sigma_zero;
+  logic                    accept_update;
+  logic                    accept_detect;
+  logic                    next_parity;
+  logic                    start_valid;
+  logic                    start_detect;
+  logic signed [9:0]       start_exponent;
+  logic [7:0]              start_rows;
+  logic [255:0]            h_beat;
+  logic                    u_valid;
+  logic [LANES*3-1:0]      u_row;
+  logic                    pivot_valid;
+  logic [2:0]              pivot_layer;
+  logic [23:0]             row_re;
+  logic [23:0]             row_im;
+  logic                    clean_ready;
+  logic                    clean_done;
+  logic [2:0]              clean_slot;
+  logic [7:0]              clean_rows;
+  logic [4:0]              clean_read_shift;
+  logic                    clean_read_init;
+  logic [5:0]              clean_shift;
+  logic [191:0]            clean_a_re;
+  logic [191:0]            clean_a_im;
+  logic [191:0]            clean_b_re;
+  logic [191:0]            clean_b_im;
+  logic                    diagonal_write_soon;
+  logic                    diagonal_valid;
+  logic                    diagonal_last;
+  logic                    diagonal_parity;
+  logic [2:0]              diagonal_slot;
+  logic [3:0]              diagonal_enable;
+  logic [11:0]             diagonal_row;
+  logic [95:0]             diagonal_value;
+  logic                    done_valid;
+  logic [2:0]              done_slot;
+  logic [4:0]              done_shift;
+  logic                    done_saturation;
+  logic                    done_zero;
+  logic                    sinr_valid;
+  logic [2:0]              sinr_slot;
+  logic [15:0]             sinr_mant;
+  logic [7:0]              sinr_exp;
+  logic                    sinr_zero;
 
   // PRB STATE
-  logic [5:0]            slot_ready;
-  logic [5:0][9:0]       slot_exponent;
-  logic [5:0][4:0]       slot_shift;
-  logic [5:0]            slot_init;
-  logic [5:0][22:0]      slot_noise_mant;
-  logic [5:0][7:0]       slot_noise_exp;
-  logic [5:0]            slot_zero;
-  logic [5:0]            slot_saturation;
-  logic [5:0]            slot_saturation_before;
-  logic [5:0][7:0]       slot_remaining;
-  logic [5:0][2:0]       slot_stage;
-  logic [5:0]            slot_loop;          // diagonal write-back of the last task pending
-  logic [5:0]            slot_clean;         // off-diagonal write-back of the last task pending
+  logic [5:0]  slot_ready;
+  logic [5:0]  slot_init;
+  logic [5:0]  slot_zero;
+  logic [5:0]  slot_saturation;
+  logic [5:0]  slot_saturation_before;
+  logic [5:0]  slot_loop;                 // diagonal write-back of the last task pending
+  logic [5:0]  slot_clean;                // off-diagonal write-back of the last task pending
+  logic [9:0]  slot_exponent [6];
+  logic [4:0]  slot_shift [6];
+  logic [22:0] slot_noise_mant [6];
+  logic [7:0]  slot_noise_exp [6];
+  logic [7:0]  slot_remaining [6];
+  logic [2:0]  slot_stage [6];
 
   // BATCH
   logic       batch_active;
@@ -234,7 +204,7 @@ module mud_seq #(
   logic       batch_start;
   logic       release_now;
 
-  assign batch_start = !batch_active && batch_valid && cfg_enable && start_guard == 0;
+  assign batch_start = !batch_active && batch_valid && cfg_enable && start_guard == 2'd0;
 
   // ENGINE PHASE
   logic [1:0] phase;
@@ -242,19 +212,21 @@ module mud_seq #(
   logic       start_task;
   logic       task_detect;
   logic       task_ready;
+  logic       task_free;
+  logic       output_room;
   logic       clean_taken;
   logic       phase_end;
 
   // Current A phase
-  logic [2:0] current_slot;
-  logic       current_parity;
-  logic [4:0] current_round;
-  logic [9:0] current_exponent;
-  logic [4:0] current_shift;
-  logic       current_init;
+  logic [2:0]  current_slot;
+  logic        current_parity;
+  logic [4:0]  current_round;
+  logic [9:0]  current_exponent;
+  logic [4:0]  current_shift;
+  logic        current_init;
   logic [22:0] current_noise_mant;
-  logic [7:0] current_rows;
-  logic [2:0] current_pivot;
+  logic [7:0]  current_rows;
+  logic [2:0]  current_pivot;
 
   // CHANNEL ROW STAGING
   logic       h_loaded;
@@ -265,20 +237,12 @@ module mud_seq #(
   logic       h_fetch;
 
   assign task_detect = task_round >= 5'd16;
-
-  always_comb begin
-    logic space;
-    space = (out_free_words >= 10'(72 * int'(batch_count)));
-    task_ready = batch_active && !tasks_started && slot_ready[task_slot] && !slot_loop[task_slot]
-                 && !slot_clean[task_slot];
-    if (task_detect) begin
-      task_ready = task_ready && accept_detect && packer_ready
-                   && (space || task_round != 5'd16 || task_slot != 3'd0);
-    end else begin
-      task_ready = task_ready && accept_update && h_loaded && !h_reading && h_round == task_round
-                   && h_slot == task_slot;
-    end
-  end
+  assign task_free = batch_active && !tasks_started && slot_ready[task_slot] && !slot_loop[task_slot]
+                     && !slot_clean[task_slot];
+  assign output_room = out_free_words >= 10'(72 * int'(batch_count)) || task_round != 5'd16 || task_slot != 3'd0;
+  assign task_ready = task_free && (task_detect ? (accept_detect && packer_ready && output_room)
+                                                : (accept_update && h_loaded && !h_reading && h_round == task_round
+                                                   && h_slot == task_slot));
 
   assign start_clean = phase == PHASE_IDLE && clean_ready && !clean_taken;
   assign start_task = phase == PHASE_IDLE && !start_clean && task_ready;
@@ -286,8 +250,10 @@ module mud_seq #(
   // Exponent of the task: E - n, held at -512 (the outputs no longer depend on it there).
   logic signed [10:0] exponent_full;
   logic signed [9:0]  exponent_next;
+  logic [4:0]         task_read_shift;
 
-  assign exponent_full = 11'($signed(slot_exponent[task_slot])) - 11'(slot_init[task_slot] ? 5'd0 : slot_shift[task_slot]);
+  assign task_read_shift = slot_init[task_slot] ? 5'd0 : slot_shift[task_slot];
+  assign exponent_full = 11'($signed(slot_exponent[task_slot])) - 11'(task_read_shift);
   assign exponent_next = (exponent_full < -11'sd512) ? -10'sd512 : exponent_full[9:0];
 
   assign start_valid = start_task;
@@ -308,6 +274,7 @@ module mud_seq #(
   logic [7:0] term_todo;
   logic       has_low;
   logic       has_high;
+  logic       both_halves;
   logic [4:0] consumed;
   logic [5:0] read_index;
   logic [5:0] reads_total;
@@ -326,74 +293,82 @@ module mud_seq #(
   logic [7:0] beat_address;
 
   assign detect_now = start_task ? 4'd0 : detect_step;
+  assign both_halves = has_low && has_high;
 
-  always_comb begin
-    logic both;
-    both = has_low && has_high;
-    term_row = lowest8(term_todo);
-    term_first = term_todo == current_rows;
-    term_todo_next = term_todo & ~(8'd1 << term_row);
-    term_last = term_todo_next == 8'd0;
-    term_ordinal = both ? {group, term_row[2]} : {1'b0, group};
-    term_issue = phase == PHASE_DETECT && detect_step == STEP_WEIGHTS
-                 && 6'(read_index) >= 6'((int'(term_ordinal) + 1) * LANES);
-    term_pop = term_last || (both && !term_row[2] && (term_todo_next[3:0] == 4'd0));
+  // Weight terms run over the remaining layers for LANES antennas at a time; the beats of an antenna group are
+  // read into a two-deep buffer per lane (ordinal = group, or group and half when both halves are needed).
+  assign term_row = lowest8(term_todo);
+  assign term_first = term_todo == current_rows;
+  assign term_todo_next = term_todo & ~(8'd1 << term_row);
+  assign term_last = term_todo_next == 8'd0;
+  assign term_ordinal = both_halves ? {group, term_row[2]} : {1'b0, group};
+  assign term_issue = phase == PHASE_DETECT && detect_step == STEP_WEIGHTS
+                      && read_index >= 6'((int'(term_ordinal) + 1) * LANES);
+  assign term_pop = term_last || (both_halves && !term_row[2] && term_todo_next[3:0] == 4'd0);
 
-    beat_ordinal = 5'(read_index >> LANE_BITS);
-    beat_group = both ? beat_ordinal[4:1] : beat_ordinal[3:0];
-    beat_half = both ? beat_ordinal[0] : has_high;
-    beat_lane_select = 2'(read_index[LANE_BITS-1:0]);
-    beat_issue = phase == PHASE_DETECT && !h_reading && read_index < reads_total && beat_ordinal < consumed + 5'd2;
-    beat_address = {current_slot, 5'(2 * (LANES * int'(beat_group) + int'(beat_lane_select)) + int'(beat_half))};
-  end
+  assign beat_ordinal = 5'(read_index >> LANE_BITS);
+  assign beat_group = both_halves ? beat_ordinal[4:1] : beat_ordinal[3:0];
+  assign beat_half = both_halves ? beat_ordinal[0] : has_high;
+  assign beat_lane_select = 2'(read_index[LANE_BITS-1:0]);
+  assign beat_issue = phase == PHASE_DETECT && !h_reading && read_index < reads_total
+                      && beat_ordinal < consumed + 5'd2;
+  assign beat_address = {current_slot, 5'(2 * (LANES * int'(beat_group) + int'(beat_lane_select)) + int'(beat_half))};
 
   // CLEAN PHASE
-  logic [LANES-1:0][CLEAN_ENTRIES-1:0] clean_todo;
-  logic [LANES-1:0][CLEAN_ENTRIES-1:0] clean_todo_now;
-  logic [LANES-1:0][CLEAN_ENTRIES-1:0] clean_todo_next;
-  logic [LANES-1:0]                    clean_issue;
-  logic [LANES-1:0][5:0]               clean_entry;
-  logic                                clean_block;
-  logic                                clean_end;
+  logic [CLEAN_ENTRIES-1:0] clean_todo [LANES];
+  logic [CLEAN_ENTRIES-1:0] clean_todo_now [LANES];
+  logic [CLEAN_ENTRIES-1:0] clean_todo_next [LANES];
+  logic [LANES-1:0]         clean_issue;
+  logic [5:0]               clean_entry [LANES];
+  logic [5:0]               table_entry;
+  logic                     clean_end;
+  int                       clean_index;
 
   always_comb begin
+    clean_end = 1'b1;
     for (int lane = 0; lane < LANES; lane++) begin
       for (int e = 0; e < CLEAN_ENTRIES; e++) begin
-        logic [2:0] low;
-        logic [2:0] high;
-        low = CLEAN_TABLE[lane][e][5:3];
-        high = CLEAN_TABLE[lane][e][2:0];
+        table_entry = CLEAN_TABLE[6 * (CLEAN_ENTRIES * lane + e) +: 6];
         if (start_clean) begin
-          clean_todo_now[lane][e] = clean_rows[low] && clean_rows[high];
+          clean_todo_now[lane][e] = clean_rows[table_entry[5:3]] && clean_rows[table_entry[2:0]];
         end else begin
           clean_todo_now[lane][e] = clean_todo[lane][e];
         end
       end
-    end
-    clean_block = diagonal_write_soon;
-    clean_end = 1'b1;
-    for (int lane = 0; lane < LANES; lane++) begin
-      int e;
-      e = lowest_entry(clean_todo_now[lane]);
-      clean_entry[lane] = CLEAN_TABLE[lane][e];
-      clean_issue[lane] = (phase == PHASE_CLEAN || start_clean) && !clean_block && clean_todo_now[lane] != 0;
+      clean_index = lowest_entry(clean_todo_now[lane]);
+      clean_entry[lane] = CLEAN_TABLE[6 * (CLEAN_ENTRIES * lane + clean_index) +: 6];
+      clean_issue[lane] = (phase == PHASE_CLEAN || start_clean) && !diagonal_write_soon
+                          && clean_todo_now[lane] != '0;
       clean_todo_next[lane] = clean_todo_now[lane];
       if (clean_issue[lane]) begin
-        clean_todo_next[lane][e] = 1'b0;
+        clean_todo_next[lane][clean_index] = 1'b0;
       end
-      if (clean_todo_next[lane] != 0) begin
+      if (clean_todo_next[lane] != '0) begin
         clean_end = 1'b0;
       end
     end
   end
 
   // ISSUE
-  lane_op_t [LANES-1:0]  issue_op;
-  port_op_t              issue_port;
-  logic [LANES-1:0][2:0] update_row;
-  logic [3:0][2:0]       diagonal_read_row;
-  logic [3:0][2:0]       pivot_entry;
-  logic [2:0]            pivot_now;
+  // One bundle a cycle: the operations of all lanes and the P store read requests.
+  logic [LANES-1:0]   issue_valid;
+  logic [1:0]         issue_kind;
+  logic               issue_first;
+  logic               issue_last;
+  logic [LANES*3-1:0] issue_row;
+  logic [LANES*3-1:0] issue_column;
+  logic [2:0]         issue_slot;
+  logic [3:0]         issue_group;
+  logic               issue_buffer;
+  logic [3:0]         issue_port_valid;
+  logic               issue_port_column;
+  logic [11:0]        issue_port_index;
+  logic               issue_parity;
+  logic [5:0]         issue_shift;
+  logic [2:0]         update_row [LANES];
+  logic [2:0]         diagonal_read_row [4];
+  logic [2:0]         pivot_entry [4];
+  logic [2:0]         pivot_now;
 
   // Diagonal reads take rows 0, 1, 4, 5 then 2, 3, 6, 7; pivot row reads take entries 0..3 then 4..7.
   always_comb begin
@@ -408,82 +383,75 @@ module mud_seq #(
   end
 
   always_comb begin
-    issue_op = '0;
-    issue_port = '0;
+    issue_valid = '0;
+    issue_kind = KIND_U;
+    issue_first = 1'b0;
+    issue_last = 1'b0;
+    issue_row = '0;
+    issue_column = '0;
+    issue_slot = clean_slot;
+    issue_group = group;
+    issue_buffer = term_ordinal[0];
+    issue_port_valid = '0;
+    issue_port_column = 1'b0;
+    issue_port_index = '0;
+    issue_parity = start_task ? next_parity : current_parity;
+    issue_shift = 6'd4;
     read_valid = '0;
     read_row = '0;
     read_column = '0;
-    read_slot = current_slot;
-    read_shift = current_shift;
-    read_init = current_init;
-    read_init_value = current_noise_mant;
-    issue_port.parity = current_parity;
-    issue_port.shift = 6'd4;
+    read_slot = start_task ? task_slot : current_slot;
+    read_shift = start_task ? task_read_shift : current_shift;
+    read_init = start_task ? slot_init[task_slot] : current_init;
+    read_init_value = start_task ? slot_noise_mant[task_slot] : current_noise_mant;
     phase_end = 1'b0;
-
-    if (start_task) begin
-      read_slot = task_slot;
-      read_shift = slot_init[task_slot] ? 5'd0 : slot_shift[task_slot];
-      read_init = slot_init[task_slot];
-      read_init_value = slot_noise_mant[task_slot];
-      issue_port.parity = next_parity;
-    end
 
     if ((start_task && !task_detect) || phase == PHASE_UPDATE) begin
       for (int lane = 0; lane < LANES; lane++) begin
         read_valid[lane] = 1'b1;
-        read_row[lane] = update_row[lane];
-        read_column[lane] = update_step[2:0];
-        issue_op[lane].valid = 1'b1;
-        issue_op[lane].kind = KIND_U;
-        issue_op[lane].first = update_step[2:0] == 3'd0;
-        issue_op[lane].last = update_step[2:0] == 3'd7;
-        issue_op[lane].row = update_row[lane];
-        issue_op[lane].column = update_step[2:0];
-        issue_port.valid[lane] = update_row[lane] == update_step[2:0];
-        issue_port.index[lane] = update_row[lane];
+        read_row[3 * lane +: 3] = update_row[lane];
+        read_column[3 * lane +: 3] = update_step[2:0];
+        issue_row[3 * lane +: 3] = update_row[lane];
+        issue_column[3 * lane +: 3] = update_step[2:0];
+        issue_port_valid[lane] = update_row[lane] == update_step[2:0];
+        issue_port_index[3 * lane +: 3] = update_row[lane];
       end
+      issue_valid = '1;
+      issue_first = update_step[2:0] == 3'd0;
+      issue_last = update_step[2:0] == 3'd7;
       phase_end = update_step == 6'(A_CYCLES - 1);
     end
 
     if ((start_task && task_detect) || phase == PHASE_DETECT) begin
-      case (detect_now)
-        4'd0, 4'd1: begin
-          for (int port = 0; port < 4; port++) begin
-            read_valid[port] = 1'b1;
-            read_row[port] = diagonal_read_row[port];
-            read_column[port] = diagonal_read_row[port];
-            issue_port.valid[port] = 1'b1;
-            issue_port.index[port] = diagonal_read_row[port];
-          end
+      if (detect_now == 4'd0 || detect_now == 4'd1) begin
+        for (int port = 0; port < 4; port++) begin
+          read_valid[port] = 1'b1;
+          read_row[3 * port +: 3] = diagonal_read_row[port];
+          read_column[3 * port +: 3] = diagonal_read_row[port];
+          issue_port_index[3 * port +: 3] = diagonal_read_row[port];
         end
-        STEP_PIVOT, STEP_PIVOT + 4'd1: begin
-          for (int port = 0; port < 4; port++) begin
-            read_valid[port] = 1'b1;
-            read_row[port] = (pivot_entry[port] < pivot_now) ? pivot_entry[port] : pivot_now;
-            read_column[port] = (pivot_entry[port] < pivot_now) ? pivot_now : pivot_entry[port];
-            issue_port.valid[port] = 1'b1;
-            issue_port.column = 1'b1;
-            issue_port.index[port] = pivot_entry[port];
-          end
+        issue_port_valid = '1;
+      end
+      if (detect_now == STEP_PIVOT || detect_now == STEP_PIVOT + 4'd1) begin
+        for (int port = 0; port < 4; port++) begin
+          read_valid[port] = 1'b1;
+          read_row[3 * port +: 3] = (pivot_entry[port] < pivot_now) ? pivot_entry[port] : pivot_now;
+          read_column[3 * port +: 3] = (pivot_entry[port] < pivot_now) ? pivot_now : pivot_entry[port];
+          issue_port_index[3 * port +: 3] = pivot_entry[port];
         end
-        STEP_WEIGHTS: begin
-          if (term_issue) begin
-            for (int lane = 0; lane < LANES; lane++) begin
-              issue_op[lane].valid = 1'b1;
-              issue_op[lane].kind = KIND_W;
-              issue_op[lane].first = term_first;
-              issue_op[lane].last = term_last;
-              issue_op[lane].row = term_row;
-              issue_op[lane].antenna = 4'(LANES * int'(group) + lane);
-              issue_op[lane].buffer = term_ordinal[0];
-            end
-            phase_end = term_last && group == 4'(GROUPS - 1);
-          end
+        issue_port_valid = '1;
+        issue_port_column = 1'b1;
+      end
+      if (term_issue) begin
+        issue_valid = '1;
+        issue_kind = KIND_W;
+        issue_first = term_first;
+        issue_last = term_last;
+        for (int lane = 0; lane < LANES; lane++) begin
+          issue_row[3 * lane +: 3] = term_row;
         end
-        default: begin
-        end
-      endcase
+        phase_end = term_last && group == 4'(GROUPS - 1);
+      end
     end
 
     if (start_clean || phase == PHASE_CLEAN) begin
@@ -491,29 +459,31 @@ module mud_seq #(
       read_shift = clean_read_shift;
       read_init = clean_read_init;
       read_init_value = '0;
-      issue_port.shift = clean_shift;
+      issue_kind = KIND_C;
+      issue_first = 1'b1;
+      issue_last = 1'b1;
+      issue_shift = clean_shift;
       for (int lane = 0; lane < LANES; lane++) begin
-        if (clean_issue[lane]) begin
-          read_valid[lane] = 1'b1;
-          read_row[lane] = clean_entry[lane][5:3];
-          read_column[lane] = clean_entry[lane][2:0];
-          issue_op[lane].valid = 1'b1;
-          issue_op[lane].kind = KIND_C;
-          issue_op[lane].first = 1'b1;
-          issue_op[lane].last = 1'b1;
-          issue_op[lane].row = clean_entry[lane][5:3];
-          issue_op[lane].column = clean_entry[lane][2:0];
-          issue_op[lane].slot = clean_slot;
-        end
+        read_valid[lane] = clean_issue[lane];
+        read_row[3 * lane +: 3] = clean_entry[lane][5:3];
+        read_column[3 * lane +: 3] = clean_entry[lane][2:0];
+        issue_row[3 * lane +: 3] = clean_entry[lane][5:3];
+        issue_column[3 * lane +: 3] = clean_entry[lane][2:0];
       end
+      issue_valid = clean_issue;
       phase_end = clean_end;
     end
   end
 
   // PHASE CONTROL
-  logic [READ_LATENCY-1:0]          clean_done_delay;
-  logic [WRITE_DELAY-1:0]           clean_write_delay;
-  logic [WRITE_DELAY-1:0][2:0]      clean_write_slot;
+  logic [READ_LATENCY-1:0] clean_done_delay;
+  logic [WRITE_DELAY-1:0]  clean_write_delay;
+  logic [2:0]              clean_write_slot [WRITE_DELAY];
+  logic                    update_phase;
+  logic                    clean_phase;
+
+  assign update_phase = (start_task && !task_detect) || phase == PHASE_UPDATE;
+  assign clean_phase = start_clean || phase == PHASE_CLEAN;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -525,9 +495,11 @@ module mud_seq #(
       clean_write_delay <= '0;
       h_hold <= '0;
     end else begin
-      clean_done_delay <= {clean_done_delay[READ_LATENCY-2:0], 1'b0};
-      clean_write_delay <= {clean_write_delay[WRITE_DELAY-2:0], 1'b0};
-      if (h_hold != 0) begin
+      clean_done_delay <= {clean_done_delay[READ_LATENCY-2:0], phase_end && clean_phase};
+      clean_write_delay <= {clean_write_delay[WRITE_DELAY-2:0], phase_end && clean_phase};
+      if (phase_end && update_phase) begin
+        h_hold <= 3'd5;
+      end else if (h_hold != 3'd0) begin
         h_hold <= h_hold - 3'd1;
       end
       if (start_task) begin
@@ -547,13 +519,6 @@ module mud_seq #(
       end
       if (phase_end) begin
         phase <= PHASE_IDLE;
-        if ((start_task && !task_detect) || phase == PHASE_UPDATE) begin
-          h_hold <= 3'd5;
-        end
-        if (start_clean || phase == PHASE_CLEAN) begin
-          clean_done_delay <= {clean_done_delay[READ_LATENCY-2:0], 1'b1};
-          clean_write_delay <= {clean_write_delay[WRITE_DELAY-2:0], 1'b1};
-        end
       end
       if (clean_done) begin
         clean_taken <= 1'b0;
@@ -564,29 +529,29 @@ module mud_seq #(
   assign clean_done = clean_done_delay[READ_LATENCY-1];
 
   always_ff @(posedge clk) begin
-    clean_write_slot <= {clean_write_slot[WRITE_DELAY-2:0], clean_slot};
-    if (start_clean) begin
-      clean_todo <= clean_todo_next;
-    end else if (phase == PHASE_CLEAN) begin
-      clean_todo <= clean_todo_next;
+    clean_write_slot[0] <= clean_slot;
+    for (int stage = 1; stage < WRITE_DELAY; stage++) begin
+      clean_write_slot[stage] <= clean_write_slot[stage - 1];
+    end
+    if (clean_phase) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        clean_todo[lane] <= clean_todo_next[lane];
+      end
     end
   end
 
   // Weight terms and channel beats
   always_ff @(posedge clk) begin
-    if (start_task && task_detect) begin
-      current_rows <= slot_remaining[task_slot];
-      term_todo <= slot_remaining[task_slot];
-      has_low <= slot_remaining[task_slot][3:0] != 0;
-      has_high <= slot_remaining[task_slot][7:4] != 0;
-      reads_total <= (slot_remaining[task_slot][3:0] != 0 && slot_remaining[task_slot][7:4] != 0) ? 6'd32 : 6'd16;
+    if (start_task) begin
+      current_rows <= start_rows;
+      term_todo <= start_rows;
+      has_low <= start_rows[3:0] != 4'd0;
+      has_high <= start_rows[7:4] != 4'd0;
+      reads_total <= (start_rows[3:0] != 4'd0 && start_rows[7:4] != 4'd0) ? 6'd32 : 6'd16;
       group <= '0;
       consumed <= '0;
       read_index <= '0;
     end else begin
-      if (start_task) begin
-        current_rows <= 8'hff;
-      end
       if (beat_issue) begin
         read_index <= read_index + 6'd1;
       end
@@ -610,7 +575,7 @@ module mud_seq #(
       current_parity <= next_parity;
       current_round <= task_round;
       current_exponent <= exponent_next;
-      current_shift <= slot_init[task_slot] ? 5'd0 : slot_shift[task_slot];
+      current_shift <= task_read_shift;
       current_init <= slot_init[task_slot];
       current_noise_mant <= slot_noise_mant[task_slot];
     end
@@ -621,71 +586,65 @@ module mud_seq #(
 
   // CHANNEL READS
   // One channel bank read a cycle: the weight beats during a detection phase, otherwise the next update's row.
-  typedef struct packed {
-    logic             valid;
-    logic             weight;        // 0: update row, 1: weight beat
-    logic             half;
-    logic [1:0]       lane;
-    logic             slot;
-  } beat_op_t;
+  // The bank read port is registered, so a beat lands three cycles after the decision.
+  logic             chan_read;
+  logic [7:0]       chan_address;
+  logic             chan_weight;
+  logic             chan_half;
+  logic [2:0]       beat_valid;
+  logic [2:0]       beat_weight;
+  logic [2:0]       beat_slot;
+  logic [2:0]       beat_half_pipe;
+  logic [LANE_BITS-1:0] beat_lane [3];
+  logic [127:0]     beat_buffer [LANES][2];
 
-  beat_op_t [2:0] beat_pipe;
-  beat_op_t       beat_now;
-  logic           chan_read;
-  logic [7:0]     chan_address;
-
-  assign h_fetch = batch_active && !tasks_started && !task_detect && !h_reading && h_hold == 0
-                   && phase != PHASE_UPDATE && !(start_task && !task_detect) && !beat_issue
+  assign h_fetch = batch_active && !tasks_started && !task_detect && !h_reading && h_hold == 3'd0
+                   && phase != PHASE_UPDATE && !update_phase && !beat_issue
                    && !(h_loaded && h_round == task_round && h_slot == task_slot);
 
   always_comb begin
-    beat_now = '0;
-    chan_read = 1'b0;
-    chan_address = '0;
+    chan_read = beat_issue || h_reading || h_fetch;
+    chan_weight = beat_issue;
+    chan_half = !beat_issue && h_reading;
     if (beat_issue) begin
-      chan_read = 1'b1;
       chan_address = beat_address;
-      beat_now.valid = 1'b1;
-      beat_now.weight = 1'b1;
-      beat_now.lane = beat_lane_select;
-      beat_now.slot = beat_ordinal[0];
     end else if (h_reading) begin
-      chan_read = 1'b1;
       chan_address = {h_slot, h_round[3:0], 1'b1};
-      beat_now.valid = 1'b1;
-      beat_now.half = 1'b1;
-    end else if (h_fetch) begin
-      chan_read = 1'b1;
+    end else begin
       chan_address = {task_slot, task_round[3:0], 1'b0};
-      beat_now.valid = 1'b1;
     end
   end
 
-  logic [LANES-1:0][1:0][127:0] beat_queue;
-
-  // The bank read port is registered, so a beat lands three cycles after the decision.
   always_ff @(posedge clk) begin
     if (reset) begin
-      beat_pipe <= '0;
+      beat_valid <= '0;
       chan_rd_en <= 1'b0;
     end else begin
-      beat_pipe <= {beat_pipe[1:0], beat_now};
+      beat_valid <= {beat_valid[1:0], chan_read};
       chan_rd_en <= chan_read;
     end
   end
 
   always_ff @(posedge clk) begin
+    beat_weight <= {beat_weight[1:0], chan_weight};
+    beat_half_pipe <= {beat_half_pipe[1:0], chan_half};
+    beat_slot <= {beat_slot[1:0], beat_ordinal[0]};
+    beat_lane[0] <= beat_lane_select[LANE_BITS-1:0];
+    beat_lane[1] <= beat_lane[0];
+    beat_lane[2] <= beat_lane[1];
     if (chan_read) begin
       chan_rd_addr <= chan_address;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (beat_pipe[2].valid) begin
-      if (beat_pipe[2].weight) begin
-        beat_queue[beat_pipe[2].lane][beat_pipe[2].slot] <= chan_rd_data;
+    if (beat_valid[2]) begin
+      if (beat_weight[2]) begin
+        beat_buffer[beat_lane[2]][beat_slot[2]] <= chan_rd_data;
+      end else if (beat_half_pipe[2]) begin
+        h_beat[255:128] <= chan_rd_data;
       end else begin
-        h_beat[beat_pipe[2].half] <= chan_rd_data;
+        h_beat[127:0] <= chan_rd_data;
       end
     end
   end
@@ -713,46 +672,84 @@ module mud_seq #(
 
   // OPERAND PIPELINE
   // Lane operands meet the P store data READ_LATENCY cycles after issue.
-  lane_op_t [READ_LATENCY-1:0][LANES-1:0] op_pipe;
-  port_op_t [READ_LATENCY-1:0]            port_pipe;
+  logic [LANES-1:0]   pipe_valid [READ_LATENCY];
+  logic [1:0]         pipe_kind [READ_LATENCY];
+  logic               pipe_first [READ_LATENCY];
+  logic               pipe_last [READ_LATENCY];
+  logic [LANES*3-1:0] pipe_row [READ_LATENCY];
+  logic [LANES*3-1:0] pipe_column [READ_LATENCY];
+  logic [2:0]         pipe_slot [READ_LATENCY];
+  logic [3:0]         pipe_group [READ_LATENCY];
+  logic               pipe_buffer [READ_LATENCY];
+  logic [3:0]         pipe_port_valid [READ_LATENCY];
+  logic               pipe_port_column [READ_LATENCY];
+  logic [11:0]        pipe_port_index [READ_LATENCY];
+  logic               pipe_parity [READ_LATENCY];
+  logic [5:0]         pipe_shift [READ_LATENCY];
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      op_pipe <= '0;
-      port_pipe <= '0;
+      for (int stage = 0; stage < READ_LATENCY; stage++) begin
+        pipe_valid[stage] <= '0;
+        pipe_port_valid[stage] <= '0;
+      end
     end else begin
-      op_pipe <= {op_pipe[READ_LATENCY-2:0], issue_op};
-      port_pipe <= {port_pipe[READ_LATENCY-2:0], issue_port};
+      pipe_valid[0] <= issue_valid;
+      pipe_port_valid[0] <= issue_port_valid;
+      for (int stage = 1; stage < READ_LATENCY; stage++) begin
+        pipe_valid[stage] <= pipe_valid[stage - 1];
+        pipe_port_valid[stage] <= pipe_port_valid[stage - 1];
+      end
     end
   end
 
-  lane_op_t [LANES-1:0] lane_op;
-  port_op_t             lane_port;
+  always_ff @(posedge clk) begin
+    pipe_kind[0] <= issue_kind;
+    pipe_first[0] <= issue_first;
+    pipe_last[0] <= issue_last;
+    pipe_row[0] <= issue_row;
+    pipe_column[0] <= issue_column;
+    pipe_slot[0] <= issue_slot;
+    pipe_group[0] <= issue_group;
+    pipe_buffer[0] <= issue_buffer;
+    pipe_port_column[0] <= issue_port_column;
+    pipe_port_index[0] <= issue_port_index;
+    pipe_parity[0] <= issue_parity;
+    pipe_shift[0] <= issue_shift;
+    for (int stage = 1; stage < READ_LATENCY; stage++) begin
+      pipe_kind[stage] <= pipe_kind[stage - 1];
+      pipe_first[stage] <= pipe_first[stage - 1];
+      pipe_last[stage] <= pipe_last[stage - 1];
+      pipe_row[stage] <= pipe_row[stage - 1];
+      pipe_column[stage] <= pipe_column[stage - 1];
+      pipe_slot[stage] <= pipe_slot[stage - 1];
+      pipe_group[stage] <= pipe_group[stage - 1];
+      pipe_buffer[stage] <= pipe_buffer[stage - 1];
+      pipe_port_column[stage] <= pipe_port_column[stage - 1];
+      pipe_port_index[stage] <= pipe_port_index[stage - 1];
+      pipe_parity[stage] <= pipe_parity[stage - 1];
+      pipe_shift[stage] <= pipe_shift[stage - 1];
+    end
+  end
 
-  assign lane_op = op_pipe[READ_LATENCY-1];
-  assign lane_port = port_pipe[READ_LATENCY-1];
+  localparam int LAST = READ_LATENCY - 1;
 
   // LANES
-  logic [LANES-1:0]                 lane_in_valid;
-  logic [LANES-1:0]                 lane_in_first;
-  logic [LANES-1:0]                 lane_in_last;
-  logic [LANES-1:0]                 lane_in_load;
-  logic [LANES-1:0]                 lane_in_subtract;
-  logic [LANES-1:0][5:0]            lane_in_shift;
-  logic [LANES-1:0][23:0]           lane_in_a_re;
-  logic [LANES-1:0][23:0]           lane_in_a_im;
-  logic [LANES-1:0][23:0]           lane_in_b_re;
-  logic [LANES-1:0][23:0]           lane_in_b_im;
-  logic [LANES-1:0][23:0]           lane_in_addend_re;
-  logic [LANES-1:0][23:0]           lane_in_addend_im;
-  logic [LANES-1:0][TAG_WIDTH-1:0]  lane_in_tag;
-  logic [LANES-1:0]                 lane_out_valid;
-  logic [LANES-1:0][39:0]           lane_out_acc_re;
-  logic [LANES-1:0][39:0]           lane_out_acc_im;
-  logic [LANES-1:0][23:0]           lane_out_round_re;
-  logic [LANES-1:0][23:0]           lane_out_round_im;
-  logic [LANES-1:0]                 lane_out_saturated;
-  logic [LANES-1:0][TAG_WIDTH-1:0]  lane_out_tag;
+  logic [23:0]          lane_in_a_re [LANES];
+  logic [23:0]          lane_in_a_im [LANES];
+  logic [23:0]          lane_in_b_re [LANES];
+  logic [23:0]          lane_in_b_im [LANES];
+  logic [TAG_WIDTH-1:0] lane_in_tag [LANES];
+  logic [LANES-1:0]     lane_out_valid;
+  logic [39:0]          lane_out_acc_re [LANES];
+  logic [39:0]          lane_out_acc_im [LANES];
+  logic [23:0]          lane_out_round_re [LANES];
+  logic [23:0]          lane_out_round_im [LANES];
+  logic [LANES-1:0]     lane_out_saturated;
+  logic [TAG_WIDTH-1:0] lane_out_tag [LANES];
+  logic [2:0]           lane_row [LANES];
+  logic [2:0]           lane_column [LANES];
+  logic [127:0]         lane_beat [LANES];
 
   function automatic logic [23:0] layer_re(logic [127:0] beat, logic [1:0] layer);
     return 24'($signed(beat[32 * layer +: 16]));
@@ -764,35 +761,35 @@ module mud_seq #(
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      lane_in_valid[lane] = lane_op[lane].valid;
-      lane_in_first[lane] = lane_op[lane].first;
-      lane_in_last[lane] = lane_op[lane].last;
-      lane_in_load[lane] = lane_op[lane].kind == KIND_C;
-      lane_in_subtract[lane] = lane_op[lane].kind == KIND_C;
-      lane_in_shift[lane] = lane_port.shift;
-      lane_in_addend_re[lane] = read_re[lane];
-      lane_in_addend_im[lane] = read_im[lane];
-      case (lane_op[lane].kind)
+      lane_row[lane] = pipe_row[LAST][3 * lane +: 3];
+      lane_column[lane] = pipe_column[LAST][3 * lane +: 3];
+      lane_beat[lane] = beat_buffer[lane][pipe_buffer[LAST]];
+    end
+  end
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      case (pipe_kind[LAST])
         KIND_W: begin
           lane_in_a_re[lane] = row_re;
           lane_in_a_im[lane] = row_im;
-          lane_in_b_re[lane] = layer_re(beat_queue[lane][lane_op[lane].buffer], lane_op[lane].row[1:0]);
-          lane_in_b_im[lane] = layer_im(beat_queue[lane][lane_op[lane].buffer], lane_op[lane].row[1:0]);
-          lane_in_tag[lane] = {KIND_W, 5'd0, lane_op[lane].antenna};
+          lane_in_b_re[lane] = layer_re(lane_beat[lane], lane_row[lane][1:0]);
+          lane_in_b_im[lane] = layer_im(lane_beat[lane], lane_row[lane][1:0]);
+          lane_in_tag[lane] = {KIND_W, 5'd0, 4'(LANES * int'(pipe_group[LAST]) + lane)};
         end
         KIND_C: begin
-          lane_in_a_re[lane] = clean_a_re[lane_op[lane].row];
-          lane_in_a_im[lane] = clean_a_im[lane_op[lane].row];
-          lane_in_b_re[lane] = clean_b_re[lane_op[lane].column];
-          lane_in_b_im[lane] = clean_b_im[lane_op[lane].column];
-          lane_in_tag[lane] = {KIND_C, lane_op[lane].slot, lane_op[lane].row, lane_op[lane].column};
+          lane_in_a_re[lane] = clean_a_re[24 * lane_row[lane] +: 24];
+          lane_in_a_im[lane] = clean_a_im[24 * lane_row[lane] +: 24];
+          lane_in_b_re[lane] = clean_b_re[24 * lane_column[lane] +: 24];
+          lane_in_b_im[lane] = clean_b_im[24 * lane_column[lane] +: 24];
+          lane_in_tag[lane] = {KIND_C, pipe_slot[LAST], lane_row[lane], lane_column[lane]};
         end
         default: begin
-          lane_in_a_re[lane] = read_re[lane];
-          lane_in_a_im[lane] = read_im[lane];
-          lane_in_b_re[lane] = layer_re(h_beat[lane_op[lane].column[2]], lane_op[lane].column[1:0]);
-          lane_in_b_im[lane] = layer_im(h_beat[lane_op[lane].column[2]], lane_op[lane].column[1:0]);
-          lane_in_tag[lane] = {KIND_U, 6'd0, lane_op[lane].row};
+          lane_in_a_re[lane] = read_re[24 * lane +: 24];
+          lane_in_a_im[lane] = read_im[24 * lane +: 24];
+          lane_in_b_re[lane] = layer_re(h_beat[128 * lane_column[lane][2] +: 128], lane_column[lane][1:0]);
+          lane_in_b_im[lane] = layer_im(h_beat[128 * lane_column[lane][2] +: 128], lane_column[lane][1:0]);
+          lane_in_tag[lane] = {KIND_U, 6'd0, lane_row[lane]};
         end
       endcase
     end
@@ -804,18 +801,18 @@ module mud_seq #(
     ) u_lane (
       .clk           (clk),
       .reset         (reset),
-      .in_valid      (lane_in_valid[lane]),
-      .in_first      (lane_in_first[lane]),
-      .in_last       (lane_in_last[lane]),
-      .in_load       (lane_in_load[lane]),
-      .in_subtract   (lane_in_subtract[lane]),
-      .in_shift      (lane_in_shift[lane]),
+      .in_valid      (pipe_valid[LAST][lane]),
+      .in_first      (pipe_first[LAST]),
+      .in_last       (pipe_last[LAST]),
+      .in_load       (pipe_kind[LAST] == KIND_C),
+      .in_subtract   (pipe_kind[LAST] == KIND_C),
+      .in_shift      (pipe_shift[LAST]),
       .in_a_re       (lane_in_a_re[lane]),
       .in_a_im       (lane_in_a_im[lane]),
       .in_b_re       (lane_in_b_re[lane]),
       .in_b_im       (lane_in_b_im[lane]),
-      .in_addend_re  (lane_in_addend_re[lane]),
-      .in_addend_im  (lane_in_addend_im[lane]),
+      .in_addend_re  (read_re[24 * lane +: 24]),
+      .in_addend_im  (read_im[24 * lane +: 24]),
       .in_tag        (lane_in_tag[lane]),
       .out_valid     (lane_out_valid[lane]),
       .out_acc_re    (lane_out_acc_re[lane]),
@@ -828,20 +825,20 @@ module mud_seq #(
   end
 
   // LANE RESULTS
-  logic [LANES-1:0] lane_clean_write;
-  logic [LANES-1:0] lane_weight;
+  logic [LANES-1:0]    lane_clean_write;
+  logic [LANES*40-1:0] u_re;
+  logic [LANES*40-1:0] u_im;
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       lane_clean_write[lane] = lane_out_valid[lane] && lane_out_tag[lane][10:9] == KIND_C;
-      lane_weight[lane] = lane_out_valid[lane] && lane_out_tag[lane][10:9] == KIND_W;
-      u_row[lane] = lane_out_tag[lane][2:0];
-      u_re[lane] = lane_out_acc_re[lane];
-      u_im[lane] = lane_out_acc_im[lane];
-      wacc_valid[lane] = lane_weight[lane];
+      wacc_valid[lane] = lane_out_valid[lane] && lane_out_tag[lane][10:9] == KIND_W;
       wacc_antenna[4 * lane +: 4] = lane_out_tag[lane][3:0];
       wacc_re[40 * lane +: 40] = lane_out_acc_re[lane];
       wacc_im[40 * lane +: 40] = lane_out_acc_im[lane];
+      u_row[3 * lane +: 3] = lane_out_tag[lane][2:0];
+      u_re[40 * lane +: 40] = lane_out_acc_re[lane];
+      u_im[40 * lane +: 40] = lane_out_acc_im[lane];
     end
   end
 
@@ -856,21 +853,19 @@ module mud_seq #(
     write_re = '0;
     write_im = '0;
     if (diagonal_valid) begin
-      for (int port = 0; port < 4; port++) begin
-        write_valid[port] = diagonal_enable[port];
-        write_slot[port] = diagonal_slot;
-        write_row[port] = diagonal_row[port];
-        write_column[port] = diagonal_row[port];
-        write_re[port] = diagonal_value[port];
-      end
+      write_valid = diagonal_enable;
+      write_slot = {4{diagonal_slot}};
+      write_row = diagonal_row;
+      write_column = diagonal_row;
+      write_re = diagonal_value;
     end else begin
       for (int lane = 0; lane < LANES; lane++) begin
         write_valid[lane] = lane_clean_write[lane];
-        write_slot[lane] = lane_out_tag[lane][8:6];
-        write_row[lane] = lane_out_tag[lane][5:3];
-        write_column[lane] = lane_out_tag[lane][2:0];
-        write_re[lane] = lane_out_round_re[lane];
-        write_im[lane] = lane_out_round_im[lane];
+        write_slot[3 * lane +: 3] = lane_out_tag[lane][8:6];
+        write_row[3 * lane +: 3] = lane_out_tag[lane][5:3];
+        write_column[3 * lane +: 3] = lane_out_tag[lane][2:0];
+        write_re[24 * lane +: 24] = lane_out_round_re[lane];
+        write_im[24 * lane +: 24] = lane_out_round_im[lane];
       end
     end
   end
@@ -924,7 +919,7 @@ module mud_seq #(
     .start_slot          (task_slot),
     .start_exponent      (start_exponent),
     .start_rows          (start_rows),
-    .start_read_shift    (slot_init[task_slot] ? 5'd0 : slot_shift[task_slot]),
+    .start_read_shift    (task_read_shift),
     .start_read_init     (slot_init[task_slot]),
     .start_noise_mant    (slot_noise_mant[task_slot]),
     .start_noise_exp     (slot_noise_exp[task_slot]),
@@ -933,16 +928,16 @@ module mud_seq #(
     .u_row               (u_row),
     .u_re                (u_re),
     .u_im                (u_im),
-    .port_valid          (lane_port.valid),
-    .port_column         (lane_port.column),
-    .port_index          (lane_port.index),
-    .port_parity         (lane_port.parity),
+    .port_valid          (pipe_port_valid[LAST]),
+    .port_column         (pipe_port_column[LAST]),
+    .port_index          (pipe_port_index[LAST]),
+    .port_parity         (pipe_parity[LAST]),
     .port_re             (read_re),
     .port_im             (read_im),
     .pivot_valid         (pivot_valid),
     .pivot_layer         (pivot_layer),
-    .row_parity          (lane_port.parity),
-    .row_select          (lane_op[0].row),
+    .row_parity          (pipe_parity[LAST]),
+    .row_select          (lane_row[0]),
     .row_re              (row_re),
     .row_im              (row_im),
     .clean_ready         (clean_ready),
@@ -993,7 +988,7 @@ module mud_seq #(
       slot_loop <= '0;
       slot_clean <= '0;
     end else begin
-      if (start_guard != 0) begin
+      if (start_guard != 2'd0) begin
         start_guard <= start_guard - 2'd1;
       end
       if (batch_start) begin
@@ -1029,10 +1024,11 @@ module mud_seq #(
       if (clean_write_delay[WRITE_DELAY-1]) begin
         slot_clean[clean_write_slot[WRITE_DELAY-1]] <= 1'b0;
       end
-      if (batch_active && tasks_started && phase != PHASE_DETECT && release_wait == 0 && !start_task) begin
+      // The bank is released once the last detection phase has read its last beat.
+      if (batch_active && tasks_started && phase != PHASE_DETECT && release_wait == 2'd0) begin
         release_wait <= 2'd3;
       end
-      if (release_wait != 0) begin
+      if (release_wait != 2'd0) begin
         release_wait <= release_wait - 2'd1;
       end
       if (release_now) begin
@@ -1055,7 +1051,6 @@ module mud_seq #(
       slot_noise_mant[sigma_done_slot] <= sigma_inverse_mant;
       slot_noise_exp[sigma_done_slot] <= inverse_exp;
       slot_exponent[sigma_done_slot] <= 10'(inverse_exp) + 10'sd20;
-      slot_shift[sigma_done_slot] <= '0;
       slot_init[sigma_done_slot] <= 1'b1;
       slot_remaining[sigma_done_slot] <= 8'hff;
     end
@@ -1067,7 +1062,9 @@ module mud_seq #(
         slot_stage[task_slot] <= 3'(task_round - 5'd16);
       end
     end
-    if (done_valid) begin
+    if (sigma_done) begin
+      slot_shift[sigma_done_slot] <= '0;
+    end else if (done_valid) begin
       slot_shift[done_slot] <= done_shift;
     end
     if (pivot_valid) begin
@@ -1076,15 +1073,19 @@ module mud_seq #(
   end
 
   // Sticky flags of the PRB
+  logic [5:0] lane_saturated;
+
+  always_comb begin
+    lane_saturated = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (lane_clean_write[lane] && lane_out_saturated[lane]) begin
+        lane_saturated[lane_out_tag[lane][8:6]] = 1'b1;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int slot = 0; slot < 6; slot++) begin
-      logic lane_saturated;
-      lane_saturated = 1'b0;
-      for (int lane = 0; lane < LANES; lane++) begin
-        if (lane_clean_write[lane] && lane_out_saturated[lane] && lane_out_tag[lane][8:6] == 3'(slot)) begin
-          lane_saturated = 1'b1;
-        end
-      end
       if (sigma_done && sigma_done_slot == 3'(slot)) begin
         slot_zero[slot] <= sigma_zero;
         slot_saturation[slot] <= 1'b0;
@@ -1092,7 +1093,7 @@ module mud_seq #(
         if (done_valid && done_slot == 3'(slot)) begin
           slot_zero[slot] <= slot_zero[slot] || done_zero;
         end
-        if ((done_valid && done_slot == 3'(slot) && done_saturation) || lane_saturated) begin
+        if ((done_valid && done_slot == 3'(slot) && done_saturation) || lane_saturated[slot]) begin
           slot_saturation[slot] <= 1'b1;
         end
       end
@@ -1118,37 +1119,47 @@ module mud_seq #(
   assign zero_divisor_event = sinr_valid && slot_stage[sinr_slot] == 3'd7 && (slot_zero[sinr_slot] || sinr_zero);
   assign saturation_event = sinr_valid && slot_stage[sinr_slot] == 3'd7 && slot_saturation[sinr_slot];
 
-  assign core_busy = batch_active || phase != PHASE_IDLE || slot_loop != 0 || slot_clean != 0;
+  assign core_busy = batch_active || phase != PHASE_IDLE || slot_loop != 6'd0 || slot_clean != 6'd0;
 
   // CHECKS
-  // Loop time from the first P read of a task to its last diagonal write, by context.
-  logic [1:0][6:0] loop_age;
-  logic [5:0][4:0] clean_in_flight;
+  // Loop time from the first P read of a task to its last diagonal write, by context, and off-diagonal writes in
+  // flight by slot.
+  logic [6:0] loop_age [2];
+  logic [4:0] clean_in_flight [6];
+  logic [4:0] in_flight_next [6];
+
+  always_comb begin
+    for (int slot = 0; slot < 6; slot++) begin
+      in_flight_next[slot] = clean_in_flight[slot];
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (issue_valid[lane] && issue_kind == KIND_C && clean_slot == 3'(slot)) begin
+          in_flight_next[slot] = in_flight_next[slot] + 5'd1;
+        end
+        if (lane_clean_write[lane] && lane_out_tag[lane][8:6] == 3'(slot)) begin
+          in_flight_next[slot] = in_flight_next[slot] - 5'd1;
+        end
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      loop_age <= '0;
-      clean_in_flight <= '0;
+      for (int b = 0; b < 2; b++) begin
+        loop_age[b] <= '0;
+      end
+      for (int slot = 0; slot < 6; slot++) begin
+        clean_in_flight[slot] <= '0;
+      end
     end else begin
       for (int b = 0; b < 2; b++) begin
         if (start_task && next_parity == 1'(b)) begin
           loop_age[b] <= 7'd1;
-        end else if (loop_age[b] != '1) begin
+        end else if (loop_age[b] != 7'h7f) begin
           loop_age[b] <= loop_age[b] + 7'd1;
         end
       end
       for (int slot = 0; slot < 6; slot++) begin
-        logic [4:0] count;
-        count = clean_in_flight[slot];
-        for (int lane = 0; lane < LANES; lane++) begin
-          if (issue_op[lane].valid && issue_op[lane].kind == KIND_C && issue_op[lane].slot == 3'(slot)) begin
-            count = count + 5'd1;
-          end
-          if (lane_clean_write[lane] && lane_out_tag[lane][8:6] == 3'(slot)) begin
-            count = count - 5'd1;
-          end
-        end
-        clean_in_flight[slot] <= count;
+        clean_in_flight[slot] <= in_flight_next[slot];
       end
     end
   end
@@ -1161,14 +1172,14 @@ module mud_seq #(
                       loop_age[diagonal_parity]);
       end
       if (start_task) begin
-        assert (!slot_loop[task_slot] && !slot_clean[task_slot] && clean_in_flight[task_slot] == 0)
+        assert (!slot_loop[task_slot] && !slot_clean[task_slot] && clean_in_flight[task_slot] == 5'd0)
           else $error("seq: task of slot %0d started before the previous task's writes", task_slot);
       end
-      if ((phase == PHASE_UPDATE || phase == PHASE_DETECT) && read_valid != 0) begin
-        assert (clean_in_flight[current_slot] == 0 && !(diagonal_valid && diagonal_slot == current_slot))
+      if ((phase == PHASE_UPDATE || phase == PHASE_DETECT) && read_valid != 4'd0) begin
+        assert (clean_in_flight[current_slot] == 5'd0 && !(diagonal_valid && diagonal_slot == current_slot))
           else $error("seq: P read of slot %0d while a write of its previous task is pending", current_slot);
       end
-      assert (!(diagonal_valid && lane_clean_write != 0))
+      assert (!(diagonal_valid && lane_clean_write != '0))
         else $error("seq: diagonal write in a cycle with a lane write");
       if (phase == PHASE_DETECT && detect_step == STEP_PIVOT) begin
         assert (pivot_valid)
