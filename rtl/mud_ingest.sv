@@ -123,8 +123,8 @@ module mud_ingest (
         noise_negative <= ch_tdata[15];
       end
 
-      // Two idle cycles follow a dropped packet, so drop events stay at least four cycles apart.
-      if (packet_end && !packet_good) begin
+      // Ready stays low for three cycles after every packet, which also spaces the event toggles.
+      if (packet_end) begin
         holdoff <= 2'd2;
       end else if (holdoff != 2'd0) begin
         holdoff <= holdoff - 2'd1;
@@ -132,10 +132,10 @@ module mud_ingest (
     end
   end
 
-  // Ready falls for a cycle after every packet and every close, so the check below always sees settled state.
+  // Ready falls after every packet and every close, so the boundary term below always sees settled state.
   always_ff @(posedge clk) begin
     if (reset) begin
-      ready <= 1'b0;
+      ready <= cfg_enable;
     end else if (accept) begin
       ready <= ~ch_tlast;
     end else if (in_packet) begin
@@ -173,19 +173,16 @@ module mud_ingest (
   end
 
   // FLUSH ACKNOWLEDGE
-  // A core reset drops a pending request. The AXI4-Lite reset clears the toggle on both sides.
+  // The acknowledge follows the request during either reset, so a pending FLUSH is dropped and no reset raises one.
   always_ff @(posedge clk) begin
-    if (axil_reset) begin
-      flush_ack_toggle <= 1'b0;
-    end else if (reset || flush_serve) begin
+    if (reset || axil_reset || flush_serve) begin
       flush_ack_toggle <= flush_toggle;
     end
   end
 
   // EVENT TOGGLES
-  // Cleared by the AXI4-Lite reset together with their copies in mud_regs, and kept over a core reset.
   always_ff @(posedge clk) begin
-    if (axil_reset) begin
+    if (reset) begin
       prb_in_toggle <= 1'b0;
       dropped_toggle <= 1'b0;
       bad_length_toggle <= 1'b0;

@@ -4,7 +4,6 @@ module mud_packer #(
 ) (
   input  logic                   clk,
   input  logic                   reset,             // synchronized core reset
-  input  logic                   axil_reset,        // synchronized AXI4-Lite reset
   input  logic                   scan_en,
 
   input  logic                   rec_start,
@@ -508,9 +507,8 @@ module mud_packer #(
   assign flt_tlast = prb_word == 7'(PRB_WORDS - 1);
 
   // EVENT TOGGLES
-  // Cleared by the AXI4-Lite reset together with their copies in mud_regs, and kept over a core reset.
   always_ff @(posedge clk) begin
-    if (axil_reset) begin
+    if (reset) begin
       prb_out_toggle <= 1'b0;
       zero_divisor_toggle <= 1'b0;
       saturation_toggle <= 1'b0;
