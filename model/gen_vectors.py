@@ -291,10 +291,11 @@ def resets():
     stream.prb()
     stream.prb(end_of_slot=True)
 
-    # C: odd toggles before the first idle AXI4-Lite reset
+    # C: odd toggles and an open batch before the first idle AXI4-Lite reset
     stream.wrong_length(1)
     channel, noise = small_channel(SATURATING_SEEDS[1])
     stream.prb(channel, noise, end_of_slot=True)
+    stream.prb()
 
     # D: after it, then the second idle AXI4-Lite reset
     stream.prb()
