@@ -1,11 +1,12 @@
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 8
 MUD_RTL   ?= $(sort $(wildcard rtl/*.sv))
+VARIANT   ?= base
 
 WORK    = build/flow
-RESULTS = $(WORK)/results/asap7/mud/base
-REPORTS = $(WORK)/reports/asap7/mud/base
-LOGS    = $(WORK)/logs/asap7/mud/base
+RESULTS = $(WORK)/results/asap7/mud/$(VARIANT)
+REPORTS = $(WORK)/reports/asap7/mud/$(VARIANT)
+LOGS    = $(WORK)/logs/asap7/mud/$(VARIANT)
 
 # The platform overwrites DONT_USE_CELLS, so it goes on the command line. DFFHQx4 has no scan twin. Synthesis
 # also leaves out scan flops, clock gates and SLVT; later stages may size scan flops and use SLVT.
@@ -14,9 +15,9 @@ DONT_USE_SYNTH  = $(DONT_USE_COMMON) SDF* *_ASAP7_75t_SL
 DONT_USE_LAYOUT = $(DONT_USE_COMMON)
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk WORK_HOME=$(WORK) \
-       NUM_CORES=$(NUM_CORES) MUD_RTL="$(MUD_RTL)"
+       NUM_CORES=$(NUM_CORES) MUD_RTL="$(MUD_RTL)" FLOW_VARIANT=$(VARIANT)
 
-.PHONY: synth floorplan place ir-floorplan check-floorplan check-floorplan-bad ci-place cts route final signoff clean
+.PHONY: synth floorplan place ir-floorplan check-floorplan check-floorplan-bad ci-place ci-stages cts route final signoff clean
 
 # SYNTHESIS
 synth:
@@ -45,9 +46,12 @@ check-floorplan-bad:
 	  if [ $$status -eq 0 ]; then echo "bad case passed the floorplan check"; exit 1; fi; \
 	  echo "bad case rejected as expected"
 
-# CI: synthesis, floorplan and global placement only
-ci-place: synth
-	$(ORFS) DONT_USE_CELLS="$(DONT_USE_LAYOUT)" GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0 \
+# CI: synthesis, floorplan and global placement in a variant of their own, without timing-driven steps
+ci-place:
+	$(MAKE) --no-print-directory VARIANT=ci ci-stages
+
+ci-stages: synth
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE_LAYOUT)" REMOVE_ABC_BUFFERS=1 GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0 \
 	  $(RESULTS)/3_3_place_gp.odb
 	$(ORFS) run RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan MUD_STAGE=3_3_place_gp
 

@@ -42,7 +42,7 @@ export PDN_TCL            = flow/pdn.tcl
 
 # PLACEMENT
 export PLACE_DENSITY       = 0.60
-export POST_GLOBAL_PLACE_TCL = flow/place.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/place.tcl
 export SETUP_SLACK_MARGIN  = 0
 export HOLD_SLACK_MARGIN   = 10
 

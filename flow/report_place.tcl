@@ -2,15 +2,13 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 3_place.odb 3_place.sdc
 estimate_parasitics -placement
 
-# TIMING AT THE SLOW CORNER
+# TIMING
+# Setup is worst at the slow corner and hold at the fast one, with derates and uncertainty from the SDC.
 set report [open $::env(REPORTS_DIR)/3_place_summary.txt w]
-set setup_slack [sta::worst_slack_corner [sta::find_corner slow] max]
-set hold_slack [sta::worst_slack_corner [sta::find_corner fast] min]
-set setup_tns [sta::total_negative_slack_corner_cmd [sta::find_corner slow] max]
-puts $report [format "setup_wns_ps %.1f" [sta::time_sta_ui $setup_slack]]
-puts $report [format "setup_tns_ps %.1f" [sta::time_sta_ui $setup_tns]]
-puts $report [format "hold_wns_fast_ps %.1f" [sta::time_sta_ui $hold_slack]]
-report_checks -path_delay max -corner slow -group_path_count 1 -format full_clock_expanded > $::env(REPORTS_DIR)/3_place_setup.txt
+puts $report [format "setup_wns_ps %.1f" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+puts $report [format "setup_tns_ps %.1f" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+puts $report [format "hold_wns_ps %.1f" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+report_checks -path_delay max -group_path_count 1 -format full_clock_expanded > $::env(REPORTS_DIR)/3_place_setup.txt
 
 # CELLS AND AREA
 set block [ord::get_db_block]

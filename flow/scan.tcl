@@ -1,12 +1,42 @@
 # RESET SYNCHRONIZERS
-# Both stages behind each reset port stay ordinary flops and out of the chains.
+# Both stages behind each reset port stay ordinary flops and out of the chains. The search runs through the port
+# buffer and any gate up to the first flop, then once more from that flop's output.
+proc flops_behind {nets} {
+  set found {}
+  set seen {}
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isSequential]} {
+        lappend found $inst
+      } else {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal]} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return [lsort -unique $found]
+}
+
+set block [ord::get_db_block]
 set keep {}
 foreach port {rst_n axil_rst_n} {
-  set first [all_fanout -from [get_ports $port] -endpoints_only -only_cells -flat]
-  foreach cell $first {
-    lappend keep [get_full_name $cell]
-    foreach second [all_fanout -from [get_pins -of_objects $cell -filter "direction == output"] -endpoints_only -only_cells -flat] {
-      lappend keep [get_full_name $second]
+  foreach first [flops_behind [list [[$block findBTerm $port] getNet]]] {
+    lappend keep [$first getName]
+    foreach second [flops_behind [list [[$first findITerm QN] getNet]]] {
+      lappend keep [$second getName]
     }
   }
 }
@@ -16,7 +46,6 @@ puts "Scan: [llength $keep] reset synchronizer flops kept out: [join $keep {, }]
 # SCAN FLOPS
 # DFFHQN and SDFH share D, CLK and QN, so each flop is rebuilt under its own name with SE on scan_en.
 # SI stays open until the chains are stitched by location.
-set block [ord::get_db_block]
 set db [ord::get_db]
 set scan_enable [[$block findBTerm scan_en] getNet]
 set replaced 0

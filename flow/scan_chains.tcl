@@ -4,7 +4,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set register_flops {}
 foreach cell [all_registers -clock axil_clk -cells] {
-  dict set register_flops [get_full_name $cell] 1
+  dict set register_flops [[sta::sta_to_db_inst $cell] getName] 1
 }
 set core_flops {}
 set axil_flops {}
