@@ -47,7 +47,7 @@ def constant_channel(value):
 
 
 def noise_format(sigma2):
-    """Smallest exponent that gives a 15-bit mantissa; sigma2 = sm * 2^(-15 - se)."""
+    """Smallest exponent that gives a 15-bit mantissa, with sigma2 = sm * 2^(-15 - se)."""
     if sigma2 <= 0.0:
         return 0, 0
     for exponent in range(64):
@@ -278,7 +278,7 @@ def malformed():
 def resets():
     stream = Stream("resets", 0x6000, np.random.default_rng(6006))
 
-    # A: every event once, then the idle core reset
+    # every event once, then the idle core reset
     channel, noise = small_channel(SATURATING_SEEDS[0])
     stream.prb(channel, noise)
     stream.prb()
@@ -287,32 +287,32 @@ def resets():
     stream.negative_noise(-2)
     stream.wrong_length(2)
 
-    # B: after the idle core reset
+    # after the idle core reset
     stream.prb()
     stream.prb(end_of_slot=True)
 
-    # C: odd toggles and an open batch before the first idle AXI4-Lite reset
+    # odd toggles and an open batch before the first idle AXI4-Lite reset
     stream.wrong_length(1)
     channel, noise = small_channel(SATURATING_SEEDS[1])
     stream.prb(channel, noise, end_of_slot=True)
     stream.prb()
 
-    # D: after it, then the second idle AXI4-Lite reset
+    # after it, then the second idle AXI4-Lite reset
     stream.prb()
     stream.prb(end_of_slot=True)
     stream.negative_noise(-3)
 
-    # E: core reset in mid-traffic
+    # core reset in mid-traffic
     for index in range(18):
         stream.prb(end_of_slot=index == 17)
 
-    # F: core reset with the sink stalled, then the first access after it
+    # core reset with the sink stalled, then the first access after it
     for index in range(8):
         stream.prb(end_of_slot=index == 7)
     stream.prb()
     stream.prb(end_of_slot=True)
 
-    # G: AXI4-Lite reset in mid-traffic
+    # AXI4-Lite reset in mid-traffic
     for index in range(18):
         stream.prb()
     return stream
