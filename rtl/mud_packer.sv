@@ -10,6 +10,7 @@ module mud_packer #(
   input  logic [15:0]            rec_tag,
   input  logic [2:0]             rec_layer,
   input  logic [2:0]             rec_stage,
+  input  logic [2:0]             rec_slot,
   input  logic signed [9:0]      rec_exponent,
   input  logic                   rec_first_of_prb,
   input  logic                   rec_last_of_prb,
@@ -36,14 +37,13 @@ module mud_packer #(
   output logic                   saturation_toggle
 );
 
-  localparam int WORDS = 9;
   localparam int PRB_WORDS = 72;
+  localparam int RING_WORDS = 504;              // seven PRB blocks of 72 words
   localparam int FIFO_DEPTH = 4;
 
   // RECORD SLOTS
   // Two records are open at most: one being written out and one collecting its weights.
   logic [1:0]        slot_open;
-  logic [1:0]        slot_started;
   logic [1:0]        slot_sinr;
   logic [15:0]       slot_received [2];
   logic [39:0]       slot_magnitude [2];
@@ -52,6 +52,7 @@ module mud_packer #(
   logic [2:0]        slot_stage [2];
   logic [9:0]        slot_exponent [2];
   logic [1:0]        slot_last;
+  logic [5:0]        slot_position [2];        // record place in the ring: block * 8 + stage
   logic [15:0]       slot_sinr_mant [2];
   logic [7:0]        slot_sinr_exp [2];
   logic [1:0]        slot_zero;
@@ -67,7 +68,16 @@ module mud_packer #(
   logic [15:0]       antenna_hit;
   logic [15:0]       received_next;
   logic [39:0]       magnitude_in;
-  logic [2:0]        record_count;
+
+  // RING
+  // A batch takes one block per PRB from next_block on, and record (slot, stage) goes to block base + slot.
+  logic [2:0]        next_block;
+  logic [2:0]        batch_block;
+  logic [2:0]        block_base;
+  logic [3:0]        block_sum;
+  logic [2:0]        record_block;
+  logic [9:0]        ring_used;                // words of allocated blocks not yet read
+  logic [55:0]       written;                  // record fully written and not yet read
 
   // WRITER
   logic              writer_active;
@@ -77,19 +87,18 @@ module mud_packer #(
   logic [4:0]        weight_shift;
   logic signed [7:0] weight_exponent;
   logic [8:0]        record_base;
-  logic [9:0]        write_count;                  // words placed, with wrap bit
-  logic [9:0]        commit_count;                 // words readable, with wrap bit
-  logic [9:0]        read_count;                   // words read, with wrap bit
-  logic [9:0]        stored;
+  logic [5:0]        record_position;
 
   // ROUNDING PIPELINE
   logic              select_valid;
   logic [8:0]        select_address;
   logic              select_last;
+  logic [5:0]        select_position;
   logic [39:0]       select_value [4];
   logic              shift_valid;
   logic [8:0]        shift_address;
   logic              shift_last;
+  logic [5:0]        shift_position;
   logic [16:0]       shift_value [4];
   logic [3:0]        shift_round;
   logic [3:0]        shift_sticky;
@@ -100,10 +109,14 @@ module mud_packer #(
   // BANK PORT
   logic              write_valid;
   logic              write_last;
+  logic [5:0]        write_position;
   logic [8:0]        write_address;
   logic [63:0]       write_data;
   logic [1:0]        bank_write;
   logic [1:0]        bank_read;
+  logic [5:0]        read_record;
+  logic [3:0]        read_word;
+  logic [8:0]        read_address;
   logic              read_wanted;
   logic              read_go;
   logic [1:0]        read_pending;
@@ -181,7 +194,6 @@ module mud_packer #(
   always_ff @(posedge clk) begin
     if (reset) begin
       slot_open <= '0;
-      slot_started <= '0;
       slot_sinr <= '0;
       for (int slot = 0; slot < 2; slot++) begin
         slot_received[slot] <= '0;
@@ -190,12 +202,10 @@ module mud_packer #(
       open_pointer <= 1'b0;
       weight_pointer <= 1'b0;
       sinr_pointer <= 1'b0;
-      record_count <= 3'd0;
     end else begin
       if (rec_start) begin
         slot_open[open_pointer] <= 1'b1;
         open_pointer <= ~open_pointer;
-        record_count <= record_count + 3'd1;
       end
 
       if (wacc_valid != '0) begin
@@ -211,14 +221,9 @@ module mud_packer #(
         sinr_pointer <= ~sinr_pointer;
       end
 
-      if (record_begin) begin
-        slot_started[write_pointer] <= 1'b1;
-      end
-
       // The writer has taken the last weights of its slot.
       if (slot_free) begin
         slot_open[write_pointer] <= 1'b0;
-        slot_started[write_pointer] <= 1'b0;
         slot_sinr[write_pointer] <= 1'b0;
         slot_received[write_pointer] <= '0;
         slot_magnitude[write_pointer] <= '0;
@@ -233,6 +238,7 @@ module mud_packer #(
       slot_stage[open_pointer] <= rec_stage;
       slot_exponent[open_pointer] <= rec_exponent;
       slot_last[open_pointer] <= rec_last_of_prb;
+      slot_position[open_pointer] <= {record_block, rec_stage};
     end
     if (rec_sinr_valid) begin
       slot_sinr_mant[sinr_pointer] <= rec_sinr_mant;
@@ -251,6 +257,40 @@ module mud_packer #(
       packer_ready <= 1'b0;
     end else begin
       packer_ready <= open_next != 2'b11;
+    end
+  end
+
+  // RING ALLOCATION
+  assign block_base = (rec_stage == 3'd0 && rec_slot == 3'd0) ? next_block : batch_block;
+  assign block_sum = {1'b0, block_base} + {1'b0, rec_slot};
+  assign record_block = (block_sum >= 4'd7) ? 3'(block_sum - 4'd7) : block_sum[2:0];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      next_block <= 3'd0;
+      batch_block <= 3'd0;
+    end else if (rec_start && rec_stage == 3'd0) begin
+      next_block <= (record_block == 3'd6) ? 3'd0 : record_block + 3'd1;
+      if (rec_slot == 3'd0) begin
+        batch_block <= next_block;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      ring_used <= '0;
+    end else begin
+      ring_used <= ring_used + ((rec_start && rec_stage == 3'd0) ? 10'(PRB_WORDS) : 10'd0) - 10'(read_go);
+    end
+  end
+
+  // The sequencer starts a batch's detection stages only when this covers all of its blocks.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      out_free_words <= 10'(RING_WORDS);
+    end else begin
+      out_free_words <= 10'(RING_WORDS) - ring_used;
     end
   end
 
@@ -277,21 +317,18 @@ module mud_packer #(
 
   // RECORD WRITER
   // The exponent is fixed as the record begins, steps 1 to 8 select the weight words, and the header goes out at step 2.
-  assign stored = write_count - read_count;
   assign record_begin = slot_open[write_pointer] & (slot_received[write_pointer] == 16'hffff) & slot_sinr[write_pointer]
-                        & ~writer_active & (stored <= 10'(512 - WORDS));
+                        & ~writer_active;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       writer_active <= 1'b0;
       step <= 4'd0;
       write_pointer <= 1'b0;
-      write_count <= '0;
     end else begin
       if (record_begin) begin
         writer_active <= 1'b1;
         step <= 4'd1;
-        write_count <= write_count + 10'(WORDS);
       end else if (slot_free) begin
         writer_active <= 1'b0;
       end else if (writer_active) begin
@@ -307,7 +344,8 @@ module mud_packer #(
   always_ff @(posedge clk) begin
     if (record_begin) begin
       weight_shift <= shift_next;
-      record_base <= write_count[8:0];
+      record_position <= slot_position[write_pointer];
+      record_base <= {slot_position[write_pointer], 3'd0} + 9'(slot_position[write_pointer]);
       if (exponent_sum > 11'sd127) begin
         weight_exponent <= 8'sd127;
       end else if (exponent_sum < -11'sd128) begin
@@ -332,6 +370,7 @@ module mud_packer #(
     pair = 4'({step[2:0] - 3'd1, 1'b0});
     select_address <= record_base + 9'(step);
     select_last <= step == 4'd8;
+    select_position <= record_position;
     select_value[0] <= weight_re[write_pointer][pair];
     select_value[1] <= weight_im[write_pointer][pair];
     select_value[2] <= weight_re[write_pointer][pair + 4'd1];
@@ -352,6 +391,7 @@ module mud_packer #(
     below = ~({40{1'b1}} << weight_shift) >> 1;
     shift_address <= select_address;
     shift_last <= select_last;
+    shift_position <= select_position;
     for (int component = 0; component < 4; component++) begin
       logic [17:0] kept;
       kept = 18'(signed'({select_value[component], 1'b0}) >>> weight_shift);
@@ -412,64 +452,57 @@ module mud_packer #(
       write_data <= rounded_word;
       write_last <= shift_last;
     end
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      commit_count <= '0;
-    end else if (write_valid && write_last) begin
-      commit_count <= commit_count + 10'(WORDS);
-    end
+    write_position <= shift_position;
   end
 
   // OUTPUT BANKS
   // Even words in bank 0, odd words in bank 1. A write takes its bank first and a read there waits a cycle.
-  assign read_wanted = (commit_count != read_count)
+  assign read_wanted = written[read_record]
                        & ({1'b0, fifo_count} + 4'(read_pending[0]) + 4'(read_pending[1]) < 4'(FIFO_DEPTH));
-  assign read_go = read_wanted & ~(write_valid & (write_address[0] == read_count[0]));
+  assign read_go = read_wanted & ~(write_valid & (write_address[0] == read_address[0]));
 
   for (genvar bank = 0; bank < 2; bank++) begin : g_bank
     assign bank_write[bank] = write_valid & (write_address[0] == 1'(bank));
-    assign bank_read[bank] = read_go & (read_count[0] == 1'(bank));
+    assign bank_read[bank] = read_go & (read_address[0] == 1'(bank));
 
     mud_ram_256x64 u_ram (
       .clk          (clk),
       .enable       (bank_write[bank] | bank_read[bank]),
       .write_enable (bank_write[bank]),
-      .address      (bank_write[bank] ? write_address[8:1] : read_count[8:1]),
+      .address      (bank_write[bank] ? write_address[8:1] : read_address[8:1]),
       .write_data   (write_data),
       .read_data    (bank_data[bank])
     );
   end
 
+  // A record becomes readable when its last word is written, and its place frees when its last word is read.
   always_ff @(posedge clk) begin
     if (reset) begin
-      read_count <= '0;
+      written <= '0;
+      read_record <= '0;
+      read_word <= '0;
+      read_address <= '0;
       read_pending <= '0;
     end else begin
-      read_count <= read_count + 10'(read_go);
+      if (write_valid && write_last) begin
+        written[write_position] <= 1'b1;
+      end
+      if (read_go) begin
+        read_address <= (read_address == 9'(RING_WORDS - 1)) ? 9'd0 : read_address + 9'd1;
+        if (read_word == 4'd8) begin
+          read_word <= 4'd0;
+          written[read_record] <= 1'b0;
+          read_record <= (read_record == 6'd55) ? 6'd0 : read_record + 6'd1;
+        end else begin
+          read_word <= read_word + 4'd1;
+        end
+      end
       read_pending <= {read_pending[0], read_go};
     end
   end
 
   always_ff @(posedge clk) begin
-    read_bank <= {read_bank[0], read_count[0]};
-  end
-
-  // FREE SPACE
-  // Records that are open but not yet placed hold nine words each.
-  always_ff @(posedge clk) begin
-    logic [1:0]  pending;
-    logic [10:0] reserved;
-    pending = {1'b0, slot_open[0] & ~slot_started[0]} + {1'b0, slot_open[1] & ~slot_started[1]};
-    reserved = 11'(stored) + 11'(pending) * 11'(WORDS);
-    if (reset) begin
-      out_free_words <= 10'd512;
-    end else if (reserved >= 11'd512) begin
-      out_free_words <= 10'd0;
-    end else begin
-      out_free_words <= 10'(11'd512 - reserved);
-    end
+    read_bank <= {read_bank[0], read_address[0]};
   end
 
   // STREAM FIFO
@@ -527,8 +560,10 @@ module mud_packer #(
   always_ff @(posedge clk) begin
     if (!reset) begin
       assert (!(rec_start && slot_open[open_pointer]));
-      assert (!(rec_start && (rec_first_of_prb != (record_count == 3'd0))));
-      assert (!(rec_start && (rec_last_of_prb != (record_count == 3'd7))));
+      assert (!(rec_start && (rec_first_of_prb != (rec_stage == 3'd0))));
+      assert (!(rec_start && (rec_last_of_prb != (rec_stage == 3'd7))));
+      assert (!(rec_start && rec_stage == 3'd0 && ring_used > 10'(RING_WORDS - PRB_WORDS)));
+      assert (!(record_begin && written[slot_position[write_pointer]]));
       assert (!(rec_sinr_valid && slot_sinr[sinr_pointer]));
       assert ((slot_received[weight_pointer] & antenna_hit) == '0);
       assert (!(header_write && shift_valid));
