@@ -90,7 +90,8 @@ module mud_ingest (
 
   // BATCH CLOSING
   // End-of-slot and FLUSH close only a batch that holds a PRB, and only between packets.
-  assign flush_pending = flush_toggle != flush_ack_toggle;
+  // The request is not looked at while the AXI4-Lite domain is in reset, where the toggle returns to 0.
+  assign flush_pending = (flush_toggle != flush_ack_toggle) & ~axil_reset;
   assign flush_serve = flush_pending & (packet_end | idle_boundary);
   always_comb begin
     close = 1'b0;
