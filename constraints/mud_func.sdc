@@ -91,8 +91,10 @@ set_input_delay {*}$register_clock -min 0 [get_ports {scan_en test_mode}]
 
 # RESETS
 # rst_n and axil_rst_n are asynchronous to both clocks and enter two-flop synchronizers, so they have no input
-# delay. Each is bounded to one period of its own clock, without clock latency, and has no hold check.
+# delay. Each is bounded instead, without clock latency, and has no hold check.
+# core reset within one core period
 set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
+# register reset within one register clock period
 set_max_delay 2000 -ignore_clock_latency -from [get_ports axil_rst_n]
-# hold is meaningless on an asynchronous input
+# no hold check on an asynchronous input
 set_false_path -hold -from [get_ports {rst_n axil_rst_n}]

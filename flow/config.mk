@@ -43,6 +43,8 @@ export PDN_TCL            = flow/pdn.tcl
 # PLACEMENT
 export PLACE_DENSITY       = 0.60
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/place.tcl
+export POST_GLOBAL_PLACE_TCL = flow/global_place.tcl
+export PRE_DETAIL_PLACE_TCL = flow/detail_place.tcl
 export SETUP_SLACK_MARGIN  = 0
 export HOLD_SLACK_MARGIN   = 10
 

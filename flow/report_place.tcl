@@ -59,4 +59,6 @@ close $report
 puts [exec cat $::env(REPORTS_DIR)/3_place_summary.txt]
 
 # PICTURE
-gui::save_image $::env(REPORTS_DIR)/3_place.png
+# Supply nets hide the cells, so only the upper mesh is left in view.
+save_image -width 1600 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  $::env(REPORTS_DIR)/3_place.png

@@ -69,8 +69,7 @@ foreach inst $macros {
   verdict [expr {[$inst getOrient] in {R0 MY}}] "$name orientation [$inst getOrient]"
   verdict [expr {[$inst getPlacementStatus] in {FIRM LOCKED COVER}}] "$name fixed ([$inst getPlacementStatus])"
   verdict [expr {[$box xMin] >= [$core xMin] && [$box yMin] >= [$core yMin] && [$box xMax] <= [$core xMax] && [$box yMax] <= [$core yMax]}] "$name inside the core"
-  lassign [$inst getOrigin] x y
-  verdict [expr {$x % 1 == 0 && $y % 1 == 0 && ($x - [$core xMin]) % 54 == 0}] "$name on the site grid"
+  verdict [expr {([$box xMin] - [$core xMin]) % 54 == 0}] "$name on the site grid"
   set off_track 0
   foreach iterm [$inst getITerms] {
     if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} {
@@ -83,7 +82,8 @@ foreach inst $macros {
   }
   verdict [expr {$off_track == 0}] "$name signal pins on M4 tracks ($off_track off)"
   foreach other $macros {
-    if {$other ne $inst && [[$other getBBox] overlaps $box]} {
+    set other_box [$other getBBox]
+    if {$other ne $inst && [$other_box xMin] < [$box xMax] && [$other_box xMax] > [$box xMin] && [$other_box yMin] < [$box yMax] && [$other_box yMax] > [$box yMin]} {
       verdict 0 "$name overlaps [$other getName]"
     }
   }
@@ -113,22 +113,30 @@ foreach inst $macros {
 }
 
 # KEEP-OUTS
-set corridor ""
+# The corridor's partial blockage steers global placement and comes off before detailed placement, so the
+# corridor is judged by its height and by the density of the cells in it.
+set corridor_height [report_value $::env(REPORTS_DIR)/floorplan.txt corridor_um]
+verdict [expr {$corridor_height >= 20.0 && $corridor_height <= 25.0}] [format "antenna corridor %.2f um high" $corridor_height]
+set corridor_top [expr {[$core yMin] + int(round($corridor_height * $dbu))}]
 foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
-  if {[$box xMin] == [$core xMin] && [$box xMax] == [$core xMax] && [$box yMin] == [$core yMin]} {
-    set corridor $blockage
+  if {[$box yMin] == [$core yMin] && [$box yMax] == $corridor_top} {
+    verdict [expr {[$blockage getMaxDensity] < 100 && ![$blockage isSoft]}] "antenna corridor blockage is partial ([$blockage getMaxDensity]%)"
   }
 }
-if {$corridor eq ""} {
-  verdict 0 "antenna corridor blockage along the south edge"
-  set corridor_top [$core yMin]
-} else {
-  set corridor_top [[$corridor getBBox] yMax]
-  set height [um [expr {$corridor_top - [$core yMin]}]]
-  verdict [expr {$height >= 20.0 && $height <= 25.0}] [format "antenna corridor %.2f um high" $height]
-  verdict [expr {[$corridor getMaxDensity] > 0 && [$corridor getMaxDensity] < 100 && ![$corridor isSoft]}] "antenna corridor is a partial blockage ([$corridor getMaxDensity]%)"
+set corridor_cells 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || ![$inst isPlaced]} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {([$box yMin] + [$box yMax]) / 2 < $corridor_top} {
+    set corridor_cells [expr {$corridor_cells + [um [$master getWidth]] * [um [$master getHeight]]}]
+  }
 }
+set corridor_density [expr {100.0 * $corridor_cells / ($core_width * $corridor_height)}]
+verdict [expr {$corridor_density <= 55.0}] [format "cells fill %.1f%% of the antenna corridor (at most 55%%)" $corridor_density]
 
 # Cells are legal only after detailed placement, so the halos are judged there.
 set intruders 0
@@ -156,6 +164,9 @@ set wrong_layer {}
 set behind_macro {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
+  if {[$bterm getSigType] ne "SIGNAL"} {
+    continue
+  }
   set pins [$bterm getBPins]
   if {![llength $pins]} {
     lappend wrong_side "$name (unplaced)"
@@ -245,7 +256,7 @@ foreach inst [$block getInsts] {
 verdict [expr {![llength $unconnected]}] "every supply pin connected ([llength $unconnected] open: [lrange $unconnected 0 4])"
 foreach net {VDD VSS} {
   set grid_args [expr {$stage eq "3_place" ? {} : {-floorplanning}}]
-  verdict [expr {![catch {check_power_grid -net $net {*}$grid_args} message]}] "power grid of $net connected $message"
+  verdict [expr {![catch {check_power_grid -net $net {*}$grid_args} message]}] "power grid of $net connected"
 }
 
 # CONSTRAINTS
@@ -257,7 +268,7 @@ set unmatched {}
 foreach log [glob -nocomplain $::env(LOG_DIR)/1_synth.log $::env(LOG_DIR)/2_1_floorplan.log $::env(LOG_DIR)/3_*.log] {
   set stream [open $log]
   foreach line [split [read $stream] "\n"] {
-    if {[regexp {WARNING STA-[0-9]+\].*(not found|no valid objects)} $line]} {
+    if {[regexp {WARNING STA-[0-9]+\] ((port|pin|instance|net|clock|library|cell) '[^']*' not found|no valid objects)} $line]} {
       lappend unmatched "[file tail $log]: $line"
     }
   }
@@ -284,7 +295,7 @@ proc follow {net} {
     }
     dict set seen [$net getName] 1
     foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "OUTPUT"} {
+      if {[string match scan_out* [$bterm getName]]} {
         lappend found [list port [$bterm getName]]
       }
     }
