@@ -20,7 +20,7 @@ run() {
   shift
   "$@" > "$folder/$name.log" 2>&1
   local status=$?
-  grep -E "PASS|FAIL|ERROR" "$folder/$name.log" | head -20
+  grep -E "PASS|FAIL|ERROR|expected" "$folder/$name.log" | head -20
   if [ $status -ne 0 ] || ! grep -q "PASS" "$folder/$name.log"; then
     echo "$name failed (exit $status)"
     failed=1
