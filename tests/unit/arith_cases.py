@@ -4,6 +4,8 @@ import random
 import sys
 from pathlib import Path
 
+import numpy as np
+
 sys.path.insert(0, str(Path(__file__).resolve().parents[2] / "model"))
 import mud_model as model  # noqa: E402
 
@@ -177,6 +179,19 @@ def write_lane(rng, folder, count):
 # sweep: the mantissa for x = (2^23 + i) << 40, one line for each i in 0 .. 2^23 - 1
 
 
+def recip_corner_fractions():
+    """Mantissas where the Newton steps reach the ends of their ranges, and the rounding ties."""
+    f24 = np.arange(1 << 23, 1 << 24, dtype=np.int64)
+    y0 = np.array(model.RECIP_TABLE, dtype=np.int64)[(f24 >> 16) & 127]
+    e1 = ((1 << 33) - f24 * y0) >> 16
+    y1q = (y0 * e1) >> 5
+    e2 = ((1 << 44) - f24 * y1q) >> 18
+    y2 = y1q * e2
+    picks = [f24[np.argmin(v)] for v in (e1, y1q, e2, y2)] + [f24[np.argmax(v)] for v in (e1, y1q, e2, y2)]
+    picks += list(f24[(y2 & ((1 << 23) - 1)) == (1 << 22)])
+    return [int(f) for f in picks]
+
+
 def recip_inputs(rng, count):
     values = [0, 1, 2, 3, (1 << 64) - 1, (1 << 63) - 1, (1 << 63) + 1]
     for k in range(64):
@@ -189,6 +204,9 @@ def recip_inputs(rng, count):
             k = rng.randrange(64)
             x = edge << 40 >> (63 - k)
             values.append(x | (rng.getrandbits(max(0, k - 23)) if k > 23 else 0))
+    for fraction in recip_corner_fractions():
+        k = rng.randrange(23, 64)
+        values.append((fraction << (k - 23)) | rng.getrandbits(k - 23))
     for _ in range(count):
         length = rng.randint(1, 64)
         values.append(rng.getrandbits(length) | (1 << (length - 1)))
