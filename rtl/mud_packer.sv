@@ -160,13 +160,14 @@ module mud_packer #(
       logic [39:0] re_held;
       logic [39:0] im_held;
 
+      // A mux chain over the lanes: the register loads only when some lane carries this antenna.
       always_comb begin
-        re_in = '0;
-        im_in = '0;
-        for (int lane = 0; lane < LANES; lane++) begin
+        re_in = wacc_re[39:0];
+        im_in = wacc_im[39:0];
+        for (int lane = 1; lane < LANES; lane++) begin
           if (wacc_valid[lane] && wacc_antenna[4*lane +: 4] == 4'(antenna)) begin
-            re_in = re_in | wacc_re[40*lane +: 40];
-            im_in = im_in | wacc_im[40*lane +: 40];
+            re_in = wacc_re[40*lane +: 40];
+            im_in = wacc_im[40*lane +: 40];
           end
         end
       end
