@@ -156,8 +156,11 @@ module mud_pivot #(
   logic [2:0]  ctx_pivot [2];
   logic [23:0] ctx_pivot_value [2];
   logic [23:0] ctx_diagonal [2][8];
-  logic [23:0] ctx_column_re [2][8];     // u mantissas, or the stored pivot row entries
+  logic [23:0] ctx_column_re [2][8];     // u mantissas, or the pivot column P(j, k)
   logic [23:0] ctx_column_im [2][8];
+  logic [23:0] ctx_row_im [2][8];        // imaginary part of the pivot row P(k, j)
+  logic        ctx_one_valid [2];
+  logic [5:0]  ctx_one_shift [2];
 
   // AGE EVENTS
   function automatic logic at_age(logic active, logic [6:0] age, int target);
@@ -197,6 +200,11 @@ module mud_pivot #(
                                                          8'(D_MUL_FIRST), 8'(D_MUL_LAST), 8'(D_RECIP)));
 
   // CONTEXT CONTROL
+  // One in the units of d is 2^g with g = min(46 - E', 62), left out when g < 0.
+  logic signed [10:0] start_g;
+
+  assign start_g = 11'sd46 - 11'(start_exponent);
+
   logic [1:0] load_finish;
   logic [1:0] task_finish;
   logic [1:0] recip_capture;
@@ -248,6 +256,8 @@ module mud_pivot #(
         ctx_read_init[b] <= start_read_init;
         ctx_noise_mant[b] <= start_noise_mant;
         ctx_noise_exp[b] <= start_noise_exp;
+        ctx_one_valid[b] <= !start_g[10];
+        ctx_one_shift[b] <= (start_g > 11'sd62) ? 6'd62 : start_g[5:0];
       end
     end
   end
@@ -269,8 +279,21 @@ module mud_pivot #(
       u_row_of[lane] = u_row[3 * lane +: 3];
       u_re_of[lane] = u_re[40 * lane +: 40];
       u_im_of[lane] = u_im[40 * lane +: 40];
-      h_re_of[lane] = h_beat[32 * u_row_of[lane] +: 16];
-      h_im_of[lane] = h_beat[32 * u_row_of[lane] + 16 +: 16];
+    end
+  end
+
+  // The channel entries of the rows about to arrive are selected a cycle ahead (group q leaves the lanes at age
+  // 8 q + READ_LATENCY + 12).
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 2; b++) begin
+      for (int q = 0; q < 8 / LANES; q++) begin
+        if (at_age(event_update[b], ctx_age[b], 8 * q + READ_LATENCY + 11)) begin
+          for (int lane = 0; lane < LANES; lane++) begin
+            h_re_of[lane] <= h_beat[32 * (LANES * q + lane) +: 16];
+            h_im_of[lane] <= h_beat[32 * (LANES * q + lane) + 16 +: 16];
+          end
+        end
+      end
     end
   end
 
@@ -399,24 +422,27 @@ module mud_pivot #(
   logic                 recip_out_zero;
   logic [RECIP_TAG-1:0] recip_out_tag;
 
-  logic [1:0]         recip_update;
-  logic [1:0]         recip_detect;
-  logic               recip_parity;
-  logic signed [10:0] g_full;
-  logic [63:0]        one_plus;
-  logic [63:0]        d_positive;
+  logic [1:0]  recip_update;
+  logic [1:0]  recip_detect;
+  logic        recip_parity;
+  logic [63:0] one_plus;
+  logic [63:0] d_positive;
 
-  always_comb begin
-    for (int b = 0; b < 2; b++) begin
-      recip_update[b] = at_age(event_update[b], ctx_age[b], U_RECIP);
-      recip_detect[b] = at_age(event_detect[b], ctx_age[b], D_RECIP);
+  // The request cycles are decoded a cycle ahead.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      recip_update <= '0;
+      recip_detect <= '0;
+    end else begin
+      for (int b = 0; b < 2; b++) begin
+        recip_update[b] <= at_age(event_update[b], ctx_age[b], U_RECIP - 1);
+        recip_detect[b] <= at_age(event_detect[b], ctx_age[b], D_RECIP - 1);
+      end
     end
   end
 
-  // One in the units of d: 2^g with g = min(46 - E', 62), left out when g < 0.
   assign recip_parity = recip_update[1] || recip_detect[1];
-  assign g_full = 11'sd46 - 11'($signed(ctx_exponent[recip_parity]));
-  assign one_plus = g_full[10] ? 64'd0 : (g_full > 11'sd62) ? (64'd1 << 62) : (64'd1 << g_full[5:0]);
+  assign one_plus = ctx_one_valid[recip_parity] ? (64'd1 << ctx_one_shift[recip_parity]) : 64'd0;
   assign d_positive = d_acc[60] ? 64'd0 : 64'(d_acc);
 
   always_comb begin
@@ -552,7 +578,7 @@ module mud_pivot #(
   end
 
   // PIVOT ROW AND COLUMN
-  // Entries of the pivot row k are kept as stored. Row k reads them conjugated for j < k, column k for j > k.
+  // The entries of row k arrive as stored. Column k takes them conjugated for j > k, row k for j < k.
   function automatic logic [23:0] negate_saturate(logic [23:0] value);
     if (value == 24'h800000) begin
       return 24'h7fffff;
@@ -560,13 +586,8 @@ module mud_pivot #(
     return -value;
   endfunction
 
-  function automatic logic [23:0] column_im(logic detect, logic [23:0] stored, logic [2:0] row, logic [2:0] pivot);
-    return (detect && row > pivot) ? negate_saturate(stored) : stored;
-  endfunction
-
   assign row_re = ctx_column_re[row_parity][row_select];
-  assign row_im = (row_select < ctx_pivot[row_parity]) ? negate_saturate(ctx_column_im[row_parity][row_select])
-                                                        : ctx_column_im[row_parity][row_select];
+  assign row_im = ctx_row_im[row_parity][row_select];
 
   // P STORE DATA CAPTURE
   always_ff @(posedge clk) begin
@@ -576,7 +597,15 @@ module mud_pivot #(
       end
       if (port_valid[port] && port_column) begin
         ctx_column_re[port_parity][port_index[3 * port +: 3]] <= port_re[24 * port +: 24];
-        ctx_column_im[port_parity][port_index[3 * port +: 3]] <= port_im[24 * port +: 24];
+        if (port_index[3 * port +: 3] > ctx_pivot[port_parity]) begin
+          ctx_column_im[port_parity][port_index[3 * port +: 3]] <= negate_saturate(port_im[24 * port +: 24]);
+          ctx_row_im[port_parity][port_index[3 * port +: 3]] <= port_im[24 * port +: 24];
+        end else begin
+          ctx_column_im[port_parity][port_index[3 * port +: 3]] <= port_im[24 * port +: 24];
+          ctx_row_im[port_parity][port_index[3 * port +: 3]] <= (port_index[3 * port +: 3] < ctx_pivot[port_parity])
+                                                                ? negate_saturate(port_im[24 * port +: 24])
+                                                                : port_im[24 * port +: 24];
+        end
       end
     end
     if (rounded_valid) begin
@@ -606,15 +635,20 @@ module mud_pivot #(
   logic        argmin_stage_parity;
   logic [27:0] argmin_result;
 
-  always_comb begin
-    argmin_issue = 1'b0;
-    argmin_parity = 1'b0;
-    for (int b = 0; b < 2; b++) begin
-      if (at_age(event_detect[b], ctx_age[b], D_ARGMIN)) begin
-        argmin_issue = 1'b1;
-        argmin_parity = 1'(b);
-      end
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      argmin_issue <= 1'b0;
+    end else begin
+      argmin_issue <= at_age(event_detect[0], ctx_age[0], D_ARGMIN - 1)
+                      || at_age(event_detect[1], ctx_age[1], D_ARGMIN - 1);
     end
+  end
+
+  always_ff @(posedge clk) begin
+    argmin_parity <= at_age(event_detect[1], ctx_age[1], D_ARGMIN - 1);
+  end
+
+  always_comb begin
     for (int j = 0; j < 8; j++) begin
       leaf[j] = {ctx_rows[argmin_parity][j], 3'(j), ctx_diagonal[argmin_parity][j]};
     end
@@ -685,39 +719,59 @@ module mud_pivot #(
   logic [2:0]  load_count;
   logic        load_issue;
 
+  // The fixed steps are decoded a cycle ahead.
+  logic       fixed_next;
+  logic [1:0] op_next;
+  logic [1:0] index_next;
+  logic       parity_next;
+
   always_comb begin
-    mul_fixed = 1'b0;
-    fixed_op = OP_SQUARE;
-    fixed_index = '0;
-    fixed_parity = 1'b0;
+    fixed_next = 1'b0;
+    op_next = OP_SQUARE;
+    index_next = '0;
+    parity_next = 1'b0;
     for (int b = 0; b < 2; b++) begin
       for (int p = 0; p < 4; p++) begin
-        if (at_age(event_update[b], ctx_age[b], U_SQUARE + p) || at_age(event_detect[b], ctx_age[b], D_SQUARE + p)) begin
-          mul_fixed = 1'b1;
-          fixed_op = OP_SQUARE;
-          fixed_index = 2'(p);
-          fixed_parity = 1'(b);
+        if (at_age(event_update[b], ctx_age[b], U_SQUARE + p - 1) || at_age(event_detect[b], ctx_age[b], D_SQUARE + p - 1)) begin
+          fixed_next = 1'b1;
+          op_next = OP_SQUARE;
+          index_next = 2'(p);
+          parity_next = 1'(b);
         end
       end
-      if (at_age(event_update[b], ctx_age[b], U_PRODUCT) || at_age(event_detect[b], ctx_age[b], D_PRODUCT)) begin
-        mul_fixed = 1'b1;
-        fixed_op = OP_PRODUCT;
-        fixed_index = 2'd0;
-        fixed_parity = 1'(b);
+      if (at_age(event_update[b], ctx_age[b], U_PRODUCT - 1) || at_age(event_detect[b], ctx_age[b], D_PRODUCT - 1)) begin
+        fixed_next = 1'b1;
+        op_next = OP_PRODUCT;
+        index_next = 2'd0;
+        parity_next = 1'(b);
       end
-      if (at_age(event_update[b], ctx_age[b], U_PRODUCT + 1) || at_age(event_detect[b], ctx_age[b], D_PRODUCT + 2)) begin
-        mul_fixed = 1'b1;
-        fixed_op = OP_PRODUCT;
-        fixed_index = 2'd1;
-        fixed_parity = 1'(b);
+      if (at_age(event_update[b], ctx_age[b], U_PRODUCT) || at_age(event_detect[b], ctx_age[b], D_PRODUCT + 1)) begin
+        fixed_next = 1'b1;
+        op_next = OP_PRODUCT;
+        index_next = 2'd1;
+        parity_next = 1'(b);
       end
-      if (at_age(event_detect[b], ctx_age[b], D_SINR)) begin
-        mul_fixed = 1'b1;
-        fixed_op = OP_SINR;
-        fixed_index = 2'd0;
-        fixed_parity = 1'(b);
+      if (at_age(event_detect[b], ctx_age[b], D_SINR - 1)) begin
+        fixed_next = 1'b1;
+        op_next = OP_SINR;
+        index_next = 2'd0;
+        parity_next = 1'(b);
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      mul_fixed <= 1'b0;
+    end else begin
+      mul_fixed <= fixed_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    fixed_op <= op_next;
+    fixed_index <= index_next;
+    fixed_parity <= parity_next;
   end
 
   assign load_issue = load_active && !mul_fixed;
@@ -738,8 +792,7 @@ module mud_pivot #(
   always_comb begin
     for (int r = 0; r < 2; r++) begin
       operand_re[r] = ctx_column_re[mul_parity][mul_row + 3'(r)];
-      operand_im[r] = column_im(ctx_detect[mul_parity], ctx_column_im[mul_parity][mul_row + 3'(r)],
-                                mul_row + 3'(r), ctx_pivot[mul_parity]);
+      operand_im[r] = ctx_column_im[mul_parity][mul_row + 3'(r)];
     end
     for (int i = 0; i < 4; i++) begin
       mul_a[i] = '0;
@@ -861,29 +914,24 @@ module mud_pivot #(
   end
 
   // NORMS
-  function automatic logic [25:0] round_norm(logic [50:0] sum);
-    logic [28:0] floor_value;
-    logic        up;
-    floor_value = sum[50:22];
-    up = sum[21] && ((sum[20:0] != 0) || sum[22]);
-    return 26'(floor_value + 29'(up));
+  // rne(a + b, 22) as floor((a + b + 2^21 - 1 + bit 22 of a + b) / 2^22), one carry chain and a short one beside it.
+  function automatic logic [25:0] round_norm(logic [50:0] a, logic [50:0] b);
+    logic odd;
+    odd = a[22] ^ b[22] ^ (({1'b0, a[21:0]} + {1'b0, b[21:0]}) >= 23'h400000);
+    return 26'((a + b + 51'h1fffff + 51'(odd)) >> 22);
   endfunction
 
   always_ff @(posedge clk) begin
     if (product_valid && product_op == OP_SQUARE) begin
-      norm[pair_row(product_index)] <= round_norm(product[0] + product[1]);
-      norm[pair_row(product_index) + 3'd1] <= round_norm(product[2] + product[3]);
+      norm[pair_row(product_index)] <= round_norm(product[0], product[1]);
+      norm[pair_row(product_index) + 3'd1] <= round_norm(product[2], product[3]);
     end
   end
 
   // RANK-ONE OPERANDS
   // The clean buffer holds r u_j (A) and u_k (B) of one task until the lanes have taken their last operand.
   function automatic logic [23:0] round_scale(logic [50:0] value);
-    logic [28:0] floor_value;
-    logic        up;
-    floor_value = value[50:22];
-    up = value[21] && ((value[20:0] != 0) || value[22]);
-    return 24'(floor_value + 29'(up));
+    return 24'((value + 51'h1fffff + 51'(value[22])) >>> 22);
   endfunction
 
   logic [2:0] load_tail;                   // the last scaled pair lands three cycles after its issue

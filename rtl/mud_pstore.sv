@@ -217,7 +217,7 @@ module mud_pstore (
 
   // SHIFT, CONJUGATE, INIT
   // sat(value << shift, 24): the shift overflows when it exceeds the redundant sign bits of the value.
-  function automatic logic [23:0] shift_saturate(logic [23:0] value, logic [4:0] shift);
+  function automatic logic shift_overflow(logic [23:0] value, logic [4:0] shift);
     logic [22:0] magnitude;
     logic [4:0]  headroom;
     magnitude = value[22:0] ^ {23{value[23]}};
@@ -227,36 +227,49 @@ module mud_pstore (
         headroom = 5'(22 - i);
       end
     end
-    if (shift > headroom) begin
+    return shift > headroom;
+  endfunction
+
+  function automatic logic [23:0] shift_saturate(logic [23:0] value, logic [4:0] shift);
+    if (shift_overflow(value, shift)) begin
       return value[23] ? 24'h800000 : 24'h7fffff;
     end
     return value << shift;
   endfunction
 
-  function automatic logic [23:0] negate_saturate(logic [23:0] value);
-    if (value == 24'h800000) begin
+  // sat(-sat(value << shift, 24), 24). The value is negated before the shift, in parallel with the overflow test,
+  // to keep the negation out of the series path; (-value) << shift reaches 2^23 only where the result saturates.
+  function automatic logic [23:0] conjugate_shift(logic [23:0] value, logic [4:0] shift);
+    logic [24:0] negated;
+    logic [24:0] shifted;
+    negated = -{value[23], value};
+    shifted = negated << shift;
+    if (shift_overflow(value, shift)) begin
+      return value[23] ? 24'h7fffff : 24'h800001;
+    end
+    if (shifted[24:23] == 2'b01) begin
       return 24'h7fffff;
     end
-    return -value;
+    return shifted[23:0];
   endfunction
 
   logic [63:0] entry [4];
-  logic [23:0] shifted_re [4];
-  logic [23:0] shifted_im [4];
   logic [23:0] result_re [4];
   logic [23:0] result_im [4];
 
   always_comb begin
     for (int port = 0; port < 4; port++) begin
       entry[port] = bank_read_data[stage_bank[1][port]];
-      shifted_re[port] = shift_saturate(entry[port][23:0], stage_shift[1]);
-      shifted_im[port] = shift_saturate(entry[port][47:24], stage_shift[1]);
       if (stage_init[1]) begin
         result_re[port] = stage_diagonal[1][port] ? {1'b0, stage_init_value[1]} : '0;
         result_im[port] = '0;
       end else begin
-        result_re[port] = shifted_re[port];
-        result_im[port] = stage_conjugate[1][port] ? negate_saturate(shifted_im[port]) : shifted_im[port];
+        result_re[port] = shift_saturate(entry[port][23:0], stage_shift[1]);
+        if (stage_conjugate[1][port]) begin
+          result_im[port] = conjugate_shift(entry[port][47:24], stage_shift[1]);
+        end else begin
+          result_im[port] = shift_saturate(entry[port][47:24], stage_shift[1]);
+        end
       end
     end
   end
