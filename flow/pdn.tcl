@@ -23,10 +23,20 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# MACRO GRID
+# MACRO GRIDS
 # Every SRAM and register file has its supply on horizontal M4 stripes, crossed here by its own M5 straps.
-define_pdn_grid -name macros -voltage_domains CORE -macro -orient {R0 MY} -halo {2.0 2.0 2.0 2.0} \
-  -cells {fakeram_256x128 fakeram_256x64 fakeregfile_64x64}
-add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 1.35 -offset 0.6
-add_pdn_connect -grid macros -layers {M4 M5}
-add_pdn_connect -grid macros -layers {M5 M6}
+# The register files draw 1.5 mW in 234 um2 and set the worst drop, so they also get wide M5 and their own M6.
+# The banks keep M6 light, since the channel stream crosses bank 0 on M6.
+define_pdn_grid -name banks -voltage_domains CORE -macro -orient {R0 MY} -halo {2.0 2.0 2.0 2.0} \
+  -cells {fakeram_256x128 fakeram_256x64}
+add_pdn_stripe -grid banks -layer M5 -width 0.12 -spacing 0.072 -pitch 1.35 -offset 0.6
+add_pdn_connect -grid banks -layers {M4 M5}
+add_pdn_connect -grid banks -layers {M5 M6}
+
+define_pdn_grid -name register_files -voltage_domains CORE -macro -orient {R0 MY} -halo {2.0 2.0 2.0 2.0} \
+  -cells fakeregfile_64x64
+add_pdn_stripe -grid register_files -layer M5 -width 0.216 -spacing 0.24 -pitch 1.35 -offset 0.5
+add_pdn_stripe -grid register_files -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.5
+add_pdn_connect -grid register_files -layers {M4 M5}
+add_pdn_connect -grid register_files -layers {M5 M6}
+add_pdn_connect -grid register_files -layers {M6 M7} -cut_pitch {0.34 0.08}
