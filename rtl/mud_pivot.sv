@@ -30,6 +30,8 @@ module mud_pivot #(
   input  logic                  start_read_init,
   input  logic [22:0]           start_noise_mant,
   input  logic signed [7:0]     start_noise_exp,
+  input  logic [2:0]            start_pivot,
+  input  logic [23:0]           start_pivot_value,
 
   // CHANNEL ROW OF THE UPDATE
   input  logic [255:0]          h_beat,           // layers 0..3 in [127:0], 4..7 in [255:128]
@@ -49,8 +51,6 @@ module mud_pivot #(
   input  logic [95:0]           port_im,
 
   // PIVOT ROW
-  output logic                  pivot_valid,
-  output logic [2:0]            pivot_layer,
   input  logic                  row_parity,
   input  logic [2:0]            row_select,
   output logic [23:0]           row_re,
@@ -85,6 +85,8 @@ module mud_pivot #(
   output logic [4:0]            done_shift,
   output logic                  done_saturation,
   output logic                  done_zero,
+  output logic [2:0]            done_pivot,       // the next detection stage's pivot and P_kk (0 if not positive)
+  output logic [23:0]           done_pivot_value,
 
   // SINR
   output logic                  sinr_valid,
@@ -108,7 +110,8 @@ module mud_pivot #(
   //   subtract, round and saturate                     2    55   first diagonal write group
   //   second diagonal write group                      1    56
   //
-  // The detection stage reads the diagonals at 0 and 1, has the pivot at 8 and r at 16, and writes at 23 and 25.
+  // A detection stage knows its pivot at the start (found at the end of the PRB's previous task), reads the pivot
+  // row at 0 and 1 and the diagonals at 2 and 3, has r at 9 and writes at 15 and 17.
   localparam int U_LAST = 64 / LANES + READ_LATENCY + 4;
   localparam int U_RECIP = U_LAST + 2;
   localparam int U_ROUND = U_LAST + 2;
@@ -116,19 +119,20 @@ module mud_pivot #(
   localparam int U_RESULT = U_LAST + 10;
   localparam int U_PRODUCT = U_RESULT;
   localparam int U_WRITE = U_PRODUCT + 5;
-  localparam int U_DONE = U_WRITE + 2;
+  localparam int U_END = U_WRITE + 2;
+  localparam int U_DONE = U_END + 4;
   localparam int U_MUL_FIRST = U_SQUARE;
   localparam int U_MUL_LAST = U_PRODUCT + 1;
   localparam int U_LOAD = U_RESULT + 1;
 
-  localparam int D_ARGMIN = READ_LATENCY + 2;
-  localparam int D_RECIP = D_ARGMIN + 2;
-  localparam int D_SQUARE = D_RECIP + READ_LATENCY + 1;
+  localparam int D_RECIP = 1;
+  localparam int D_SQUARE = READ_LATENCY + 1;
   localparam int D_RESULT = D_RECIP + 8;
   localparam int D_PRODUCT = (D_RESULT > D_SQUARE + 5) ? D_RESULT : D_SQUARE + 5;
   localparam int D_SINR = D_PRODUCT + 1;
   localparam int D_WRITE = D_PRODUCT + 5;
-  localparam int D_DONE = D_WRITE + 3;
+  localparam int D_END = D_WRITE + 3;
+  localparam int D_DONE = D_END + 4;
   localparam int D_MUL_FIRST = D_SQUARE;
   localparam int D_MUL_LAST = D_PRODUCT + 2;
   localparam int D_LOAD = D_RESULT + 1;
@@ -256,6 +260,8 @@ module mud_pivot #(
         ctx_read_init[b] <= start_read_init;
         ctx_noise_mant[b] <= start_noise_mant;
         ctx_noise_exp[b] <= start_noise_exp;
+        ctx_pivot[b] <= start_pivot;
+        ctx_pivot_value[b] <= start_pivot_value;
         ctx_one_valid[b] <= !start_g[10];
         ctx_one_shift[b] <= (start_g > 11'sd62) ? 6'd62 : start_g[5:0];
       end
@@ -436,7 +442,7 @@ module mud_pivot #(
     end else begin
       for (int b = 0; b < 2; b++) begin
         recip_update[b] <= at_age(event_update[b], ctx_age[b], U_RECIP - 1);
-        recip_detect[b] <= at_age(event_detect[b], ctx_age[b], D_RECIP - 1);
+        recip_detect[b] <= start_valid && start_detect && next_parity == 1'(b);
       end
     end
   end
@@ -457,7 +463,7 @@ module mud_pivot #(
     end else if (recip_detect != 2'b00) begin
       recip_in_valid = 1'b1;
       recip_in_tag = {4'b0100, recip_parity};
-      recip_in_x = ctx_pivot_value[recip_parity][23] ? 64'd0 : 64'(ctx_pivot_value[recip_parity]);
+      recip_in_x = 64'(ctx_pivot_value[recip_parity]);
     end else if (sigma_valid) begin
       recip_in_valid = 1'b1;
       sigma_ready = 1'b1;
@@ -613,82 +619,6 @@ module mud_pivot #(
       ctx_column_im[rounded_parity][pair_row(rounded_pair)] <= rounded[1][23:0] + 24'(rounded[1][24]);
       ctx_column_re[rounded_parity][pair_row(rounded_pair) + 3'd1] <= rounded[2][23:0] + 24'(rounded[2][24]);
       ctx_column_im[rounded_parity][pair_row(rounded_pair) + 3'd1] <= rounded[3][23:0] + 24'(rounded[3][24]);
-    end
-  end
-
-  // ARGMIN
-  // Smallest diagonal over the remaining layers, ties to the lower index: two levels, then the last.
-  // A candidate is {valid, index[2:0], value[23:0]}.
-  function automatic logic [27:0] smaller(logic [27:0] low, logic [27:0] high);
-    if (!high[27] || (low[27] && $signed(low[23:0]) <= $signed(high[23:0]))) begin
-      return low;
-    end
-    return high;
-  endfunction
-
-  logic        argmin_issue;
-  logic        argmin_parity;
-  logic [27:0] leaf [8];
-  logic [27:0] argmin_half [2];
-  logic [27:0] argmin_stage [2];
-  logic        argmin_stage_valid;
-  logic        argmin_stage_parity;
-  logic [27:0] argmin_result;
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      argmin_issue <= 1'b0;
-    end else begin
-      argmin_issue <= at_age(event_detect[0], ctx_age[0], D_ARGMIN - 1)
-                      || at_age(event_detect[1], ctx_age[1], D_ARGMIN - 1);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    argmin_parity <= at_age(event_detect[1], ctx_age[1], D_ARGMIN - 1);
-  end
-
-  always_comb begin
-    for (int j = 0; j < 8; j++) begin
-      leaf[j] = {ctx_rows[argmin_parity][j], 3'(j), ctx_diagonal[argmin_parity][j]};
-    end
-    argmin_half[0] = smaller(smaller(leaf[0], leaf[1]), smaller(leaf[2], leaf[3]));
-    argmin_half[1] = smaller(smaller(leaf[4], leaf[5]), smaller(leaf[6], leaf[7]));
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      argmin_stage_valid <= 1'b0;
-    end else begin
-      argmin_stage_valid <= argmin_issue;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (argmin_issue) begin
-      argmin_stage[0] <= argmin_half[0];
-      argmin_stage[1] <= argmin_half[1];
-      argmin_stage_parity <= argmin_parity;
-    end
-  end
-
-  assign argmin_result = smaller(argmin_stage[0], argmin_stage[1]);
-
-  always_ff @(posedge clk) begin
-    if (argmin_stage_valid) begin
-      ctx_pivot[argmin_stage_parity] <= argmin_result[26:24];
-      ctx_pivot_value[argmin_stage_parity] <= argmin_result[23:0];
-    end
-  end
-
-  always_comb begin
-    pivot_valid = 1'b0;
-    pivot_layer = ctx_pivot[0];
-    for (int b = 0; b < 2; b++) begin
-      if (at_age(event_detect[b], ctx_age[b], D_RECIP)) begin
-        pivot_valid = 1'b1;
-        pivot_layer = ctx_pivot[b];
-      end
     end
   end
 
@@ -1098,16 +1028,88 @@ module mud_pivot #(
     return 5'd22 - length;
   endfunction
 
+  // A candidate is {valid, index[2:0], value[23:0]}; ties go to the lower index.
+  function automatic logic [27:0] smaller(logic [27:0] low, logic [27:0] high);
+    if (!high[27] || (low[27] && $signed(low[23:0]) <= $signed(high[23:0]))) begin
+      return low;
+    end
+    return high;
+  endfunction
+
+  // NEXT PIVOT
+  // The next detection stage's pivot is the smallest diagonal as the next task reads it, sat(P << n). Because the
+  // shift is monotonic, the argmin is taken over max(P, -2^(23 - n)), where every saturating value ties.
+  logic [23:0] written_value [8];
+  logic [7:0]  written_enable;
+
+  always_ff @(posedge clk) begin
+    if (write_stage_valid) begin
+      for (int i = 0; i < 4; i++) begin
+        written_value[group_row(diagonal_last, i)] <= diagonal_value[24 * i +: 24];
+        written_enable[group_row(diagonal_last, i)] <= diagonal_enable[i];
+      end
+    end
+  end
+
+  logic [1:0]  end_event;
+  logic [4:0]  end_shift;
+  logic [23:0] end_floor;
+  logic        key_valid;
+  logic [27:0] key [8];
+  logic [27:0] key_half [2];
+  logic        key_half_valid;
+  logic [27:0] key_half_stage [2];
+  logic [27:0] key_result;
+  logic        result_valid;
+
   always_comb begin
     for (int b = 0; b < 2; b++) begin
+      end_event[b] = at_age(event_update[b], ctx_age[b], U_END) || at_age(event_detect[b], ctx_age[b], D_END);
       task_finish[b] = at_age(event_update[b], ctx_age[b], U_DONE) || at_age(event_detect[b], ctx_age[b], D_DONE);
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      key_valid <= 1'b0;
+      key_half_valid <= 1'b0;
+      result_valid <= 1'b0;
+    end else begin
+      key_valid <= end_event != 2'b00;
+      key_half_valid <= key_valid;
+      result_valid <= key_half_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (end_event != 2'b00) begin
+      end_shift <= next_shift(written_mask);
+      end_floor <= 24'hffffff << (5'd23 - next_shift(written_mask));
+    end
+    if (key_valid) begin
+      for (int j = 0; j < 8; j++) begin
+        key[j] <= {written_enable[j], 3'(j),
+                   ($signed(written_value[j]) < $signed(end_floor)) ? end_floor : written_value[j]};
+      end
+    end
+    if (key_half_valid) begin
+      key_half_stage[0] <= key_half[0];
+      key_half_stage[1] <= key_half[1];
+    end
+    if (result_valid) begin
+      done_pivot <= key_result[26:24];
+      done_pivot_value <= ($signed(key_result[23:0]) > 0) ? (key_result[23:0] << end_shift) : 24'd0;
+    end
+  end
+
+  assign key_half[0] = smaller(smaller(key[0], key[1]), smaller(key[2], key[3]));
+  assign key_half[1] = smaller(smaller(key[4], key[5]), smaller(key[6], key[7]));
+  assign key_result = smaller(key_half_stage[0], key_half_stage[1]);
+
   assign done_valid = task_finish != 2'b00;
   assign done_slot = ctx_slot[task_finish[1]];
   assign done_zero = ctx_zero[task_finish[1]];
-  assign done_shift = next_shift(written_mask);
+  assign done_shift = end_shift;
   assign done_saturation = written_saturation;
 
   always_comb begin
@@ -1305,9 +1307,13 @@ module mud_pivot #(
         else $error("pivot: two reciprocal requests in one cycle");
       assert (!(task_finish == 2'b11))
         else $error("pivot: two tasks end in one cycle");
-      if (argmin_stage_valid) begin
-        assert (argmin_result[27])
-          else $error("pivot: detection stage without a remaining layer");
+      if (start_valid && start_detect) begin
+        assert (start_rows[start_pivot])
+          else $error("pivot: detection stage pivot %0d is not a remaining layer", start_pivot);
+      end
+      if (result_valid && written_enable != 8'd0) begin
+        assert (key_result[27])
+          else $error("pivot: no next pivot among the written diagonals");
       end
     end
   end

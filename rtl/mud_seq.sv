@@ -52,8 +52,7 @@ module mud_seq #(
   localparam int LOOP_LIMIT = 60;
   localparam int READ_LATENCY = 4;                  // P store request to data
   localparam int WRITE_DELAY = READ_LATENCY + 5;    // lane operation issue to its write
-  localparam logic [3:0] STEP_PIVOT = 4'(READ_LATENCY + 4);
-  localparam logic [3:0] STEP_WEIGHTS = STEP_PIVOT + 4'd2;
+  localparam logic [2:0] STEP_WEIGHTS = 3'd2;       // detection steps: pivot row at 0 and 1, diagonals at 2 and 3
 
   localparam logic [1:0] KIND_U = 2'd0;
   localparam logic [1:0] KIND_W = 2'd1;
@@ -143,8 +142,8 @@ module mud_seq #(
   logic [255:0]            h_beat;
   logic                    u_valid;
   logic [LANES*3-1:0]      u_row;
-  logic                    pivot_valid;
-  logic [2:0]              pivot_layer;
+  logic [2:0]              done_pivot;
+  logic [23:0]             done_pivot_value;
   logic [23:0]             row_re;
   logic [23:0]             row_im;
   logic                    clean_ready;
@@ -191,6 +190,8 @@ module mud_seq #(
   logic [7:0]  slot_noise_exp [6];
   logic [7:0]  slot_remaining [6];
   logic [2:0]  slot_stage [6];
+  logic [2:0]  slot_pivot [6];            // pivot of the next detection stage
+  logic [23:0] slot_pivot_value [6];
 
   // BATCH
   logic       batch_active;
@@ -268,8 +269,8 @@ module mud_seq #(
   assign update_step = start_task ? 6'd0 : update_count;
 
   // DETECTION PHASE
-  logic [3:0] detect_step;
-  logic [3:0] detect_now;
+  logic [2:0] detect_step;
+  logic [2:0] detect_now;
   logic [3:0] group;
   logic [7:0] term_todo;
   logic       has_low;
@@ -292,7 +293,7 @@ module mud_seq #(
   logic [1:0] beat_lane_select;
   logic [7:0] beat_address;
 
-  assign detect_now = start_task ? 4'd0 : detect_step;
+  assign detect_now = start_task ? 3'd0 : detect_step;
   assign both_halves = has_low && has_high;
 
   // Weight terms run over the remaining layers for LANES antennas at a time; the beats of an antenna group are
@@ -302,7 +303,7 @@ module mud_seq #(
   assign term_todo_next = term_todo & ~(8'd1 << term_row);
   assign term_last = term_todo_next == 8'd0;
   assign term_ordinal = both_halves ? {group, term_row[2]} : {1'b0, group};
-  assign term_issue = phase == PHASE_DETECT && detect_step == STEP_WEIGHTS
+  assign term_issue = phase == PHASE_DETECT && detect_step >= STEP_WEIGHTS
                       && read_index >= 6'((int'(term_ordinal) + 1) * LANES);
   assign term_pop = term_last || (both_halves && !term_row[2] && term_todo_next[3:0] == 4'd0);
 
@@ -370,16 +371,16 @@ module mud_seq #(
   logic [2:0]         pivot_entry [4];
   logic [2:0]         pivot_now;
 
-  // Diagonal reads take rows 0, 1, 4, 5 then 2, 3, 6, 7; pivot row reads take entries 0..3 then 4..7.
+  // Pivot row reads take entries 0..3 then 4..7; diagonal reads take rows 0, 1, 4, 5 then 2, 3, 6, 7.
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       update_row[lane] = 3'(LANES * int'(update_step[5:3]) + lane);
     end
     for (int port = 0; port < 4; port++) begin
       diagonal_read_row[port] = {1'(port / 2), detect_now[0], 1'(port % 2)};
-      pivot_entry[port] = {detect_now != STEP_PIVOT, 2'(port)};
+      pivot_entry[port] = {detect_now[0], 2'(port)};
     end
-    pivot_now = (detect_now == STEP_PIVOT) ? pivot_layer : current_pivot;
+    pivot_now = start_task ? slot_pivot[task_slot] : current_pivot;
   end
 
   always_comb begin
@@ -423,16 +424,7 @@ module mud_seq #(
     end
 
     if ((start_task && task_detect) || phase == PHASE_DETECT) begin
-      if (detect_now == 4'd0 || detect_now == 4'd1) begin
-        for (int port = 0; port < 4; port++) begin
-          read_valid[port] = 1'b1;
-          read_row[3 * port +: 3] = diagonal_read_row[port];
-          read_column[3 * port +: 3] = diagonal_read_row[port];
-          issue_port_index[3 * port +: 3] = diagonal_read_row[port];
-        end
-        issue_port_valid = '1;
-      end
-      if (detect_now == STEP_PIVOT || detect_now == STEP_PIVOT + 4'd1) begin
+      if (detect_now == 3'd0 || detect_now == 3'd1) begin
         for (int port = 0; port < 4; port++) begin
           read_valid[port] = 1'b1;
           read_row[3 * port +: 3] = (pivot_entry[port] < pivot_now) ? pivot_entry[port] : pivot_now;
@@ -441,6 +433,15 @@ module mud_seq #(
         end
         issue_port_valid = '1;
         issue_port_column = 1'b1;
+      end
+      if (detect_now == 3'd2 || detect_now == 3'd3) begin
+        for (int port = 0; port < 4; port++) begin
+          read_valid[port] = 1'b1;
+          read_row[3 * port +: 3] = diagonal_read_row[port];
+          read_column[3 * port +: 3] = diagonal_read_row[port];
+          issue_port_index[3 * port +: 3] = diagonal_read_row[port];
+        end
+        issue_port_valid = '1;
       end
       if (term_issue) begin
         issue_valid = '1;
@@ -505,7 +506,7 @@ module mud_seq #(
       if (start_task) begin
         phase <= task_detect ? PHASE_DETECT : PHASE_UPDATE;
         update_count <= 6'd1;
-        detect_step <= 4'd1;
+        detect_step <= 3'd1;
       end
       if (start_clean) begin
         phase <= PHASE_CLEAN;
@@ -514,8 +515,8 @@ module mud_seq #(
       if (phase == PHASE_UPDATE) begin
         update_count <= update_count + 6'd1;
       end
-      if (phase == PHASE_DETECT && detect_step != STEP_WEIGHTS) begin
-        detect_step <= detect_step + 4'd1;
+      if (phase == PHASE_DETECT && detect_step != 3'd4) begin
+        detect_step <= detect_step + 3'd1;
       end
       if (phase_end) begin
         phase <= PHASE_IDLE;
@@ -578,9 +579,7 @@ module mud_seq #(
       current_shift <= task_read_shift;
       current_init <= slot_init[task_slot];
       current_noise_mant <= slot_noise_mant[task_slot];
-    end
-    if (pivot_valid) begin
-      current_pivot <= pivot_layer;
+      current_pivot <= slot_pivot[task_slot];
     end
   end
 
@@ -923,6 +922,8 @@ module mud_seq #(
     .start_read_init     (slot_init[task_slot]),
     .start_noise_mant    (slot_noise_mant[task_slot]),
     .start_noise_exp     (slot_noise_exp[task_slot]),
+    .start_pivot         (slot_pivot[task_slot]),
+    .start_pivot_value   (slot_pivot_value[task_slot]),
     .h_beat              (h_beat),
     .u_valid             (u_valid),
     .u_row               (u_row),
@@ -934,8 +935,6 @@ module mud_seq #(
     .port_parity         (pipe_parity[LAST]),
     .port_re             (read_re),
     .port_im             (read_im),
-    .pivot_valid         (pivot_valid),
-    .pivot_layer         (pivot_layer),
     .row_parity          (pipe_parity[LAST]),
     .row_select          (lane_row[0]),
     .row_re              (row_re),
@@ -964,6 +963,8 @@ module mud_seq #(
     .done_shift          (done_shift),
     .done_saturation     (done_saturation),
     .done_zero           (done_zero),
+    .done_pivot          (done_pivot),
+    .done_pivot_value    (done_pivot_value),
     .sinr_valid          (sinr_valid),
     .sinr_slot           (sinr_slot),
     .sinr_mant           (sinr_mant),
@@ -1066,9 +1067,11 @@ module mud_seq #(
       slot_shift[sigma_done_slot] <= '0;
     end else if (done_valid) begin
       slot_shift[done_slot] <= done_shift;
+      slot_pivot[done_slot] <= done_pivot;
+      slot_pivot_value[done_slot] <= done_pivot_value;
     end
-    if (pivot_valid) begin
-      slot_remaining[current_slot] <= slot_remaining[current_slot] & ~(8'd1 << pivot_layer);
+    if (rec_start) begin
+      slot_remaining[current_slot] <= slot_remaining[current_slot] & ~(8'd1 << current_pivot);
     end
   end
 
@@ -1101,9 +1104,9 @@ module mud_seq #(
   end
 
   // RECORDS
-  assign rec_start = pivot_valid;
+  assign rec_start = phase == PHASE_DETECT && detect_step == 3'd1;
   assign rec_tag = batch_tag[16 * current_slot +: 16];
-  assign rec_layer = pivot_layer;
+  assign rec_layer = current_pivot;
   assign rec_stage = 3'(current_round - 5'd16);
   assign rec_exponent = current_exponent;
   assign rec_first_of_prb = current_round == 5'd16;
@@ -1181,10 +1184,6 @@ module mud_seq #(
       end
       assert (!(diagonal_valid && lane_clean_write != '0))
         else $error("seq: diagonal write in a cycle with a lane write");
-      if (phase == PHASE_DETECT && detect_step == STEP_PIVOT) begin
-        assert (pivot_valid)
-          else $error("seq: pivot layer missing at its fixed cycle");
-      end
     end
   end
 
