@@ -101,3 +101,56 @@ for {set chain 0} {$chain < 16} {incr chain} {
 }
 close $report
 puts "Scan: chain lengths [join $lengths { }]"
+
+# SCAN ENABLE TREE
+# scan_en reaches every scan flop and clock gate, over 15,000 pins, which the repair step buffers very slowly.
+# Two levels of buffers are built here instead, each driving up to 24 pins that lie together.
+proc buffer_by_location {net loads level} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+  set located {}
+  foreach iterm $loads {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend located [list $iterm $x $y]
+  }
+  set located [lsort -integer -index 1 $located]
+  set groups [expr {([llength $located] + 23) / 24}]
+  set strips [expr {max(1, int(sqrt($groups)))}]
+  set per_strip [expr {([llength $located] + $strips - 1) / $strips}]
+  set inputs {}
+  for {set strip 0} {$strip < $strips} {incr strip} {
+    set members [lsort -integer -index 2 [lrange $located [expr {$strip * $per_strip}] [expr {($strip + 1) * $per_strip - 1}]]]
+    for {set first 0} {$first < [llength $members]} {incr first 24} {
+      set group [lrange $members $first [expr {$first + 23}]]
+      set name "scan_en_tree_${level}_[llength $inputs]"
+      set buffer [odb::dbInst_create $block $master $name]
+      set branch [odb::dbNet_create $block $name]
+      set x 0
+      set y 0
+      foreach member $group {
+        lassign $member iterm load_x load_y
+        $iterm disconnect
+        $iterm connect $branch
+        incr x $load_x
+        incr y $load_y
+      }
+      [$buffer findITerm Y] connect $branch
+      [$buffer findITerm A] connect $net
+      $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+      $buffer setPlacementStatus PLACED
+      lappend inputs [$buffer findITerm A]
+    }
+  }
+  return $inputs
+}
+
+set scan_enable [[$block findBTerm scan_en] getNet]
+set enable_pins {}
+foreach iterm [$scan_enable getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend enable_pins $iterm
+  }
+}
+set leaves [buffer_by_location $scan_enable $enable_pins 1]
+set trunks [buffer_by_location $scan_enable $leaves 2]
+puts "Scan: scan_en drives [llength $trunks] buffers over [llength $leaves] leaf buffers and [llength $enable_pins] pins"
