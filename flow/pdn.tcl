@@ -25,8 +25,8 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # MACRO GRIDS
 # Every SRAM and register file has its supply on horizontal M4 stripes, crossed here by its own M5 straps.
-# The register files draw 1.5 mW in 234 um2 and set the worst drop, so they also get wide M5 and their own M6.
-# The banks keep M6 light, since the channel stream crosses bank 0 on M6.
+# The register files draw 1.5 mW in 234 um2 and set the worst drop, so they get wider M5 and their own M6 and
+# M7 up to the M8 mesh. Their own M7 is needed because a core M7 strap can miss a macro only 8.36 um wide.
 define_pdn_grid -name banks -voltage_domains CORE -macro -orient {R0 MY} -halo {2.0 2.0 2.0 2.0} \
   -cells {fakeram_256x128 fakeram_256x64}
 add_pdn_stripe -grid banks -layer M5 -width 0.12 -spacing 0.072 -pitch 1.35 -offset 0.6
@@ -37,6 +37,8 @@ define_pdn_grid -name register_files -voltage_domains CORE -macro -orient {R0 MY
   -cells fakeregfile_64x64
 add_pdn_stripe -grid register_files -layer M5 -width 0.216 -spacing 0.24 -pitch 1.35 -offset 0.5
 add_pdn_stripe -grid register_files -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.5
+add_pdn_stripe -grid register_files -layer M7 -width 0.544 -spacing 0.544 -pitch 4.0 -offset 1.0
 add_pdn_connect -grid register_files -layers {M4 M5}
 add_pdn_connect -grid register_files -layers {M5 M6}
 add_pdn_connect -grid register_files -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid register_files -layers {M7 M8}
