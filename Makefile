@@ -51,7 +51,7 @@ ci-place:
 	$(MAKE) --no-print-directory VARIANT=ci ci-stages
 
 ci-stages: synth
-	$(ORFS) DONT_USE_CELLS="$(DONT_USE_LAYOUT)" REMOVE_ABC_BUFFERS=1 GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0 \
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE_LAYOUT)" REMOVE_ABC_BUFFERS=1 GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0 SKIP_REPORT_METRICS=1 \
 	  $(RESULTS)/3_3_place_gp.odb
 	$(ORFS) run RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan MUD_STAGE=3_3_place_gp
 
