@@ -40,6 +40,10 @@ export MACRO_ROWS_HALO_X  = 2
 export MACRO_ROWS_HALO_Y  = 2
 export PDN_TCL            = flow/pdn.tcl
 
+# Timing repair at the floorplan sees no wires and ran for minutes on the bring-up netlist. The synthesis
+# buffers are removed instead, and placement repairs the design with wires.
+export REMOVE_ABC_BUFFERS = 1
+
 # PLACEMENT
 export PLACE_DENSITY       = 0.60
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/place.tcl
