@@ -14,6 +14,10 @@ DONT_USE_COMMON = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
 DONT_USE_SYNTH  = $(DONT_USE_COMMON) SDF* *_ASAP7_75t_SL
 DONT_USE_LAYOUT = $(DONT_USE_COMMON)
 
+# Placement repairs setup only, so the stages up to it load the slow corner alone, which halves the timer's work.
+# The clock tree and hold repair take both corners from flow/config.mk.
+PLACE_CORNERS = CORNERS=slow
+
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk WORK_HOME=$(WORK) \
        NUM_CORES=$(NUM_CORES) MUD_RTL="$(MUD_RTL)" FLOW_VARIANT=$(VARIANT)
 
@@ -26,21 +30,21 @@ synth:
 
 # FLOORPLAN, POWER GRID AND IR
 floorplan: synth
-	$(ORFS) DONT_USE_CELLS="$(DONT_USE_LAYOUT)" floorplan
+	$(ORFS) $(PLACE_CORNERS) DONT_USE_CELLS="$(DONT_USE_LAYOUT)" floorplan
 
 ir-floorplan: floorplan
-	$(ORFS) run RUN_SCRIPT=flow/ir.tcl RUN_LOG_NAME_STEM=2_ir
+	$(ORFS) $(PLACE_CORNERS) run RUN_SCRIPT=flow/ir.tcl RUN_LOG_NAME_STEM=2_ir
 
 # PLACEMENT
 place: floorplan
-	$(ORFS) DONT_USE_CELLS="$(DONT_USE_LAYOUT)" place
-	$(ORFS) run RUN_SCRIPT=flow/report_place.tcl RUN_LOG_NAME_STEM=3_report
+	$(ORFS) $(PLACE_CORNERS) DONT_USE_CELLS="$(DONT_USE_LAYOUT)" place
+	$(ORFS) $(PLACE_CORNERS) run RUN_SCRIPT=flow/report_place.tcl RUN_LOG_NAME_STEM=3_report
 
 check-floorplan:
-	$(ORFS) run RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
+	$(ORFS) $(PLACE_CORNERS) run RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
 
 check-floorplan-bad:
-	$(ORFS) run RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_bad \
+	$(ORFS) $(PLACE_CORNERS) run RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_bad \
 	  MUD_CHECK_CASE=tests/cases/bad_floorplan.tcl > /dev/null 2>&1; \
 	  status=$$?; grep -E "^(FAIL|PASS)" $(LOGS)/check_floorplan_bad.log; \
 	  if [ $$status -eq 0 ]; then echo "bad case passed the floorplan check"; exit 1; fi; \
@@ -51,9 +55,9 @@ ci-place:
 	$(MAKE) --no-print-directory VARIANT=ci ci-stages
 
 ci-stages: synth
-	$(ORFS) DONT_USE_CELLS="$(DONT_USE_LAYOUT)" GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0 SKIP_REPORT_METRICS=1 \
+	$(ORFS) $(PLACE_CORNERS) DONT_USE_CELLS="$(DONT_USE_LAYOUT)" GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0 SKIP_REPORT_METRICS=1 \
 	  $(RESULTS)/3_3_place_gp.odb
-	$(ORFS) run RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan MUD_STAGE=3_3_place_gp
+	$(ORFS) $(PLACE_CORNERS) run RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan MUD_STAGE=3_3_place_gp
 
 # LATER STAGES
 cts route final signoff:

@@ -3,7 +3,7 @@ load_design 3_place.odb 3_place.sdc
 estimate_parasitics -placement
 
 # TIMING
-# Setup is worst at the slow corner and hold at the fast one, with derates and uncertainty from the SDC.
+# Slow corner, with derates and uncertainty from the SDC. Hold is only indicative before the clock tree.
 set report [open $::env(REPORTS_DIR)/3_place_summary.txt w]
 puts $report [format "setup_wns_ps %.1f" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
 puts $report [format "setup_tns_ps %.1f" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
