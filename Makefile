@@ -21,7 +21,11 @@ PLACE_CORNERS = CORNERS=slow
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk WORK_HOME=$(WORK) \
        NUM_CORES=$(NUM_CORES) MUD_RTL="$(MUD_RTL)" FLOW_VARIANT=$(VARIANT)
 
-.PHONY: synth floorplan place ir-floorplan check-floorplan check-floorplan-bad ci-place ci-stages cts route final signoff clean
+.PHONY: ci synth floorplan place ir-floorplan check-floorplan check-floorplan-bad ci-place ci-stages cts route final signoff clean
+
+# CONTINUOUS INTEGRATION
+ci:
+	bash scripts/ci.sh
 
 # SYNTHESIS
 synth:
