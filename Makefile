@@ -50,8 +50,9 @@ check-floorplan:
 check-floorplan-bad:
 	$(ORFS) $(PLACE_CORNERS) run RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_bad \
 	  MUD_CHECK_CASE=tests/cases/bad_floorplan.tcl > /dev/null 2>&1; \
-	  status=$$?; grep -E "^(FAIL|PASS)" $(LOGS)/check_floorplan_bad.log; \
-	  if [ $$status -eq 0 ]; then echo "bad case passed the floorplan check"; exit 1; fi; \
+	  grep -E "^FAIL" $(LOGS)/check_floorplan_bad.log; \
+	  grep -q "^FAIL .* orientation R180" $(LOGS)/check_floorplan_bad.log && \
+	  grep -q "^FAIL pins on their sides .*ant_in_data\[0\] (north)" $(LOGS)/check_floorplan_bad.log && \
 	  echo "bad case rejected as expected"
 
 # CI: synthesis, floorplan and global placement in a variant of their own, without timing-driven steps

@@ -1,5 +1,12 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-set stage [expr {[info exists ::env(MUD_STAGE)] ? $::env(MUD_STAGE) : "3_place"}]
+if {[info exists ::env(MUD_STAGE)]} {
+  set stage $::env(MUD_STAGE)
+} elseif {[file exists $::env(RESULTS_DIR)/3_place.odb]} {
+  set stage 3_place
+} else {
+  set stage 3_3_place_gp
+}
+puts "Checking $stage"
 load_design $stage.odb 2_floorplan.sdc
 if {[info exists ::env(MUD_CHECK_CASE)]} {
   puts "Applying $::env(MUD_CHECK_CASE)"
