@@ -902,11 +902,23 @@ module mud_pivot #(
   assign load_finish = load_tail[2] ? (2'b01 << load_parity) : 2'b00;
 
   always_ff @(posedge clk) begin
+    // Row pairs are written at fixed positions. Yosys writes a part-select at a run-time position back out as a
+    // read with a negative offset, which Verilator takes as a right shift.
+    for (int pair = 0; pair < 4; pair++) begin
+      if (load_issue && mul_row[2:1] == 2'(pair)) begin
+        clean_b_re[48 * pair +: 24] <= operand_re[0];
+        clean_b_im[48 * pair +: 24] <= operand_im[0];
+        clean_b_re[48 * pair + 24 +: 24] <= operand_re[1];
+        clean_b_im[48 * pair + 24 +: 24] <= operand_im[1];
+      end
+      if (product_valid && product_op == OP_SCALE && pair_row(product_index) == 3'(2 * pair)) begin
+        clean_a_re[48 * pair +: 24] <= round_scale(product[0]);
+        clean_a_im[48 * pair +: 24] <= round_scale(product[1]);
+        clean_a_re[48 * pair + 24 +: 24] <= round_scale(product[2]);
+        clean_a_im[48 * pair + 24 +: 24] <= round_scale(product[3]);
+      end
+    end
     if (load_issue) begin
-      clean_b_re[24 * mul_row +: 24] <= operand_re[0];
-      clean_b_im[24 * mul_row +: 24] <= operand_im[0];
-      clean_b_re[24 * mul_row + 24 +: 24] <= operand_re[1];
-      clean_b_im[24 * mul_row + 24 +: 24] <= operand_im[1];
       if (load_count == 3'd0) begin
         clean_slot <= ctx_slot[load_parity];
         clean_rows <= ctx_detect[load_parity] ? (ctx_rows[load_parity] & ~(8'd1 << ctx_pivot[load_parity]))
@@ -915,12 +927,6 @@ module mud_pivot #(
         clean_read_init <= ctx_read_init[load_parity];
         clean_shift <= ctx_shift[load_parity];
       end
-    end
-    if (product_valid && product_op == OP_SCALE) begin
-      clean_a_re[24 * pair_row(product_index) +: 24] <= round_scale(product[0]);
-      clean_a_im[24 * pair_row(product_index) +: 24] <= round_scale(product[1]);
-      clean_a_re[24 * pair_row(product_index) + 24 +: 24] <= round_scale(product[2]);
-      clean_a_im[24 * pair_row(product_index) + 24 +: 24] <= round_scale(product[3]);
     end
   end
 
