@@ -60,5 +60,5 @@ puts [exec cat $::env(REPORTS_DIR)/3_place_summary.txt]
 
 # PICTURE
 # Supply nets hide the cells, so only the upper mesh is left in view.
-save_image -width 1600 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+save_image -width 1000 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   $::env(REPORTS_DIR)/3_place.png
