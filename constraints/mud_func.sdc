@@ -69,21 +69,24 @@ set_input_delay {*}$register_clock -min 0 $axil_inputs
 set_output_delay {*}$register_clock -max 900 $axil_outputs
 set_output_delay {*}$register_clock -min 0 $axil_outputs
 
-# scan and test ports
-# They have no functional budget. The implementation flow leaves scan_en and test_mode free and times these ports
-# too, so that the chain ends and the enables are buffered and repaired: scan data at half a cycle of its chain's
-# clock, and the quasi-static controls from the register clock's edge, a full core cycle into either domain.
+# scan ports
+# Their data has no functional budget. Half a cycle of the chain's clock keeps every chain end timed, and the
+# shift mode holds them to the tester's budget. Chain 15 runs on axil_clk.
+set scan_core_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set scan_core_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
+set_input_delay {*}$core_clock -max 500 $scan_core_inputs
+set_input_delay {*}$core_clock -min 0 $scan_core_inputs
+set_output_delay {*}$core_clock -max 500 $scan_core_outputs
+set_output_delay {*}$core_clock -min 0 $scan_core_outputs
+set_input_delay {*}$register_clock -max 1000 [get_ports {scan_in[15]}]
+set_input_delay {*}$register_clock -min 0 [get_ports {scan_in[15]}]
+set_output_delay {*}$register_clock -max 1000 [get_ports {scan_out[15]}]
+set_output_delay {*}$register_clock -min 0 [get_ports {scan_out[15]}]
+
+# test controls
+# scan_en and test_mode are quasi-static and held by case analysis here. The implementation flow leaves them free
+# and times them from the register clock's edge, a full core cycle into either domain.
 if {[info exists ::env(MUD_SCAN_FREE)]} {
-  set scan_core_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
-  set scan_core_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
-  set_input_delay {*}$core_clock -max 500 $scan_core_inputs
-  set_input_delay {*}$core_clock -min 0 $scan_core_inputs
-  set_output_delay {*}$core_clock -max 500 $scan_core_outputs
-  set_output_delay {*}$core_clock -min 0 $scan_core_outputs
-  set_input_delay {*}$register_clock -max 1000 [get_ports {scan_in[15]}]
-  set_input_delay {*}$register_clock -min 0 [get_ports {scan_in[15]}]
-  set_output_delay {*}$register_clock -max 1000 [get_ports {scan_out[15]}]
-  set_output_delay {*}$register_clock -min 0 [get_ports {scan_out[15]}]
   set_input_delay {*}$register_clock -max 0 [get_ports {scan_en test_mode}]
   set_input_delay {*}$register_clock -min 0 [get_ports {scan_en test_mode}]
 }
