@@ -4,7 +4,7 @@ patience = 4
 related_clocks = [["clk", "axil_clk"]]
 
 [files]
-synth = "build/flow/results/asap7/mud/base/1_synth.v"
+synth = "build/flow/results/asap7/mud/base/1_2_yosys.v"
 odb = "build/flow/results/asap7/mud/base/6_final.odb"
 gds = "build/flow/results/asap7/mud/base/6_final.gds"
 
@@ -16,6 +16,17 @@ sdc = ["constraints/mud_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/mud_shift.sdc"]
+
+# SCAN PORTS IN THE FUNCTIONAL MODE
+# The stitched chains make scan_in and scan_out timed ports in every mode. In func they carry no traffic
+# (scan_en is 0), so they get the core clock's half-period budget of the flow's SDC.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
 
 # MACROS
 [[macro]]
