@@ -396,8 +396,7 @@ Units
      - 48,700 synthesized, about 62,000 placed
 
 The lane and pivot figures were raised from 24 x 16 to 24 x 24 operands and are our estimates. The placed
-figure adds 28% for scan, hold buffers, repair and the clock tree. The first synthesis replaces all of them
-and decides LANES.
+figure adds 28% for scan, hold buffers, repair and the clock tree. The first synthesis replaces all of them.
 
 Macros and cells sit behind wrappers: ``mud_ram_256x128``, ``mud_ram_256x64``, ``mud_rf_64x64`` (with the
 project's own Verilog model of the register file, because the kit's model has the wrong ports),
@@ -428,6 +427,10 @@ Work is counted in lane-cycles, one complex multiply-accumulate in one lane.
 At LANES = 2 this is 1,052 cycles against the 1,280 allowed, so the schedule may lose 228 cycles (18%) to
 bubbles. At LANES = 4 it is 526 against 640.
 
+The lanes are not the only limit. A detection stage reads one channel-bank beat a cycle, so at LANES = 4 the
+detection stages wait on the bank, and the engine's own testbench measures about 680 cycles per PRB against the
+640 allowed. We therefore build LANES = 2, where the workload bench run gives 1,114 cycles per PRB.
+
 Task order
 ----------
 
@@ -448,7 +451,8 @@ Update loop
 
 The loop runs from a task's first P read to the write of its last diagonal and must take at most 60 cycles,
 reciprocal included. The six-PRB interleave fixes this bound, so the loop cannot take more stages. An RTL
-assertion in the sequencer checks the bound in every bench run. Budget at LANES = 2:
+assertion in the sequencer checks the bound in every bench run. The RTL column gives the RTL's steps at
+LANES = 2:
 
 .. list-table::
    :header-rows: 1
@@ -456,34 +460,38 @@ assertion in the sequencer checks the bound in every bench run. Budget at LANES 
    * - step
      - planned cycles
      - RTL
-   * - P read (macro and register)
+   * - P read (request, bank and read-shift registers)
      - 2
-     - to be confirmed by the RTL assertion
-   * - u issue, 32 terms a lane, and the lane pipeline
-     - 37
-     - to be confirmed by the RTL assertion
-   * - last term of d
+     - 4
+   * - u terms, 32 a lane
+     - 37, with the lane pipeline
+     - 31
+   * - lane pipeline
+     -
+     - 5
+   * - d, products and sum
      - 3
-     - to be confirmed by the RTL assertion
+     - 2
    * - reciprocal of 1 + d
      - 8
-     - to be confirmed by the RTL assertion
-   * - ym · Nt for eight diagonals on four multipliers (2 issue, 3 pipeline)
+     - 8
+   * - ym · Nt (r|u_j|²) for eight diagonals on four multipliers
      - 5
-     - to be confirmed by the RTL assertion
-   * - subtract, round, saturate
-     - 1
-     - to be confirmed by the RTL assertion
-   * - eight diagonal writes, two a macro
+     - 3
+   * - subtract, round, saturate and the first diagonal write group
+     - 3, with the second group
      - 2
-     - to be confirmed by the RTL assertion
+   * - second diagonal write group
+     -
+     - 1
    * - total (bound 60)
      - 58
-     - to be confirmed by the RTL assertion
+     - 56
 
 su, um and Nt are formed while the reciprocal runs, so they stay off the loop. The detection-stage loop
-(argmin, pivot reciprocal, pivot column, downdate of the diagonals) has no u phase and the same bound, and
-its cycle count is to be confirmed by the RTL assertion.
+(argmin, pivot reciprocal, pivot column, downdate of the diagonals) has no u phase and the same bound. It takes
+17 cycles. Both loop figures were measured in the engine's own testbench on the counter that the assertion
+checks.
 
 The off-diagonal entries of a task are written in its C phase, during later tasks of other PRBs. The
 three-slot round is meant to put them in place before the same PRB's next task reads P, and the read-after-write
@@ -514,7 +522,7 @@ Memories
    * - fakeram_256x64 (16.72 x 42 um, single port)
      - 2
      - output ring
-     - 6 PRBs x 72 words = 432 of 512
+     - 7 PRB blocks x 72 words = 504 of 512
 
 Read data from every macro is registered before use. The macro timing views are typical only, so their paths
 carry a 10% derate and every figure that rests on them is an estimate.
@@ -635,11 +643,20 @@ X for that case, so the bench catches it.
 Output ring
 -----------
 
-The two output banks form one ring of 512 words. Word a lives in bank a mod 2 at row a >> 1, so consecutive
-words alternate banks. The packer writes a record's nine words when it has the header fields and all sixteen
-weights, and at most two records are in flight in the packer. When the packer's write and the stream's read
-need one bank in the same cycle, the write goes first and the read waits one cycle. Because both sides step
-through alternating banks, a conflict does not repeat while both run every cycle.
+The two output banks hold seven blocks of 72 words, one PRB to a block, which uses 504 of their 512 words.
+Word a lives in bank a mod 2 at row a >> 1, so consecutive words alternate banks. Record s of the PRB in block b
+starts at word 72b + 9s.
+
+A batch takes one block for each PRB, in order around the ring, when the PRB's first record starts. The
+stream reads the blocks in the same order, record by record, and reads a record once its last word is written.
+Records of one batch are written stage by stage across its PRBs, so the blocks put them back in PRB order for
+the stream. Words become free as they are read. The free count that the sequencer sees (``out_free_words``) is
+504 less the words of taken blocks not yet read, so it counts up to 504.
+
+The packer writes a record's nine words when it has the header fields and all sixteen weights, and at most two
+records are in flight in the packer. When the packer's write and the stream's read need one bank in the same
+cycle, the write goes first and the read waits one cycle. Because both sides step through alternating banks, a
+conflict does not repeat while both run every cycle.
 
 
 Batches
@@ -672,10 +689,9 @@ while ENABLE is 1, sampled when the batch is taken. A packet or a batch in progr
 Output-room rule
 ----------------
 
-Before a batch's first detection stage, the sequencer waits until the output ring has room for 72 words for
-each PRB of the batch, counting a record that is started but not yet written as nine words. A long stall of
-the sink therefore stops the engine before its detection stages, then ingest when the filling bank is full,
-and nothing is lost.
+Before a batch's first detection stage, the sequencer waits until the output ring's free count is at least
+72 words for each PRB of the batch. A long stall of the sink therefore stops the engine before its detection
+stages, then ingest when the filling bank is full, and nothing is lost.
 
 
 Clocks
@@ -880,5 +896,8 @@ What has been run
 - The reciprocal's ranges over every f, the error table and the figure for case C1, all from the model
   alone, by scripts that are not kept.
 - ``model/gen_vectors.py`` has written its error report, which states that the model is within the limits.
-- Nothing else. No RTL, bench, synthesis or flow figure appears in this document yet, and the loop cycles,
-  the cell area and the outline wait for them.
+- The nine bench runs pass at the current RTL in the sign-off bench check. The workload run gives the PRB
+  rate of section Work and schedule.
+- The engine's own testbench gives the loop figures of section Update loop and the rate at LANES = 4.
+- The synthesis and flow figures, among them the cell area and the outline, are not yet carried into this
+  document.
