@@ -255,6 +255,8 @@ AXI4-Lite reset alone:
 - The registers, counters and sticky flags return to their reset values, and ``irq`` is 0 from e3.
 - The core finishes the packet and the batch in progress and records leave on ``flt_`` as usual. Because
   ENABLE is 0, no new packet or batch starts until software sets it again.
+- ENABLE is cleared at e3. A header offered then is treated as one offered while a write clears
+  CTRL.ENABLE, with e3 as the edge at which the write takes effect (section Where requests meet).
 - Events that occur while the domain is in reset are not counted, and the reset raises no FLUSH.
 
 
