@@ -190,10 +190,7 @@ module mud #(
     .wacc_im            (wacc_im),
     .packer_ready       (packer_ready),
     .out_free_words     (out_free_words),
-    .cfg_enable         (cfg_enable),
-    .core_busy          (),
-    .zero_divisor_event (),
-    .saturation_event   ()
+    .cfg_enable         (cfg_enable)
   );
 
   // OUTPUT PACKER

@@ -1,26 +1,26 @@
 // P store: upper triangles of six PRBs in four register-file banks.
-module mud_pstore (
-  input  logic        clk,
-  input  logic        reset,
+module mud_pstore #(
+  parameter int LANES = 2
+) (
+  input  logic                  clk,
+  input  logic                  reset,
 
   // READ PORTS
-  input  logic [3:0]  read_valid,
-  input  logic [11:0] read_row,            // port p at [3p+2:3p]
-  input  logic [11:0] read_column,
-  input  logic [2:0]  read_slot,
-  input  logic [4:0]  read_shift,
-  input  logic        read_init,
-  input  logic [22:0] read_init_value,
-  output logic [95:0] read_re,             // port p at [24p+23:24p], 4 cycles after the request
-  output logic [95:0] read_im,
+  input  logic [LANES-1:0]      read_valid,
+  input  logic [LANES*3-1:0]    read_row,        // port p at [3p+2:3p]
+  input  logic [LANES*3-1:0]    read_column,
+  input  logic [2:0]            read_slot,
+  input  logic [4:0]            read_shift,
+  output logic [LANES*24-1:0]   read_re,         // port p at [24p+23:24p], 3 cycles after the request
+  output logic [LANES*24-1:0]   read_im,
 
   // WRITE PORTS
-  input  logic [3:0]  write_valid,
-  input  logic [11:0] write_slot,
-  input  logic [11:0] write_row,
-  input  logic [11:0] write_column,
-  input  logic [95:0] write_re,
-  input  logic [95:0] write_im
+  input  logic [LANES-1:0]      write_valid,
+  input  logic [LANES*3-1:0]    write_slot,
+  input  logic [LANES*3-1:0]    write_row,
+  input  logic [LANES*3-1:0]    write_column,
+  input  logic [LANES*24-1:0]   write_re,
+  input  logic [LANES*24-1:0]   write_im
 );
 
   // ENTRY MAP
@@ -53,13 +53,11 @@ module mud_pstore (
 
   // READ REQUESTS
   // Requests are registered before the bank pins, so the issue logic ends in flops.
-  logic [3:0]  request_valid;
-  logic [11:0] request_row;
-  logic [11:0] request_column;
-  logic [2:0]  request_slot;
-  logic [4:0]  request_shift;
-  logic        request_init;
-  logic [22:0] request_init_value;
+  logic [LANES-1:0]   request_valid;
+  logic [LANES*3-1:0] request_row;
+  logic [LANES*3-1:0] request_column;
+  logic [2:0]         request_slot;
+  logic [4:0]         request_shift;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -74,59 +72,58 @@ module mud_pstore (
     request_column <= read_column;
     request_slot <= read_slot;
     request_shift <= read_shift;
-    request_init <= read_init;
-    request_init_value <= read_init_value;
   end
 
-  logic [2:0] read_low [4];
-  logic [2:0] read_high [4];
-  logic [1:0] read_bank [4];
-  logic [5:0] read_address [4];
-  logic [3:0] read_hit [4];             // [bank][port]
+  logic [2:0] read_low [LANES];
+  logic [2:0] read_high [LANES];
+  logic [1:0] read_bank [LANES];
+  logic [5:0] read_address [LANES];
+  logic       read_conjugate [LANES];
 
   always_comb begin
-    for (int port = 0; port < 4; port++) begin
-      if (request_row[3 * port +: 3] <= request_column[3 * port +: 3]) begin
-        read_low[port] = request_row[3 * port +: 3];
-        read_high[port] = request_column[3 * port +: 3];
-      end else begin
+    for (int port = 0; port < LANES; port++) begin
+      read_conjugate[port] = request_row[3 * port +: 3] > request_column[3 * port +: 3];
+      if (read_conjugate[port]) begin
         read_low[port] = request_column[3 * port +: 3];
         read_high[port] = request_row[3 * port +: 3];
+      end else begin
+        read_low[port] = request_row[3 * port +: 3];
+        read_high[port] = request_column[3 * port +: 3];
       end
       read_bank[port] = bank_of(read_low[port], read_high[port]);
       read_address[port] = address_of(request_slot, read_low[port], read_high[port]);
     end
-    for (int bank = 0; bank < 4; bank++) begin
-      for (int port = 0; port < 4; port++) begin
-        read_hit[bank][port] = request_valid[port] && (read_bank[port] == 2'(bank));
-      end
-    end
   end
 
-  logic [3:0] bank_read_enable;
-  logic [5:0] bank_read_address [4];
+  logic [LANES-1:0] read_hit [4];
+  logic [3:0]       bank_read_enable;
+  logic [5:0]       bank_read_address [4];
 
   always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
-      bank_read_enable[bank] = read_hit[bank] != 4'd0;
       bank_read_address[bank] = '0;
-      for (int port = 0; port < 4; port++) begin
+      for (int port = 0; port < LANES; port++) begin
+        read_hit[bank][port] = request_valid[port] && read_bank[port] == 2'(bank);
         if (read_hit[bank][port]) begin
           bank_read_address[bank] = read_address[port];
         end
       end
+      bank_read_enable[bank] = read_hit[bank] != '0;
     end
   end
 
   // WRITE REQUESTS
-  logic [2:0]  write_low [4];
-  logic [2:0]  write_high [4];
-  logic [1:0]  write_bank [4];
-  logic [5:0]  write_address [4];
-  logic [3:0]  write_hit [4];
+  logic [2:0]       write_low [LANES];
+  logic [2:0]       write_high [LANES];
+  logic [1:0]       write_bank [LANES];
+  logic [5:0]       write_address [LANES];
+  logic [LANES-1:0] write_hit [4];
+  logic [3:0]       bank_write_enable;
+  logic [5:0]       bank_write_address [4];
+  logic [63:0]      bank_write_data [4];
 
   always_comb begin
-    for (int port = 0; port < 4; port++) begin
+    for (int port = 0; port < LANES; port++) begin
       if (write_row[3 * port +: 3] <= write_column[3 * port +: 3]) begin
         write_low[port] = write_row[3 * port +: 3];
         write_high[port] = write_column[3 * port +: 3];
@@ -138,27 +135,16 @@ module mud_pstore (
       write_address[port] = address_of(write_slot[3 * port +: 3], write_low[port], write_high[port]);
     end
     for (int bank = 0; bank < 4; bank++) begin
-      for (int port = 0; port < 4; port++) begin
-        write_hit[bank][port] = write_valid[port] && (write_bank[port] == 2'(bank));
-      end
-    end
-  end
-
-  logic [3:0]  bank_write_enable;
-  logic [5:0]  bank_write_address [4];
-  logic [63:0] bank_write_data [4];
-
-  always_comb begin
-    for (int bank = 0; bank < 4; bank++) begin
-      bank_write_enable[bank] = write_hit[bank] != 4'd0;
       bank_write_address[bank] = '0;
       bank_write_data[bank] = '0;
-      for (int port = 0; port < 4; port++) begin
+      for (int port = 0; port < LANES; port++) begin
+        write_hit[bank][port] = write_valid[port] && write_bank[port] == 2'(bank);
         if (write_hit[bank][port]) begin
           bank_write_address[bank] = write_address[port];
           bank_write_data[bank] = {16'b0, write_im[24 * port +: 24], write_re[24 * port +: 24]};
         end
       end
+      bank_write_enable[bank] = write_hit[bank] != '0;
     end
   end
 
@@ -179,43 +165,23 @@ module mud_pstore (
   end
 
   // READ PIPELINE
-  // The bank data arrives two cycles after the request; port, orientation and shift follow it.
-  logic [3:0]  stage_valid [2];
-  logic [1:0]  stage_bank [2][4];
-  logic [3:0]  stage_conjugate [2];
-  logic [3:0]  stage_diagonal [2];
-  logic [4:0]  stage_shift [2];
-  logic        stage_init [2];
-  logic [22:0] stage_init_value [2];
+  // The bank data is registered two cycles after the request; bank, orientation and shift follow it.
+  logic [1:0]       stage_bank [2][LANES];
+  logic [LANES-1:0] stage_conjugate [2];
+  logic [4:0]       stage_shift [2];
 
   always_ff @(posedge clk) begin
-    if (reset) begin
-      stage_valid[0] <= '0;
-      stage_valid[1] <= '0;
-    end else begin
-      stage_valid[0] <= request_valid;
-      stage_valid[1] <= stage_valid[0];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int port = 0; port < 4; port++) begin
+    for (int port = 0; port < LANES; port++) begin
       stage_bank[0][port] <= read_bank[port];
       stage_bank[1][port] <= stage_bank[0][port];
-      stage_conjugate[0][port] <= request_row[3 * port +: 3] > request_column[3 * port +: 3];
-      stage_diagonal[0][port] <= request_row[3 * port +: 3] == request_column[3 * port +: 3];
+      stage_conjugate[0][port] <= read_conjugate[port];
     end
-    stage_shift[0] <= request_shift;
-    stage_init[0] <= request_init;
-    stage_init_value[0] <= request_init_value;
     stage_conjugate[1] <= stage_conjugate[0];
-    stage_diagonal[1] <= stage_diagonal[0];
+    stage_shift[0] <= request_shift;
     stage_shift[1] <= stage_shift[0];
-    stage_init[1] <= stage_init[0];
-    stage_init_value[1] <= stage_init_value[0];
   end
 
-  // SHIFT, CONJUGATE, INIT
+  // SHIFT AND CONJUGATE
   // sat(value << shift, 24): the shift overflows when it exceeds the redundant sign bits of the value.
   function automatic logic shift_overflow(logic [23:0] value, logic [4:0] shift);
     logic [22:0] magnitude;
@@ -253,32 +219,16 @@ module mud_pstore (
     return shifted[23:0];
   endfunction
 
-  logic [63:0] entry [4];
-  logic [23:0] result_re [4];
-  logic [23:0] result_im [4];
+  logic [63:0] entry [LANES];
 
   always_comb begin
-    for (int port = 0; port < 4; port++) begin
+    for (int port = 0; port < LANES; port++) begin
       entry[port] = bank_read_data[stage_bank[1][port]];
-      if (stage_init[1]) begin
-        result_re[port] = stage_diagonal[1][port] ? {1'b0, stage_init_value[1]} : '0;
-        result_im[port] = '0;
+      read_re[24 * port +: 24] = shift_saturate(entry[port][23:0], stage_shift[1]);
+      if (stage_conjugate[1][port]) begin
+        read_im[24 * port +: 24] = conjugate_shift(entry[port][47:24], stage_shift[1]);
       end else begin
-        result_re[port] = shift_saturate(entry[port][23:0], stage_shift[1]);
-        if (stage_conjugate[1][port]) begin
-          result_im[port] = conjugate_shift(entry[port][47:24], stage_shift[1]);
-        end else begin
-          result_im[port] = shift_saturate(entry[port][47:24], stage_shift[1]);
-        end
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int port = 0; port < 4; port++) begin
-      if (stage_valid[1][port]) begin
-        read_re[24 * port +: 24] <= result_re[port];
-        read_im[24 * port +: 24] <= result_im[port];
+        read_im[24 * port +: 24] = shift_saturate(entry[port][47:24], stage_shift[1]);
       end
     end
   end

@@ -37,11 +37,8 @@ module mud_seq #(
   input  logic                packer_ready,
   input  logic [9:0]          out_free_words,
 
-  // CONTROL AND STATUS
-  input  logic                cfg_enable,
-  output logic                core_busy,
-  output logic                zero_divisor_event,
-  output logic                saturation_event
+  // CONTROL
+  input  logic                cfg_enable
 );
 
   localparam int A_CYCLES = 64 / LANES;
@@ -50,9 +47,14 @@ module mud_seq #(
   localparam int LANE_BITS = $clog2(LANES);
   localparam int TAG_WIDTH = 11;
   localparam int LOOP_LIMIT = 60;
-  localparam int READ_LATENCY = 4;                  // P store request to data
+  localparam int READ_LATENCY = 3;                  // P store request to data
   localparam int WRITE_DELAY = READ_LATENCY + 5;    // lane operation issue to its write
-  localparam logic [2:0] STEP_WEIGHTS = 3'd2;       // detection steps: pivot row at 0 and 1, diagonals at 2 and 3
+  localparam logic [3:0] STEP_WEIGHTS = 4'd8;       // detection steps: diagonals at 0 to 3, pivot column at 4 to 7
+
+  // The pivot multiplies the last u rows by the channel row until U_PRODUCT_LAST, so the next update's row is
+  // fetched late enough that its beats land after that.
+  localparam int U_PRODUCT_LAST = (LANES == 2) ? A_CYCLES + READ_LATENCY + 5 : A_CYCLES + READ_LATENCY + 4 + 2 * LANES;
+  localparam int H_HOLD = U_PRODUCT_LAST - 4 - A_CYCLES + 1;
 
   localparam logic [1:0] KIND_U = 2'd0;
   localparam logic [1:0] KIND_W = 2'd1;
@@ -107,21 +109,22 @@ module mud_seq #(
   endfunction
 
   // SUBMODULE SIGNALS
-  logic [3:0]              read_valid;
-  logic [11:0]             read_row;
-  logic [11:0]             read_column;
+  logic [LANES-1:0]        read_valid;
+  logic [LANES*3-1:0]      read_row;
+  logic [LANES*3-1:0]      read_column;
   logic [2:0]              read_slot;
   logic [4:0]              read_shift;
   logic                    read_init;
-  logic [22:0]             read_init_value;
-  logic [95:0]             read_re;
-  logic [95:0]             read_im;
-  logic [3:0]              write_valid;
-  logic [11:0]             write_slot;
-  logic [11:0]             write_row;
-  logic [11:0]             write_column;
-  logic [95:0]             write_re;
-  logic [95:0]             write_im;
+  logic [LANES*24-1:0]     read_re;
+  logic [LANES*24-1:0]     read_im;
+  logic [LANES*24-1:0]     port_re;
+  logic [LANES*24-1:0]     port_im;
+  logic [LANES-1:0]        write_valid;
+  logic [LANES*3-1:0]      write_slot;
+  logic [LANES*3-1:0]      write_row;
+  logic [LANES*3-1:0]      write_column;
+  logic [LANES*24-1:0]     write_re;
+  logic [LANES*24-1:0]     write_im;
 
   logic                    sigma_valid;
   logic [2:0]              sigma_slot;
@@ -141,11 +144,9 @@ module mud_seq #(
   logic [7:0]              start_rows;
   logic [255:0]            h_beat;
   logic                    u_valid;
-  logic [LANES*3-1:0]      u_row;
+  logic                    u_sum;
+  logic [2:0]              u_row;
   logic [2:0]              done_pivot;
-  logic [23:0]             done_pivot_value;
-  logic [23:0]             row_re;
-  logic [23:0]             row_im;
   logic                    clean_ready;
   logic                    clean_done;
   logic [2:0]              clean_slot;
@@ -162,9 +163,9 @@ module mud_seq #(
   logic                    diagonal_last;
   logic                    diagonal_parity;
   logic [2:0]              diagonal_slot;
-  logic [3:0]              diagonal_enable;
-  logic [11:0]             diagonal_row;
-  logic [95:0]             diagonal_value;
+  logic [1:0]              diagonal_enable;
+  logic [5:0]              diagonal_row;
+  logic [47:0]             diagonal_value;
   logic                    done_valid;
   logic [2:0]              done_slot;
   logic [4:0]              done_shift;
@@ -189,9 +190,7 @@ module mud_seq #(
   logic [22:0] slot_noise_mant [6];
   logic [7:0]  slot_noise_exp [6];
   logic [7:0]  slot_remaining [6];
-  logic [2:0]  slot_stage [6];
   logic [2:0]  slot_pivot [6];            // pivot of the next detection stage
-  logic [23:0] slot_pivot_value [6];
 
   // BATCH
   logic       batch_active;
@@ -234,7 +233,7 @@ module mud_seq #(
   logic       h_reading;
   logic [4:0] h_round;
   logic [2:0] h_slot;
-  logic [2:0] h_hold;
+  logic [4:0] h_hold;
   logic       h_fetch;
 
   assign task_detect = task_round >= 5'd16;
@@ -269,8 +268,8 @@ module mud_seq #(
   assign update_step = start_task ? 6'd0 : update_count;
 
   // DETECTION PHASE
-  logic [2:0] detect_step;
-  logic [2:0] detect_now;
+  logic [3:0] detect_step;
+  logic [3:0] detect_now;
   logic [3:0] group;
   logic [7:0] term_todo;
   logic       has_low;
@@ -293,7 +292,7 @@ module mud_seq #(
   logic [1:0] beat_lane_select;
   logic [7:0] beat_address;
 
-  assign detect_now = start_task ? 3'd0 : detect_step;
+  assign detect_now = start_task ? 4'd0 : detect_step;
   assign both_halves = has_low && has_high;
 
   // Weight terms run over the remaining layers for LANES antennas at a time; the beats of an antenna group are
@@ -356,29 +355,53 @@ module mud_seq #(
   logic [1:0]         issue_kind;
   logic               issue_first;
   logic               issue_last;
+  logic               issue_sum;
   logic [LANES*3-1:0] issue_row;
   logic [LANES*3-1:0] issue_column;
   logic [2:0]         issue_slot;
   logic [3:0]         issue_group;
   logic               issue_buffer;
-  logic [3:0]         issue_port_valid;
-  logic               issue_port_column;
-  logic [11:0]        issue_port_index;
-  logic               issue_parity;
+  logic [LANES-1:0]   issue_diagonal;
+  logic [LANES-1:0]   issue_column_entry;
+  logic [LANES-1:0]   issue_pivot;
   logic [5:0]         issue_shift;
   logic [2:0]         update_row [LANES];
-  logic [2:0]         diagonal_read_row [4];
-  logic [2:0]         pivot_entry [4];
+  logic [2:0]         update_column [LANES];
+  logic               update_first;
+  logic               update_last;
+  logic [2:0]         pair_row [LANES];
+  logic [LANES-1:0]   pair_port;
   logic [2:0]         pivot_now;
 
-  // Pivot row reads take entries 0..3 then 4..7; diagonal reads take rows 0, 1, 4, 5 then 2, 3, 6, 7.
+  // An update row takes its terms from column LANES on, so the first rows read their diagonals last. At
+  // LANES = 2 the last two rows are split over both lanes, four terms each, so row 7 leaves the lanes alone.
   always_comb begin
+    update_first = update_step[2:0] == 3'd0;
+    update_last = update_step[2:0] == 3'd7;
     for (int lane = 0; lane < LANES; lane++) begin
       update_row[lane] = 3'(LANES * int'(update_step[5:3]) + lane);
+      update_column[lane] = 3'(int'(update_step[2:0]) + LANES);
+      if (LANES == 2 && update_step[5:3] == 3'd3) begin
+        update_row[lane] = {2'b11, update_step[2]};
+        update_column[lane] = {update_step[2] ^ 1'(lane == 0), update_step[1:0]};
+        update_first = update_step[1:0] == 2'd0;
+        update_last = update_step[1:0] == 2'd3;
+      end
     end
-    for (int port = 0; port < 4; port++) begin
-      diagonal_read_row[port] = {1'(port / 2), detect_now[0], 1'(port % 2)};
-      pivot_entry[port] = {detect_now[0], 2'(port)};
+  end
+
+  // Detection reads: diagonal pairs (2p, 2p + 1) at steps 0 to 3, then the pivot column pairs at 4 to 7, each row
+  // on port row mod LANES; a pair never meets in a bank.
+  always_comb begin
+    pair_port = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      pair_row[lane] = {detect_now[1:0], 1'(lane)};
+      if (LANES == 2) begin
+        pair_port[lane] = 1'b1;
+      end else begin
+        pair_port[lane] = lane / 2 == int'(detect_now[0]);
+        pair_row[lane] = 3'({detect_now[1:0], 1'(lane % 2)});
+      end
     end
     pivot_now = start_task ? slot_pivot[task_slot] : current_pivot;
   end
@@ -388,15 +411,15 @@ module mud_seq #(
     issue_kind = KIND_U;
     issue_first = 1'b0;
     issue_last = 1'b0;
+    issue_sum = 1'b0;
     issue_row = '0;
     issue_column = '0;
     issue_slot = clean_slot;
     issue_group = group;
     issue_buffer = term_ordinal[0];
-    issue_port_valid = '0;
-    issue_port_column = 1'b0;
-    issue_port_index = '0;
-    issue_parity = start_task ? next_parity : current_parity;
+    issue_diagonal = '0;
+    issue_column_entry = '0;
+    issue_pivot = '0;
     issue_shift = 6'd4;
     read_valid = '0;
     read_row = '0;
@@ -404,50 +427,51 @@ module mud_seq #(
     read_slot = start_task ? task_slot : current_slot;
     read_shift = start_task ? task_read_shift : current_shift;
     read_init = start_task ? slot_init[task_slot] : current_init;
-    read_init_value = start_task ? slot_noise_mant[task_slot] : current_noise_mant;
     phase_end = 1'b0;
 
     if ((start_task && !task_detect) || phase == PHASE_UPDATE) begin
       for (int lane = 0; lane < LANES; lane++) begin
         read_valid[lane] = 1'b1;
         read_row[3 * lane +: 3] = update_row[lane];
-        read_column[3 * lane +: 3] = update_step[2:0];
+        read_column[3 * lane +: 3] = update_column[lane];
         issue_row[3 * lane +: 3] = update_row[lane];
-        issue_column[3 * lane +: 3] = update_step[2:0];
-        issue_port_valid[lane] = update_row[lane] == update_step[2:0];
-        issue_port_index[3 * lane +: 3] = update_row[lane];
+        issue_column[3 * lane +: 3] = update_column[lane];
+        issue_diagonal[lane] = update_row[lane] == update_column[lane];
       end
       issue_valid = '1;
-      issue_first = update_step[2:0] == 3'd0;
-      issue_last = update_step[2:0] == 3'd7;
+      issue_first = update_first;
+      issue_last = update_last;
+      issue_sum = LANES == 2 && update_step[5:3] == 3'd3;
       phase_end = update_step == 6'(A_CYCLES - 1);
     end
 
     if ((start_task && task_detect) || phase == PHASE_DETECT) begin
-      if (detect_now == 3'd0 || detect_now == 3'd1) begin
-        for (int port = 0; port < 4; port++) begin
-          read_valid[port] = 1'b1;
-          read_row[3 * port +: 3] = (pivot_entry[port] < pivot_now) ? pivot_entry[port] : pivot_now;
-          read_column[3 * port +: 3] = (pivot_entry[port] < pivot_now) ? pivot_now : pivot_entry[port];
-          issue_port_index[3 * port +: 3] = pivot_entry[port];
+      if (detect_now < 4'd8) begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          if (pair_port[lane]) begin
+            read_valid[lane] = 1'b1;
+            read_row[3 * lane +: 3] = pair_row[lane];
+            issue_row[3 * lane +: 3] = pair_row[lane];
+            if (detect_now < 4'd4) begin
+              read_column[3 * lane +: 3] = pair_row[lane];
+              issue_diagonal[lane] = 1'b1;
+            end else begin
+              read_column[3 * lane +: 3] = pivot_now;
+              issue_column_entry[lane] = 1'b1;
+              issue_pivot[lane] = pair_row[lane] == pivot_now;
+            end
+          end
         end
-        issue_port_valid = '1;
-        issue_port_column = 1'b1;
       end
-      if (detect_now == 3'd2 || detect_now == 3'd3) begin
-        for (int port = 0; port < 4; port++) begin
-          read_valid[port] = 1'b1;
-          read_row[3 * port +: 3] = diagonal_read_row[port];
-          read_column[3 * port +: 3] = diagonal_read_row[port];
-          issue_port_index[3 * port +: 3] = diagonal_read_row[port];
-        end
-        issue_port_valid = '1;
-      end
+      // Weight terms read the pivot row P(k, j) on port 0 for every lane.
       if (term_issue) begin
         issue_valid = '1;
         issue_kind = KIND_W;
         issue_first = term_first;
         issue_last = term_last;
+        read_valid[0] = 1'b1;
+        read_row[2:0] = current_pivot;
+        read_column[2:0] = term_row;
         for (int lane = 0; lane < LANES; lane++) begin
           issue_row[3 * lane +: 3] = term_row;
         end
@@ -459,7 +483,6 @@ module mud_seq #(
       read_slot = clean_slot;
       read_shift = clean_read_shift;
       read_init = clean_read_init;
-      read_init_value = '0;
       issue_kind = KIND_C;
       issue_first = 1'b1;
       issue_last = 1'b1;
@@ -499,14 +522,14 @@ module mud_seq #(
       clean_done_delay <= {clean_done_delay[READ_LATENCY-2:0], phase_end && clean_phase};
       clean_write_delay <= {clean_write_delay[WRITE_DELAY-2:0], phase_end && clean_phase};
       if (phase_end && update_phase) begin
-        h_hold <= 3'd5;
-      end else if (h_hold != 3'd0) begin
-        h_hold <= h_hold - 3'd1;
+        h_hold <= 5'(H_HOLD);
+      end else if (h_hold != 5'd0) begin
+        h_hold <= h_hold - 5'd1;
       end
       if (start_task) begin
         phase <= task_detect ? PHASE_DETECT : PHASE_UPDATE;
         update_count <= 6'd1;
-        detect_step <= 3'd1;
+        detect_step <= 4'd1;
       end
       if (start_clean) begin
         phase <= PHASE_CLEAN;
@@ -515,8 +538,8 @@ module mud_seq #(
       if (phase == PHASE_UPDATE) begin
         update_count <= update_count + 6'd1;
       end
-      if (phase == PHASE_DETECT && detect_step != 3'd4) begin
-        detect_step <= detect_step + 3'd1;
+      if (phase == PHASE_DETECT && detect_step != STEP_WEIGHTS) begin
+        detect_step <= detect_step + 4'd1;
       end
       if (phase_end) begin
         phase <= PHASE_IDLE;
@@ -597,7 +620,7 @@ module mud_seq #(
   logic [LANE_BITS-1:0] beat_lane [3];
   logic [127:0]     beat_buffer [LANES][2];
 
-  assign h_fetch = batch_active && !tasks_started && !task_detect && !h_reading && h_hold == 3'd0
+  assign h_fetch = batch_active && !tasks_started && !task_detect && !h_reading && h_hold == 5'd0
                    && phase != PHASE_UPDATE && !update_phase && !beat_issue
                    && !(h_loaded && h_round == task_round && h_slot == task_slot);
 
@@ -675,29 +698,33 @@ module mud_seq #(
   logic [1:0]         pipe_kind [READ_LATENCY];
   logic               pipe_first [READ_LATENCY];
   logic               pipe_last [READ_LATENCY];
+  logic               pipe_sum [READ_LATENCY];
   logic [LANES*3-1:0] pipe_row [READ_LATENCY];
   logic [LANES*3-1:0] pipe_column [READ_LATENCY];
   logic [2:0]         pipe_slot [READ_LATENCY];
   logic [3:0]         pipe_group [READ_LATENCY];
   logic               pipe_buffer [READ_LATENCY];
-  logic [3:0]         pipe_port_valid [READ_LATENCY];
-  logic               pipe_port_column [READ_LATENCY];
-  logic [11:0]        pipe_port_index [READ_LATENCY];
-  logic               pipe_parity [READ_LATENCY];
+  logic [LANES-1:0]   pipe_diagonal [READ_LATENCY];
+  logic [LANES-1:0]   pipe_column_entry [READ_LATENCY];
+  logic [LANES-1:0]   pipe_pivot [READ_LATENCY];
+  logic               pipe_init [READ_LATENCY];
   logic [5:0]         pipe_shift [READ_LATENCY];
 
   always_ff @(posedge clk) begin
     if (reset) begin
       for (int stage = 0; stage < READ_LATENCY; stage++) begin
         pipe_valid[stage] <= '0;
-        pipe_port_valid[stage] <= '0;
+        pipe_diagonal[stage] <= '0;
+        pipe_column_entry[stage] <= '0;
       end
     end else begin
       pipe_valid[0] <= issue_valid;
-      pipe_port_valid[0] <= issue_port_valid;
+      pipe_diagonal[0] <= issue_diagonal;
+      pipe_column_entry[0] <= issue_column_entry;
       for (int stage = 1; stage < READ_LATENCY; stage++) begin
         pipe_valid[stage] <= pipe_valid[stage - 1];
-        pipe_port_valid[stage] <= pipe_port_valid[stage - 1];
+        pipe_diagonal[stage] <= pipe_diagonal[stage - 1];
+        pipe_column_entry[stage] <= pipe_column_entry[stage - 1];
       end
     end
   end
@@ -706,32 +733,45 @@ module mud_seq #(
     pipe_kind[0] <= issue_kind;
     pipe_first[0] <= issue_first;
     pipe_last[0] <= issue_last;
+    pipe_sum[0] <= issue_sum;
     pipe_row[0] <= issue_row;
     pipe_column[0] <= issue_column;
     pipe_slot[0] <= issue_slot;
     pipe_group[0] <= issue_group;
     pipe_buffer[0] <= issue_buffer;
-    pipe_port_column[0] <= issue_port_column;
-    pipe_port_index[0] <= issue_port_index;
-    pipe_parity[0] <= issue_parity;
+    pipe_pivot[0] <= issue_pivot;
+    pipe_init[0] <= read_init;
     pipe_shift[0] <= issue_shift;
     for (int stage = 1; stage < READ_LATENCY; stage++) begin
       pipe_kind[stage] <= pipe_kind[stage - 1];
       pipe_first[stage] <= pipe_first[stage - 1];
       pipe_last[stage] <= pipe_last[stage - 1];
+      pipe_sum[stage] <= pipe_sum[stage - 1];
       pipe_row[stage] <= pipe_row[stage - 1];
       pipe_column[stage] <= pipe_column[stage - 1];
       pipe_slot[stage] <= pipe_slot[stage - 1];
       pipe_group[stage] <= pipe_group[stage - 1];
       pipe_buffer[stage] <= pipe_buffer[stage - 1];
-      pipe_port_column[stage] <= pipe_port_column[stage - 1];
-      pipe_port_index[stage] <= pipe_port_index[stage - 1];
-      pipe_parity[stage] <= pipe_parity[stage - 1];
+      pipe_pivot[stage] <= pipe_pivot[stage - 1];
+      pipe_init[stage] <= pipe_init[stage - 1];
       pipe_shift[stage] <= pipe_shift[stage - 1];
     end
   end
 
   localparam int LAST = READ_LATENCY - 1;
+
+  // While a PRB's init flag is set, a read returns (cm, 0) on the diagonal and 0 elsewhere. Reads of the
+  // flagged task can only be update or off-diagonal reads, and the next update starts after its last data.
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      port_re[24 * lane +: 24] = read_re[24 * lane +: 24];
+      port_im[24 * lane +: 24] = read_im[24 * lane +: 24];
+      if (pipe_init[LAST]) begin
+        port_re[24 * lane +: 24] = pipe_diagonal[LAST][lane] ? {1'b0, current_noise_mant} : 24'd0;
+        port_im[24 * lane +: 24] = 24'd0;
+      end
+    end
+  end
 
   // LANES
   logic [23:0]          lane_in_a_re [LANES];
@@ -770,8 +810,8 @@ module mud_seq #(
     for (int lane = 0; lane < LANES; lane++) begin
       case (pipe_kind[LAST])
         KIND_W: begin
-          lane_in_a_re[lane] = row_re;
-          lane_in_a_im[lane] = row_im;
+          lane_in_a_re[lane] = port_re[23:0];
+          lane_in_a_im[lane] = port_im[23:0];
           lane_in_b_re[lane] = layer_re(lane_beat[lane], lane_row[lane][1:0]);
           lane_in_b_im[lane] = layer_im(lane_beat[lane], lane_row[lane][1:0]);
           lane_in_tag[lane] = {KIND_W, 5'd0, 4'(LANES * int'(pipe_group[LAST]) + lane)};
@@ -784,11 +824,11 @@ module mud_seq #(
           lane_in_tag[lane] = {KIND_C, pipe_slot[LAST], lane_row[lane], lane_column[lane]};
         end
         default: begin
-          lane_in_a_re[lane] = read_re[24 * lane +: 24];
-          lane_in_a_im[lane] = read_im[24 * lane +: 24];
+          lane_in_a_re[lane] = port_re[24 * lane +: 24];
+          lane_in_a_im[lane] = port_im[24 * lane +: 24];
           lane_in_b_re[lane] = layer_re(h_beat[128 * lane_column[lane][2] +: 128], lane_column[lane][1:0]);
           lane_in_b_im[lane] = layer_im(h_beat[128 * lane_column[lane][2] +: 128], lane_column[lane][1:0]);
-          lane_in_tag[lane] = {KIND_U, 6'd0, lane_row[lane]};
+          lane_in_tag[lane] = {KIND_U, 5'd0, pipe_sum[LAST], lane_row[lane]};
         end
       endcase
     end
@@ -810,8 +850,8 @@ module mud_seq #(
       .in_a_im       (lane_in_a_im[lane]),
       .in_b_re       (lane_in_b_re[lane]),
       .in_b_im       (lane_in_b_im[lane]),
-      .in_addend_re  (read_re[24 * lane +: 24]),
-      .in_addend_im  (read_im[24 * lane +: 24]),
+      .in_addend_re  (port_re[24 * lane +: 24]),
+      .in_addend_im  (port_im[24 * lane +: 24]),
       .in_tag        (lane_in_tag[lane]),
       .out_valid     (lane_out_valid[lane]),
       .out_acc_re    (lane_out_acc_re[lane]),
@@ -835,13 +875,14 @@ module mud_seq #(
       wacc_antenna[4 * lane +: 4] = lane_out_tag[lane][3:0];
       wacc_re[40 * lane +: 40] = lane_out_acc_re[lane];
       wacc_im[40 * lane +: 40] = lane_out_acc_im[lane];
-      u_row[3 * lane +: 3] = lane_out_tag[lane][2:0];
       u_re[40 * lane +: 40] = lane_out_acc_re[lane];
       u_im[40 * lane +: 40] = lane_out_acc_im[lane];
     end
   end
 
   assign u_valid = lane_out_valid[0] && lane_out_tag[0][10:9] == KIND_U;
+  assign u_sum = lane_out_tag[0][3];
+  assign u_row = lane_out_tag[0][2:0];
 
   // P STORE WRITES
   always_comb begin
@@ -852,11 +893,11 @@ module mud_seq #(
     write_re = '0;
     write_im = '0;
     if (diagonal_valid) begin
-      write_valid = diagonal_enable;
-      write_slot = {4{diagonal_slot}};
-      write_row = diagonal_row;
-      write_column = diagonal_row;
-      write_re = diagonal_value;
+      write_valid[1:0] = diagonal_enable;
+      write_slot[5:0] = {2{diagonal_slot}};
+      write_row[5:0] = diagonal_row;
+      write_column[5:0] = diagonal_row;
+      write_re[47:0] = diagonal_value;
     end else begin
       for (int lane = 0; lane < LANES; lane++) begin
         write_valid[lane] = lane_clean_write[lane];
@@ -869,7 +910,9 @@ module mud_seq #(
     end
   end
 
-  mud_pstore u_pstore (
+  mud_pstore #(
+    .LANES (LANES)
+  ) u_pstore (
     .clk             (clk),
     .reset           (reset),
     .read_valid      (read_valid),
@@ -877,8 +920,6 @@ module mud_seq #(
     .read_column     (read_column),
     .read_slot       (read_slot),
     .read_shift      (read_shift),
-    .read_init       (read_init),
-    .read_init_value (read_init_value),
     .read_re         (read_re),
     .read_im         (read_im),
     .write_valid     (write_valid),
@@ -923,23 +964,20 @@ module mud_seq #(
     .start_noise_mant    (slot_noise_mant[task_slot]),
     .start_noise_exp     (slot_noise_exp[task_slot]),
     .start_pivot         (slot_pivot[task_slot]),
-    .start_pivot_value   (slot_pivot_value[task_slot]),
     .h_beat              (h_beat),
     .u_valid             (u_valid),
+    .u_sum               (u_sum),
     .u_row               (u_row),
     .u_re                (u_re),
     .u_im                (u_im),
-    .port_valid          (pipe_port_valid[LAST]),
-    .port_column         (pipe_port_column[LAST]),
-    .port_index          (pipe_port_index[LAST]),
-    .port_parity         (pipe_parity[LAST]),
-    .port_re             (read_re),
-    .port_im             (read_im),
-    .row_parity          (pipe_parity[LAST]),
-    .row_select          (lane_row[0]),
-    .row_re              (row_re),
-    .row_im              (row_im),
+    .capture_diagonal    (pipe_diagonal[LAST]),
+    .capture_column      (pipe_column_entry[LAST]),
+    .capture_pivot       (pipe_pivot[LAST] & pipe_column_entry[LAST]),
+    .capture_row         (pipe_row[LAST]),
+    .port_re             (port_re),
+    .port_im             (port_im),
     .clean_ready         (clean_ready),
+    .clean_start         (start_clean),
     .clean_done          (clean_done),
     .clean_slot          (clean_slot),
     .clean_rows          (clean_rows),
@@ -964,7 +1002,6 @@ module mud_seq #(
     .done_saturation     (done_saturation),
     .done_zero           (done_zero),
     .done_pivot          (done_pivot),
-    .done_pivot_value    (done_pivot_value),
     .sinr_valid          (sinr_valid),
     .sinr_slot           (sinr_slot),
     .sinr_mant           (sinr_mant),
@@ -1060,7 +1097,6 @@ module mud_seq #(
       slot_init[task_slot] <= 1'b0;
       if (task_detect) begin
         slot_saturation_before[task_slot] <= slot_saturation[task_slot];
-        slot_stage[task_slot] <= 3'(task_round - 5'd16);
       end
     end
     if (sigma_done) begin
@@ -1068,7 +1104,6 @@ module mud_seq #(
     end else if (done_valid) begin
       slot_shift[done_slot] <= done_shift;
       slot_pivot[done_slot] <= done_pivot;
-      slot_pivot_value[done_slot] <= done_pivot_value;
     end
     if (rec_start) begin
       slot_remaining[current_slot] <= slot_remaining[current_slot] & ~(8'd1 << current_pivot);
@@ -1104,7 +1139,7 @@ module mud_seq #(
   end
 
   // RECORDS
-  assign rec_start = phase == PHASE_DETECT && detect_step == 3'd1;
+  assign rec_start = phase == PHASE_DETECT && detect_step == 4'd1;
   assign rec_tag = batch_tag[16 * current_slot +: 16];
   assign rec_layer = current_pivot;
   assign rec_stage = 3'(current_round - 5'd16);
@@ -1119,10 +1154,6 @@ module mud_seq #(
   assign rec_zero_divisor = slot_zero[sinr_slot] || sinr_zero;
   assign rec_saturation = slot_saturation_before[sinr_slot];
 
-  assign zero_divisor_event = sinr_valid && slot_stage[sinr_slot] == 3'd7 && (slot_zero[sinr_slot] || sinr_zero);
-  assign saturation_event = sinr_valid && slot_stage[sinr_slot] == 3'd7 && slot_saturation[sinr_slot];
-
-  assign core_busy = batch_active || phase != PHASE_IDLE || slot_loop != 6'd0 || slot_clean != 6'd0;
 
   // CHECKS
   // Loop time from the first P read of a task to its last diagonal write, by context, and off-diagonal writes in
@@ -1178,8 +1209,10 @@ module mud_seq #(
         assert (!slot_loop[task_slot] && !slot_clean[task_slot] && clean_in_flight[task_slot] == 5'd0)
           else $error("seq: task of slot %0d started before the previous task's writes", task_slot);
       end
-      if ((phase == PHASE_UPDATE || phase == PHASE_DETECT) && read_valid != 4'd0) begin
-        assert (clean_in_flight[current_slot] == 5'd0 && !(diagonal_valid && diagonal_slot == current_slot))
+      // A detection stage reads its pivot row while its own diagonals are written; those never share an entry.
+      if ((phase == PHASE_UPDATE || phase == PHASE_DETECT) && read_valid != '0) begin
+        assert (clean_in_flight[current_slot] == 5'd0
+                && !(diagonal_valid && diagonal_slot == current_slot && diagonal_parity != current_parity))
           else $error("seq: P read of slot %0d while a write of its previous task is pending", current_slot);
       end
       assert (!(diagonal_valid && lane_clean_write != '0))
