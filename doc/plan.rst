@@ -396,7 +396,46 @@ Units
      - 48,700 synthesized, about 62,000 placed
 
 The lane and pivot figures were raised from 24 x 16 to 24 x 24 operands and are our estimates. The placed
-figure adds 28% for scan, hold buffers, repair and the clock tree. The first synthesis replaces all of them.
+figure adds 28% for scan, hold buffers, repair and the clock tree.
+
+Synthesized cells by unit
+-------------------------
+
+The first synthesis of the complete RTL (run place-1 in runs/, ORFS with the ABC speed script, ASAP7 SS)
+came out far above the estimates. The pivot and the packer were then rebuilt for area, and the second column
+is the synthesis of that RTL in the CI placement run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - first synthesis
+     - after the area rework
+   * - ``mud_pivot`` with ``mud_recip``
+     - 85,956
+     - 38,995
+   * - ``mud_lane`` x 2
+     - 26,149
+     - 26,184
+   * - ``mud_packer``
+     - 18,264
+     - 5,683
+   * - ``mud_seq``
+     - 13,947
+     - 12,983
+   * - ``mud_pstore``
+     - 7,498
+     - 3,260
+   * - others (ingest, antenna pipe, registers, wrappers)
+     - 7,407
+     - 7,384
+   * - total
+     - 159,221
+     - 94,489
+
+We keep LANES = 2. It is the planned size and the smallest allowed, and even so the design is well above the
+planned 50,000 cells. LANES = 4 would add two lanes of about 13,000 cells each and still miss its own rate,
+because a detection stage reads one channel-bank beat a cycle (section Work and schedule).
 
 Macros and cells sit behind wrappers: ``mud_ram_256x128``, ``mud_ram_256x64``, ``mud_rf_64x64`` (with the
 project's own Verilog model of the register file, because the kit's model has the wrong ports),
@@ -810,6 +849,8 @@ repair)::
     W        = sqrt(1.6 x A_core),   H = sqrt(A_core / 1.6)
 
 W and H are rounded up to whole sites and rows. Each 1,000 um² of synthesized cells adds 1,887 um² of core.
+The figures below come from the synthesis of the RTL at commit 7f4c2aa in the CI placement run; they move with
+the RTL until it is frozen.
 
 .. list-table::
    :header-rows: 1
@@ -819,11 +860,11 @@ W and H are rounded up to whole sites and rows. Each 1,000 um² of synthesized c
    * - A_macros
      - 5,149.76 um²
    * - A_cells, synthesized standard-cell area
-     - pending the first synthesis
+     - 11,954.4 um²
    * - A_core
-     - pending the first synthesis
+     - 32,271.5 um²
    * - W x H
-     - pending the first synthesis
+     - 227.232 x 142.020 um
 
 The outline is frozen at RTL freeze. Macros, halos and the antenna corridor take about a third of the core,
 so we also report the utilization of the free area (core less macros and halos) at every stage. Scan adds

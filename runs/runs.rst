@@ -31,3 +31,14 @@ area without macros.
      - not routed
      - 21,756
      - place-1.rst
+   * - ci-2
+     - 7f4c2aa, CI placement
+     - global placement (no timing report)
+     - 94,489 synthesized
+     - not reported
+     - not reported
+     - not reported
+     - not routed
+     - not routed
+     - 11,954 (synthesized)
+     - this table

@@ -16,17 +16,17 @@ The picture is the first placement of the full netlist (run `place-1`, see runs/
 
 | target | specification | result | run, commit |
 |---|---|---|---|
-| cycles per PRB (LANES = 2) | at most 1,280 | 1,114 | bench workload in `make ci` at 62d832c |
+| cycles per PRB (LANES = 2) | at most 1,280 | 1,154 | bench workload in `make ci` at 7f4c2aa |
 | lanes | 2 to 4, planned 2 | 2 | same run (`FIGURE lanes 2`) |
 | model error, 0 to 30 dB | 0.05 dB SINR, 2e-2 weights | 0.021 dB, 6.0e-3 | tests/cases/model_error.txt |
-| update loop | at most 60 cycles | 56 (RTL assertion) | every bench run |
-| synthesized cells | about 50,000 placed, ceiling 100,000 | 159,221 (not met; pivot 79,138) | place-1, RTL 7c80ca2 |
-| setup at SS, placed | 0 ps at sign-off; about -50 ps at placement for the trial netlist | -808 ps | place-1 (no timing-driven placement) |
-| outline | 1.6:1 at 53% starting utilization | 273.0 x 170.6 um, 53.08% | place-1 |
+| update loop | at most 60 cycles | 58 (RTL assertion; detection stage 27) | engine bench at 7f4c2aa |
+| synthesized cells | about 50,000 placed, ceiling 100,000 | 94,489 (above the plan; pivot 32,448) | `make ci` at 7f4c2aa; 159,221 in place-1 |
+| setup at SS, placed | 0 ps at sign-off; about -50 ps at placement for the trial netlist | -808 ps (RTL before the area rework) | place-1 |
+| outline | 1.6:1 at 53% starting utilization | 227.2 x 142.0 um core, 53.00% | `make ci` at 7f4c2aa |
 | static IR at the floorplan | at most 2% per rail | VDD 0.94%, VSS 0.82% (macro power only) | `make ir-floorplan`, flow at 801552b |
-| scan | 16 chains | 15 x 1,068 (clk), 1 x 168 (axil_clk) | place-1 |
+| scan | 16 chains | 15 x 716 or 717 (clk), 1 x 168 (axil_clk) | `make ci` at 7f4c2aa |
 | Vt mix (final) | SLVT at most 28%, RVT at least 30% | not measured after a leakage ECO yet | |
-| sign-off | SIGNOFF PASS | not run; lock, design and bench pass, mutants 25 of 30 caught | `make ci` at 62d832c |
+| sign-off | SIGNOFF PASS | not run; lock, design and bench pass, mutants 25 of 30 caught (open) | `make ci` at 7f4c2aa |
 
 Open items stand in signoff/pending and tb/pending.
 
@@ -57,4 +57,4 @@ with read_slang, Verilator, Icarus Verilog and Python 3 with NumPy.
 It regenerates the vectors and compares them with the committed ones, runs the unit benches, runs
 `signoff run signoff/mud.toml --only lock,design,bench,mutants`, takes the design through global placement
 (`make ci-place`), runs the floorplan and scan check with its bad case, and runs `signoff run --early` on the
-placed database. It ends with a line of passed and failed steps.
+placed database. It ends with a line of passed and failed steps; on this machine it takes about 31 minutes.
