@@ -31,14 +31,14 @@ area without macros.
      - not routed
      - 21,756
      - place-1.rst
-   * - ci-2
-     - 7f4c2aa, CI placement
-     - global placement (no timing report)
-     - 94,489 synthesized
-     - not reported
-     - not reported
-     - not reported
+   * - place-2
+     - 7f4c2aa, CI variant
+     - detailed placement
+     - 93,414
+     - -1,109.0
+     - -1,137
+     - +15.7
      - not routed
      - not routed
-     - 11,954 (synthesized)
-     - this table
+     - 13,284
+     - place-2.rst

@@ -10,7 +10,7 @@ signed off yet.
 
 ![Placed layout](runs/mud_place.png)
 
-The picture is the first placement of the full netlist (run `place-1`, see runs/).
+The picture is the latest placement of the full netlist (run `place-2`, see runs/).
 
 ## Targets and results
 
@@ -21,7 +21,7 @@ The picture is the first placement of the full netlist (run `place-1`, see runs/
 | model error, 0 to 30 dB | 0.05 dB SINR, 2e-2 weights | 0.021 dB, 6.0e-3 | tests/cases/model_error.txt |
 | update loop | at most 60 cycles | 58 (RTL assertion; detection stage 27) | engine bench at 7f4c2aa |
 | synthesized cells | about 50,000 placed, ceiling 100,000 | 94,489 (above the plan; pivot 32,448) | `make ci` at 7f4c2aa; 159,221 in place-1 |
-| setup at SS, placed | 0 ps at sign-off; about -50 ps at placement for the trial netlist | -808 ps (RTL before the area rework) | place-1 |
+| setup at SS, placed | 0 ps at sign-off; about -50 ps at placement for the trial netlist | -1,109 ps (pivot operand select, no timing repair) | place-2 at 7f4c2aa |
 | outline | 1.6:1 at 53% starting utilization | 227.2 x 142.0 um core, 53.00% | `make ci` at 7f4c2aa |
 | static IR at the floorplan | at most 2% per rail | VDD 0.94%, VSS 0.82% (macro power only) | `make ir-floorplan`, flow at 801552b |
 | scan | 16 chains | 15 x 716 or 717 (clk), 1 x 168 (axil_clk) | `make ci` at 7f4c2aa |
