@@ -28,7 +28,7 @@ The picture is the latest placement of the full netlist (run `place-2`, see runs
 | Vt mix (final) | SLVT at most 28%, RVT at least 30% | not measured after a leakage ECO yet | |
 | sign-off | SIGNOFF PASS | not run; lock, design and bench pass, mutants 25 of 30 caught (open) | `make ci` at 7f4c2aa |
 
-Open items stand in signoff/pending and tb/pending.
+Open items stand in signoff/pending.
 
 ## Layout of the repository
 
