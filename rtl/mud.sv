@@ -162,6 +162,7 @@ module mud #(
   ) u_seq (
     .clk                (clk),
     .reset              (core_reset),
+    .scan_en            (scan_en),
     .batch_valid        (batch_valid),
     .batch_size         (batch_size),
     .batch_noise_mant   (batch_noise_mant),

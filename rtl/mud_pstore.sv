@@ -203,33 +203,22 @@ module mud_pstore #(
     return value << shift;
   endfunction
 
-  // sat(-sat(value << shift, 24), 24). The value is negated before the shift, in parallel with the overflow test,
-  // to keep the negation out of the series path; (-value) << shift reaches 2^23 only where the result saturates.
-  function automatic logic [23:0] conjugate_shift(logic [23:0] value, logic [4:0] shift);
-    logic [24:0] negated;
-    logic [24:0] shifted;
-    negated = -{value[23], value};
-    shifted = negated << shift;
-    if (shift_overflow(value, shift)) begin
-      return value[23] ? 24'h7fffff : 24'h800001;
-    end
-    if (shifted[24:23] == 2'b01) begin
+  function automatic logic [23:0] negate_saturate(logic [23:0] value);
+    if (value == 24'h800000) begin
       return 24'h7fffff;
     end
-    return shifted[23:0];
+    return 24'd0 - value;
   endfunction
 
   logic [63:0] entry [LANES];
+  logic [23:0] shifted_im [LANES];
 
   always_comb begin
     for (int port = 0; port < LANES; port++) begin
       entry[port] = bank_read_data[stage_bank[1][port]];
       read_re[24 * port +: 24] = shift_saturate(entry[port][23:0], stage_shift[1]);
-      if (stage_conjugate[1][port]) begin
-        read_im[24 * port +: 24] = conjugate_shift(entry[port][47:24], stage_shift[1]);
-      end else begin
-        read_im[24 * port +: 24] = shift_saturate(entry[port][47:24], stage_shift[1]);
-      end
+      shifted_im[port] = shift_saturate(entry[port][47:24], stage_shift[1]);
+      read_im[24 * port +: 24] = stage_conjugate[1][port] ? negate_saturate(shifted_im[port]) : shifted_im[port];
     end
   end
 

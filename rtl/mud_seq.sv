@@ -4,6 +4,7 @@ module mud_seq #(
 ) (
   input  logic                clk,
   input  logic                reset,
+  input  logic                scan_en,
 
   // ENGINE BANK
   input  logic                batch_valid,
@@ -567,11 +568,7 @@ module mud_seq #(
   // Weight terms and channel beats
   always_ff @(posedge clk) begin
     if (start_task) begin
-      current_rows <= start_rows;
       term_todo <= start_rows;
-      has_low <= start_rows[3:0] != 4'd0;
-      has_high <= start_rows[7:4] != 4'd0;
-      reads_total <= (start_rows[3:0] != 4'd0 && start_rows[7:4] != 4'd0) ? 6'd32 : 6'd16;
       group <= '0;
       consumed <= '0;
       read_index <= '0;
@@ -593,22 +590,35 @@ module mud_seq #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (start_task) begin
-      current_slot <= task_slot;
-      current_parity <= next_parity;
-      current_round <= task_round;
-      current_exponent <= exponent_next;
-      current_shift <= task_read_shift;
-      current_init <= slot_init[task_slot];
-      current_noise_mant <= slot_noise_mant[task_slot];
-      current_pivot <= slot_pivot[task_slot];
-    end
+  logic task_clk;
+
+  mud_clock_gate u_task_gate (
+    .clk       (clk),
+    .enable    (start_task),
+    .scan_en   (scan_en),
+    .gated_clk (task_clk)
+  );
+
+  always_ff @(posedge task_clk) begin
+    current_slot <= task_slot;
+    current_parity <= next_parity;
+    current_round <= task_round;
+    current_exponent <= exponent_next;
+    current_shift <= task_read_shift;
+    current_init <= slot_init[task_slot];
+    current_noise_mant <= slot_noise_mant[task_slot];
+    current_pivot <= slot_pivot[task_slot];
+    current_rows <= start_rows;
+    has_low <= start_rows[3:0] != 4'd0;
+    has_high <= start_rows[7:4] != 4'd0;
+    reads_total <= (start_rows[3:0] != 4'd0 && start_rows[7:4] != 4'd0) ? 6'd32 : 6'd16;
   end
 
   // CHANNEL READS
   // One channel bank read a cycle: the weight beats during a detection phase, otherwise the next update's row.
-  // The bank read port is registered, so a beat lands three cycles after the decision.
+  // The bank read port is registered, so a beat lands three cycles after the decision. Detection rounds fetch no
+  // update rows, and a detection stage starts after the pivot's last d product, so lane 0 keeps its two weight
+  // beats in h_beat.
   logic             chan_read;
   logic [7:0]       chan_address;
   logic             chan_weight;
@@ -618,7 +628,7 @@ module mud_seq #(
   logic [2:0]       beat_slot;
   logic [2:0]       beat_half_pipe;
   logic [LANE_BITS-1:0] beat_lane [3];
-  logic [127:0]     beat_buffer [LANES][2];
+  logic [127:0]     beat_buffer [1:LANES-1][2];     // lane 0 keeps its weight beats in h_beat
 
   assign h_fetch = batch_active && !tasks_started && !task_detect && !h_reading && h_hold == 5'd0
                    && phase != PHASE_UPDATE && !update_phase && !beat_issue
@@ -654,20 +664,67 @@ module mud_seq #(
     beat_lane[0] <= beat_lane_select[LANE_BITS-1:0];
     beat_lane[1] <= beat_lane[0];
     beat_lane[2] <= beat_lane[1];
-    if (chan_read) begin
-      chan_rd_addr <= chan_address;
-    end
   end
 
-  always_ff @(posedge clk) begin
-    if (beat_valid[2]) begin
-      if (beat_weight[2]) begin
-        beat_buffer[beat_lane[2]][beat_slot[2]] <= chan_rd_data;
-      end else if (beat_half_pipe[2]) begin
-        h_beat[255:128] <= chan_rd_data;
-      end else begin
-        h_beat[127:0] <= chan_rd_data;
+  logic address_clk;
+
+  mud_clock_gate u_address_gate (
+    .clk       (clk),
+    .enable    (chan_read),
+    .scan_en   (scan_en),
+    .gated_clk (address_clk)
+  );
+
+  always_ff @(posedge address_clk) begin
+    chan_rd_addr <= chan_address;
+  end
+
+  logic       beat_own;
+  logic       beat_high;
+  logic [1:0] h_clk;
+  logic [1:0] h_load;
+  logic [127:0] h_half [2];
+
+  assign beat_own = beat_weight[2] && beat_lane[2] != '0;
+  assign beat_high = beat_weight[2] ? beat_slot[2] : beat_half_pipe[2];
+  assign h_load = (beat_valid[2] && !beat_own) ? (beat_high ? 2'b10 : 2'b01) : 2'b00;
+
+  for (genvar half = 0; half < 2; half++) begin : g_channel_half
+    logic [127:0] beat;
+
+    mud_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (h_load[half]),
+      .scan_en   (scan_en),
+      .gated_clk (h_clk[half])
+    );
+
+    always_ff @(posedge h_clk[half]) begin
+      beat <= chan_rd_data;
+    end
+
+    assign h_half[half] = beat;
+  end
+
+  assign h_beat = {h_half[1], h_half[0]};
+
+  for (genvar lane = 1; lane < LANES; lane++) begin : g_beat_lane
+    for (genvar slot = 0; slot < 2; slot++) begin : g_beat_slot
+      logic         beat_clk;
+      logic [127:0] beat;
+
+      mud_clock_gate u_gate (
+        .clk       (clk),
+        .enable    (beat_valid[2] && beat_own && beat_lane[2] == LANE_BITS'(lane) && beat_slot[2] == 1'(slot)),
+        .scan_en   (scan_en),
+        .gated_clk (beat_clk)
+      );
+
+      always_ff @(posedge beat_clk) begin
+        beat <= chan_rd_data;
       end
+
+      assign beat_buffer[lane][slot] = beat;
     end
   end
 
@@ -802,7 +859,10 @@ module mud_seq #(
     for (int lane = 0; lane < LANES; lane++) begin
       lane_row[lane] = pipe_row[LAST][3 * lane +: 3];
       lane_column[lane] = pipe_column[LAST][3 * lane +: 3];
-      lane_beat[lane] = beat_buffer[lane][pipe_buffer[LAST]];
+      lane_beat[lane] = h_beat[128 * pipe_buffer[LAST] +: 128];
+      if (lane != 0) begin
+        lane_beat[lane] = beat_buffer[lane][pipe_buffer[LAST]];
+      end
     end
   end
 
@@ -942,6 +1002,7 @@ module mud_seq #(
   ) u_pivot (
     .clk                 (clk),
     .reset               (reset),
+    .scan_en             (scan_en),
     .sigma_valid         (sigma_valid),
     .sigma_slot          (sigma_slot),
     .sigma_mant          (sigma_mant),
@@ -1086,28 +1147,100 @@ module mud_seq #(
 
   always_ff @(posedge clk) begin
     if (sigma_done) begin
-      slot_noise_mant[sigma_done_slot] <= sigma_inverse_mant;
-      slot_noise_exp[sigma_done_slot] <= inverse_exp;
-      slot_exponent[sigma_done_slot] <= 10'(inverse_exp) + 10'sd20;
       slot_init[sigma_done_slot] <= 1'b1;
-      slot_remaining[sigma_done_slot] <= 8'hff;
     end
     if (start_task) begin
-      slot_exponent[task_slot] <= exponent_next;
       slot_init[task_slot] <= 1'b0;
       if (task_detect) begin
         slot_saturation_before[task_slot] <= slot_saturation[task_slot];
       end
     end
-    if (sigma_done) begin
-      slot_shift[sigma_done_slot] <= '0;
-    end else if (done_valid) begin
-      slot_shift[done_slot] <= done_shift;
-      slot_pivot[done_slot] <= done_pivot;
+  end
+
+  for (genvar slot = 0; slot < 6; slot++) begin : g_slot
+    logic              sigma_here;
+    logic              start_here;
+    logic              done_here;
+    logic              record_here;
+    logic              noise_clk;
+    logic              exponent_clk;
+    logic              shift_clk;
+    logic              pivot_clk;
+    logic              remaining_clk;
+    logic [22:0]       noise_mant;
+    logic signed [7:0] noise_exp;
+    logic [9:0]        exponent;
+    logic [4:0]        shift;
+    logic [2:0]        pivot;
+    logic [7:0]        remaining;
+
+    assign sigma_here = sigma_done && sigma_done_slot == 3'(slot);
+    assign start_here = start_task && task_slot == 3'(slot);
+    assign done_here = done_valid && done_slot == 3'(slot);
+    assign record_here = rec_start && current_slot == 3'(slot);
+
+    mud_clock_gate u_noise_gate (
+      .clk       (clk),
+      .enable    (sigma_here),
+      .scan_en   (scan_en),
+      .gated_clk (noise_clk)
+    );
+
+    always_ff @(posedge noise_clk) begin
+      noise_mant <= sigma_inverse_mant;
+      noise_exp <= inverse_exp;
     end
-    if (rec_start) begin
-      slot_remaining[current_slot] <= slot_remaining[current_slot] & ~(8'd1 << current_pivot);
+
+    mud_clock_gate u_exponent_gate (
+      .clk       (clk),
+      .enable    (sigma_here || start_here),
+      .scan_en   (scan_en),
+      .gated_clk (exponent_clk)
+    );
+
+    always_ff @(posedge exponent_clk) begin
+      exponent <= sigma_here ? (10'(inverse_exp) + 10'sd20) : exponent_next;
     end
+
+    mud_clock_gate u_shift_gate (
+      .clk       (clk),
+      .enable    (sigma_here || done_here),
+      .scan_en   (scan_en),
+      .gated_clk (shift_clk)
+    );
+
+    always_ff @(posedge shift_clk) begin
+      shift <= sigma_here ? 5'd0 : done_shift;
+    end
+
+    mud_clock_gate u_pivot_gate (
+      .clk       (clk),
+      .enable    (done_here),
+      .scan_en   (scan_en),
+      .gated_clk (pivot_clk)
+    );
+
+    always_ff @(posedge pivot_clk) begin
+      pivot <= done_pivot;
+    end
+
+    mud_clock_gate u_remaining_gate (
+      .clk       (clk),
+      .enable    (sigma_here || record_here),
+      .scan_en   (scan_en),
+      .gated_clk (remaining_clk)
+    );
+
+    always_ff @(posedge remaining_clk) begin
+      remaining <= sigma_here ? 8'hff : (remaining & ~(8'd1 << current_pivot));
+    end
+
+    assign slot_noise_mant[slot] = noise_mant;
+    assign slot_noise_exp[slot] = noise_exp;
+    assign slot_exponent[slot] = exponent;
+    assign slot_shift[slot] = shift;
+    assign slot_pivot[slot] = pivot;
+    assign slot_remaining[slot] = remaining;
   end
 
   // Sticky flags of the PRB
