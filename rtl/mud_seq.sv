@@ -855,14 +855,23 @@ module mud_seq #(
     return 24'($signed(beat[32 * layer + 16 +: 16]));
   endfunction
 
+  // Update terms of all lanes read the same layer within a beat (their columns differ at most in bit 2), and lane
+  // 0's weight beats are in h_beat too, so one layer select on each half of h_beat serves them all.
+  logic [1:0]  channel_layer;
+  logic [31:0] channel_half [2];
+
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       lane_row[lane] = pipe_row[LAST][3 * lane +: 3];
       lane_column[lane] = pipe_column[LAST][3 * lane +: 3];
-      lane_beat[lane] = h_beat[128 * pipe_buffer[LAST] +: 128];
+      lane_beat[lane] = '0;
       if (lane != 0) begin
         lane_beat[lane] = beat_buffer[lane][pipe_buffer[LAST]];
       end
+    end
+    channel_layer = (pipe_kind[LAST] == KIND_W) ? lane_row[0][1:0] : lane_column[0][1:0];
+    for (int half = 0; half < 2; half++) begin
+      channel_half[half] = h_beat[128 * half + 32 * channel_layer +: 32];
     end
   end
 
@@ -874,6 +883,10 @@ module mud_seq #(
           lane_in_a_im[lane] = port_im[23:0];
           lane_in_b_re[lane] = layer_re(lane_beat[lane], lane_row[lane][1:0]);
           lane_in_b_im[lane] = layer_im(lane_beat[lane], lane_row[lane][1:0]);
+          if (lane == 0) begin
+            lane_in_b_re[lane] = 24'($signed(channel_half[pipe_buffer[LAST]][15:0]));
+            lane_in_b_im[lane] = 24'($signed(channel_half[pipe_buffer[LAST]][31:16]));
+          end
           lane_in_tag[lane] = {KIND_W, 5'd0, 4'(LANES * int'(pipe_group[LAST]) + lane)};
         end
         KIND_C: begin
@@ -886,8 +899,8 @@ module mud_seq #(
         default: begin
           lane_in_a_re[lane] = port_re[24 * lane +: 24];
           lane_in_a_im[lane] = port_im[24 * lane +: 24];
-          lane_in_b_re[lane] = layer_re(h_beat[128 * lane_column[lane][2] +: 128], lane_column[lane][1:0]);
-          lane_in_b_im[lane] = layer_im(h_beat[128 * lane_column[lane][2] +: 128], lane_column[lane][1:0]);
+          lane_in_b_re[lane] = 24'($signed(channel_half[lane_column[lane][2]][15:0]));
+          lane_in_b_im[lane] = 24'($signed(channel_half[lane_column[lane][2]][31:16]));
           lane_in_tag[lane] = {KIND_U, 5'd0, pipe_sum[LAST], lane_row[lane]};
         end
       endcase
