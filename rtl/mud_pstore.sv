@@ -14,13 +14,20 @@ module mud_pstore #(
   output logic [LANES*24-1:0]   read_re,         // port p at [24p+23:24p], 3 cycles after the request
   output logic [LANES*24-1:0]   read_im,
 
-  // WRITE PORTS
-  input  logic [LANES-1:0]      write_valid,
+  // LANE WRITES
+  input  logic [LANES-1:0]      write_valid,     // port p writes only banks b with b mod LANES = p
   input  logic [LANES*3-1:0]    write_slot,
   input  logic [LANES*3-1:0]    write_row,
   input  logic [LANES*3-1:0]    write_column,
   input  logic [LANES*24-1:0]   write_re,
-  input  logic [LANES*24-1:0]   write_im
+  input  logic [LANES*24-1:0]   write_im,
+
+  // DIAGONAL WRITES
+  input  logic                  diagonal_valid,
+  input  logic [2:0]            diagonal_slot,
+  input  logic [1:0]            diagonal_enable,
+  input  logic [5:0]            diagonal_row,    // even row in [2:0], odd row in [5:3]
+  input  logic [47:0]           diagonal_value   // even row in [23:0]
 );
 
   // ENTRY MAP
@@ -113,11 +120,15 @@ module mud_pstore #(
   end
 
   // WRITE REQUESTS
+  // Even diagonals live in banks 0 and 1, odd ones in banks 2 and 3, so bank b takes its diagonal from half b / 2
+  // and its lane result from port b mod LANES.
   logic [2:0]       write_low [LANES];
   logic [2:0]       write_high [LANES];
   logic [1:0]       write_bank [LANES];
   logic [5:0]       write_address [LANES];
+  logic [5:0]       diagonal_address [2];
   logic [LANES-1:0] write_hit [4];
+  logic [3:0]       diagonal_hit;
   logic [3:0]       bank_write_enable;
   logic [5:0]       bank_write_address [4];
   logic [63:0]      bank_write_data [4];
@@ -134,17 +145,23 @@ module mud_pstore #(
       write_bank[port] = bank_of(write_low[port], write_high[port]);
       write_address[port] = address_of(write_slot[3 * port +: 3], write_low[port], write_high[port]);
     end
+    for (int half = 0; half < 2; half++) begin
+      diagonal_address[half] = address_of(diagonal_slot, diagonal_row[3 * half +: 3], diagonal_row[3 * half +: 3]);
+    end
     for (int bank = 0; bank < 4; bank++) begin
-      bank_write_address[bank] = '0;
-      bank_write_data[bank] = '0;
       for (int port = 0; port < LANES; port++) begin
         write_hit[bank][port] = write_valid[port] && write_bank[port] == 2'(bank);
-        if (write_hit[bank][port]) begin
-          bank_write_address[bank] = write_address[port];
-          bank_write_data[bank] = {16'b0, write_im[24 * port +: 24], write_re[24 * port +: 24]};
-        end
       end
-      bank_write_enable[bank] = write_hit[bank] != '0;
+      diagonal_hit[bank] = diagonal_valid && diagonal_enable[bank / 2]
+                           && diagonal_row[3 * (bank / 2) + 2] == 1'(bank % 2);
+      if (diagonal_valid) begin
+        bank_write_address[bank] = diagonal_address[bank / 2];
+        bank_write_data[bank] = {40'b0, diagonal_value[24 * (bank / 2) +: 24]};
+      end else begin
+        bank_write_address[bank] = write_address[bank % LANES];
+        bank_write_data[bank] = {16'b0, write_im[24 * (bank % LANES) +: 24], write_re[24 * (bank % LANES) +: 24]};
+      end
+      bank_write_enable[bank] = diagonal_hit[bank] || write_hit[bank][bank % LANES];
     end
   end
 
@@ -182,22 +199,18 @@ module mud_pstore #(
   end
 
   // SHIFT AND CONJUGATE
-  // sat(value << shift, 24): the shift overflows when it exceeds the redundant sign bits of the value.
-  function automatic logic shift_overflow(logic [23:0] value, logic [4:0] shift);
-    logic [22:0] magnitude;
-    logic [4:0]  headroom;
-    magnitude = value[22:0] ^ {23{value[23]}};
-    headroom = 5'd23;
-    for (int i = 0; i < 23; i++) begin
-      if (magnitude[i]) begin
-        headroom = 5'(22 - i);
-      end
-    end
-    return shift > headroom;
-  endfunction
+  // sat(value << shift, 24): the shift overflows when a bit of the magnitude reaches bit 23 - shift or above,
+  // or when a negative value moves past bit 23. The mask of those bits is shared by every port.
+  logic [22:0] overflow_mask;
 
-  function automatic logic [23:0] shift_saturate(logic [23:0] value, logic [4:0] shift);
-    if (shift_overflow(value, shift)) begin
+  always_comb begin
+    for (int i = 0; i < 23; i++) begin
+      overflow_mask[i] = 32'(i) + 32'(stage_shift[1]) >= 32'd23;
+    end
+  end
+
+  function automatic logic [23:0] shift_saturate(logic [23:0] value, logic [4:0] shift, logic [22:0] mask);
+    if (((value[22:0] ^ {23{value[23]}}) & mask) != 23'd0 || (value[23] && shift > 5'd23)) begin
       return value[23] ? 24'h800000 : 24'h7fffff;
     end
     return value << shift;
@@ -216,8 +229,8 @@ module mud_pstore #(
   always_comb begin
     for (int port = 0; port < LANES; port++) begin
       entry[port] = bank_read_data[stage_bank[1][port]];
-      read_re[24 * port +: 24] = shift_saturate(entry[port][23:0], stage_shift[1]);
-      shifted_im[port] = shift_saturate(entry[port][47:24], stage_shift[1]);
+      read_re[24 * port +: 24] = shift_saturate(entry[port][23:0], stage_shift[1], overflow_mask);
+      shifted_im[port] = shift_saturate(entry[port][47:24], stage_shift[1], overflow_mask);
       read_im[24 * port +: 24] = stage_conjugate[1][port] ? negate_saturate(shifted_im[port]) : shifted_im[port];
     end
   end
@@ -228,12 +241,18 @@ module mud_pstore #(
       for (int bank = 0; bank < 4; bank++) begin
         assert ($countones(read_hit[bank]) <= 1)
           else $error("pstore: two reads of bank %0d in one cycle", bank);
-        assert ($countones(write_hit[bank]) <= 1)
-          else $error("pstore: two writes to bank %0d in one cycle", bank);
+        for (int port = 0; port < LANES; port++) begin
+          assert (!write_hit[bank][port] || port == bank % LANES)
+            else $error("pstore: port %0d writes bank %0d", port, bank);
+        end
         assert (!(bank_read_enable[bank] && bank_write_enable[bank]
                   && bank_read_address[bank] == bank_write_address[bank]))
           else $error("pstore: read and write of bank %0d address %0d in one cycle", bank, bank_read_address[bank]);
       end
+      assert (!(diagonal_valid && write_valid != '0))
+        else $error("pstore: lane and diagonal writes in one cycle");
+      assert (!(diagonal_valid && (diagonal_row[0] || !diagonal_row[3])))
+        else $error("pstore: diagonal pair %0d, %0d out of order", diagonal_row[2:0], diagonal_row[5:3]);
     end
   end
 

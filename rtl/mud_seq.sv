@@ -959,27 +959,13 @@ module mud_seq #(
 
   // P STORE WRITES
   always_comb begin
-    write_valid = '0;
-    write_slot = '0;
-    write_row = '0;
-    write_column = '0;
-    write_re = '0;
-    write_im = '0;
-    if (diagonal_valid) begin
-      write_valid[1:0] = diagonal_enable;
-      write_slot[5:0] = {2{diagonal_slot}};
-      write_row[5:0] = diagonal_row;
-      write_column[5:0] = diagonal_row;
-      write_re[47:0] = diagonal_value;
-    end else begin
-      for (int lane = 0; lane < LANES; lane++) begin
-        write_valid[lane] = lane_clean_write[lane];
-        write_slot[3 * lane +: 3] = lane_out_tag[lane][8:6];
-        write_row[3 * lane +: 3] = lane_out_tag[lane][5:3];
-        write_column[3 * lane +: 3] = lane_out_tag[lane][2:0];
-        write_re[24 * lane +: 24] = lane_out_round_re[lane];
-        write_im[24 * lane +: 24] = lane_out_round_im[lane];
-      end
+    for (int lane = 0; lane < LANES; lane++) begin
+      write_valid[lane] = lane_clean_write[lane];
+      write_slot[3 * lane +: 3] = lane_out_tag[lane][8:6];
+      write_row[3 * lane +: 3] = lane_out_tag[lane][5:3];
+      write_column[3 * lane +: 3] = lane_out_tag[lane][2:0];
+      write_re[24 * lane +: 24] = lane_out_round_re[lane];
+      write_im[24 * lane +: 24] = lane_out_round_im[lane];
     end
   end
 
@@ -1000,7 +986,12 @@ module mud_seq #(
     .write_row       (write_row),
     .write_column    (write_column),
     .write_re        (write_re),
-    .write_im        (write_im)
+    .write_im        (write_im),
+    .diagonal_valid  (diagonal_valid),
+    .diagonal_slot   (diagonal_slot),
+    .diagonal_enable (diagonal_enable),
+    .diagonal_row    (diagonal_row),
+    .diagonal_value  (diagonal_value)
   );
 
   // PIVOT
@@ -1361,8 +1352,6 @@ module mud_seq #(
                 && !(diagonal_valid && diagonal_slot == current_slot && diagonal_parity != current_parity))
           else $error("seq: P read of slot %0d while a write of its previous task is pending", current_slot);
       end
-      assert (!(diagonal_valid && lane_clean_write != '0))
-        else $error("seq: diagonal write in a cycle with a lane write");
     end
   end
 
