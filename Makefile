@@ -64,9 +64,22 @@ ci-stages: synth
 	  $(RESULTS)/3_3_place_gp.odb
 	$(ORFS) $(PLACE_CORNERS) run RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan MUD_STAGE=3_3_place_gp
 
-# LATER STAGES
-cts route final signoff:
-	@echo "$@ is not implemented yet"; exit 1
+# CLOCK TREE
+# Both corners from here on, so hold is repaired at the fast corner.
+cts: place
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE_LAYOUT)" cts
+
+# ROUTING
+route: cts
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE_LAYOUT)" route
+
+# FILL, FINAL REPORT AND GDS
+final: route
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE_LAYOUT)" finish
+
+# SIGN-OFF
+signoff: final
+	signoff run signoff/mud.toml
 
 clean:
 	rm -rf $(WORK)

@@ -52,7 +52,18 @@ export PRE_DETAIL_PLACE_TCL = flow/detail_place.tcl
 export SETUP_SLACK_MARGIN  = 0
 export HOLD_SLACK_MARGIN   = 10
 
+# CLOCK TREE
+# Timing is repaired in the tree's own hook, after the constraints are read again on the built tree.
+export PRE_CTS_TCL            = flow/cts.tcl
+export POST_CTS_TCL           = flow/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_R
+
 # ROUTING LAYERS
 export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER     = M7
+
+# FINAL REPORT
+# The platform gives M8 and M9 no resistance, which stops the drop analysis of the final report.
+export PRE_FINAL_REPORT_TCL = flow/final_report.tcl

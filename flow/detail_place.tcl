@@ -8,3 +8,10 @@ foreach blockage [[ord::get_db_block] getBlockages] {
 
 # Repair buffers come without supply connections.
 global_connect
+
+# SETUP REPAIR
+# Setup is repaired here, at the slow corner with placement wires, so that placed timing shows what the RTL
+# allows. Hold waits for the clock tree.
+estimate_parasitics -placement
+repair_timing_helper -setup
+global_connect

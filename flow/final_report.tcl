@@ -1,0 +1,4 @@
+# UPPER METAL
+# M8 and M9 carry the supply straps, so they get the resistance of the extraction rules.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
