@@ -21,6 +21,10 @@ WEIGHT_LIMIT = 2.0e-2
 # Seeds of small_channel() whose PRB saturates in the model (it also sees a zero pivot).
 SATURATING_SEEDS = (36, 700)
 
+# With a zero channel, these noise values make the SINR difference an exact tie at its rounding point, with bit 3
+# set, at shifts of 1 and 4.
+ROUNDING_NOISE = ((31876, 1), (32297, 6), (31149, 0))
+
 
 # CHANNELS
 
@@ -220,6 +224,10 @@ def corners():
         stream.prb(rayleigh(rng, WEAK), snr_noise(WEAK, 30.0))
     stream.prb(rayleigh(rng, STRONG), snr_noise(STRONG, 30.0))
     stream.prb(rayleigh(rng, WEAK), snr_noise(WEAK, 0.0), end_of_slot=True)
+
+    # SINR rounding next to zero
+    for index, noise in enumerate(ROUNDING_NOISE):
+        stream.prb(constant_channel((0, 0)), noise, end_of_slot=index == len(ROUNDING_NOISE) - 1)
     return stream
 
 
