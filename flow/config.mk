@@ -46,6 +46,9 @@ export REMOVE_ABC_BUFFERS = 1
 
 # PLACEMENT
 export PLACE_DENSITY       = 0.60
+# Timing-driven global placement rebuffers all 77,000 nets in each of its rounds and had not finished one round
+# after 20 minutes. Setup is repaired once, before legalization, instead.
+export GPL_TIMING_DRIVEN   = 0
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/place.tcl
 export POST_GLOBAL_PLACE_TCL = flow/global_place.tcl
 export PRE_DETAIL_PLACE_TCL = flow/detail_place.tcl
