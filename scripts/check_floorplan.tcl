@@ -48,8 +48,9 @@ set halo 2.0
 
 # OUTLINE AND UTILIZATION
 set outline $::env(REPORTS_DIR)/outline.txt
-set start [report_value $outline utilization_pct]
-verdict [expr {abs($start - 100.0 * $::env(MUD_UTILIZATION)) <= 1.0}] "starting utilization $start% (target [expr {100.0 * $::env(MUD_UTILIZATION)}]%)"
+set synthesized_area [expr {[report_value $outline synthesized_cell_area_um2] + [report_value $outline macro_area_um2]}]
+set start [expr {100.0 * $synthesized_area / ($core_width * $core_height)}]
+verdict [expr {abs($start - 100.0 * $::env(MUD_UTILIZATION)) <= 1.0}] [format "starting utilization %.2f%% of this core (target %.0f%%)" $start [expr {100.0 * $::env(MUD_UTILIZATION)}]]
 set aspect [expr {$core_width / $core_height}]
 verdict [expr {abs($aspect - $::env(MUD_ASPECT)) <= 0.02}] [format "core %.2f x %.2f um, aspect %.3f" $core_width $core_height $aspect]
 verdict [expr {abs($core_width - [report_value $outline core_width_um]) < 0.001 && abs($core_height - [report_value $outline core_height_um]) < 0.001}] "core matches the outline computed from the synthesized netlist"

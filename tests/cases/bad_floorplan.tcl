@@ -1,5 +1,5 @@
-# Deliberately broken floorplan for the floorplan check: one channel bank turned to R180 and one antenna pin moved to
-# the north edge. The check must reject it.
+# Deliberately broken floorplan for the floorplan check: one channel bank turned to R180, one antenna pin moved to
+# the north edge, and the core cut by a quarter of its height. The check must reject each of them.
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
@@ -11,3 +11,8 @@ foreach inst [$block getInsts] {
 set die [$block getDieArea]
 place_pin -pin_name {ant_in_data[0]} -layer M5 -location [list [expr {[$die dx] / 2000.0}] [expr {[$die yMax] / 1000.0}]] \
   -pin_size {0.024 0.240} -force_to_die_boundary
+
+# CORE CUT
+# A lower core raises the starting utilization and the aspect.
+set core [$block getCoreArea]
+$block setCoreArea [odb::new_Rect [$core xMin] [$core yMin] [$core xMax] [expr {[$core yMax] - [$core dy] / 4}]]
