@@ -123,7 +123,8 @@ proc buffer_by_location {net loads level} {
     for {set first 0} {$first < [llength $members]} {incr first 24} {
       set group [lrange $members $first [expr {$first + 23}]]
       set name "scan_en_tree_${level}_[llength $inputs]"
-      set buffer [odb::dbInst_create $block $master $name]
+      # The buffer and its output net get different names: a written netlist may not reuse one name for both.
+      set buffer [odb::dbInst_create $block $master "${name}_buf"]
       set branch [odb::dbNet_create $block $name]
       set x 0
       set y 0
