@@ -78,8 +78,12 @@ final: route
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE_LAYOUT)" finish
 
 # SIGN-OFF
+# The whole sign-off run, then the project's own checks on the final database. Both run even when one fails.
 signoff: final
-	signoff run signoff/mud.toml
+	status=0; \
+	signoff run signoff/mud.toml || status=1; \
+	bash scripts/own_checks.sh $(RESULTS)/6_final.odb || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(WORK)

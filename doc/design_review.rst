@@ -113,8 +113,9 @@ First round
        but counted at 8, and eight diagonals were written in one cycle into four single-write macros.
      - serious
      - Four multipliers in the pivot unit (estimate raised), the reciprocal held to 8 cycles, and the
-       diagonals written two a macro over two cycles. The loop is planned at 58 cycles.
-     - sequencer's loop assertion in every run, workload run for the PRB rate
+       diagonals written two a macro over two cycles. The loop is planned at 58 cycles and takes 59.
+     - sequencer's loop assertion in every run, workload run, which fails above 1,280 cycles per PRB at
+       LANES = 2
      - passes (figures in *Balclutha-MUD specification and plan*, section Update loop)
    * - R11
      - Static IR with a feed every 40 um is estimated at 2.3% beside the channel banks, which put 8 mW into

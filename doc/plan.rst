@@ -402,38 +402,48 @@ Synthesized cells by unit
 -------------------------
 
 The first synthesis of the complete RTL (run place-1 in runs/, ORFS with the ABC speed script, ASAP7 SS)
-came out far above the estimates. The pivot and the packer were then rebuilt for area, and the second column
-is the synthesis of that RTL in the CI placement run.
+came out far above the estimates. The pivot and the packer were then rebuilt for area (second column, CI
+placement run at 7f4c2aa). A second rework registered the pivot's Booth digits, kept its products in
+carry-save form, gated the wide registers that load on events and gave each P store bank one lane port (third
+column, run full-2 at a79f516).
 
 .. list-table::
    :header-rows: 1
 
    * - unit
      - first synthesis
-     - after the area rework
+     - first rework
+     - second rework
    * - ``mud_pivot`` with ``mud_recip``
      - 85,956
      - 38,995
+     - 28,788
    * - ``mud_lane`` x 2
      - 26,149
      - 26,184
+     - 26,064
    * - ``mud_packer``
      - 18,264
      - 5,683
+     - 5,662
    * - ``mud_seq``
      - 13,947
      - 12,983
+     - 9,150
    * - ``mud_pstore``
      - 7,498
      - 3,260
+     - 2,965
    * - others (ingest, antenna pipe, registers, wrappers)
      - 7,407
      - 7,384
+     - 7,470
    * - total
      - 159,221
      - 94,489
+     - 80,099
 
-We keep LANES = 2. It is the planned size and the smallest allowed, and even so the design is well above the
+We keep LANES = 2. It is the planned size and the smallest allowed, and even so the design is 60% above the
 planned 50,000 cells. LANES = 4 would add two lanes of about 13,000 cells each and still miss its own rate,
 because a detection stage reads one channel-bank beat a cycle (section Work and schedule).
 
@@ -466,9 +476,10 @@ Work is counted in lane-cycles, one complex multiply-accumulate in one lane.
 At LANES = 2 this is 1,052 cycles against the 1,280 allowed, so the schedule may lose 228 cycles (18%) to
 bubbles. At LANES = 4 it is 526 against 640.
 
-The lanes are not the only limit. A detection stage reads one channel-bank beat a cycle, so at LANES = 4 the
-detection stages wait on the bank, and the engine's own testbench measures about 680 cycles per PRB against the
-640 allowed. We therefore build LANES = 2, where the workload bench run gives 1,114 cycles per PRB.
+The lanes are not the only limit. A detection stage reads one channel-bank beat a cycle, and every lane
+waits on the one pivot unit, so at LANES = 4 the engine's own testbench measures 973 cycles per PRB (commit
+a79f516) against the 640 allowed. We therefore build LANES = 2, where the workload bench run gives 1,154
+cycles per PRB.
 
 Task order
 ----------
@@ -491,14 +502,16 @@ Update loop
 The loop runs from a task's first P read to the write of its last diagonal and must take at most 60 cycles,
 reciprocal included. The six-PRB interleave fixes this bound, so the loop cannot take more stages. An RTL
 assertion in the sequencer checks the bound in every bench run. The RTL column gives the RTL's steps at
-LANES = 2:
+LANES = 2 as they stood before the pivot's multipliers were rebuilt with registered Booth digits and
+carry-save rows. The RTL now takes 59 cycles, measured as stated below, and its steps have not been counted
+again.
 
 .. list-table::
    :header-rows: 1
 
    * - step
      - planned cycles
-     - RTL
+     - RTL before the rework
    * - P read (request, bank and read-shift registers)
      - 2
      - 4
@@ -525,11 +538,11 @@ LANES = 2:
      - 1
    * - total (bound 60)
      - 58
-     - 56
+     - 56 (59 now)
 
 su, um and Nt are formed while the reciprocal runs, so they stay off the loop. The detection-stage loop
 (argmin, pivot reciprocal, pivot column, downdate of the diagonals) has no u phase and the same bound. It takes
-17 cycles. Both loop figures were measured in the engine's own testbench on the counter that the assertion
+28 cycles. Both loop figures were measured in the engine's own testbench on the counter that the assertion
 checks.
 
 The off-diagonal entries of a task are written in its C phase, during later tasks of other PRBs. The

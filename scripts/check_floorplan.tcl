@@ -148,7 +148,7 @@ verdict [expr {$corridor_density <= 55.0}] [format "cells fill %.1f%% of the ant
 
 # Cells are legal only after detailed placement, so the halos are judged there.
 set intruders 0
-foreach inst [expr {$stage eq "3_place" ? [$block getInsts] : {}}] {
+foreach inst [expr {$stage ne "3_3_place_gp" ? [$block getInsts] : {}}] {
   if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
     continue
   }
@@ -263,7 +263,7 @@ foreach inst [$block getInsts] {
 }
 verdict [expr {![llength $unconnected]}] "every supply pin connected ([llength $unconnected] open: [lrange $unconnected 0 4])"
 foreach net {VDD VSS} {
-  set grid_args [expr {$stage eq "3_place" ? {} : {-floorplanning}}]
+  set grid_args [expr {$stage ne "3_3_place_gp" ? {} : {-floorplanning}}]
   verdict [expr {![catch {check_power_grid -net $net {*}$grid_args} message]}] "power grid of $net connected"
 }
 

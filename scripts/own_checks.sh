@@ -14,6 +14,7 @@ databases=("$@")
 [ ${#databases[@]} -gt 0 ] || databases=(build/flow/results/asap7/mud/base/6_final.odb)
 
 out=build/checks/own
+[ $bad -eq 0 ] || out=build/checks/own-bad
 mkdir -p "$out"
 results=()
 failed=0
