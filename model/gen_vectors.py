@@ -25,6 +25,10 @@ SATURATING_SEEDS = (36, 700)
 # set, at shifts of 1 and 4.
 ROUNDING_NOISE = ((31876, 1), (32297, 6), (31149, 0))
 
+# Seeds of rank_seven_channel() whose stage-0 downdate leaves the remaining diagonals a few LSB from zero, with
+# layer 4 at -(2^(23 - n) - 1), one LSB above the clamp of the next read, and a higher layer at or below it.
+CLAMP_SEEDS = (3349, 10644)
+
 
 # CHANNELS
 
@@ -44,6 +48,19 @@ def small_channel(seed):
                 for j in range(8)] for a in range(16)]
     noise = (int(rng.integers(1, 32768)), int(rng.integers(30, 64)))
     return channel, noise
+
+
+def rank_seven_channel(seed):
+    """Layer 7 is minus the sum of the others, at 51.5 to 56 dB, so P keeps one direction at the noise scale."""
+    rng = np.random.default_rng(seed)
+    power = float(rng.uniform(0.005, 0.05))
+    snr = float(rng.uniform(51.5, 56.0))
+    channel = rayleigh(rng, power)
+    for a in range(16):
+        re = -sum(channel[a][j][0] for j in range(7))
+        im = -sum(channel[a][j][1] for j in range(7))
+        channel[a][7] = (int(np.clip(re, -32768, 32767)), int(np.clip(im, -32768, 32767)))
+    return channel, snr_noise(power, snr)
 
 
 def constant_channel(value):
@@ -228,6 +245,11 @@ def corners():
     # SINR rounding next to zero
     for index, noise in enumerate(ROUNDING_NOISE):
         stream.prb(constant_channel((0, 0)), noise, end_of_slot=index == len(ROUNDING_NOISE) - 1)
+
+    # negative diagonal next to the clamp
+    for index, seed in enumerate(CLAMP_SEEDS):
+        channel, noise = rank_seven_channel(seed)
+        stream.prb(channel, noise, end_of_slot=index == len(CLAMP_SEEDS) - 1)
     return stream
 
 
