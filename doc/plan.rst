@@ -931,6 +931,38 @@ Power grid and IR
   (``make ir-floorplan``), and widen M8 and M9 over the bank column if the west side nears the limit.
 
 
+Clock trees
+===========
+
+Both trees are built by the flow's tree builder from their own ports, with BUFx12_ASAP7_75t_R buffers, and
+routed on M4 to M7. The platform estimates clock wires at the mean resistance of the stack, almost three
+times that of M5, where the trunks run, so the tree is built and judged with M5's resistance
+(``flow/cts.tcl``).
+
+- The builder would give the SRAMs and register files a tree of their own and clock them well ahead of the
+  registers around them. Their twelve clock pins (one on each bank, a read and a write clock on each
+  register file) come off the clock net before the tree is built, and ``flow/cts_repair.tcl`` joins each to
+  the leaf net of the nearest register on the same clock afterwards, so a macro is clocked with the registers
+  that feed and sample it.
+- The builder clocks the 104 clock gates from a branch of their own and balances the gated registers against
+  the free ones with delay buffers (45 on ``clk`` in run full-2).
+- ``clk`` and ``axil_clk`` are balanced to each other only through timing. Every path between them is timed
+  single-cycle on the shared edge, with the port skew in its uncertainty, so a difference in insertion delay
+  shows as setup or hold slack on those paths, and the repair after the tree takes it up.
+- After the tree the constraints are read again with ``clock_tree_built`` set, so the port budgets count from
+  the registers' mean clock arrival, and setup and hold are repaired at both corners with 10 ps of hold margin.
+- ``flow/clock_report.tcl`` writes the insertion delay and skew of each clock at each corner to the flow's
+  report ``4_clock.txt``.
+
+
+Routing
+=======
+
+Signals use M2 to M7 and clocks M4 to M7, and M8 and M9 carry only the power mesh. Global routing must end
+without overflow before detailed routing starts. The flow repairs timing once more after global routing,
+with wires estimated from the routes, and then repairs antennas, routes in detail, fills and writes the GDS.
+
+
 Vt plan and leakage recovery
 ============================
 

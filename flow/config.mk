@@ -60,7 +60,8 @@ export HOLD_SLACK_MARGIN   = 10
 export PRE_CTS_TCL            = flow/cts.tcl
 export POST_CTS_TCL           = flow/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export CTS_BUF_LIST           = BUFx12_ASAP7_75t_R
+# LVT buffers: an RVT tree gave 420 to 530 ps of insertion at SS, and more skew between gated branches.
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
 
 # ROUTING LAYERS
 export MIN_ROUTING_LAYER     = M2

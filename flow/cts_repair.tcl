@@ -93,6 +93,45 @@ source $::env(MUD_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# BALANCE BETWEEN THE CLOCKS
+# Every path between clk and axil_clk is timed single-cycle on the shared edge. The builder balances each clock
+# alone, and the register clock's small tree reaches its registers far earlier than the core clock's, which
+# costs setup on one side of the crossing and hold buffers on the other. Buffers of the tree's own cell at the
+# root of axil_clk close the difference of the mean arrivals at the slow corner.
+proc mud_clock_offset {} {
+  return [expr {[mean_clock_arrival clk slow] - [mean_clock_arrival axil_clk slow]}]
+}
+proc mud_delay_root {count} {
+  set block [ord::get_db_block]
+  set port [$block findBTerm axil_clk]
+  set box [$port getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+  set y [expr {[[$block getCoreArea] yMax] / double([$block getDbUnitsPerMicron]) - 2.0}]
+  for {set stage 0} {$stage < $count} {incr stage} {
+    set name axil_clk_delay_[incr ::mud_root_delays]
+    insert_buffer -net [[$port getNet] getName] -buffer_cell $::env(CTS_BUF_LIST) -buffer_name $name \
+      -net_name ${name}_net -location [list $x $y]
+  }
+  estimate_parasitics -placement
+}
+set ::mud_root_delays 0
+set offset [mud_clock_offset]
+utl::info FLW 923 [format "clk arrives %.1f ps after axil_clk at the slow corner" $offset]
+if {$offset > 20} {
+  # Four buffers give the delay of one, most of the rest go in at once, and the last one at a time.
+  mud_delay_root 4
+  set stage_delay [expr {($offset - [mud_clock_offset]) / 4.0}]
+  if {$stage_delay < 5.0} {
+    utl::error FLW 925 [format "a root buffer of axil_clk adds only %.1f ps" $stage_delay]
+  }
+  mud_delay_root [expr {max(0, int(0.8 * [mud_clock_offset] / $stage_delay))}]
+  while {[mud_clock_offset] > $stage_delay / 2 && $::mud_root_delays < 64} {
+    mud_delay_root 1
+  }
+  utl::info FLW 924 [format "%d buffers at the root of axil_clk, about %.1f ps each; clk now arrives %.1f ps after it" \
+    $::mud_root_delays $stage_delay [mud_clock_offset]]
+}
+
 # TIMING REPAIR
 repair_timing_helper
 detailed_placement
