@@ -76,6 +76,7 @@ route: cts
 # FILL, FINAL REPORT AND GDS
 final: route
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE_LAYOUT)" finish
+	$(ORFS) run RUN_SCRIPT=flow/report_final.tcl RUN_LOG_NAME_STEM=6_report_final
 
 # SIGN-OFF
 # The whole sign-off run, then the project's own checks on the final database. Both run even when one fails.

@@ -840,7 +840,12 @@ Scan and test
   paths are timed and repaired for hold.
 - Full scan in 16 chains. Chain 15 holds the ``axil_clk`` registers and chains 0 to 14 the ``clk`` registers,
   so no chain crosses a domain. Chains 0 to 14 are balanced within 5% of each other. Chain 15 holds exactly
-  the ``axil_clk`` registers and is expected to be shorter.
+  the ``axil_clk`` registers and is expected to be shorter. In run full-2 chains 0 to 14 hold 708 or 709 flops
+  and chain 15 holds 168.
+- ``flow/scan.tcl`` swaps the flops for scan flops after the floorplan, and ``flow/scan_chains.tcl`` stitches
+  them by location after global placement. The ``clk`` flops are cut into 15 strips of equal count from west
+  to east, and each chain runs down the west half of its strip and back up the east half, so that both of its
+  ends lie near the north edge. The chains run through QN, so a chain with an odd number of flops inverts.
 - The reset synchronizer flops stay out of the chains, because ``test_mode`` forces their output inactive.
 - Clock gates are ICGs behind ``mud_clock_gate`` with SE driven by ``scan_en``.
 - The RTL declares ``scan_in[15:0]`` and ``scan_out[15:0]`` and ties ``scan_out`` low until insertion.
@@ -982,8 +987,8 @@ What has been run
 - The reciprocal's ranges over every f, the error table and the figure for case C1, all from the model
   alone, by scripts that are not kept.
 - ``model/gen_vectors.py`` has written its error report, which states that the model is within the limits.
-- The nine bench runs pass at the current RTL in the sign-off bench check. The workload run gives the PRB
-  rate of section Work and schedule.
+- The nine bench runs pass at the current RTL in the sign-off bench check, and the CI runs them with coverage
+  and mutants. The workload run gives the PRB rate of section Work and schedule.
 - The engine's own testbench gives the loop figures of section Update loop and the rate at LANES = 4.
-- The synthesis and flow figures, among them the cell area and the outline, are not yet carried into this
-  document.
+- Runs full-1 and full-2 (runs/) took the RTL at ecd6a9d through synthesis, placement and the clock trees,
+  and full-2 on to routing, the GDS and the whole sign-off run. Their figures are in runs/ and in the README.

@@ -5,7 +5,8 @@ full-1: first full pass, stopped in the clock tree
 The RTL after the second area rework (pivot with registered Booth digits and carry-save rows, gated wide
 registers, one P store port per lane) was taken by ``make signoff NUM_CORES=8`` in a clean checkout of
 324655c. The machine stopped during the clock tree stage's timing repair, and the run's databases and logs
-were lost with it. The figures below were read from the run's reports while it ran.
+were lost with it. Its placement was repeated unchanged by full-2 in another clean checkout (the only change
+between them renames scan-enable buffers), so the placement figures below are full-2's.
 
 Synthesis gave 80,099 cells: two lanes 26,064, pivot 22,134, sequencer 9,150, reciprocal 6,654, packer
 5,662, P store 2,965, antenna pipeline 2,116 and ingest 1,688.
@@ -22,16 +23,16 @@ repaired once after global placement, in ``flow/detail_place.tcl``, ahead of leg
 
    * - figure
      - place-2 (RTL 7f4c2aa, no repair)
-     - full-1 (324655c, repair before legalization)
+     - full-1 and full-2 (repair before legalization)
    * - placed cells
      - 93,414
      - 79,259
    * - setup WNS at SS
      - -1,109.0 ps
-     - -6.3 ps (-527 ps over 1,780 endpoints before repair)
+     - -6.8 ps (-527 ps over 1,780 endpoints before repair)
    * - setup TNS
      - -1,137 ns
-     - -0.076 ns
+     - -0.095 ns
    * - hold WNS (ideal clocks)
      - +15.7 ps
      - +10.9 ps
@@ -48,7 +49,7 @@ repaired once after global placement, in ``flow/detail_place.tcl``, ahead of leg
      - 57.12% (51.97%)
      - 57.12% (51.34%)
 
-Design repair took 258 s. The placed design meets the trial target of about -50 ps with 44 ps to spare.
+Design repair took 258 s. The placed design meets the trial target of about -50 ps with 43 ps to spare.
 
 Clock tree
 ==========

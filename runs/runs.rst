@@ -3,8 +3,9 @@ Runs
 ====
 
 Every run that reached synthesis or later. WNS and TNS are setup at SS (0.63 V, 100 C) with 5% OCV and 30 ps
-uncertainty, ideal clocks before the tree. Hold is at the same corner with ideal clocks. Area is standard-cell
-area without macros.
+uncertainty, with ideal clocks before the tree and propagated clocks after it. Hold is at the same corner with
+ideal clocks before the tree, and at FF after it. Figures up to global route are the flow's own estimates at
+the end of the stage named; routed figures are sign-off's. Area is standard-cell area without macros.
 
 .. list-table::
    :header-rows: 1
@@ -42,3 +43,36 @@ area without macros.
      - not routed
      - 13,284
      - place-2.rst
+   * - full-1
+     - 324655c
+     - clock tree (machine stopped)
+     - 79,259
+     - -6.8 (placed)
+     - -0.095
+     - +10.9
+     - not routed
+     - not routed
+     - 11,705.9
+     - full-1.rst
+   * - full-2
+     - a79f516
+     - global route
+     - 90,874
+     - -50.2
+     - -0.092
+     - +10.0 (repair margin)
+     - 0
+     - not routed yet
+     - 18,094 with macros
+     - full-2.rst
+   * - cts2
+     - 046e789 on full-2's placement
+     - global route
+     - 89,146
+     - -12.2
+     - -0.018
+     - +10.0 (repair margin)
+     - 0
+     - not routed
+     - 17,965 with macros
+     - full-2.rst

@@ -1,0 +1,83 @@
+===================================================
+full-2: first whole pass to the GDS and sign-off
+===================================================
+
+``make signoff NUM_CORES=8`` in a clean checkout of a79f516 (RTL at ecd6a9d). Synthesis and placement are
+those of full-1 (80,099 synthesized and 79,259 placed cells, setup -6.8 ps after placement).
+
+Clock trees
+===========
+
+The builder split ``clk`` into a tree for the 104 clock gates and one for the 3,657 free registers, gave each
+gate its own subtree, and balanced them with 45 delay buffers. The twelve macro clock pins were joined to
+register leaves 0.1 to 7.2 um away. ``4_clock.txt`` (RVT buffers, both corners) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - insertion delay (fast min to slow max)
+     - skew
+   * - ``clk``
+     - 190.8 to 602.0 ps
+     - 411.2 ps (clock gate pins included)
+   * - ``axil_clk``
+     - 63.1 to 143.4 ps
+     - 80.3 ps
+
+At the slow corner the core registers sat 420 to 530 ps after the port and the register clock's about 330 ps
+earlier, so every path between the clocks carried that skew::
+
+    u_regs/prb_out_count[22]$_SDFF_PP0_/D   -9.72 (VIOLATED)   setup, launched on clk, captured on axil_clk
+
+Repair on the built tree took setup from -60 ps over 995 endpoints to -3.1 ps (one endpoint). Hold repair
+inserted 5,274 buffers and stopped with 15,092 endpoints found and -75 ps left (RSZ-0064), mostly on scan
+shift paths between registers of different gated branches and on port paths.
+
+Global route
+============
+
+No overflow on any layer (M2 52.8%, M3 34.3%, M4 37.4%, M5 7.2%, M6 25.6%, M7 0.5% of the resources).
+Repair with routed wires took setup to -50.2 ps on ``u_seq/u_pivot/product[0][100]`` (four endpoints, -92 ps
+in all), and hold repair needed 1,035 more buffers to meet its 10 ps margin. The repair took 53 minutes. No antenna
+violations were found. The design area was 18,094 um2 (61%).
+
+Clock tree from LVT buffers, variant cts2
+=========================================
+
+While full-2 routed, its placement was taken through the clock tree and global route again with the flow of
+046e789: LVT tree buffers, and buffers at the root of ``axil_clk`` that bring its registers' mean arrival to
+the core clock's. The flow's log gave::
+
+    [INFO FLW-0923] clk arrives 274.9 ps after axil_clk at the slow corner
+
+and 14 root buffers left the core clock 26.9 ps early against ``axil_clk`` (the stage count was later made to
+converge one buffer at a time). The run was stopped before detailed routing, because two detailed routes at
+once would not fit in memory.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - full-2 (RVT tree)
+     - cts2 (LVT tree, balanced clocks)
+   * - setup after the tree's repair
+     - -3.1 ps, 1 endpoint
+     - -5.5 ps, 1 endpoint
+   * - hold left by the tree's repair (10 ps margin)
+     - -75 ps, -15.2 ns in all
+     - -21 ps, -0.21 ns in all
+   * - setup after global route and repair
+     - -50.2 ps, 4 endpoints
+     - -12.2 ps, 2 endpoints
+   * - hold buffers added at global route
+     - 1,035 (repair 53 minutes)
+     - 559 (repair 38 minutes)
+   * - cells, design area
+     - 90,874, 18,094 um2
+     - 89,146, 17,965 um2
+   * - overflow
+     - 0
+     - 0
+
+The next full run takes this tree.

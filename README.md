@@ -10,7 +10,7 @@ signed off yet.
 
 ![Placed layout](runs/mud_place.png)
 
-The picture is the latest placement of the full netlist (run `place-2`, see runs/).
+The picture is the placement of run `full-2` (see runs/).
 
 ## Targets and results
 
@@ -48,13 +48,31 @@ Open items stand in signoff/pending.
 ## Tools
 
 The project needs the installed `signoff` command (version 1.6d), OpenROAD with ORFS in `$FLOW_HOME`, Yosys
-with read_slang, Verilator, Icarus Verilog and Python 3 with NumPy.
+with read_slang, Verilator, Icarus Verilog and Python 3 with NumPy. `signoff` is the sign-off: only its
+verdict SIGNOFF PASS signs the block off.
+
+## Building
+
+| command | result |
+|---|---|
+| `make place` | synthesis, floorplan with power grid and scan stitching, placement |
+| `make ir-floorplan` | static IR on the floorplan at the macro powers |
+| `make cts`, `make route`, `make final` | clock trees, routing, fill, final report and GDS |
+| `make signoff` | everything above, then the whole `signoff run signoff/mud.toml`, then the own checks on the final database |
+
+The design is flat, so `mud` is the only level, and flat timing across a hierarchy does not apply. The own
+checks (`scripts/own_checks.sh`) cover what `signoff` does not measure: the scan shift through all 16 chains
+on the layout netlist, the Vt share by cell count, the floorplan (starting utilization, aspect, keep-outs, pin
+sides, macro orientation, chains, routing layers), a four-state Icarus run in which no control output may be
+unknown after reset, and the 60-cycle update-loop bound. `scripts/own_checks.sh --bad` shows each of them
+rejecting a planted fault.
 
 ## Test command
 
     make ci
 
-It regenerates the vectors and compares them with the committed ones, runs the unit benches, runs
-`signoff run signoff/mud.toml --only lock,design,bench,mutants`, takes the design through global placement
-(`make ci-place`), runs the floorplan and scan check with its bad case, and runs `signoff run --early` on the
-placed database. It ends with a line of passed and failed steps; on this machine it takes about 31 minutes.
+It regenerates the vectors and compares them with the committed ones, runs the unit benches, and runs
+`signoff run signoff/mud.toml --only lock,design,bench,mutants,coverage`. Beside these it takes the design
+through global placement (`make ci-place`) with the floorplan check, runs `signoff run --early` on the placed
+database, and runs the own checks and their bad cases on it. It ends with a line of passed and failed steps;
+on this machine it takes about 26 minutes.
