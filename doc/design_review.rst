@@ -49,7 +49,8 @@ First round
        both at 0.
      - SDC of ``shift`` (``constraints/mud_shift.sdc``) timed at sign-off, scan shift simulation through all
        16 chains
-     - SDC written, sign-off in ``shift`` not yet run, shift simulation not yet written
+     - shift simulation passes through all 16 chains of run full-2's placed design, sign-off in ``shift``
+       not yet run
    * - R3
      - A register-driven ready stays high for an edge after reset, so a beat is taken by logic in reset.
        Dropping ``flt_tvalid`` mid-packet merges two PRBs at the sink.
@@ -106,8 +107,8 @@ First round
      - A routing corridor of 20 to 25 um on M4 and M6 under a partial placement blockage, and the free-area
        utilization reported at every stage.
      - placement with the corridor under a partial blockage, global route with its congestion map
-     - first placement of the full netlist done (``runs/mud_place.png``, free area 54.6% used), global
-       route not yet run
+     - global route of run full-2 has no overflow (M4 37.4% and M6 25.6% of their resources used over the
+       whole die), the corridor's own congestion map not yet read
    * - R10
      - The loop's 3-cycle diagonal step needs about eight multipliers, the reciprocal was allowed 10 cycles
        but counted at 8, and eight diagonals were written in one cycle into four single-write macros.

@@ -51,8 +51,12 @@ the core clock's. The flow's log gave::
 
     [INFO FLW-0923] clk arrives 274.9 ps after axil_clk at the slow corner
 
-and 14 root buffers left the core clock 26.9 ps early against ``axil_clk`` (the stage count was later made to
-converge one buffer at a time). The run was stopped before detailed routing, because two detailed routes at
+and 14 root buffers left the core clock 26.9 ps early against ``axil_clk``. The stage count was then made to
+converge one buffer at a time, and the committed flow repeated the clock tree stage (variant cts3)::
+
+    [INFO FLW-0924] 13 buffers at the root of axil_clk, about 20.0 ps each; clk now arrives -4.7 ps after it
+
+with the same repair results as cts2 (setup -5.5 ps at one endpoint). The run was stopped before detailed routing, because two detailed routes at
 once would not fit in memory.
 
 .. list-table::
@@ -81,3 +85,44 @@ once would not fit in memory.
      - 0
 
 The next full run takes this tree.
+
+Port registers against the mean arrival
+=======================================
+
+Sign-off's clock check holds the registers on port paths near their clock's mean arrival, and the port
+budgets count from that mean. On the cts3 tree (clock wires at M5's resistance, both corners, each register's
+latency midway between early and late, as the sign-off library measures it) the 1,542 registers on port
+paths stood:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock, corner
+     - mean
+     - within 30 ps
+     - 30 to 50 ps
+     - over 50 ps
+     - worst
+   * - ``clk``, slow
+     - 380.8 ps
+     - 903
+     - 371
+     - 192
+     - +82.9 ps, ``u_ingest/g_slot[3].slot_tag[4]``
+   * - ``clk``, fast
+     - 222.7 ps
+     - 1,374
+     - 92
+     - 0
+     - +48.2 ps, same register
+   * - ``axil_clk``, both
+     - 388.0 and 233.4 ps
+     - 67
+     - 0
+     - 0
+     - -1.8 ps
+
+The late ones sit behind clock gates whose subtrees are deeper than the free registers' tree (the six ingest
+slot gates, the antenna stage gates). These registers also draw most of the hold buffers on the input ports,
+whose minimum delay counts from the mean. The next fix takes each such gate's clock from a higher net of the
+tree after the tree is built, so that its registers arrive at the mean, ahead of timing repair.

@@ -6,7 +6,7 @@ estimate and the noise variance over a 128-bit AXI4-Stream, builds the regulariz
 rank-one updates, and detects the eight layers smallest MSE first, sending each layer's nulling vector and
 post-detection SINR east on a 64-bit AXI4-Stream. It also carries the FFT block's 512-bit antenna bus through
 two register stages. Registers sit on a 500 MHz AXI4-Lite port. The block holds eight SRAM macros and is not
-signed off yet.
+signed off yet. The design is flat: `mud` is its only level.
 
 ![Placed layout](runs/mud_place.png)
 
@@ -16,19 +16,25 @@ The picture is the placement of run `full-2` (see runs/).
 
 | target | specification | result | run, commit |
 |---|---|---|---|
-| cycles per PRB (LANES = 2) | at most 1,280 | 1,154 | bench workload in `make ci` at 7f4c2aa |
+| cycles per PRB (LANES = 2) | at most 1,280 | 1,154 | bench workload run in `make ci` at 046e789 |
 | lanes | 2 to 4, planned 2 | 2 | same run (`FIGURE lanes 2`) |
 | model error, 0 to 30 dB | 0.05 dB SINR, 2e-2 weights | 0.021 dB, 6.0e-3 | tests/cases/model_error.txt |
-| update loop | at most 60 cycles | 58 (RTL assertion; detection stage 27) | engine bench at 7f4c2aa |
-| synthesized cells | about 50,000 placed, ceiling 100,000 | 94,489 (above the plan; pivot 32,448) | `make ci` at 7f4c2aa; 159,221 in place-1 |
-| setup at SS, placed | 0 ps at sign-off; about -50 ps at placement for the trial netlist | -1,109 ps (pivot operand select, no timing repair) | place-2 at 7f4c2aa |
-| outline | 1.6:1 at 53% starting utilization | 227.2 x 142.0 um core, 53.00% | `make ci` at 7f4c2aa |
-| static IR at the floorplan | at most 2% per rail | VDD 0.94%, VSS 0.82% (macro power only) | `make ir-floorplan`, flow at 801552b |
-| scan | 16 chains | 15 x 716 or 717 (clk), 1 x 168 (axil_clk) | `make ci` at 7f4c2aa |
-| Vt mix (final) | SLVT at most 28%, RVT at least 30% | not measured after a leakage ECO yet | |
-| sign-off | SIGNOFF PASS | not run; lock, design and bench pass, mutants 25 of 30 caught (open) | `make ci` at 7f4c2aa |
+| update loop | at most 60 cycles | 59 (RTL assertion; detection stage 28) | engine bench in `make ci` at 046e789 |
+| cells | about 50,000 placed | 80,099 synthesized, 79,259 placed, 90,874 after global route | full-2 at a79f516 |
+| setup at SS, placed | about -50 ps for the trial netlist | -6.8 ps | full-2 at a79f516 |
+| setup at SS, global route | 0 ps at sign-off | -50.2 ps (RVT tree); -12.2 ps with the LVT tree of 046e789 | full-2; cts2 |
+| outline | 1.6:1 at 53% starting utilization | core 217.296 x 135.810 um (1.600:1), 53.08%; die 221.616 x 140.130 um | full-2 at a79f516 |
+| static IR | at most 2% per rail | VDD 0.94%, VSS 0.82% on the floorplan (macro power only); sign-off IR not run yet | `make ir-floorplan` at 801552b |
+| scan | 16 chains, balanced within 5% | 15 x 708 or 709 (clk), 1 x 168 (axil_clk); shift check passes on the placed design | full-2 at a79f516 |
+| Vt mix (final) | SLVT at most 28%, RVT at least 30% | placed: SLVT 1.8%, RVT 78.1%; not yet measured on a routed design | full-2 at a79f516 |
+| coverage | lines and branches at 90% | 99.15% and 98.37% | `make ci` at 046e789 |
+| mutants | 26 of 30, 14 of 20 in control | 25 of 30 (open), 19 of 20 | `make ci` at 046e789 |
+| sign-off | SIGNOFF PASS | not run whole yet: full-2 had not finished detailed routing when it was stopped; `size` passes (80,091 cells) | full-2 at a79f516 |
 
 Open items stand in signoff/pending.
+
+The RTL is frozen at commit ecd6a9d. From here an RTL change needs a reason from a report, a review finding or
+a failing test, stated in its commit.
 
 ## Layout of the repository
 
