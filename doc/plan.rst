@@ -964,7 +964,10 @@ Routing
 =======
 
 Signals use M2 to M7 and clocks M4 to M7, and M8 and M9 carry only the power mesh. Global routing must end
-without overflow before detailed routing starts. The flow repairs timing once more after global routing,
+without overflow before detailed routing starts. The platform reduces every layer's resources by 25% for global
+routing, which left M2 crowded (53% used) and M5 almost empty (7%), and detailed routing met 26,000 violations
+after its first pass, most of them on M2. ``flow/global_route.tcl`` reduces M2 by 50%, M3 and M4 by 35% and
+M5 to M7 by 20%, which moved a quarter of M2's wire to M5 and M6 without overflow (run cts2). The flow repairs timing once more after global routing,
 with wires estimated from the routes, and then repairs antennas, routes in detail, fills and writes the GDS.
 
 

@@ -64,6 +64,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
 
 # ROUTING LAYERS
+export PRE_GLOBAL_ROUTE_TCL  = flow/global_route.tcl
 export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER     = M7

@@ -126,3 +126,44 @@ The late ones sit behind clock gates whose subtrees are deeper than the free reg
 slot gates, the antenna stage gates). These registers also draw most of the hold buffers on the input ports,
 whose minimum delay counts from the mean. The next fix takes each such gate's clock from a higher net of the
 tree after the tree is built, so that its registers arrive at the mean, ahead of timing repair.
+
+Detailed routing
+================
+
+The first pass of detailed routing (8 threads, 62 minutes) ended with 25,766 violations, most of them on M2::
+
+    Viol/Layer          M1     V1     M2     V2     M3     V3     M4 ...
+    Short                0      1   2727     94    483     10    294
+    eolKeepOut           0      0   7980      0    793      0    477
+    Recheck             27      0   4469      0   2752      0    616
+
+Global routing had used 53% of M2's resources and 7% of M5's under the platform's flat 25% adjustment. On the
+cts2 database, global routing with ``flow/global_route.tcl`` (M2 50%, M3 and M4 35%, M5 to M7 20%) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - wire demand, flat 25%
+     - wire demand, per layer
+   * - M2
+     - 345,968
+     - 259,686
+   * - M3
+     - 306,402
+     - 283,151
+   * - M4
+     - 258,622
+     - 262,932
+   * - M5
+     - 49,355
+     - 80,812
+   * - M6
+     - 128,072
+     - 207,654
+   * - overflow
+     - 0
+     - 0
+
+Detailed routing of full-2 was still in its second pass (19,052 violations at 30%) when the run was stopped,
+so full-2 has no GDS and no sign-off run.

@@ -1,0 +1,11 @@
+# LAYER ADJUSTMENT
+# With the platform's flat 25% on M2 to M7, global routing put 53% of M2's resources to use and 7% of M5's, and
+# detailed routing then met 26,000 violations after its first pass, most of them on M2. A larger reduction on
+# the lower layers moved a quarter of M2's wire to M5 and M6, still without overflow. It is set here, not in
+# FASTROUTE_TCL, so that placement is not changed.
+set_global_routing_layer_adjustment M2 0.50
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4 0.35
+set_global_routing_layer_adjustment M5 0.20
+set_global_routing_layer_adjustment M6 0.20
+set_global_routing_layer_adjustment M7 0.20
