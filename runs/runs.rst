@@ -56,13 +56,13 @@ the end of the stage named; routed figures are sign-off's. Area is standard-cell
      - full-1.rst
    * - full-2
      - a79f516
-     - global route
+     - detailed routing, second pass (stopped)
      - 90,874
-     - -50.2
+     - -50.2 (global route)
      - -0.092
      - +10.0 (repair margin)
      - 0
-     - not routed yet
+     - 25,766 after the first pass
      - 18,094 with macros
      - full-2.rst
    * - cts2
