@@ -165,5 +165,6 @@ cts2 database, global routing with ``flow/global_route.tcl`` (M2 50%, M3 and M4 
      - 0
      - 0
 
-Detailed routing of full-2 was still in its second pass (19,052 violations at 30%) when the run was stopped,
-so full-2 has no GDS and no sign-off run.
+The second pass of full-2 took 78 minutes and left 3,181 violations (1,164 end-of-line keep-out and 141
+shorts on M2, 436 spacing on M3). The run was stopped in its third pass, so full-2 has no GDS and no sign-off
+run. At this rate a detailed route of this design takes two to three hours on 8 threads.

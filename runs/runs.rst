@@ -56,13 +56,13 @@ the end of the stage named; routed figures are sign-off's. Area is standard-cell
      - full-1.rst
    * - full-2
      - a79f516
-     - detailed routing, second pass (stopped)
+     - detailed routing, third pass (stopped)
      - 90,874
      - -50.2 (global route)
      - -0.092
      - +10.0 (repair margin)
      - 0
-     - 25,766 after the first pass
+     - 3,181 after the second pass
      - 18,094 with macros
      - full-2.rst
    * - cts2

@@ -23,7 +23,7 @@ The picture is the placement of run `full-2` (see runs/).
 | cells | about 50,000 placed | 80,099 synthesized, 79,259 placed, 90,874 after global route | full-2 at a79f516 |
 | setup at SS, placed | about -50 ps for the trial netlist | -6.8 ps | full-2 at a79f516 |
 | setup at SS, global route | 0 ps at sign-off | -50.2 ps (RVT tree); -12.2 ps with the LVT tree of 046e789 | full-2; cts2 |
-| routing | no overflow, no violation | global route without overflow; detailed routing not finished (25,766 violations after its first pass) | full-2 at a79f516 |
+| routing | no overflow, no violation | global route without overflow; detailed routing not finished (25,766 violations after its first pass, 3,181 after its second) | full-2 at a79f516 |
 | outline | 1.6:1 at 53% starting utilization | core 217.296 x 135.810 um (1.600:1), 53.08%; die 221.616 x 140.130 um | full-2 at a79f516 |
 | static IR | at most 2% per rail | VDD 0.94%, VSS 0.82% on the floorplan (macro power only); sign-off IR not run yet | `make ir-floorplan` at 801552b |
 | scan | 16 chains, balanced within 5% | 15 x 708 or 709 (clk), 1 x 168 (axil_clk); shift check passes on the placed design | full-2 at a79f516 |
