@@ -11,46 +11,21 @@ puts $report [format "hold_wns_ps %.1f" [sta::time_sta_ui [sta::worst_slack_cmd 
 report_checks -path_delay max -group_path_count 1 -format full_clock_expanded > $::env(REPORTS_DIR)/3_place_setup.txt
 
 # CELLS AND AREA
+source flow/cell_summary.tcl
+set summary [mud_cell_summary]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set counts [dict create R 0 L 0 SL 0]
-set cells 0
-set flops 0
-set scan_flops 0
-set cell_area 0.0
-set macro_area 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-  if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + $area}]
-    continue
-  }
-  set name [$master getName]
-  if {[string match TAPCELL* $name] || [string match FILLER* $name] || [string match DECAP* $name]} {
-    continue
-  }
-  incr cells
-  set cell_area [expr {$cell_area + $area}]
-  if {[regexp {_ASAP7_75t_(R|L|SL)$} $name -> flavour]} {
-    dict incr counts $flavour
-  }
-  if {[string match DFF* $name] || [string match SDF* $name]} {
-    incr flops
-  }
-  if {[string match SDF* $name]} {
-    incr scan_flops
-  }
-}
 set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 set free_area [lindex [exec grep free_area_um2 $::env(REPORTS_DIR)/floorplan.txt] 1]
-puts $report "cells $cells"
-puts $report "flops $flops"
-puts $report "scan_flops $scan_flops"
-foreach flavour {R L SL} {
-  puts $report [format "vt_%s_pct %.1f" $flavour [expr {100.0 * [dict get $counts $flavour] / $cells}]]
+foreach key {cells flops scan_flops} {
+  puts $report "$key [dict get $summary $key]"
 }
+foreach flavour {R L SL} {
+  puts $report [format "vt_%s_pct %.1f" $flavour [expr {100.0 * [dict get $summary $flavour] / [dict get $summary cells]}]]
+}
+set cell_area [dict get $summary cell_area]
+set macro_area [dict get $summary macro_area]
 puts $report [format "cell_area_um2 %.1f" $cell_area]
 puts $report [format "macro_area_um2 %.1f" $macro_area]
 puts $report [format "utilization_pct %.2f" [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
