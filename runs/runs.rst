@@ -76,3 +76,14 @@ the end of the stage named; routed figures are sign-off's. Area is standard-cell
      - not routed
      - 17,965 with macros
      - full-2.rst
+   * - cts3
+     - 046e789 on full-2's placement
+     - clock tree
+     - 
+     - -5.5
+     - -0.006
+     - -21 against the 10 ps repair margin
+     - not routed
+     - not routed
+     - 
+     - full-2.rst
