@@ -68,6 +68,9 @@ export PRE_GLOBAL_ROUTE_TCL  = flow/global_route.tcl
 export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER     = M7
+# Detailed routing of the 89,000-cell design took 60 to 80 minutes a pass in its first passes on 8 threads; the
+# bound keeps a run that does not converge inside a working day. Violations left are read by sign-off's drc.
+export DETAILED_ROUTE_END_ITERATION = 30
 
 # FINAL REPORT
 # The platform gives M8 and M9 no resistance, which stops the drop analysis of the final report.
