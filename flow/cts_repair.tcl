@@ -85,6 +85,13 @@ foreach entry $mud_macro_clock_pins {
 }
 estimate_parasitics -placement
 
+# CLOCK GATES ON PORT PATHS
+# Port registers behind slow clock gates are brought to the mean arrival (flow/clock_gates.tcl).
+source /opt/signoff/sdc.tcl
+set_propagated_clock [all_clocks]
+source flow/clock_gates.tcl
+utl::info FLW 933 "[mud_gates::balance] clock gates changed"
+
 # PORT BUDGETS ON THE BUILT TREE
 # The port budgets count from the registers' mean clock arrival, so the constraints are read again now that the
 # tree exists, ahead of timing repair.

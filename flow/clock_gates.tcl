@@ -1,0 +1,265 @@
+# CLOCK GATES ON PORT PATHS
+# Sign-off holds the registers on port paths near their clock's mean arrival (ASAP7: 5% of the period or 30 ps),
+# and the port budgets count from that mean. The tree builder balances a gated branch against the free ones only
+# coarsely: it drives an ICGx1 gate's subtree slowly and may put its own delay buffers ahead of the gate. Where a
+# gate's port registers arrive late on average, the gate is first sized up, then takes its clock from the net
+# ahead of each buffer that feeds it, one buffer at a time, while that brings its registers nearer the mean.
+# Single port registers still late on free branches move one buffer up their branch.
+# Sourced after the tree is built and before timing repair, with the clocks propagated. Gates whose port
+# registers arrive early are reported, not changed.
+
+namespace eval mud_gates {
+  variable late_ps 15.0
+  variable late_register_ps 35.0
+  variable gate_cell ICGx4_ASAP7_75t_L
+  variable inputs_left_out {clk axil_clk rst_n axil_rst_n scan_en test_mode}
+}
+
+# The clock gate (an instance that is not a buffer or an inverter) that drives a register's clock through buffers.
+proc mud_gates::gate_of {inst} {
+  set iterm [$inst findITerm CLK]
+  if {$iterm eq "NULL"} {
+    return ""
+  }
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver $term
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if {[regexp {^ICG} $master]} {
+      return [$driver getInst]
+    }
+    if {![regexp {^(BUF|INV|CKINV|HB)} $master]} {
+      return ""
+    }
+    set net "NULL"
+    foreach term [[$driver getInst] getITerms] {
+      if {[$term isInputSignal] && [$term getNet] ne "NULL"} {
+        set net [$term getNet]
+      }
+    }
+  }
+  return ""
+}
+
+# Registers that start or end a path from an input port or to an output port.
+proc mud_gates::port_registers {} {
+  variable inputs_left_out
+  set inputs {}
+  foreach port [all_inputs] {
+    if {[get_name $port] ni $inputs_left_out} {
+      lappend inputs $port
+    }
+  }
+  set found {}
+  foreach path [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+    dict set found [get_full_name [get_cells -of_objects [get_property $path endpoint]]] 1
+  }
+  foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+    set start [get_property $path startpoint]
+    if {[get_property $start is_port]} {
+      continue
+    }
+    dict set found [get_full_name [get_cells -of_objects $start]] 1
+  }
+  return $found
+}
+
+# Mean offset in ps of the pins' arrivals from the clock's mean, at each corner: {corner offset ...}.
+proc mud_gates::offset {clock pins means} {
+  # The arrivals are searched again after each change, as clock_arrival::latencies does.
+  sta::worst_slack_cmd max
+  set sums {}
+  foreach pin $pins {
+    set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    dict for {corner time} [dict get $arrival $clock] {
+      dict lappend sums $corner [expr {($time - [dict get $means $corner]) * 1e12}]
+    }
+  }
+  return [dict map {corner values} $sums { expr {[tcl::mathop::+ {*}$values] / [llength $values]} }]
+}
+
+proc mud_gates::worst {offsets} {
+  set worst 0.0
+  dict for {corner value} $offsets {
+    if {abs($value) > abs($worst)} {
+      set worst $value
+    }
+  }
+  return $worst
+}
+
+# The buffer that drives the net of the gate's clock pin, or "".
+proc mud_gates::feeding_buffer {gate} {
+  set net [[$gate findITerm CLK] getNet]
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal] && [regexp {^(BUF|HB)} [[[$term getInst] getMaster] getName]]} {
+      return [$term getInst]
+    }
+  }
+  return ""
+}
+
+proc mud_gates::input_net {buffer} {
+  foreach term [$buffer getITerms] {
+    if {[$term isInputSignal] && [$term getNet] ne "NULL"} {
+      return [$term getNet]
+    }
+  }
+  return "NULL"
+}
+
+proc mud_gates::balance {} {
+  variable late_ps
+  variable gate_cell
+  set block [ord::get_db_block]
+  estimate_parasitics -placement
+  set ports [port_registers]
+  set groups {}
+  set means {}
+  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    set sums {}
+    dict for {pin corners} $pins {
+      dict for {corner time} $corners {
+        dict lappend sums $corner $time
+      }
+      set name [get_full_name [$pin instance]]
+      if {![dict exists $ports $name]} {
+        continue
+      }
+      set gate [gate_of [sta::sta_to_db_inst [$pin instance]]]
+      if {$gate ne ""} {
+        dict lappend groups [list $clock [$gate getName]] $pin
+      }
+    }
+    dict set means $clock [dict map {corner values} $sums { expr {[tcl::mathop::+ {*}$values] / [llength $values]} }]
+  }
+  set changed 0
+  dict for {key pins} $groups {
+    lassign $key clock gate_name
+    set gate [$block findInst $gate_name]
+    set offsets [offset $clock $pins [dict get $means $clock]]
+    set before [worst $offsets]
+    if {$before < -$late_ps} {
+      utl::warn FLW 931 [format "gate %s: %d port registers arrive %.1f ps before the mean of %s (left)" \
+        $gate_name [llength $pins] $before $clock]
+      continue
+    }
+    if {$before <= $late_ps} {
+      continue
+    }
+    set steps {}
+    set current $before
+    # Size the gate up.
+    set old_master [[$gate getMaster] getName]
+    if {$old_master ne $gate_cell} {
+      $gate swapMaster [[ord::get_db] findMaster $gate_cell]
+      estimate_parasitics -placement
+      set next [worst [offset $clock $pins [dict get $means $clock]]]
+      if {abs($next) < abs($current)} {
+        lappend steps "$old_master -> $gate_cell"
+        set current $next
+      } else {
+        $gate swapMaster [[ord::get_db] findMaster $old_master]
+      }
+    }
+    # Take the clock from ahead of each feeding buffer while that helps.
+    while {$current > $late_ps} {
+      set buffer [feeding_buffer $gate]
+      if {$buffer eq ""} {
+        break
+      }
+      set clock_pin [$gate findITerm CLK]
+      set old_net [$clock_pin getNet]
+      set new_net [input_net $buffer]
+      if {$new_net eq "NULL"} {
+        break
+      }
+      $clock_pin disconnect
+      $clock_pin connect $new_net
+      estimate_parasitics -placement
+      set next [worst [offset $clock $pins [dict get $means $clock]]]
+      if {abs($next) >= abs($current)} {
+        $clock_pin disconnect
+        $clock_pin connect $old_net
+        estimate_parasitics -placement
+        break
+      }
+      lappend steps "ahead of [$buffer getName]"
+      set current $next
+    }
+    if {[llength $steps]} {
+      incr changed
+    }
+    utl::info FLW 930 [format "gate %s (%s, %d port registers): %.1f -> %.1f ps from the mean%s" $gate_name $clock \
+      [llength $pins] $before $current [expr {[llength $steps] ? ": [join $steps {, }]" : ", unchanged"}]]
+  }
+  # Single late port registers on free branches take their clock from the net ahead of their leaf buffer, one
+  # buffer delay earlier.
+  variable late_register_ps
+  estimate_parasitics -placement
+  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    set mean_slow [dict get $means $clock slow]
+    dict for {pin corners} $pins {
+      set late [expr {([dict get $corners slow] - $mean_slow) * 1e12}]
+      set name [get_full_name [$pin instance]]
+      if {$late <= $late_register_ps || ![dict exists $ports $name]} {
+        continue
+      }
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {[gate_of $inst] ne ""} {
+        # Behind a gate, the net ahead of the leaf is the root of the gate's small subtree, which these
+        # registers' load slows for the rest of it; the gate was balanced above.
+        continue
+      }
+      set iterm [$inst findITerm CLK]
+      set leaf [$iterm getNet]
+      set buffer ""
+      foreach term [$leaf getITerms] {
+        if {[$term isOutputSignal] && [regexp {^BUF} [[[$term getInst] getMaster] getName]]} {
+          set buffer [$term getInst]
+        }
+      }
+      if {$buffer eq "" || [input_net $buffer] eq "NULL"} {
+        utl::warn FLW 935 [format "port register %s: %.1f ps late, and no leaf buffer to take its clock from" $name $late]
+        continue
+      }
+      $iterm disconnect
+      $iterm connect [input_net $buffer]
+      incr changed
+      utl::info FLW 934 [format "port register %s: %.1f ps late, from %s to %s, ahead of %s" $name $late \
+        [$leaf getName] [[input_net $buffer] getName] [$buffer getName]]
+    }
+  }
+
+  # Buffers left without a load are removed.
+  foreach inst [$block getInsts] {
+    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output ""
+    foreach term [$inst getITerms] {
+      if {[$term isOutputSignal]} {
+        set output $term
+      }
+    }
+    if {$output eq "" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} {
+      continue
+    }
+    set net [$output getNet]
+    if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+      utl::info FLW 932 "clock buffer [$inst getName] has no load left and is removed"
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+    }
+  }
+  estimate_parasitics -placement
+  return $changed
+}
