@@ -18,6 +18,20 @@ DONT_USE_LAYOUT = $(DONT_USE_COMMON)
 # The clock tree and hold repair take both corners from flow/config.mk.
 PLACE_CORNERS = CORNERS=slow
 
+# Each stage is kept while its key holds: the previous stage's key, its command and the content of its inputs
+# below (scripts/stage.py). The tools' versions are part of the first key; the thread count is not part of any.
+STAGE          = python3 scripts/stage.py $(WORK) $(VARIANT)
+TOOLS          = $(shell yosys -V) openroad $(shell openroad -version 2>/dev/null | tail -1)
+CONFIG_COMMON  = flow/config.mk@SOURCES|LIBRARIES AND CORNERS|ROUTING LAYERS
+SYNTH_IN       = "$(CONFIG_COMMON)|SYNTHESIS" $(MUD_RTL) constraints/mud_func.sdc scripts/unit_cells.py
+FLOORPLAN_IN   = "flow/config.mk@FLOORPLAN" flow/outline.tcl flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl
+PLACE_IN       = "flow/config.mk@PLACEMENT" flow/place.tcl flow/scan_chains.tcl flow/global_place.tcl \
+                 flow/detail_place.tcl flow/report_place.tcl flow/cell_summary.tcl
+CTS_IN         = "flow/config.mk@CLOCK TREE" flow/cts.tcl flow/cts_repair.tcl flow/clock_gates.tcl \
+                 flow/clock_report.tcl constraints/mud_func.sdc
+ROUTE_IN       = "flow/config.mk@ROUTING" flow/global_route.tcl
+FINAL_IN       = "flow/config.mk@FINAL REPORT" flow/final_report.tcl flow/report_final.tcl flow/cell_summary.tcl
+
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk WORK_HOME=$(WORK) \
        NUM_CORES=$(NUM_CORES) MUD_RTL="$(MUD_RTL)" FLOW_VARIANT=$(VARIANT)
 
@@ -29,20 +43,26 @@ ci:
 
 # SYNTHESIS
 synth:
+	$(STAGE) begin synth "$(TOOLS) $(DONT_USE_SYNTH)" $(SYNTH_IN)
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE_SYNTH)" synth
 	python3 scripts/unit_cells.py $(REPORTS)/synth_stat.txt | tee $(REPORTS)/synth_units.txt
+	$(STAGE) end synth
 
 # FLOORPLAN, POWER GRID AND IR
 floorplan: synth
+	$(STAGE) begin floorplan "$(PLACE_CORNERS) $(DONT_USE_LAYOUT)" $(FLOORPLAN_IN)
 	$(ORFS) $(PLACE_CORNERS) DONT_USE_CELLS="$(DONT_USE_LAYOUT)" floorplan
+	$(STAGE) end floorplan
 
 ir-floorplan: floorplan
 	$(ORFS) $(PLACE_CORNERS) run RUN_SCRIPT=flow/ir.tcl RUN_LOG_NAME_STEM=2_ir
 
 # PLACEMENT
 place: floorplan
+	$(STAGE) begin place "$(PLACE_CORNERS) $(DONT_USE_LAYOUT)" $(PLACE_IN)
 	$(ORFS) $(PLACE_CORNERS) DONT_USE_CELLS="$(DONT_USE_LAYOUT)" place
 	$(ORFS) $(PLACE_CORNERS) run RUN_SCRIPT=flow/report_place.tcl RUN_LOG_NAME_STEM=3_report
+	$(STAGE) end place
 
 check-floorplan:
 	$(ORFS) $(PLACE_CORNERS) run RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
@@ -67,16 +87,22 @@ ci-stages: synth
 # CLOCK TREE
 # Both corners from here on, so hold is repaired at the fast corner.
 cts: place
+	$(STAGE) begin cts "$(DONT_USE_LAYOUT)" $(CTS_IN)
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE_LAYOUT)" cts
+	$(STAGE) end cts
 
 # ROUTING
 route: cts
+	$(STAGE) begin route "$(DONT_USE_LAYOUT)" $(ROUTE_IN)
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE_LAYOUT)" route
+	$(STAGE) end route
 
 # FILL, FINAL REPORT AND GDS
 final: route
+	$(STAGE) begin final "$(DONT_USE_LAYOUT)" $(FINAL_IN)
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE_LAYOUT)" finish
 	$(ORFS) run RUN_SCRIPT=flow/report_final.tcl RUN_LOG_NAME_STEM=6_report_final
+	$(STAGE) end final
 
 # SIGN-OFF
 # The whole sign-off run, then the project's own checks on the final database. Both run even when one fails.

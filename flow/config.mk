@@ -22,6 +22,12 @@ export CORNERS        = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
+# ROUTING LAYERS
+# Placement, the tree and repair estimate wires on these layers too.
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M7
+
 # SYNTHESIS
 export ADDER_MAP_FILE          =
 export SYNTH_ARGS              = -noabc
@@ -63,11 +69,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # LVT buffers: an RVT tree gave 420 to 530 ps of insertion at SS, and more skew between gated branches.
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
 
-# ROUTING LAYERS
+# ROUTING
 export PRE_GLOBAL_ROUTE_TCL  = flow/global_route.tcl
-export MIN_ROUTING_LAYER     = M2
-export MIN_CLK_ROUTING_LAYER = M4
-export MAX_ROUTING_LAYER     = M7
 # Detailed routing of the 89,000-cell design took 60 to 80 minutes a pass in its first passes on 8 threads; the
 # bound keeps a run that does not converge inside a working day. Violations left are read by sign-off's drc.
 export DETAILED_ROUTE_END_ITERATION = 30
