@@ -4,13 +4,15 @@
 # coarsely: it drives an ICGx1 gate's subtree slowly and may put its own delay buffers ahead of the gate. Where a
 # gate's port registers arrive late on average, the gate is first sized up, then takes its clock from the net
 # ahead of each buffer that feeds it, one buffer at a time, while that brings its registers nearer the mean.
-# Single port registers still late on free branches move one buffer up their branch.
-# Sourced after the tree is built and before timing repair, with the clocks propagated. Gates whose port
-# registers arrive early are reported, not changed.
+# Single port registers still late on free branches move one buffer up their branch. Leaves whose port
+# registers arrive early get delay buffers ahead of their sinks, and early port registers on a branch move down
+# it. Sourced after the tree is built and before timing repair, with the clocks propagated.
 
 namespace eval mud_gates {
   variable late_ps 15.0
   variable late_register_ps 35.0
+  variable early_leaf_ps 35.0
+  variable delay_cell BUFx12_ASAP7_75t_L
   variable gate_cell ICGx4_ASAP7_75t_L
   variable inputs_left_out {clk axil_clk rst_n axil_rst_n scan_en test_mode}
 }
@@ -94,6 +96,22 @@ proc mud_gates::worst {offsets} {
     }
   }
   return $worst
+}
+
+# The mean place of a net's sinks, in um.
+proc mud_gates::sink_center {net} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set xs {}
+  set ys {}
+  foreach term [$net getITerms] {
+    if {[$term isInputSignal]} {
+      lassign [[$term getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  return [list [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs]) / $dbu}] \
+    [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys]) / $dbu}]]
 }
 
 # The buffer that drives the net of the gate's clock pin, or "".
@@ -228,7 +246,7 @@ proc mud_gates::balance {} {
         }
       }
       if {$buffer eq "" || [input_net $buffer] eq "NULL"} {
-        utl::warn FLW 935 [format "port register %s: %.1f ps late, and no leaf buffer to take its clock from" $name $late]
+        utl::warn FLW 929 [format "port register %s: %.1f ps late, and no leaf buffer to take its clock from" $name $late]
         continue
       }
       $iterm disconnect
@@ -237,6 +255,123 @@ proc mud_gates::balance {} {
       utl::info FLW 934 [format "port register %s: %.1f ps late, from %s to %s, ahead of %s" $name $late \
         [$leaf getName] [[input_net $buffer] getName] [$buffer getName]]
     }
+  }
+
+  # Leaves whose port registers arrive early on average get buffers of the tree's cell ahead of all their sinks,
+  # as many as bring them nearest the mean, by the delay that the first such buffer is measured to add.
+  variable early_leaf_ps
+  variable delay_cell
+  estimate_parasitics -placement
+  set stage_ps 0.0
+  set inserted 0
+  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    set mean_slow [dict get $means $clock slow]
+    set leaves {}
+    set leaf_pins {}
+    dict for {pin corners} $pins {
+      if {![dict exists $ports [get_full_name [$pin instance]]]} {
+        continue
+      }
+      set net [[[sta::sta_to_db_inst [$pin instance]] findITerm CLK] getNet]
+      dict lappend leaves [$net getName] [expr {([dict get $corners slow] - $mean_slow) * 1e12}]
+      dict lappend leaf_pins [$net getName] $pin
+    }
+    dict for {leaf_name offsets} $leaves {
+      set offset [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}]
+      if {$offset >= -$early_leaf_ps} {
+        continue
+      }
+      set leaf [$block findNet $leaf_name]
+      # A buffer or gate that drives a net among the sinks makes this a branch, not a leaf: a delay there would
+      # move all below it. The builder's dummy loads drive nothing.
+      set branch 0
+      foreach term [$leaf getITerms] {
+        if {![$term isInputSignal] || ![regexp {^(BUF|INV|CKINV|HB|ICG)} [[[$term getInst] getMaster] getName]]} {
+          continue
+        }
+        foreach out [[$term getInst] getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            set branch 1
+          }
+        }
+      }
+      if {$branch} {
+        # Registers on a branch move down it instead, to the output of its nearest buffer, while early.
+        foreach pin [dict get $leaf_pins $leaf_name] {
+          set inst [sta::sta_to_db_inst [$pin instance]]
+          set early [dict get [offset $clock [list $pin] [dict get $means $clock]] slow]
+          set moves {}
+          while {$early < -$early_leaf_ps && [llength $moves] < 3} {
+            set iterm [$inst findITerm CLK]
+            lassign [$inst getLocation] x y
+            set best ""
+            set best_distance 0
+            foreach term [[$iterm getNet] getITerms] {
+              if {![$term isInputSignal] || ![regexp {^BUF} [[[$term getInst] getMaster] getName]]} {
+                continue
+              }
+              foreach out [[$term getInst] getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                  lassign [[$term getInst] getLocation] bx by
+                  set distance [expr {abs($bx - $x) + abs($by - $y)}]
+                  if {$best eq "" || $distance < $best_distance} {
+                    set best [$out getNet]
+                    set best_distance $distance
+                  }
+                }
+              }
+            }
+            if {$best eq ""} {
+              break
+            }
+            $iterm disconnect
+            $iterm connect $best
+            lappend moves [$best getName]
+            estimate_parasitics -placement
+            set early [dict get [offset $clock [list $pin] [dict get $means $clock]] slow]
+          }
+          incr changed [expr {[llength $moves] > 0}]
+          utl::info FLW 935 [format "port register %s on branch %s: %.1f ps from the mean after %d moves down%s" \
+            [$inst getName] $leaf_name $early [llength $moves] [expr {[llength $moves] ? " to [lindex $moves end]" : ""}]]
+        }
+        continue
+      }
+      set count 1
+      if {$stage_ps > 0} {
+        set count [expr {max(1, round(-$offset / $stage_ps))}]
+      }
+      for {set stage 0} {$stage < $count} {incr stage} {
+        set name mud_leaf_delay_[incr inserted]
+        insert_buffer -net $leaf_name -buffer_cell $delay_cell -buffer_name $name -net_name ${name}_net \
+          -location [sink_center $leaf]
+        # insert_buffer leaves the sinks on the leaf net and drives it from the new buffer, whose name it may
+        # extend; the net between the old driver and the buffer is a clock net too.
+        set driver ""
+        foreach term [$leaf getITerms] {
+          if {[$term isOutputSignal]} {
+            set driver [$term getInst]
+          }
+        }
+        if {$driver eq "" || ![string match "*${name}*" [$driver getName]]} {
+          utl::error FLW 939 "leaf delay buffer $name does not drive $leaf_name"
+        }
+        [input_net $driver] setSigType CLOCK
+      }
+      if {$stage_ps == 0} {
+        estimate_parasitics -placement
+        set now [dict get [offset $clock [dict get $leaf_pins $leaf_name] [dict get $means $clock]] slow]
+        set stage_ps [expr {$now - $offset}]
+        if {$stage_ps < 5.0} {
+          utl::error FLW 937 [format "a leaf buffer adds only %.1f ps" $stage_ps]
+        }
+      }
+      incr changed
+      utl::info FLW 936 [format "leaf %s: %d port registers %.1f ps early, %d buffers ahead of its sinks" \
+        $leaf_name [llength $offsets] $offset $count]
+    }
+  }
+  if {$inserted} {
+    utl::info FLW 938 [format "%d leaf delay buffers, %.1f ps each at the slow corner" $inserted $stage_ps]
   }
 
   # Buffers left without a load are removed.
