@@ -35,7 +35,7 @@ FINAL_IN       = "flow/config.mk@FINAL REPORT" flow/final_report.tcl flow/report
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk WORK_HOME=$(WORK) \
        NUM_CORES=$(NUM_CORES) MUD_RTL="$(MUD_RTL)" FLOW_VARIANT=$(VARIANT)
 
-.PHONY: ci synth floorplan place ir-floorplan check-floorplan check-floorplan-bad ci-place ci-stages cts route final signoff clean
+.PHONY: ci synth floorplan place ir-floorplan power-sources check-floorplan check-floorplan-bad ci-place ci-stages cts route final signoff clean
 
 # CONTINUOUS INTEGRATION
 ci:
@@ -56,6 +56,10 @@ floorplan: synth
 
 ir-floorplan: floorplan
 	$(ORFS) $(PLACE_CORNERS) run RUN_SCRIPT=flow/ir.tcl RUN_LOG_NAME_STEM=2_ir
+
+# Sign-off's IR feed points at the bump landings (signoff/power_sources.toml, committed with its generator)
+power-sources: floorplan
+	$(ORFS) $(PLACE_CORNERS) run RUN_SCRIPT=flow/power_sources.tcl RUN_LOG_NAME_STEM=2_power_sources
 
 # PLACEMENT
 place: floorplan

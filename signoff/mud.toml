@@ -1,4 +1,4 @@
-include = "signoff/mud.limits.toml"
+include = ["signoff/mud.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 4
 related_clocks = [["clk", "axil_clk"]]
