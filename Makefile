@@ -30,12 +30,13 @@ PLACE_IN       = "flow/config.mk@PLACEMENT" flow/place.tcl flow/scan_chains.tcl 
 CTS_IN         = "flow/config.mk@CLOCK TREE" flow/cts.tcl flow/cts_repair.tcl flow/clock_gates.tcl \
                  flow/clock_report.tcl constraints/mud_func.sdc
 ROUTE_IN       = "flow/config.mk@ROUTING" flow/global_route.tcl
+ECO_IN         = flow/eco_extract.tcl flow/eco.tcl
 FINAL_IN       = "flow/config.mk@FINAL REPORT" flow/final_report.tcl flow/report_final.tcl flow/cell_summary.tcl
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk WORK_HOME=$(WORK) \
        NUM_CORES=$(NUM_CORES) MUD_RTL="$(MUD_RTL)" FLOW_VARIANT=$(VARIANT)
 
-.PHONY: ci synth floorplan place ir-floorplan power-sources check-floorplan check-floorplan-bad ci-place ci-stages cts route final signoff clean
+.PHONY: ci synth floorplan place ir-floorplan power-sources check-floorplan check-floorplan-bad ci-place ci-stages cts route eco final signoff clean
 
 # CONTINUOUS INTEGRATION
 ci:
@@ -98,11 +99,18 @@ cts: place
 # ROUTING
 route: cts
 	$(STAGE) begin route "$(DONT_USE_LAYOUT)" $(ROUTE_IN)
-	$(ORFS) DONT_USE_CELLS="$(DONT_USE_LAYOUT)" route
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE_LAYOUT)" $(RESULTS)/5_3_fillcell.odb
 	$(STAGE) end route
 
+# ECO ON THE ROUTED DATABASE: extracted timing at both corners, repair, and routing of the changed nets
+eco: route
+	$(STAGE) begin eco "$(DONT_USE_LAYOUT)" $(ECO_IN)
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE_LAYOUT)" run RUN_SCRIPT=flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE_LAYOUT)" run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(STAGE) end eco
+
 # FILL, FINAL REPORT AND GDS
-final: route
+final: eco
 	$(STAGE) begin final "$(DONT_USE_LAYOUT)" $(FINAL_IN)
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE_LAYOUT)" finish
 	$(ORFS) run RUN_SCRIPT=flow/report_final.tcl RUN_LOG_NAME_STEM=6_report_final

@@ -939,21 +939,30 @@ Power grid and IR
 Clock trees
 ===========
 
-Both trees are built by the flow's tree builder from their own ports, with BUFx12_ASAP7_75t_R buffers, and
-routed on M4 to M7. The platform estimates clock wires at the mean resistance of the stack, almost three
-times that of M5, where the trunks run, so the tree is built and judged with M5's resistance
-(``flow/cts.tcl``).
+Both trees are built by the flow's tree builder from their own ports, with BUFx12_ASAP7_75t_L buffers (an RVT
+tree gave 420 to 530 ps of insertion at SS and more skew between gated branches), and routed on M4 to M7. The
+platform estimates clock wires at the mean resistance of the stack, almost three times that of M5, where the
+trunks run, so the tree is built and judged with M5's resistance (``flow/cts.tcl``).
 
 - The builder would give the SRAMs and register files a tree of their own and clock them well ahead of the
   registers around them. Their twelve clock pins (one on each bank, a read and a write clock on each
   register file) come off the clock net before the tree is built, and ``flow/cts_repair.tcl`` joins each to
   the leaf net of the nearest register on the same clock afterwards, so a macro is clocked with the registers
   that feed and sample it.
-- The builder clocks the 104 clock gates from a branch of their own and balances the gated registers against
-  the free ones with delay buffers (45 on ``clk`` in run full-2).
-- ``clk`` and ``axil_clk`` are balanced to each other only through timing. Every path between them is timed
-  single-cycle on the shared edge, with the port skew in its uncertainty, so a difference in insertion delay
-  shows as setup or hold slack on those paths, and the repair after the tree takes it up.
+- The builder clocks the clock gates from a branch of their own and balances the gated registers against
+  the free ones with delay buffers, coarsely: behind an ICGx1 gate with a long subtree, the ingest slot
+  registers arrived 63 to 72 ps after ``clk``'s mean at SS (run cts3). Sign-off holds the registers on port
+  paths near the mean, so ``flow/clock_gates.tcl`` sizes such a gate to ICGx4 LVT and takes its clock from
+  ahead of a feeding buffer while that brings its port registers nearer the mean; a single port register
+  still more than 35 ps late on a free branch moves one buffer up its branch. On the antenna-bus gates'
+  subtrees single leaves came 35 to 67 ps early: each leaf whose port registers are more than 35 ps early gets
+  buffers of the tree's cell ahead of its sinks (about 23 ps each at SS), and an early port register on a
+  branch moves down it. On cts3's tree this left the port registers of ``clk`` between -35 and +35 ps of the
+  mean at SS.
+- Every path between ``clk`` and ``axil_clk`` is timed single-cycle on the shared edge, with the port skew in
+  its uncertainty. The small register tree reaches its registers far earlier than the core tree, so
+  ``flow/cts_repair.tcl`` puts buffers of the tree's own cell at the root of ``axil_clk`` until the two mean
+  arrivals at SS agree within half a buffer (13 buffers, 4.7 ps on full-2's placement).
 - After the tree the constraints are read again with ``clock_tree_built`` set, so the port budgets count from
   the registers' mean clock arrival, and setup and hold are repaired at both corners with 10 ps of hold margin.
 - ``flow/clock_report.tcl`` writes the insertion delay and skew of each clock at each corner to the flow's
@@ -967,8 +976,30 @@ Signals use M2 to M7 and clocks M4 to M7, and M8 and M9 carry only the power mes
 without overflow before detailed routing starts. The platform reduces every layer's resources by 25% for global
 routing, which left M2 crowded (53% used) and M5 almost empty (7%), and detailed routing met 26,000 violations
 after its first pass, most of them on M2. ``flow/global_route.tcl`` reduces M2 by 50%, M3 and M4 by 35% and
-M5 to M7 by 20%, which moved a quarter of M2's wire to M5 and M6 without overflow (run cts2). The flow repairs timing once more after global routing,
-with wires estimated from the routes, and then repairs antennas, routes in detail, fills and writes the GDS.
+M5 to M7 by 20%, which moved a quarter of M2's wire to M5 and M6 without overflow (run cts2). The flow
+repairs timing once more after global routing, with wires estimated from the routes, and then repairs
+antennas, routes in detail (at most 30 passes) and fills.
+
+The last misses are repaired on the routed database by a scripted ECO stage (``make eco``, ``flow/eco.tcl``):
+parasitics are extracted in a session of their own (``flow/eco_extract.tcl``, since extraction drops the
+router's patches from its session's database) and read at both corners; setup and then hold are repaired by
+sizing and buffering; the cells that are not new or resized are locked while the new ones are legalized, and
+only the nets of new and resized cells are routed again. With nothing to repair the routed database passes on
+unchanged. The final stage then fills, reports and writes the GDS. The ECO has been tried only as far as the
+routing of the changed nets, on run3's global-route database with placement parasitics in place of the SPEF
+(runs/run3.rst); it has not yet run on a routed database.
+
+
+Stages and the build folder
+===========================
+
+Each stage of the flow (synthesis, floorplan, placement, tree, routing, ECO, final) is kept while its key
+holds: the key of the stage before, its command and the content of its inputs, with ``flow/config.mk`` read by
+section (``scripts/stage.py``). A changed key removes the stage and every later one, so an edited hook script
+redoes its stage even though the flow's own rules, which compare dates, do not list it, and a fresh checkout
+beside a kept build folder reuses every stage whose inputs are the same. The thread count is not part of the
+key; each stage's log names the count it ran with.
+
 
 
 Vt plan and leakage recovery
@@ -994,4 +1025,5 @@ What has been run
   and mutants. The workload run gives the PRB rate of section Work and schedule.
 - The engine's own testbench gives the loop figures of section Update loop and the rate at LANES = 4.
 - Runs full-1 and full-2 (runs/) took the RTL at ecd6a9d through synthesis, placement and the clock trees,
-  and full-2 on to routing, the GDS and the whole sign-off run. Their figures are in runs/ and in the README.
+  and full-2 on to global routing and two passes of detailed routing; it was stopped in the third. Their
+  figures are in runs/ and in the README.

@@ -21,9 +21,17 @@ import re
 import sys
 import time
 
-STAGES = ["synth", "floorplan", "place", "cts", "route", "final"]
-# Results that belong to a stage without its number in front.
-UNNUMBERED = {"synth": ["clock_period.txt", "mem.json"], "route": ["route.guide"]}
+# Each stage's outputs, by the start of their names in the results, logs and reports folders.
+OUTPUTS = {
+    "synth": ["1_", "clock_period.txt", "mem.json"],
+    "floorplan": ["2_"],
+    "place": ["3_"],
+    "cts": ["4_"],
+    "route": ["5_1_", "5_2_", "5_3_", "5_route_drc", "route.guide"],
+    "eco": ["5_4_", "5_route."],
+    "final": ["6_"],
+}
+STAGES = list(OUTPUTS)
 
 
 def folders(work, variant):
@@ -31,13 +39,12 @@ def folders(work, variant):
 
 
 def outputs(work, variant, stage):
-    number = str(STAGES.index(stage) + 1) + "_"
     found = []
     for folder in folders(work, variant):
         if not os.path.isdir(folder):
             continue
         for name in sorted(os.listdir(folder)):
-            if name.startswith(number) or name in UNNUMBERED.get(stage, []):
+            if name.startswith(tuple(OUTPUTS[stage])):
                 found.append(os.path.join(folder, name))
     return found
 

@@ -1,0 +1,112 @@
+# ECO ON THE ROUTED DATABASE
+# Timing is read with extracted parasitics at both corners (flow/eco_extract.tcl). Where setup or hold misses, the
+# design is repaired by sizing and buffering; cells that are not new or resized are locked while the new ones are
+# legalized, and only the nets of new and resized cells are routed again. The result is 5_route.odb, which the
+# final stage takes; with nothing to repair it is the routed database unchanged.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_fillcell.odb 5_1_grt.sdc
+set_propagated_clock [all_clocks]
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco.spef
+}
+set block [ord::get_db_block]
+
+proc mud_eco_report {label} {
+  set setup [worst_slack -max]
+  set hold [worst_slack -min]
+  utl::info FLW 940 [format "%s: worst setup slack %.1f ps, worst hold slack %.1f ps, setup TNS %.1f ps" \
+    $label $setup $hold [total_negative_slack -max]]
+  return [list $setup $hold]
+}
+
+lassign [mud_eco_report "routed"] setup hold
+if {$setup >= 0 && $hold >= 0} {
+  utl::info FLW 941 "nothing to repair; the routed database is taken unchanged"
+  file copy -force $::env(RESULTS_DIR)/5_3_fillcell.odb $::env(RESULTS_DIR)/5_route.odb
+  file copy -force $::env(RESULTS_DIR)/5_1_grt.sdc $::env(RESULTS_DIR)/5_route.sdc
+  exit
+}
+
+# CELLS BEFORE
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
+
+# REPAIR
+# Pin swaps and buffer removal are left out: they change the nets of cells that keep their name and size.
+remove_fillers
+source $::env(FASTROUTE_TCL)
+source flow/global_route.tcl
+global_route -start_incremental
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+if {$setup < 0} {
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_pin_swap -skip_buffer_removal -verbose
+}
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
+# LEGALIZE THE NEW AND RESIZED CELLS
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set removed 0
+dict for {name master} $before {
+  if {[$block findInst $name] eq "NULL"} {
+    incr removed
+  }
+}
+if {$removed} {
+  utl::error FLW 943 "$removed cells were removed by the repair, whose nets this script does not track"
+}
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# ROUTE THE CHANGED NETS AGAIN
+set nets {}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+dict for {name net} $nets {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+utl::info FLW 942 [format "%d cells new or resized, %d nets routed again" [llength $changed] [dict size $nets]]
+global_route -end_incremental
+set arguments [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
+if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
+  lappend arguments -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+}
+detailed_route {*}$arguments
+if {![design_is_routed]} {
+  utl::error FLW 944 "the ECO left nets unrouted"
+}
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+# TIMING AFTER, ON GLOBAL-ROUTE ESTIMATES FOR THE NETS ROUTED AGAIN
+estimate_parasitics -global_routing
+mud_eco_report "after the ECO (estimated)"
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+file copy -force $::env(RESULTS_DIR)/5_1_grt.sdc $::env(RESULTS_DIR)/5_route.sdc
