@@ -107,8 +107,8 @@ First round
      - A routing corridor of 20 to 25 um on M4 and M6 under a partial placement blockage, and the free-area
        utilization reported at every stage.
      - placement with the corridor under a partial blockage, global route with its congestion map
-     - global route of run full-2 has no overflow (M4 37.4% and M6 25.6% of their resources used over the
-       whole die), the corridor's own congestion map not yet read
+     - global route of runs full-2 and run3 has no overflow (run3: M4 48.0% and M6 35.9% of their resources
+       used over the whole die), the corridor's own congestion map not yet read
    * - R10
      - The loop's 3-cycle diagonal step needs about eight multipliers, the reciprocal was allowed 10 cycles
        but counted at 8, and eight diagonals were written in one cycle into four single-write macros.
@@ -126,7 +126,8 @@ First round
        floorplan as soon as the grid exists, and M8 and M9 widened over the bank column if needed.
      - ``make ir-floorplan`` with the macro powers, sign-off's IR check
      - VDD 0.94% and VSS 0.82% on the floorplan of the first synthesized netlist, cell power not yet
-       included, sign-off IR not yet run
+       included; sign-off's IR check is fed at the same bump landings (``signoff/power_sources.toml``), not
+       yet run
    * - R12
      - A channel bank flush with the west edge blocks the M4 pin slots behind it, so the bus needs about
        half of the remaining slots.

@@ -87,3 +87,14 @@ the end of the stage named; routed figures are sign-off's. Area is standard-cell
      - not routed
      - 
      - full-2.rst
+   * - run3
+     - 84bb56d to placement, 11d212c from the tree on (clean checkout)
+     - detailed routing (see run3.rst)
+     - 93,173
+     - -11.7 (global route)
+     - -0.028
+     - +10.0 (repair margin)
+     - 0
+     - 1,209 after the third pass
+     - 17,970 with macros
+     - run3.rst

@@ -20,17 +20,19 @@ The picture is the placement of run `full-2` (see runs/).
 | lanes | 2 to 4, planned 2 | 2 | same run (`FIGURE lanes 2`) |
 | model error, 0 to 30 dB | 0.05 dB SINR, 2e-2 weights | 0.021 dB, 6.0e-3 | tests/cases/model_error.txt |
 | update loop | at most 60 cycles | 59 (RTL assertion; detection stage 28) | engine bench in `make ci` at 046e789 |
-| cells | about 50,000 placed | 80,099 synthesized, 79,259 placed, 90,874 after global route | full-2 at a79f516 |
+| cells | about 50,000 placed | 80,099 synthesized, 79,259 placed, 93,173 after global route | run3 at 11d212c |
 | setup at SS, placed | about -50 ps for the trial netlist | -6.8 ps | full-2 at a79f516 |
-| setup at SS, global route | 0 ps at sign-off | -50.2 ps (RVT tree); -12.2 ps with the LVT tree of 046e789 | full-2; cts2 |
-| routing | no overflow, no violation | global route without overflow; detailed routing not finished (25,766 violations after its first pass, 3,181 after its second) | full-2 at a79f516 |
+| setup at SS, global route | 0 ps at sign-off | -11.7 ps at two endpoints (TNS -0.028 ns) | run3 at 11d212c |
+| hold at FF, global route | 0 ps at sign-off | +10.0 ps (the repair's margin; 601 buffers after the tree, 695 at global route) | run3 at 11d212c |
+| port registers against the mean clock arrival | within 5% of the period or 30 ps (sign-off `clocks`) | estimated at SS before repair: ingest slot gates from +63..+76 ps to -11..+6 ps (run3); antenna-bus leaves up to 67 ps early in run3, within -35.2..+35 ps after the early-leaf fix of 86c486f (on cts3's tree); not yet judged by sign-off | run3 at 11d212c; cts3 at 86c486f |
+| routing | no overflow, no violation | global route without overflow (M2 60.0%, M5 11.5% of resources); detailed routing: 20,409 violations after pass 1, 2,213 after pass 2, 1,209 after pass 3 (see runs/run3.rst for where it stood at this commit) | run3 at 11d212c |
 | outline | 1.6:1 at 53% starting utilization | core 217.296 x 135.810 um (1.600:1), 53.08%; die 221.616 x 140.130 um | full-2 at a79f516 |
 | static IR | at most 2% per rail | VDD 0.94%, VSS 0.82% on the floorplan (macro power only); sign-off IR not run yet | `make ir-floorplan` at 801552b |
 | scan | 16 chains, balanced within 5% | 15 x 708 or 709 (clk), 1 x 168 (axil_clk); shift check passes on the placed design | full-2 at a79f516 |
 | Vt mix (final) | SLVT at most 28%, RVT at least 30% | placed: SLVT 1.8%, RVT 78.1%; not yet measured on a routed design | full-2 at a79f516 |
 | coverage | lines and branches at 90% | 99.15% and 98.37% | `make ci` at 046e789 |
 | mutants | 26 of 30, 14 of 20 in control | 25 of 30 (open), 19 of 20 | `make ci` at 046e789 |
-| sign-off | SIGNOFF PASS | not run whole yet: full-2 had not finished detailed routing when it was stopped; `size` passes (80,091 cells) | full-2 at a79f516 |
+| sign-off | SIGNOFF PASS | not run whole yet: run3 was still in detailed routing at this commit; `size` passes (80,091 cells, full-2) | run3 at 11d212c |
 
 Open items stand in signoff/pending.
 
@@ -64,8 +66,15 @@ verdict SIGNOFF PASS signs the block off.
 |---|---|
 | `make place` | synthesis, floorplan with power grid and scan stitching, placement |
 | `make ir-floorplan` | static IR on the floorplan at the macro powers |
-| `make cts`, `make route`, `make final` | clock trees, routing, fill, final report and GDS |
+| `make power-sources` | writes sign-off's IR feed points at the assumed bump landings (`signoff/power_sources.toml`) |
+| `make cts`, `make route` | clock trees; global and detailed routing |
+| `make eco` | ECO on the routed database: extracted timing at both corners, repair, and routing of the changed nets |
+| `make final` | fill, final report and GDS |
 | `make signoff` | everything above, then the whole `signoff run signoff/mud.toml`, then the own checks on the final database |
+
+Each stage is kept while the content of its inputs is unchanged (`scripts/stage.py`): a build folder kept
+beside a fresh checkout is reused up to the first stage whose inputs differ, and everything from there on is
+built again.
 
 The design is flat, so `mud` is the only level, and flat timing across a hierarchy does not apply. The own
 checks (`scripts/own_checks.sh`) cover what `signoff` does not measure: the scan shift through all 16 chains
