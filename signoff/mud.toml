@@ -47,6 +47,29 @@ from = ["rst_n", "axil_rst_n"]
 reason = "each reset input is sampled by a two-flop synchronizer in its own domain"
 modes = ["func"]
 
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "axil_rst_n"]
+reason = "in shift mode too each reset input reaches only its own two-flop synchronizer, which is out of the scan chains"
+modes = ["shift"]
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["axil_bresp", "axil_rresp"]
+reason = "every AXI4-Lite response is OKAY (doc/interface.rst, register map), so both response buses are tied to 0"
+
+[[allow]]
+what = "unread_input"
+names = ["axil_awaddr[0]", "axil_awaddr[1]", "axil_araddr[0]", "axil_araddr[1]"]
+reason = "address bits 1:0 are ignored: every register is a 32-bit word (doc/interface.rst, register map)"
+
+[[allow]]
+what = "unread_input"
+names = ["axil_wdata[4]", "axil_wdata[5]", "axil_wdata[6]", "axil_wdata[7]", "axil_wdata[8]", "axil_wdata[9]", "axil_wdata[10]", "axil_wdata[11]", "axil_wdata[12]", "axil_wdata[13]", "axil_wdata[14]", "axil_wdata[15]", "axil_wdata[16]", "axil_wdata[17]", "axil_wdata[18]", "axil_wdata[19]", "axil_wdata[20]", "axil_wdata[21]", "axil_wdata[22]", "axil_wdata[23]", "axil_wdata[24]", "axil_wdata[25]", "axil_wdata[26]", "axil_wdata[27]", "axil_wdata[28]", "axil_wdata[29]", "axil_wdata[30]", "axil_wdata[31]",
+         "axil_wstrb[1]", "axil_wstrb[2]", "axil_wstrb[3]"]
+reason = "every writable bit of the register map lies in bits 3:0, so write data above bit 3 and the strobes of byte lanes 1 to 3 are not read"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
