@@ -1,8 +1,8 @@
 # ECO ON THE ROUTED DATABASE
-# Timing is read with extracted parasitics at both corners (flow/eco_extract.tcl). Where setup or hold misses, the
-# design is repaired by sizing and buffering; cells that are not new or resized are locked while the new ones are
-# legalized, and only the nets of new and resized cells are routed again. The result is 5_route.odb, which the
-# final stage takes; with nothing to repair it is the routed database unchanged.
+# Timing is read with extracted parasitics at both corners (flow/eco_extract.tcl). Where slew, capacitance,
+# setup or hold misses, the design is repaired by sizing and buffering; cells that are not new or resized are
+# locked while the new ones are legalized, and only the nets of new and resized cells are routed again. The
+# result is 5_route.odb, which the final stage takes; with nothing to repair it is the routed database unchanged.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
@@ -11,41 +11,55 @@ foreach corner {slow fast} {
 }
 set block [ord::get_db_block]
 
+# The timing is updated by the slack queries ahead of the slew and capacitance counts. (A fanout count crashed
+# OpenSTA here, in CheckFanouts, with the SPEF read; sign-off's fanout items pass.)
 proc mud_eco_report {label} {
   set setup [worst_slack -max]
   set hold [worst_slack -min]
-  utl::info FLW 940 [format "%s: worst setup slack %.1f ps, worst hold slack %.1f ps, setup TNS %.1f ps" \
-    $label $setup $hold [total_negative_slack -max]]
-  return [list $setup $hold]
+  set setup_count [sta::endpoint_violation_count max]
+  set hold_count [sta::endpoint_violation_count min]
+  set slews [sta::max_slew_violation_count]
+  set caps [sta::max_capacitance_violation_count]
+  utl::info FLW 940 [format "%s: worst setup slack %.1f ps (%d endpoints), worst hold slack %.1f ps (%d endpoints),\
+ %d slew and %d capacitance violations" $label $setup $setup_count $hold $hold_count $slews $caps]
+  return [list $setup $hold [expr {$slews + $caps}]]
 }
 
-lassign [mud_eco_report "routed"] setup hold
-if {$setup >= 0 && $hold >= 0} {
+lassign [mud_eco_report "routed"] setup hold electrical
+if {$setup >= 0 && $hold >= 0 && $electrical == 0} {
   utl::info FLW 941 "nothing to repair; the routed database is taken unchanged"
   file copy -force $::env(RESULTS_DIR)/5_3_fillcell.odb $::env(RESULTS_DIR)/5_route.odb
   file copy -force $::env(RESULTS_DIR)/5_1_grt.sdc $::env(RESULTS_DIR)/5_route.sdc
   exit
 }
 
-# CELLS BEFORE
+# CELLS BEFORE, WITHOUT THE FILLERS
+remove_fillers
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
 # REPAIR
-# Pin swaps and buffer removal are left out: they change the nets of cells that keep their name and size.
-remove_fillers
+# Slew and capacitance first (run3's routed wires left 220 slews over the limit, on port buffers and the antenna
+# bus), then setup and hold. Pin swaps and buffer removal are left out: they change the nets of cells that keep
+# their name and size. Timing here equals sign-off's (run3: setup -8.2 ps at 4 endpoints, hold +0.5 ps, 220
+# slews, as sign-off read them), so hold is repaired to a margin of 3 ps, not the flow's 10, which on run3 would
+# have added 472 buffers where sign-off found no miss.
+set hold_margin_ps 3.0
 source $::env(FASTROUTE_TCL)
 source flow/global_route.tcl
 global_route -start_incremental
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
+if {$electrical > 0} {
+  repair_design -verbose
+}
 if {$setup < 0} {
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_pin_swap -skip_buffer_removal -verbose
 }
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+repair_timing -hold -hold_margin $hold_margin_ps -verbose
 
 # LEGALIZE THE NEW AND RESIZED CELLS
 set changed {}
