@@ -70,9 +70,18 @@ Detailed routing (12 threads)
    * - 3
      - 27.0
      - 1,209
-     - not read
+     - not counted
+   * - 4
+     - 16.8
+     - 17
+     - not counted
+   * - 5
+     - 1.2
+     - 0
+     - 0
 
-Peak memory 33.4 GB. The wires moved off M2 as global routing planned (M2 137,549 um, M3 172,538, M4 161,004,
+Detailed routing ended clean after five passes, 2 hours 8 minutes in all (the stage 2 hours 17 minutes), peak
+memory 33.4 GB. The wires moved off M2 as global routing planned (M2 137,549 um, M3 172,538, M4 161,004,
 M5 44,505, M6 117,939 after the first pass), but M2 still carries most violations: end-of-line keep-out
 between pin-access segments of neighbouring cells, where the placement is densest.
 
@@ -89,3 +98,75 @@ nets for routing::
 
 Incremental global routing of those nets ended without error. Extraction, the detailed routing of the ECO
 and its fill have not run yet.
+
+Final stage
+===========
+
+Fill, the final report with extraction and the GDS took about 12 minutes. ``6_final_summary.txt``: 89,263
+cells (fill and taps aside), 12,706.6 um2 without macros, 60.51% utilization of the core, Vt by name R 77.0%,
+L 19.6%, SL 3.3%. The final report's own timing (one SPEF for both corners) gave setup -8.19 ps (TNS
+-0.021 ns) and 220 slew violations, which sign-off repeated. The routed picture is ``runs/mud_routed.png`` and
+the final stage's congestion map ``runs/mud_congestion.png`` (a heat map without a scale in the picture: the
+bands north of the antenna corridor and the centre are the most used; it is read only by eye).
+
+Sign-off (signoff 1.6d, ``make signoff`` at 11d212c)
+=====================================================
+
+Checks as they ended (seconds from the start of the run)::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 73 s
+    PASS  size         2 of 2 items passed, 87 s
+    PASS  design       14 of 14 items passed, 103 s
+    FAIL  structure    4 of 6 items passed, 116 s
+            fail constant_output: 4 constant outputs not listed under [[allow]] what = "constant_output": axil_bresp[0], axil_bresp[1], axil_rresp[0], axil_rresp[1]
+            fail unread_input: 35 unread inputs not listed under [[allow]] what = "unread_input": axil_araddr[0], axil_araddr[1], axil_awaddr[0], axil_awaddr[1], axil_wdata[10] and 30 more
+    PASS  bench        13 of 13 items passed, 145 s
+    PASS  coverage     3 of 3 items passed, 178 s
+    PASS  equiv        6 of 6 items passed, 332 s
+    PASS  grid         7 of 7 items passed, 379 s
+    FAIL  crossings    4 of 5 items passed, 379 s
+            fail unlisted/shift: 2 crossings with no [[crossing]] entry: axil_rst_n (asynchronous) to u_axil_reset.first (clk), rst_n (asynchronous) to u_core_reset.first (clk).
+    PASS  parasitics   3 of 3 items passed, 535 s
+    FAIL  electrical   7 of 13 items passed, 537 s
+            fail slew/func/SS: 220 pins over; worst output1277/Y 0.4761 ns (at most 0.32), output1077/Y 0.4698 ns (at most 0.32)
+            fail slew/func/TT: 3 pins over; worst u_antenna/first_data[431]$_DFF_P_/D 0.3496 ns (at most 0.32), input823/A 0.3478 ns (at most 0.32)
+            fail slew/func/FF: 1 pins over; worst input823/A 0.3225 ns (at most 0.32)
+            (the same three in shift)
+    FAIL  slack        35 of 36 items passed, 553 s
+            fail setup/func/SS: -0.008192 ns (at least 0), u_seq/pipe_row[0][15]$_DFF_P_/QN to u_seq/g_lane[1].u_lane/operand_a_re[22]$_DFFE_PP_/D; 4 of 22372 endpoints miss, by 0.02107 ns in all
+    PASS  corners      11 of 11 items passed, 567 s
+    PASS  macros       15 of 15 items passed, 677 s
+    PASS  gatesim      18 of 18 items passed, 767 s
+    PASS  lvs          7 of 7 items passed, 923 s
+    PASS  power        4 of 4 items passed, 1189 s
+    OPEN  mutants      1 of 2 items passed, 1796 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (already in signoff/pending)
+    PASS  ir           2 of 2 items passed, 1796 s
+    PASS  drc          3 of 3 items passed, 1814 s
+    PASS  routing      6 of 6 items passed, 1964 s
+    FAIL  rtl          4 of 6 items passed, 2093 s
+            fail registers: 2996 of 10343 registers' next states differ from the RTL: u_packer.batch_block[0], u_packer.batch_block[1], u_packer.batch_block[2], u_packer.claim_seen, u_packer.g_slot[0].exponent[0] and 2991 more
+            fail macros: 20 of 1004 macro inputs differ from the RTL: u_packer.g_bank[1].u_ram.u_macro/ce_in, u_packer.g_bank[1].u_ram.u_macro/wd_in[48], ... and 15 more
+
+Diagnosis so far:
+
+- structure and crossings: the tied OKAY responses and the unread address, data and strobe bits are as the
+  register map specifies, and the reset synchronizers had an entry for ``func`` only. dee65a0 lists them;
+  ``signoff run --only structure,crossings`` at dee65a0 on this run's files then passed both (7 of 7 and 6 of
+  6 items).
+- slack and electrical: the ECO stage's own timing on this run's routed database, with its extracted SPEF
+  at both corners, read the same figures (setup -8.2 ps at 4 endpoints, hold +0.5 ps, 220 slews). A trial of
+  the ECO on a copy (stopped before its detailed routing) repaired the slews with 42 buffers and 64 resizes,
+  and setup to -2.0 ps at one endpoint (``u_seq/u_pivot/product[0][100]``); its hold repair with the flow's
+  10 ps margin then added 472 buffers where sign-off found no miss, so the ECO now repairs hold to 3 ps.
+- rtl: the check's points (``rtl/points.txt``) hold 2,330 RTL registers unmatched by name in the final
+  netlist and 1,329 netlist registers with no RTL name (among them the packer's buffer chain stages
+  ``u_packer.g_buffer[0].g_chain[0].stage[0][*]``, whose RTL stores each stage as the complement of the one
+  behind it, and registers that synthesis left with generated names such as ``u_packer._9035_``), 666 matched
+  registers whose next state differs, and 2 undecided. equiv (final against synthesized netlist) and gatesim
+  (the bench on both netlists) pass, so the difference lies between the RTL as sign-off reads it and the
+  synthesized netlist. The cause is not found yet.

@@ -8,9 +8,10 @@ post-detection SINR east on a 64-bit AXI4-Stream. It also carries the FFT block'
 two register stages. Registers sit on a 500 MHz AXI4-Lite port. The block holds eight SRAM macros and is not
 signed off yet. The design is flat: `mud` is its only level.
 
-![Placed layout](runs/mud_place.png)
+![Routed layout](runs/mud_routed.png)
 
-The picture is the placement of run `full-2` (see runs/).
+The picture is the routed layout of run `run3` at 11d212c (see runs/run3.rst), from the final stage's own
+picture (`6_final.png`).
 
 ## Targets and results
 
@@ -25,14 +26,16 @@ The picture is the placement of run `full-2` (see runs/).
 | setup at SS, global route | 0 ps at sign-off | -11.7 ps at two endpoints (TNS -0.028 ns) | run3 at 11d212c |
 | hold at FF, global route | 0 ps at sign-off | +10.0 ps (the repair's margin; 601 buffers after the tree, 695 at global route) | run3 at 11d212c |
 | port registers against the mean clock arrival | within 5% of the period or 30 ps (sign-off `clocks`) | estimated at SS before repair: ingest slot gates from +63..+76 ps to -11..+6 ps (run3); antenna-bus leaves up to 67 ps early in run3, within -35.2..+35 ps after the early-leaf fix of 86c486f (on cts3's tree); not yet judged by sign-off | run3 at 11d212c; cts3 at 86c486f |
-| routing | no overflow, no violation | global route without overflow (M2 60.0%, M5 11.5% of resources); detailed routing: 20,409 violations after pass 1, 2,213 after pass 2, 1,209 after pass 3 (see runs/run3.rst for where it stood at this commit) | run3 at 11d212c |
+| routing | no overflow, no violation | global route without overflow (M2 60.0%, M5 11.5% of resources); detailed routing clean after 5 passes (20,409, 2,213, 1,209, 17, 0 violations); sign-off `routing`, `drc` and `lvs` pass | run3 at 11d212c |
+| setup and hold, sign-off | 0 ps at every corner in both modes | setup -8.2 ps at SS in func (4 of 22,372 endpoints, TNS -0.021 ns); every other slack item passes, hold included | run3 at 11d212c |
+| slew | Liberty's limits | 220 pins over 320 ps at SS (port buffers, antenna bus), 3 at TT, 1 at FF | run3 at 11d212c |
 | outline | 1.6:1 at 53% starting utilization | core 217.296 x 135.810 um (1.600:1), 53.08%; die 221.616 x 140.130 um | full-2 at a79f516 |
-| static IR | at most 2% per rail | VDD 0.94%, VSS 0.82% on the floorplan (macro power only); sign-off IR not run yet | `make ir-floorplan` at 801552b |
+| static IR | at most 2% per rail | sign-off: VDD 0.67%, VSS 0.68% at the workload's power, fed over all M9 straps (the bump landings of 7bd97b5 were not yet in that run); floorplan with bumps: VDD 0.94%, VSS 0.82% (macro power only) | run3 at 11d212c; `make ir-floorplan` at 801552b |
 | scan | 16 chains, balanced within 5% | 15 x 708 or 709 (clk), 1 x 168 (axil_clk); shift check passes on the placed design | full-2 at a79f516 |
 | Vt mix (final) | SLVT at most 28%, RVT at least 30% | placed: SLVT 1.8%, RVT 78.1%; not yet measured on a routed design | full-2 at a79f516 |
 | coverage | lines and branches at 90% | 99.15% and 98.37% | `make ci` at 046e789 |
 | mutants | 26 of 30, 14 of 20 in control | 25 of 30 (open), 19 of 20 | `make ci` at 046e789 |
-| sign-off | SIGNOFF PASS | not run whole yet: run3 was still in detailed routing at this commit; `size` passes (80,091 cells, full-2) | run3 at 11d212c |
+| sign-off | SIGNOFF PASS | first whole run (see runs/run3.rst): structure and crossings failed on unlisted items (listed at dee65a0, then passing by `--only` on run3's files), electrical (slew), slack (setup -8.2 ps) and rtl (register correspondence, cause not found) fail and stand in signoff/pending, mutants open; lock, design, bench, coverage, size, equiv, gatesim, placement, macros, grid, routing, power, ir, drc, lvs, corners and parasitics pass | run3 at 11d212c |
 
 Open items stand in signoff/pending.
 
