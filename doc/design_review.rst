@@ -49,8 +49,8 @@ First round
        both at 0.
      - SDC of ``shift`` (``constraints/mud_shift.sdc``) timed at sign-off, scan shift simulation through all
        16 chains
-     - shift simulation passes through all 16 chains of run full-2's placed design, sign-off in ``shift``
-       not yet run
+     - shift simulation passes through all 16 chains of run full-2's placed design; in run3's sign-off run
+       every slack item of ``shift`` passes at every corner, and slew fails there as in ``func`` (pending)
    * - R3
      - A register-driven ready stays high for an edge after reset, so a beat is taken by logic in reset.
        Dropping ``flt_tvalid`` mid-packet merges two PRBs at the sink.
@@ -108,7 +108,8 @@ First round
        utilization reported at every stage.
      - placement with the corridor under a partial blockage, global route with its congestion map
      - global route of runs full-2 and run3 has no overflow (run3: M4 48.0% and M6 35.9% of their resources
-       used over the whole die), the corridor's own congestion map not yet read
+       used over the whole die), and run3 routed clean; its final-stage congestion map
+       (``runs/mud_congestion.png``) has no scale and is read only by eye
    * - R10
      - The loop's 3-cycle diagonal step needs about eight multipliers, the reciprocal was allowed 10 cycles
        but counted at 8, and eight diagonals were written in one cycle into four single-write macros.
@@ -125,9 +126,9 @@ First round
      - Bump sites as 10 um M9 segments on a 40 um grid, stated in the integration notes. Static IR on the
        floorplan as soon as the grid exists, and M8 and M9 widened over the bank column if needed.
      - ``make ir-floorplan`` with the macro powers, sign-off's IR check
-     - VDD 0.94% and VSS 0.82% on the floorplan of the first synthesized netlist, cell power not yet
-       included; sign-off's IR check is fed at the same bump landings (``signoff/power_sources.toml``), not
-       yet run
+     - VDD 0.94% and VSS 0.82% on the floorplan (macro power only); sign-off IR in run3, at the workload's
+       power but fed over all M9 straps: VDD 0.67%, VSS 0.68%; fed at the bump landings
+       (``signoff/power_sources.toml``, 7bd97b5): not yet run
    * - R12
      - A channel bank flush with the west edge blocks the M4 pin slots behind it, so the bus needs about
        half of the remaining slots.
@@ -195,7 +196,8 @@ Second round
      - ±20 ps allowed between the clock ports, added to the setup and hold uncertainty between the two
        clocks, and stated in the integration notes.
      - 20 ps inter-clock uncertainty in ``constraints/mud_func.sdc``, timed at sign-off
-     - written, not yet run through sign-off timing
+     - run3's sign-off run: every path between the clocks meets setup and hold at every corner; the one
+       slack miss (setup -8.2 ps) lies inside ``clk``
    * - C6
      - A core reset after 30 words of a filter packet, then a complete PRB, reaches the sink as one packet of
        102 words, which it drops whole.
