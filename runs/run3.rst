@@ -152,6 +152,29 @@ Checks as they ended (seconds from the start of the run)::
             fail registers: 2996 of 10343 registers' next states differ from the RTL: u_packer.batch_block[0], u_packer.batch_block[1], u_packer.batch_block[2], u_packer.claim_seen, u_packer.g_slot[0].exponent[0] and 2991 more
             fail macros: 20 of 1004 macro inputs differ from the RTL: u_packer.g_bank[1].u_ram.u_macro/ce_in, u_packer.g_bank[1].u_ram.u_macro/wd_in[48], ... and 15 more
 
+and, after them::
+
+    PASS  exceptions   3 of 3 items passed, 2574 s
+    PASS  constrained  19 of 19 items passed, 2575 s
+    FAIL  clocks       13 of 16 items passed, 2575 s
+            fail port_skew/func/SS/clk: 0.066866 ns (at most 0.05), u_antenna/out_data[54]$_DFF_P_/CLK at 0.2973, mean 0.3642; 2 of 1721 port registers over
+            fail slew/func/TT: 90.847 ps (at most 60), u_seq/pipe_column[0][17]$_DFF_P_/CLK; 10 of 10800 pins over
+            fail slew/shift/TT: 90.847 ps (at most 60), u_seq/pipe_column[0][17]$_DFF_P_/CLK; 10 of 10800 pins over
+    PASS  sdc          21 of 21 items passed, 2585 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for mud: run once with --record, and commit it
+    SIGNOFF FAIL mud (not signed off): 21 passed; failed: rtl, structure, crossings, slack, clocks, electrical, record; open: mutants; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Figures from ``report.json``: setup slack -8.2 ps (func, SS), +167 ps (TT), +229 ps (FF); hold +18.8 ps (SS),
++10.6 ps (TT), +0.5 ps (FF); shift meets setup by 950 ps or more. Mean clock arrival at SS: ``clk`` 364.2 ps,
+``axil_clk`` 384.6 ps. Power 87.2 mW over 35.1 us of the workload (internal 52.3, switching 14.7, leakage 1.1,
+clock 7.0, macros 52.4 mW), IR drop 0.68% (4.76 mV) fed over the 36 M9 pin shapes of each rail, 633,101 um of
+signal wire, 882,143 vias. The DRC deck ran on 69 of the die's 345 windows and found nothing outside the 17
+rules that stock blocks break too (58,069 such markers).
+
 Diagnosis so far:
 
 - structure and crossings: the tied OKAY responses and the unread address, data and strobe bits are as the
@@ -163,6 +186,12 @@ Diagnosis so far:
   the ECO on a copy (stopped before its detailed routing) repaired the slews with 42 buffers and 64 resizes,
   and setup to -2.0 ps at one endpoint (``u_seq/u_pivot/product[0][100]``); its hold repair with the flow's
   10 ps margin then added 472 buffers where sign-off found no miss, so the ECO now repairs hold to 3 ps.
+- clocks, port skew: the two registers are the antenna bus's port registers on a branch of the antenna gates'
+  subtrees, which the analysis on cts3's tree found 67 ps early; 86c486f moves such registers down their branch
+  (to -20 and -25 ps on that tree), after this run's commit.
+- clocks, slew: the worst pin's leaf, ``clknet_leaf_79_clk_regs``, carries the register file
+  ``u_seq/u_pstore/g_bank[1]``'s ``rclk`` and ``wclk``, which the tree step joined to it, beside its 11
+  registers; the other nine pins' leaves were not read. Not repaired yet.
 - rtl: the check's points (``rtl/points.txt``) hold 2,330 RTL registers unmatched by name in the final
   netlist and 1,329 netlist registers with no RTL name (among them the packer's buffer chain stages
   ``u_packer.g_buffer[0].g_chain[0].stage[0][*]``, whose RTL stores each stage as the complement of the one

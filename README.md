@@ -25,7 +25,8 @@ picture (`6_final.png`).
 | setup at SS, placed | about -50 ps for the trial netlist | -6.8 ps | full-2 at a79f516 |
 | setup at SS, global route | 0 ps at sign-off | -11.7 ps at two endpoints (TNS -0.028 ns) | run3 at 11d212c |
 | hold at FF, global route | 0 ps at sign-off | +10.0 ps (the repair's margin; 601 buffers after the tree, 695 at global route) | run3 at 11d212c |
-| port registers against the mean clock arrival | within 5% of the period or 30 ps (sign-off `clocks`) | estimated at SS before repair: ingest slot gates from +63..+76 ps to -11..+6 ps (run3); antenna-bus leaves up to 67 ps early in run3, within -35.2..+35 ps after the early-leaf fix of 86c486f (on cts3's tree); not yet judged by sign-off | run3 at 11d212c; cts3 at 86c486f |
+| port registers against the mean clock arrival | within 5% of the period or 30 ps (sign-off `clocks`) | sign-off: 66.9 ps at SS, 2 of 1,721 port registers over 50 ps (the antenna bus's branch registers; 86c486f moves them, estimated -20 and -25 ps on cts3's tree); clock-pin slew 90.8 ps at TT on 10 pins (at most 60) | run3 at 11d212c |
+| power, workload | reported | 87.2 mW (leakage 1.1 mW, clock 7.0 mW, macros 52.4 mW) over 35.1 us of the workload | run3 at 11d212c |
 | routing | no overflow, no violation | global route without overflow (M2 60.0%, M5 11.5% of resources); detailed routing clean after 5 passes (20,409, 2,213, 1,209, 17, 0 violations); sign-off `routing`, `drc` and `lvs` pass | run3 at 11d212c |
 | setup and hold, sign-off | 0 ps at every corner in both modes | setup -8.2 ps at SS in func (4 of 22,372 endpoints, TNS -0.021 ns); every other slack item passes, hold included | run3 at 11d212c |
 | slew | Liberty's limits | 220 pins over 320 ps at SS (port buffers, antenna bus), 3 at TT, 1 at FF | run3 at 11d212c |
@@ -35,7 +36,7 @@ picture (`6_final.png`).
 | Vt mix (final) | SLVT at most 28%, RVT at least 30% | placed: SLVT 1.8%, RVT 78.1%; not yet measured on a routed design | full-2 at a79f516 |
 | coverage | lines and branches at 90% | 99.15% and 98.37% | `make ci` at 046e789 |
 | mutants | 26 of 30, 14 of 20 in control | 25 of 30 (open), 19 of 20 | `make ci` at 046e789 |
-| sign-off | SIGNOFF PASS | first whole run (see runs/run3.rst): structure and crossings failed on unlisted items (listed at dee65a0, then passing by `--only` on run3's files), electrical (slew), slack (setup -8.2 ps) and rtl (register correspondence, cause not found) fail and stand in signoff/pending, mutants open; lock, design, bench, coverage, size, equiv, gatesim, placement, macros, grid, routing, power, ir, drc, lvs, corners and parasitics pass | run3 at 11d212c |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL, first whole run (runs/run3.rst): 21 checks pass (lock, design, bench, coverage, size, equiv, gatesim, placement, macros, grid, routing, power, ir, drc, lvs, corners, parasitics, exceptions, constrained, sdc, goals); structure and crossings failed on unlisted items, listed at dee65a0 and then passing by `--only`; slack, electrical, clocks, rtl and record fail and stand in signoff/pending; mutants open | run3 at 11d212c |
 
 Open items stand in signoff/pending.
 
