@@ -55,13 +55,19 @@ set aspect [expr {$core_width / $core_height}]
 verdict [expr {abs($aspect - $::env(MUD_ASPECT)) <= 0.02}] [format "core %.2f x %.2f um, aspect %.3f" $core_width $core_height $aspect]
 verdict [expr {abs($core_width - [report_value $outline core_width_um]) < 0.001 && abs($core_height - [report_value $outline core_height_um]) < 0.001}] "core matches the outline computed from the synthesized netlist"
 
+# Fill cells (spacers and decaps) fill the rows after routing and are no logic: they are left out of both
+# densities, so the check reads the same on a placed and on a final database.
+proc mud_fill_cell {master} {
+  return [expr {[$master getType] eq "CORE_SPACER" || [string match FILLER* [$master getName]]
+                || [string match DECAP* [$master getName]]}]
+}
 set macros {}
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
     lappend macros $inst
-  } elseif {![string match TAPCELL* [$master getName]]} {
+  } elseif {![string match TAPCELL* [$master getName]] && ![mud_fill_cell $master]} {
     set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
   }
 }
@@ -135,7 +141,7 @@ foreach blockage [$block getBlockages] {
 set corridor_cells 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock] || ![$inst isPlaced]} {
+  if {[$master isBlock] || ![$inst isPlaced] || [mud_fill_cell $master]} {
     continue
   }
   set box [$inst getBBox]
