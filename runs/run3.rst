@@ -175,6 +175,20 @@ clock 7.0, macros 52.4 mW), IR drop 0.68% (4.76 mV) fed over the 36 M9 pin shape
 signal wire, 882,143 vias. The DRC deck ran on 69 of the die's 345 windows and found nothing outside the 17
 rules that stock blocks break too (58,069 such markers).
 
+The project's own checks then ran on ``6_final.odb`` (``make signoff``'s last step)::
+
+    PASS     Vt mix base_6_final                          (SLVT 3.3%, RVT 77.0% of 89,263 cells)
+    FAIL     floorplan base_6_final                     170 s
+    PASS     known control outputs (Icarus)             276 s
+    PASS     update loop bound                          106 s
+    PASS     scan shift base_6_final                    564 s
+    4 passed, 1 failed
+
+The floorplan check failed on ``utilization of the free area 99.3%`` and ``cells fill 99.4% of the antenna
+corridor``: it counted the fill cells that close the rows after routing. Since the next commit it leaves
+spacers and decaps out; on this database it then passes every item (free area 55.7%, corridor 33.7%). So
+``make signoff`` ended with status 2.
+
 Diagnosis so far:
 
 - structure and crossings: the tied OKAY responses and the unread address, data and strobe bits are as the

@@ -21,7 +21,7 @@ picture (`6_final.png`).
 | lanes | 2 to 4, planned 2 | 2 | same run (`FIGURE lanes 2`) |
 | model error, 0 to 30 dB | 0.05 dB SINR, 2e-2 weights | 0.021 dB, 6.0e-3 | tests/cases/model_error.txt |
 | update loop | at most 60 cycles | 59 (RTL assertion; detection stage 28) | engine bench in `make ci` at 046e789 |
-| cells | about 50,000 placed | 80,099 synthesized, 79,259 placed, 93,173 after global route | run3 at 11d212c |
+| cells | about 50,000 placed | 80,099 synthesized, 79,259 placed, 89,263 final (fill and taps aside) | run3 at 11d212c |
 | setup at SS, placed | about -50 ps for the trial netlist | -6.8 ps | full-2 at a79f516 |
 | setup at SS, global route | 0 ps at sign-off | -11.7 ps at two endpoints (TNS -0.028 ns) | run3 at 11d212c |
 | hold at FF, global route | 0 ps at sign-off | +10.0 ps (the repair's margin; 601 buffers after the tree, 695 at global route) | run3 at 11d212c |
@@ -32,8 +32,8 @@ picture (`6_final.png`).
 | slew | Liberty's limits | 220 pins over 320 ps at SS (port buffers, antenna bus), 3 at TT, 1 at FF | run3 at 11d212c |
 | outline | 1.6:1 at 53% starting utilization | core 217.296 x 135.810 um (1.600:1), 53.08%; die 221.616 x 140.130 um | full-2 at a79f516 |
 | static IR | at most 2% per rail | sign-off: VDD 0.67%, VSS 0.68% at the workload's power, fed over all M9 straps (the bump landings of 7bd97b5 were not yet in that run); floorplan with bumps: VDD 0.94%, VSS 0.82% (macro power only) | run3 at 11d212c; `make ir-floorplan` at 801552b |
-| scan | 16 chains, balanced within 5% | 15 x 708 or 709 (clk), 1 x 168 (axil_clk); shift check passes on the placed design | full-2 at a79f516 |
-| Vt mix (final) | SLVT at most 28%, RVT at least 30% | placed: SLVT 1.8%, RVT 78.1%; not yet measured on a routed design | full-2 at a79f516 |
+| scan | 16 chains, balanced within 5% | 15 x 708 or 709 (clk), 1 x 168 (axil_clk); the shift check passes through all 16 chains of the final netlist | run3 at 11d212c |
+| Vt mix (final) | SLVT at most 28%, RVT at least 30% | SLVT 3.3%, LVT 19.6%, RVT 77.0% of 89,263 cells (own check on the final database) | run3 at 11d212c |
 | coverage | lines and branches at 90% | 99.15% and 98.37% | `make ci` at 046e789 |
 | mutants | 26 of 30, 14 of 20 in control | 25 of 30 (open), 19 of 20 | `make ci` at 046e789 |
 | sign-off | SIGNOFF PASS | SIGNOFF FAIL, first whole run (runs/run3.rst): 21 checks pass (lock, design, bench, coverage, size, equiv, gatesim, placement, macros, grid, routing, power, ir, drc, lvs, corners, parasitics, exceptions, constrained, sdc, goals); structure and crossings failed on unlisted items, listed at dee65a0 and then passing by `--only`; slack, electrical, clocks, rtl and record fail and stand in signoff/pending; mutants open | run3 at 11d212c |
