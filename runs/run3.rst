@@ -177,7 +177,7 @@ rules that stock blocks break too (58,069 such markers).
 
 The project's own checks then ran on ``6_final.odb`` (``make signoff``'s last step)::
 
-    PASS     Vt mix base_6_final                          (SLVT 3.3%, RVT 77.0% of 89,263 cells)
+    PASS     Vt mix base_6_final                         12 s
     FAIL     floorplan base_6_final                     170 s
     PASS     known control outputs (Icarus)             276 s
     PASS     update loop bound                          106 s
