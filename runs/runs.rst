@@ -89,12 +89,12 @@ the end of the stage named; routed figures are sign-off's. Area is standard-cell
      - full-2.rst
    * - run3
      - 84bb56d to placement, 11d212c from the tree on (clean checkout)
-     - detailed routing (see run3.rst)
-     - 93,173
-     - -11.7 (global route)
-     - -0.028
-     - +10.0 (repair margin)
+     - whole sign-off run (SIGNOFF FAIL, 21 checks pass)
+     - 89,263
+     - -8.2 (sign-off, SS)
+     - -0.021
+     - +0.5 (sign-off, FF)
      - 0
-     - 1,209 after the third pass
-     - 17,970 with macros
+     - 0 (router and sign-off drc)
+     - 12,706.6
      - run3.rst
