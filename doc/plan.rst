@@ -1025,5 +1025,6 @@ What has been run
   and mutants. The workload run gives the PRB rate of section Work and schedule.
 - The engine's own testbench gives the loop figures of section Update loop and the rate at LANES = 4.
 - Runs full-1 and full-2 (runs/) took the RTL at ecd6a9d through synthesis, placement and the clock trees,
-  and full-2 on to global routing and two passes of detailed routing; it was stopped in the third. Their
-  figures are in runs/ and in the README.
+  and full-2 on to global routing and two passes of detailed routing; it was stopped in the third. Run run3
+  took the same RTL through the whole flow to the GDS and the first whole sign-off run (SIGNOFF FAIL, 21
+  checks passing; the failing items stand in signoff/pending). Their figures are in runs/ and in the README.
