@@ -20,36 +20,15 @@ foreach inst [$block getInsts] {
 }
 
 # FEED POINTS
-# Each rail has a bump every 40 um, VSS offset by half a pitch. A bump feeds the 10 um of the M9 strap nearest to
-# it that lie under its 10 um square.
-set dbu [$block getDbUnitsPerMicron]
-set die [$block getDieArea]
-set width [expr {[$die dx] / double($dbu)}]
-set height [expr {[$die dy] / double($dbu)}]
+# A bump feeds the 10 um of its rail's M9 strap nearest to it that lie under its 10 um square (flow/bumps.tcl).
+source flow/bumps.tcl
 set supply [expr {$::env(VOLTAGE)}]
 set limit_pct 2.0
 set report [open $::env(REPORTS_DIR)/2_ir.txt w]
-foreach {net offset} {VDD 20.0 VSS 0.0} {
-  set straps {}
-  foreach swire [[$block findNet $net] getSWires] {
-    foreach wire [$swire getWires] {
-      if {![$wire isVia] && [[$wire getTechLayer] getName] eq "M9"} {
-        lappend straps [expr {([$wire xMin] + [$wire xMax]) / 2.0 / $dbu}]
-      }
-    }
-  }
-  set straps [lsort -real -unique $straps]
+foreach net {VDD VSS} {
   set sources [open $::env(OBJECTS_DIR)/ir_$net.vsrc w]
-  for {set x [expr {$offset + 10.0}]} {$x < $width} {set x [expr {$x + 40.0}]} {
-    set nearest [lindex $straps 0]
-    foreach strap $straps {
-      if {abs($strap - $x) < abs($nearest - $x)} {
-        set nearest $strap
-      }
-    }
-    for {set y [expr {$offset + 10.0}]} {$y < $height} {set y [expr {$y + 40.0}]} {
-      puts $sources [format "%.3f,%.3f,10.0,%.3f" $nearest $y [expr {$net eq "VDD" ? $supply : 0.0}]]
-    }
+  foreach {x y} [mud_bump_landings $net] {
+    puts $sources [format "%.3f,%.3f,10.0,%.3f" $x $y [expr {$net eq "VDD" ? $supply : 0.0}]]
   }
   close $sources
 
