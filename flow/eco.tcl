@@ -119,7 +119,8 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
-# TIMING AFTER, ON GLOBAL-ROUTE ESTIMATES FOR THE NETS ROUTED AGAIN
+# TIMING AFTER, AN INDICATION ONLY
+# Global-route estimates take the place of the SPEF on every net here; the final stage extracts the result.
 estimate_parasitics -global_routing
 mud_eco_report "after the ECO (estimated)"
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
