@@ -200,6 +200,9 @@ Diagnosis so far:
   the ECO on a copy (stopped before its detailed routing) repaired the slews with 42 buffers and 64 resizes,
   and setup to -2.0 ps at one endpoint (``u_seq/u_pivot/product[0][100]``); its hold repair with the flow's
   10 ps margin then added 472 buffers where sign-off found no miss, so the ECO now repairs hold to 3 ps.
+  With that, a whole trial (147 cells and 323 nets to route again) ran its detailed routing on 3 threads; the
+  router walks the whole die, and its first pass stood at 10% with no violation after 11 minutes when the
+  session's runs were stopped. The ECO has not yet written a routed database.
 - clocks, port skew: the two registers are the antenna bus's port registers on a branch of the antenna gates'
   subtrees, which the analysis on cts3's tree found 67 ps early; 86c486f moves such registers down their branch
   (to -20 and -25 ps on that tree), after this run's commit.
