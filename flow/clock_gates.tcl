@@ -17,6 +17,36 @@ namespace eval mud_gates {
   variable inputs_left_out {clk axil_clk rst_n axil_rst_n scan_en test_mode}
 }
 
+# The instance that drives the net, or "".
+proc mud_gates::driver {net} {
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      return [$term getInst]
+    }
+  }
+  return ""
+}
+
+# The net on the instance's output, or "NULL".
+proc mud_gates::output_net {inst} {
+  foreach term [$inst getITerms] {
+    if {[$term isOutputSignal]} {
+      return [$term getNet]
+    }
+  }
+  return "NULL"
+}
+
+# The net on the instance's connected input, or "NULL" (for buffers, inverters and the like).
+proc mud_gates::input_net {inst} {
+  foreach term [$inst getITerms] {
+    if {[$term isInputSignal] && [$term getNet] ne "NULL"} {
+      return [$term getNet]
+    }
+  }
+  return "NULL"
+}
+
 # The clock gate (an instance that is not a buffer or an inverter) that drives a register's clock through buffers.
 proc mud_gates::gate_of {inst} {
   set iterm [$inst findITerm CLK]
@@ -25,28 +55,18 @@ proc mud_gates::gate_of {inst} {
   }
   set net [$iterm getNet]
   while {$net ne "NULL"} {
-    set driver ""
-    foreach term [$net getITerms] {
-      if {[$term isOutputSignal]} {
-        set driver $term
-      }
-    }
+    set driver [driver $net]
     if {$driver eq ""} {
       return ""
     }
-    set master [[[$driver getInst] getMaster] getName]
+    set master [[$driver getMaster] getName]
     if {[regexp {^ICG} $master]} {
-      return [$driver getInst]
+      return $driver
     }
     if {![regexp {^(BUF|INV|CKINV|HB)} $master]} {
       return ""
     }
-    set net "NULL"
-    foreach term [[$driver getInst] getITerms] {
-      if {[$term isInputSignal] && [$term getNet] ne "NULL"} {
-        set net [$term getNet]
-      }
-    }
+    set net [input_net $driver]
   }
   return ""
 }
@@ -116,22 +136,11 @@ proc mud_gates::sink_center {net} {
 
 # The buffer that drives the net of the gate's clock pin, or "".
 proc mud_gates::feeding_buffer {gate} {
-  set net [[$gate findITerm CLK] getNet]
-  foreach term [$net getITerms] {
-    if {[$term isOutputSignal] && [regexp {^(BUF|HB)} [[[$term getInst] getMaster] getName]]} {
-      return [$term getInst]
-    }
+  set driver [driver [[$gate findITerm CLK] getNet]]
+  if {$driver ne "" && [regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+    return $driver
   }
   return ""
-}
-
-proc mud_gates::input_net {buffer} {
-  foreach term [$buffer getITerms] {
-    if {[$term isInputSignal] && [$term getNet] ne "NULL"} {
-      return [$term getNet]
-    }
-  }
-  return "NULL"
 }
 
 proc mud_gates::balance {} {
@@ -239,11 +248,9 @@ proc mud_gates::balance {} {
       }
       set iterm [$inst findITerm CLK]
       set leaf [$iterm getNet]
-      set buffer ""
-      foreach term [$leaf getITerms] {
-        if {[$term isOutputSignal] && [regexp {^BUF} [[[$term getInst] getMaster] getName]]} {
-          set buffer [$term getInst]
-        }
+      set buffer [driver $leaf]
+      if {$buffer ne "" && ![regexp {^BUF} [[$buffer getMaster] getName]]} {
+        set buffer ""
       }
       if {$buffer eq "" || [input_net $buffer] eq "NULL"} {
         utl::warn FLW 929 [format "port register %s: %.1f ps late, and no leaf buffer to take its clock from" $name $late]
@@ -286,13 +293,9 @@ proc mud_gates::balance {} {
       # move all below it. The builder's dummy loads drive nothing.
       set branch 0
       foreach term [$leaf getITerms] {
-        if {![$term isInputSignal] || ![regexp {^(BUF|INV|CKINV|HB|ICG)} [[[$term getInst] getMaster] getName]]} {
-          continue
-        }
-        foreach out [[$term getInst] getITerms] {
-          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-            set branch 1
-          }
+        if {[$term isInputSignal] && [regexp {^(BUF|INV|CKINV|HB|ICG)} [[[$term getInst] getMaster] getName]]
+            && [output_net [$term getInst]] ne "NULL"} {
+          set branch 1
         }
       }
       if {$branch} {
@@ -307,18 +310,16 @@ proc mud_gates::balance {} {
             set best ""
             set best_distance 0
             foreach term [[$iterm getNet] getITerms] {
-              if {![$term isInputSignal] || ![regexp {^BUF} [[[$term getInst] getMaster] getName]]} {
+              set sink [$term getInst]
+              if {![$term isInputSignal] || ![regexp {^BUF} [[$sink getMaster] getName]]
+                  || [output_net $sink] eq "NULL"} {
                 continue
               }
-              foreach out [[$term getInst] getITerms] {
-                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-                  lassign [[$term getInst] getLocation] bx by
-                  set distance [expr {abs($bx - $x) + abs($by - $y)}]
-                  if {$best eq "" || $distance < $best_distance} {
-                    set best [$out getNet]
-                    set best_distance $distance
-                  }
-                }
+              lassign [$sink getLocation] bx by
+              set distance [expr {abs($bx - $x) + abs($by - $y)}]
+              if {$best eq "" || $distance < $best_distance} {
+                set best [output_net $sink]
+                set best_distance $distance
               }
             }
             if {$best eq ""} {
@@ -346,12 +347,7 @@ proc mud_gates::balance {} {
           -location [sink_center $leaf]
         # insert_buffer leaves the sinks on the leaf net and drives it from the new buffer, whose name it may
         # extend; the net between the old driver and the buffer is a clock net too.
-        set driver ""
-        foreach term [$leaf getITerms] {
-          if {[$term isOutputSignal]} {
-            set driver [$term getInst]
-          }
-        }
+        set driver [driver $leaf]
         if {$driver eq "" || ![string match "*${name}*" [$driver getName]]} {
           utl::error FLW 939 "leaf delay buffer $name does not drive $leaf_name"
         }
@@ -379,16 +375,10 @@ proc mud_gates::balance {} {
     if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
       continue
     }
-    set output ""
-    foreach term [$inst getITerms] {
-      if {[$term isOutputSignal]} {
-        set output $term
-      }
-    }
-    if {$output eq "" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} {
+    set net [output_net $inst]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
       continue
     }
-    set net [$output getNet]
     if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
       utl::info FLW 932 "clock buffer [$inst getName] has no load left and is removed"
       odb::dbInst_destroy $inst
