@@ -55,6 +55,11 @@ foreach net [$block getNets] {
   }
 }
 
+# Each macro's clock pins then get a buffer of their own, of the tree's cell, fed by the net that feeds that leaf's
+# buffer, so that the macro stays at the leaf's depth on the register tree. A macro clock pin loads 25 fF against
+# under 1 fF for a register pin, and in run3 two of them on a leaf of eleven registers slowed that leaf's edge to
+# 90.8 ps at TT, over the clock-pin slew limit of 60 ps.
+set macro_pins [dict create]
 foreach entry $mud_macro_clock_pins {
   lassign $entry iterm root_name
   lassign [mud_pin_center $iterm] x y
@@ -79,10 +84,46 @@ foreach entry $mud_macro_clock_pins {
   if {$best eq ""} {
     utl::error FLW 921 "no register leaf on $root_name for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   }
-  $iterm connect $best
-  utl::info FLW 922 [format "%s/%s on %s, %.1f um from its nearest register" [[$iterm getInst] getName] \
-    [[$iterm getMTerm] getName] [$best getName] [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
+  dict lappend macro_pins [[$iterm getInst] getName] [list $iterm $best $best_distance]
 }
+set buffer_master [[ord::get_db] findMaster $::env(CTS_BUF_LIST)]
+set macro_buffers 0
+dict for {macro_name pins} $macro_pins {
+  lassign [lindex $pins 0] first leaf
+  set leaf_buffer ""
+  foreach iterm [$leaf getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set leaf_buffer [$iterm getInst]
+    }
+  }
+  set feed ""
+  foreach iterm [$leaf_buffer getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      set feed [$iterm getNet]
+    }
+  }
+  if {$feed eq ""} {
+    utl::error FLW 926 "leaf buffer [$leaf_buffer getName] of $macro_name has no input net"
+  }
+  set name clkbuf_macro_$macro_buffers
+  set buffer [odb::dbInst_create $block $buffer_master $name]
+  set net [odb::dbNet_create $block clknet_macro_$macro_buffers]
+  $net setSigType CLOCK
+  lassign [$leaf_buffer getLocation] bx by
+  $buffer setOrient [$leaf_buffer getOrient]
+  $buffer setLocation $bx $by
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  foreach pin $pins {
+    lassign $pin iterm leaf distance
+    $iterm connect $net
+    utl::info FLW 922 [format "%s/%s on %s, beside %s, %.1f um from its nearest register" $macro_name \
+      [[$iterm getMTerm] getName] $name [$leaf getName] [expr {double($distance) / [$block getDbUnitsPerMicron]}]]
+  }
+  incr macro_buffers
+}
+global_connect
 estimate_parasitics -placement
 
 # CLOCK GATES ON PORT PATHS

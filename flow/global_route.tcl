@@ -9,3 +9,11 @@ set_global_routing_layer_adjustment M4 0.35
 set_global_routing_layer_adjustment M5 0.20
 set_global_routing_layer_adjustment M6 0.20
 set_global_routing_layer_adjustment M7 0.20
+
+# SLEW MARGIN
+# The repair after global routing reads estimated wires, which fall well short of the extracted ones on long
+# nets: in run3 a port buffer placed 190 um from its output port read 270 ps of slew at SS on the placement
+# estimate and 476 ps on the extracted wires, and 220 pins ended over the 320 ps limit at SS. Slew is repaired
+# here to 40% under the limit (192 ps), which takes in that net; the ECO stage repairs what still remains on the
+# extracted wires.
+set ::env(SLEW_MARGIN) 40
