@@ -26,9 +26,115 @@ proc mud_eco_report {label} {
 }
 
 lassign [mud_eco_report "routed"] setup hold electrical
+
+# VT SWAP ON THE FAILING PATHS
+# A cell's faster flavour (R to L, L to SL) has the same size and pins, so the routed wires stand unchanged and
+# the extracted parasitics still hold. On each path whose setup slack is under the target of 2 ps, the cell
+# whose arc takes longest is swapped, and the timing is read again, until no path misses or none has a cell left to
+# swap; where none is left, the capturing register is. A swap that adds a slew violation, or puts a hold path
+# below zero, is taken back and not tried again.
+set setup_target_ps 2.0
+proc mud_faster_master {master_name} {
+  if {[regexp {^(.*_ASAP7_75t_)(R|L)$} $master_name -> base flavour]} {
+    set faster [[ord::get_db] findMaster ${base}[expr {$flavour eq "R" ? "L" : "SL"}]]
+    if {$faster ne "NULL"} {
+      return $faster
+    }
+  }
+  return ""
+}
+proc mud_slowest_cell {path_end frozen} {
+  # The data path's cell with the longest arc that has a faster flavour; registers are not taken here.
+  set best ""
+  set best_delay 0
+  set previous ""
+  foreach point [get_property $path_end points] {
+    set pin [get_property $point pin]
+    set arrival [get_property $point arrival]
+    set cell [get_cells -of_objects $pin]
+    if {$previous ne "" && [get_property $pin direction] eq "output"} {
+      lassign $previous previous_cell previous_arrival
+      set name [get_full_name $cell]
+      if {$cell eq $previous_cell && ![dict exists $frozen $name] && ![[[sta::sta_to_db_inst $cell] getMaster] isSequential]
+          && [mud_faster_master [get_property $cell ref_name]] ne "" && $arrival - $previous_arrival > $best_delay} {
+        set best $cell
+        set best_delay [expr {$arrival - $previous_arrival}]
+      }
+    }
+    set previous [list $cell $arrival]
+  }
+  if {$best eq ""} {
+    # With no such cell left on the path, the capturing register's faster flavour sets up sooner.
+    set cell [get_cells -of_objects [get_property $path_end endpoint]]
+    if {![dict exists $frozen [get_full_name $cell]] && [mud_faster_master [get_property $cell ref_name]] ne ""} {
+      set best $cell
+    }
+  }
+  return $best
+}
+proc mud_vt_swap {target_ps} {
+  set swaps {}
+  set frozen [dict create]
+  for {set round 0} {$round < 100} {incr round} {
+    set round_swaps [dict create]
+    set rejected 0
+    foreach path_end [find_timing_paths -path_delay max -slack_max $target_ps -group_path_count 200 \
+                        -endpoint_path_count 1] {
+      set cell [mud_slowest_cell $path_end $frozen]
+      if {$cell eq "" || [dict exists $round_swaps [get_full_name $cell]]} {
+        continue
+      }
+      set master [get_property $cell ref_name]
+      set slews [sta::max_slew_violation_count]
+      replace_cell $cell [lindex [get_lib_cells */[[mud_faster_master $master] getName]] 0]
+      if {[sta::max_slew_violation_count] > $slews} {
+        # The faster flavour's larger input pins slowed an edge past its limit.
+        replace_cell $cell [lindex [get_lib_cells */$master] 0]
+        dict set frozen [get_full_name $cell] 1
+        incr rejected
+        continue
+      }
+      dict set round_swaps [get_full_name $cell] [list $cell $master]
+    }
+    if {[dict size $round_swaps] == 0} {
+      if {$rejected} {
+        continue
+      }
+      break
+    }
+    if {[worst_slack -min] < 0} {
+      # Take back this round's swaps on the failing hold paths.
+      foreach path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 200 -endpoint_path_count 1] {
+        foreach point [get_property $path_end points] {
+          set name [get_full_name [get_cells -of_objects [get_property $point pin]]]
+          if {[dict exists $round_swaps $name]} {
+            lassign [dict get $round_swaps $name] cell master
+            replace_cell $cell [lindex [get_lib_cells */$master] 0]
+            dict unset round_swaps $name
+            dict set frozen $name 1
+          }
+        }
+      }
+    }
+    dict for {name entry} $round_swaps {
+      lappend swaps $name
+    }
+  }
+  return [lsort -unique $swaps]
+}
+set vt_swaps {}
+if {$setup < 0} {
+  set vt_swaps [mud_vt_swap $setup_target_ps]
+  lassign [mud_eco_report "after [llength $vt_swaps] Vt swaps"] setup hold electrical
+}
 if {$setup >= 0 && $hold >= 0 && $electrical == 0} {
-  utl::info FLW 941 "nothing to repair; the routed database is taken unchanged"
-  file copy -force $::env(RESULTS_DIR)/5_3_fillcell.odb $::env(RESULTS_DIR)/5_route.odb
+  if {[llength $vt_swaps] == 0} {
+    utl::info FLW 941 "nothing to repair; the routed database is taken unchanged"
+    file copy -force $::env(RESULTS_DIR)/5_3_fillcell.odb $::env(RESULTS_DIR)/5_route.odb
+  } else {
+    utl::info FLW 945 "[llength $vt_swaps] cells swapped to a faster flavour; no wire changed"
+    orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+  }
   file copy -force $::env(RESULTS_DIR)/5_1_grt.sdc $::env(RESULTS_DIR)/5_route.sdc
   exit
 }
