@@ -118,9 +118,11 @@ final: eco
 
 # SIGN-OFF
 # The whole sign-off run, then the project's own checks on the final database. Both run even when one fails.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from a whole run.
+SIGNOFF_ARGS ?=
 signoff: final
 	status=0; \
-	signoff run signoff/mud.toml || status=1; \
+	signoff run signoff/mud.toml $(SIGNOFF_ARGS) || status=1; \
 	bash scripts/own_checks.sh $(RESULTS)/6_final.odb || status=1; \
 	exit $$status
 

@@ -74,7 +74,7 @@ verdict SIGNOFF PASS signs the block off.
 | `make cts`, `make route` | clock trees; global and detailed routing |
 | `make eco` | ECO on the routed database: extracted timing at both corners, repair, and routing of the changed nets |
 | `make final` | fill, final report and GDS |
-| `make signoff` | everything above, then the whole `signoff run signoff/mud.toml`, then the own checks on the final database |
+| `make signoff` | everything above, then the whole `signoff run signoff/mud.toml`, then the own checks on the final database (`SIGNOFF_ARGS=--record` renews runs/signoff.csv) |
 
 Each stage is kept while the content of its inputs is unchanged (`scripts/stage.py`): a build folder kept
 beside a fresh checkout is reused up to the first stage whose inputs differ, and everything from there on is
