@@ -29,6 +29,18 @@ ROUNDING_NOISE = ((31876, 1), (32297, 6), (31149, 0))
 # layer 4 at -(2^(23 - n) - 1), one LSB above the clamp of the next read, and a higher layer at or below it.
 CLAMP_SEEDS = (3349, 10644)
 
+# A shared_direction_channel() with the entries below changed by a search on the model, detected in the order
+# 1, 2, 6, 3, 4, 0, 5, 7. Entry (2, 7) of P is last written at stage 0 and stays in the store once layer 2 has
+# gone at stage 1. A lane write to it at stage 6, with 5 as pivot, would read its imaginary part clamped at
+# -2^23, wrap the 40-bit accumulator to just below 2^39 and round up to 2^23, which saturates. The saturation
+# flag in the record of stage 7 therefore shows whether the clean phase writes only entries of remaining rows.
+STALE_ENTRY_SEED = 255
+STALE_ENTRY_NOISE = (26851, 9)
+STALE_ENTRY_CHANGES = ((2, 6, 0, 2), (3, 7, 0, 38), (4, 2, 0, -35), (4, 5, 0, 1295), (6, 3, 22, 0),
+                       (6, 6, 0, -1320), (7, 6, 0, -1357), (8, 5, 0, 70), (9, 2, 504, 0), (10, 0, 0, 2),
+                       (10, 2, 24, 0), (10, 3, -9, 0), (11, 0, 0, 1), (12, 2, -22, 0), (12, 3, -8, 0),
+                       (12, 6, 0, -14), (12, 7, 4, 0), (14, 1, 0, -368), (14, 3, 796, 0), (14, 6, 0, 254))
+
 
 # CHANNELS
 
@@ -61,6 +73,33 @@ def rank_seven_channel(seed):
         im = -sum(channel[a][j][1] for j in range(7))
         channel[a][7] = (int(np.clip(re, -32768, 32767)), int(np.clip(im, -32768, 32767)))
     return channel, snr_noise(power, snr)
+
+
+def shared_direction_channel(seed):
+    """Every layer leans on one to three directions common to all, with layer powers spread over up to 25 dB."""
+    rng = np.random.default_rng(seed)
+    x = (rng.standard_normal((16, 8)) + 1j * rng.standard_normal((16, 8))) / np.sqrt(2)
+    count = int(rng.integers(1, 4))
+    directions = (rng.standard_normal((16, count)) + 1j * rng.standard_normal((16, count))) / np.sqrt(2)
+    for j in range(8):
+        share = rng.uniform(0.5, 0.999)
+        weights = (rng.standard_normal(count) + 1j * rng.standard_normal(count)) / np.sqrt(2)
+        weights = weights / np.linalg.norm(weights)
+        x[:, j] = np.sqrt(1 - share) * x[:, j] + np.sqrt(share) * (directions @ weights)
+    spread = rng.uniform(0, 25)
+    x = x * np.sqrt(10 ** (-rng.uniform(0, spread, 8) / 10))[None, :]
+    x = x * rng.uniform(0.05, 0.5) / np.sqrt(np.mean(np.abs(x) ** 2))
+    largest = np.max(np.abs(np.concatenate([x.real.ravel(), x.imag.ravel()])))
+    if largest * 32768 > 32767:
+        x = x * (0.999 / largest)
+    return [[(quantize(x[a, j].real), quantize(x[a, j].imag)) for j in range(8)] for a in range(16)]
+
+
+def stale_entry_channel():
+    channel = shared_direction_channel(STALE_ENTRY_SEED)
+    for antenna, layer, re, im in STALE_ENTRY_CHANGES:
+        channel[antenna][layer] = (channel[antenna][layer][0] + re, channel[antenna][layer][1] + im)
+    return channel
 
 
 def constant_channel(value):
@@ -250,6 +289,10 @@ def corners():
     for index, seed in enumerate(CLAMP_SEEDS):
         channel, noise = rank_seven_channel(seed)
         stream.prb(channel, noise, end_of_slot=index == len(CLAMP_SEEDS) - 1)
+
+    # entry of a detected layer left in the store
+    zero_divisor, saturation = stream.prb(stale_entry_channel(), STALE_ENTRY_NOISE, end_of_slot=True)
+    assert not saturation
     return stream
 
 
