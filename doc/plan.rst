@@ -946,9 +946,11 @@ trunks run, so the tree is built and judged with M5's resistance (``flow/cts.tcl
 
 - The builder would give the SRAMs and register files a tree of their own and clock them well ahead of the
   registers around them. Their twelve clock pins (one on each bank, a read and a write clock on each
-  register file) come off the clock net before the tree is built, and ``flow/cts_repair.tcl`` joins each to
-  the leaf net of the nearest register on the same clock afterwards, so a macro is clocked with the registers
-  that feed and sample it.
+  register file) come off the clock net before the tree is built. Afterwards ``flow/cts_repair.tcl`` finds
+  the leaf of the nearest register on the same clock and gives each macro a buffer of the tree's cell fed by
+  the net that feeds that leaf's buffer, so a macro is clocked at the depth of the registers that feed and
+  sample it. A macro clock pin loads 25 fF against under 1 fF for a register, and in run3, where the pins
+  joined the leaf itself, a register file's two pins slowed their leaf's edge to 90.8 ps at TT (at most 60).
 - The builder clocks the clock gates from a branch of their own and balances the gated registers against
   the free ones with delay buffers, coarsely: behind an ICGx1 gate with a long subtree, the ingest slot
   registers arrived 63 to 72 ps after ``clk``'s mean at SS (run cts3). Sign-off holds the registers on port
@@ -978,16 +980,19 @@ routing, which left M2 crowded (53% used) and M5 almost empty (7%), and detailed
 after its first pass, most of them on M2. ``flow/global_route.tcl`` reduces M2 by 50%, M3 and M4 by 35% and
 M5 to M7 by 20%, which moved a quarter of M2's wire to M5 and M6 without overflow (run cts2). The flow
 repairs timing once more after global routing, with wires estimated from the routes, and then repairs
-antennas, routes in detail (at most 30 passes) and fills.
+antennas, routes in detail (at most 30 passes) and fills. The estimated wires fall short of the extracted ones
+on long nets (in run3 a port buffer 190 um from its pin read 270 ps of slew at SS estimated and 476 ps
+extracted), so slew is repaired there with a 40% margin, to 192 ps.
 
 The last misses are repaired on the routed database by a scripted ECO stage (``make eco``, ``flow/eco.tcl``):
 parasitics are extracted in a session of their own (``flow/eco_extract.tcl``, since extraction drops the
-router's patches from its session's database) and read at both corners; setup and then hold are repaired by
-sizing and buffering; the cells that are not new or resized are locked while the new ones are legalized, and
-only the nets of new and resized cells are routed again. With nothing to repair the routed database passes on
-unchanged. The final stage then fills, reports and writes the GDS. The ECO has been tried only as far as the
-routing of the changed nets, on run3's global-route database with placement parasitics in place of the SPEF
-(runs/run3.rst); it has not yet run on a routed database.
+router's patches from its session's database) and read at both corners. A setup miss is first met by Vt swaps
+on the failing paths: a cell's LVT and SLVT flavours have the RVT cell's size and pins, so the wires and the
+extracted parasitics stand. A swap that adds a slew violation or a hold miss is taken back. On run3's routed
+database 14 swaps took setup from -8.2 to +2.2 ps. What remains (slew, hold, or setup that swaps can't reach)
+is repaired by sizing and buffering, the cells that are not new or resized are locked while the new ones are
+legalized, and only the nets of new and resized cells are routed again. With nothing to repair the routed
+database passes on unchanged. The final stage then fills, reports and writes the GDS.
 
 
 Stages and the build folder
@@ -1024,6 +1029,15 @@ What has been run
 - The nine bench runs pass at the current RTL in the sign-off bench check, and the CI runs them with coverage
   and mutants. The workload run gives the PRB rate of section Work and schedule.
 - The engine's own testbench gives the loop figures of section Update loop and the rate at LANES = 4.
+- The benches catch 26 of sign-off's 30 mutants over all modules (19 of 20 in control logic). The corners run
+  holds a PRB that leaves a detected layer's P entry (2, 7) in the store so that a stray lane write to it
+  saturates, which catches the clean flag of row 2 stuck at 1. The four left were traced in the RTL and in
+  probes of the eight runs, none of which is kept. A stuck bit 0 of the reciprocal estimate's last sum row only
+  lowers an odd total by one, which the shift by 5 drops, so that mutant is equivalent. Carry bit 48 of lane 1's
+  real product reaches the 40-bit term only at a product shift of 9 or more, where both operands are at most
+  2^22. The detection write guard moved from age 17 to 16 only gates clean issue, and no clean can issue while
+  a detection phase (21 cycles at least) runs. ``ctx_copied[1]`` stuck at 1 matters only with the engine idle,
+  a task ready, the clean buffer filling and the other context not yet copied, a state that no run reached.
 - Runs full-1 and full-2 (runs/) took the RTL at ecd6a9d through synthesis, placement and the clock trees,
   and full-2 on to global routing and two passes of detailed routing; it was stopped in the third. Run run3
   took the same RTL through the whole flow to the GDS and the first whole sign-off run (SIGNOFF FAIL, 21
