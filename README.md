@@ -35,7 +35,7 @@ picture (`6_final.png`).
 | scan | 16 chains, balanced within 5% | 15 x 708 or 709 (clk), 1 x 168 (axil_clk); the shift check passes through all 16 chains of the final netlist | run3 at 11d212c |
 | Vt mix (final) | SLVT at most 28%, RVT at least 30% | SLVT 3.3%, LVT 19.6%, RVT 77.0% of 89,263 cells (own check on the final database) | run3 at 11d212c |
 | coverage | lines and branches at 90% | 99.15% and 98.37% | `make ci` at 046e789 |
-| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 (the four left are traced in doc/plan.rst, What has been run) | `signoff run --only bench,mutants` at 65e1312 with 10338b9's vectors |
+| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 (the four left are traced in doc/plan.rst, What has been run) | `signoff run --only bench,mutants` at 10338b9 |
 | sign-off | SIGNOFF PASS | SIGNOFF FAIL, first whole run (runs/run3.rst): 21 checks pass (lock, design, bench, coverage, size, equiv, gatesim, placement, macros, grid, routing, power, ir, drc, lvs, corners, parasitics, exceptions, constrained, sdc, goals); structure and crossings failed on unlisted items, listed at dee65a0 and then passing by `--only`; slack, electrical, clocks, rtl and record fail and stand in signoff/pending; mutants open | run3 at 11d212c |
 
 Open items stand in signoff/pending.
