@@ -197,12 +197,39 @@ foreach inst $locked {
 check_placement -verbose
 
 # ROUTE THE CHANGED NETS AGAIN
+# The signal nets of cells beside a new or resized cell are routed again too: in run4 the router stopped with
+# DRT-1231 (no access point) on the scan input of an untouched register next to a new buffer.
 set nets {}
-foreach inst $changed {
+proc mud_add_nets {inst nets_name kinds} {
+  upvar $nets_name nets
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+    if {$net ne "NULL" && [$net getSigType] in $kinds} {
       dict set nets [$net getName] $net
+    }
+  }
+}
+set margin_x [expr {round(0.5 * [$block getDbUnitsPerMicron])}]
+set margin_y [expr {round(0.27 * [$block getDbUnitsPerMicron])}]
+set areas {}
+foreach inst $changed {
+  mud_add_nets $inst nets {SIGNAL CLOCK RESET SCAN ANALOG TIEOFF}
+  set box [$inst getBBox]
+  lappend areas [list [expr {[$box xMin] - $margin_x}] [expr {[$box yMin] - $margin_y}] \
+    [expr {[$box xMax] + $margin_x}] [expr {[$box yMax] + $margin_y}]]
+}
+set neighbours 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] in {CORE_SPACER CORE_WELLTAP}} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach area $areas {
+    lassign $area x0 y0 x1 y1
+    if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+      mud_add_nets $inst nets {SIGNAL SCAN RESET TIEOFF}
+      incr neighbours
+      break
     }
   }
 }
@@ -211,13 +238,39 @@ dict for {name net} $nets {
     odb::dbWire_destroy [$net getWire]
   }
 }
-utl::info FLW 942 [format "%d cells new or resized, %d nets routed again" [llength $changed] [dict size $nets]]
+utl::info FLW 942 [format "%d cells new or resized, %d beside them, %d nets routed again" [llength $changed] \
+  $neighbours [dict size $nets]]
 global_route -end_incremental
 set arguments [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
 if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
   lappend arguments -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
 }
-detailed_route {*}$arguments
+
+# A pin that is still left without an access point has its net's wires removed, and the routing is run again.
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route {*}$arguments} message]
+  set output [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
+  if {$attempt == 3 || [llength $pins] == 0} {
+    error $message
+  }
+  foreach {match pin} $pins {
+    set separator [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$separator - 1}]]]
+    if {$inst eq "NULL"} {
+      error "no instance for $pin after DRT-1231"
+    }
+    set net [[$inst findITerm [string range $pin [expr {$separator + 1}] end]] getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    utl::info FLW 946 "routing again without the wires of [$net getName] ($pin had no access point)"
+  }
+}
 if {![design_is_routed]} {
   utl::error FLW 944 "the ECO left nets unrouted"
 }
