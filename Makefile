@@ -23,7 +23,8 @@ PLACE_CORNERS = CORNERS=slow
 STAGE          = python3 scripts/stage.py $(WORK) $(VARIANT)
 TOOLS          = $(shell yosys -V) openroad $(shell openroad -version 2>/dev/null | tail -1)
 CONFIG_COMMON  = flow/config.mk@SOURCES|LIBRARIES AND CORNERS|ROUTING LAYERS
-SYNTH_IN       = "$(CONFIG_COMMON)|SYNTHESIS" $(MUD_RTL) constraints/mud_func.sdc scripts/unit_cells.py
+SYNTH_IN       = "$(CONFIG_COMMON)|SYNTHESIS" $(MUD_RTL) constraints/mud_func.sdc scripts/unit_cells.py \
+                 flow/synth_canonicalize.tcl
 FLOORPLAN_IN   = "flow/config.mk@FLOORPLAN" flow/outline.tcl flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl
 PLACE_IN       = "flow/config.mk@PLACEMENT" flow/place.tcl flow/scan_chains.tcl flow/global_place.tcl \
                  flow/detail_place.tcl flow/report_place.tcl flow/cell_summary.tcl

@@ -29,6 +29,7 @@ export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER     = M7
 
 # SYNTHESIS
+export SYNTH_CANONICALIZE_TCL  = flow/synth_canonicalize.tcl
 export ADDER_MAP_FILE          =
 export SYNTH_ARGS              = -noabc
 export SYNTH_HIERARCHICAL      = 1

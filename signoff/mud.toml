@@ -70,6 +70,17 @@ names = ["axil_wdata[4]", "axil_wdata[5]", "axil_wdata[6]", "axil_wdata[7]", "ax
          "axil_wstrb[1]", "axil_wstrb[2]", "axil_wstrb[3]"]
 reason = "every writable bit of the register map lies in bits 3:0, so write data above bit 3 and the strobes of byte lanes 1 to 3 are not read"
 
+# REMOVED REGISTERS
+[[retimed]]
+registers = ["u_seq.u_pivot.mul_sum[0][51]", "u_seq.u_pivot.mul_sum[0][52]", "u_seq.u_pivot.mul_sum[0][53]", "u_seq.u_pivot.mul_sum[0][54]",
+             "u_seq.u_pivot.mul_sum[0][55]", "u_seq.u_pivot.mul_sum[0][56]", "u_seq.u_pivot.mul_sum[0][57]", "u_seq.u_pivot.mul_sum[0][58]",
+             "u_seq.u_pivot.mul_sum[0][59]", "u_seq.u_pivot.mul_sum[0][60]", "u_seq.u_pivot.mul_sum[0][61]", "u_seq.u_pivot.mul_sum[0][62]",
+             "u_seq.u_pivot.mul_sum[0][63]", "u_seq.u_pivot.mul_sum[1][51]", "u_seq.u_pivot.mul_sum[1][52]", "u_seq.u_pivot.mul_sum[1][53]",
+             "u_seq.u_pivot.mul_sum[1][54]", "u_seq.u_pivot.mul_sum[1][55]", "u_seq.u_pivot.mul_sum[1][56]", "u_seq.u_pivot.mul_sum[1][57]",
+             "u_seq.u_pivot.mul_sum[1][58]", "u_seq.u_pivot.mul_sum[1][59]", "u_seq.u_pivot.mul_sum[1][60]", "u_seq.u_pivot.mul_sum[1][61]",
+             "u_seq.u_pivot.mul_sum[1][62]", "u_seq.u_pivot.mul_sum[1][63]"]
+reason = "bits 63:51 of both multiplier sum rows are written with a constant 1 and have no reset, so synthesis ties them off"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
