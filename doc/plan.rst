@@ -1041,4 +1041,6 @@ What has been run
 - Runs full-1 and full-2 (runs/) took the RTL at ecd6a9d through synthesis, placement and the clock trees,
   and full-2 on to global routing and two passes of detailed routing; it was stopped in the third. Run run3
   took the same RTL through the whole flow to the GDS and the first whole sign-off run (SIGNOFF FAIL, 21
-  checks passing; the failing items stand in signoff/pending). Their figures are in runs/ and in the README.
+  checks passing; the failing items stand in signoff/pending). Run run4 took run3's placement through the
+  tree, routing and the ECO's Vt swaps again and was stopped in the ECO's routing, before sign-off; run5 took
+  the synthesis of 0a5e22e to the tree. Their figures are in runs/ and in the README.

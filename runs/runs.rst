@@ -98,3 +98,25 @@ the end of the stage named; routed figures are sign-off's. Area is standard-cell
      - 0 (router and sign-off drc)
      - 12,706.6
      - run3.rst
+   * - run4
+     - run3's placement; 4119ab7 from the tree on, ec137a1 from the ECO on (run3's build folder copied)
+     - ECO, second detailed routing (stopped)
+     - 
+     - -7.25 (global route); -25.6 routed, +2.3 after 16 Vt swaps (ECO, SPEF at SS)
+     - -0.021 (global route)
+     - +1.3 (ECO, SPEF at FF)
+     - 0
+     - 0 (router, before the ECO)
+     - 18,074 with macros (global route)
+     - run4.rst
+   * - run5
+     - inputs of 0a5e22e up to the tree, empty build folder
+     - clock tree
+     - 79,963 (placed)
+     - -4.8 (placed); +0.007 (tree)
+     - -0.015 (placed)
+     - +10.0 (repair margin, 5,707 hold buffers)
+     - not routed
+     - not routed
+     - 11,668.6 (placed)
+     - run4.rst (last section)

@@ -1,0 +1,143 @@
+==============================================
+run4: the tree, routing, ECO and sign-off again
+==============================================
+
+run4 took run3's placement through the changes that answer run3's failing items. A clean checkout of 4119ab7
+with a copy of run3's build folder ran ``make signoff NUM_CORES=12``: synthesis, floorplan and placement were
+kept by their stage keys, and the tree, routing and everything after them were built again. What changed
+since run3's 11d212c:
+
+- Each macro gets a clock buffer of its own beside the leaf of its nearest register (``flow/cts_repair.tcl``),
+  for run3's clock-pin slew. 86c486f's early-leaf buffers and branch moves (``flow/clock_gates.tcl``), for
+  run3's port skew, run here for the first time.
+- Slew is repaired after global routing with a 40% margin (``flow/global_route.tcl``), for run3's 220 slews.
+- The ECO stage swaps cells on failing setup paths to a faster Vt before any repair that needs new wires
+  (``flow/eco.tcl``, e6883c6).
+
+During detailed routing the checkout was moved by fast-forward to c3fb9ab, which brings the ECO's Vt swaps
+(e6883c6). The ECO's first detailed routing then stopped with DRT-1231 (below), and the checkout moved on to
+ec137a1, which answers it. Between 4119ab7 and ec137a1 nothing that the tree and routing stages read changed,
+and both were kept by their keys. ``make signoff NUM_CORES=12 SIGNOFF_ARGS=--record`` then ran the
+ECO, the final stage and sign-off.
+
+Clock trees (34 minutes)
+========================
+
+``flow/cts_repair.tcl`` hung the twelve macro clock pins on eight new buffers::
+
+    [INFO FLW-0922] u_seq/u_pstore/g_bank\[1\].u_bank/u_macro/wclk on clkbuf_macro_5, beside clknet_leaf_79_clk_regs, 3.9 um from its nearest register
+    [INFO FLW-0922] u_seq/u_pstore/g_bank\[1\].u_bank/u_macro/rclk on clkbuf_macro_5, beside clknet_leaf_79_clk_regs, 4.0 um from its nearest register
+
+``flow/clock_gates.tcl`` changed 36 clock gates and put 55 delay buffers (22.7 ps each at SS) ahead of early
+leaves; it moved the two antenna-bus branch registers that failed port skew in run3 down their branch
+(``u_antenna/out_data[54]`` to -24.6 ps of the mean, ``u_antenna/first_data[54]`` to -20.4 ps). 13 root
+buffers on ``axil_clk`` brought the clocks' mean arrivals within 4.7 ps. Repair took setup from -98.6 ps over
+739 endpoints to +0.002 ps, and hold from 3,995 endpoints to +10.0 ps with 565 buffers.
+
+Global route (52 minutes)
+=========================
+
+No overflow; resources used M2 60.1%, M3 38.1%, M4 48.1%, M5 11.5%, M6 35.7%, M7 0.6%, as in run3. With the
+40% margin the slew repair met 930 violations on global-route wires (run3: 62) and inserted 718 buffers with
+589 resizes (+0.6% area, 570 s). Setup repair then went from 867 endpoints to -7.25 ps (TNS -0.021 ns, one
+endpoint, ``u_seq/u_pivot/d_acc[63]``; run3 -11.7 ps), and hold to +10.0 ps with 663 buffers. 61%
+utilization of the core.
+
+Detailed routing (12 threads)
+=============================
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - minutes
+     - violations after it
+   * - 1
+     - 38.6
+     - 20,359 (run3: 20,409)
+   * - 2
+     - 51.9
+     - 2,242
+   * - 3
+     - 26.8
+     - 1,222
+   * - 4
+     - 11.9
+     - 31
+   * - 5
+     - 0.6
+     - 0
+
+The stage took 2 hours 20 minutes, peak memory 34.0 GB.
+
+ECO
+===
+
+On the extracted wires at both corners the routed database read::
+
+    [INFO FLW-0940] routed: worst setup slack -25.6 ps (10 endpoints), worst hold slack 1.3 ps (0 endpoints), 1 slew and 0 capacitance violations
+    [INFO FLW-0940] after 16 Vt swaps: worst setup slack 2.3 ps (0 endpoints), worst hold slack 1.3 ps (0 endpoints), 1 slew and 0 capacitance violations
+
+Setup at SS came out 18 ps worse than at global route (run3: 3.5 ps better), and the 40% margin left one slew
+violation against run3's 220. The Vt swaps met setup without a new wire. The slew repair then inserted 9
+buffers in 5 nets and hold repair to its 3 ps margin 3 buffers, so 12 cells had to be routed. The first
+detailed routing of the ECO (19 nets) stopped 13 minutes into its first pass::
+
+    [ERROR DRT-1231] Pin u_seq/u_pivot/positive_mask\[0\]$_DFF_P_/SI does not have access point
+
+The register was not changed or moved by the ECO. ec137a1 routes the signal nets of cells within 0.5 um and
+a row of a new cell again as well (61 cells, 144 nets in all), and on DRT-1231 removes the wires of the
+failing pin's net and routes once more. In the rerun the same pin stopped the first routing at the same
+point; the second routing passed it.
+
+Where the run stood at the stop
+===============================
+
+The ECO's second routing ended its first pass with 1,523 violations, most of them left by the stopped first
+routing, and was in its second pass when the session's runs were stopped. The ECO has not written a routed
+database, so the final stage and sign-off did not run in run4, and the run gives no sign-off figure. The
+figures above are the flow's own. Next, ``make signoff NUM_CORES=12 SIGNOFF_ARGS=--record`` in the same
+checkout reruns the ECO from the kept routed database.
+
+Not checked in this run: the clock-pin slew and port skew after routing (the two items run3 failed in
+``clocks``), the IR drop at the bump landings of ``signoff/power_sources.toml``, and the rtl check, which
+this netlist would still fail, since it predates the synthesis change of 0a5e22e.
+
+run5: the synthesis that keeps register names, to the tree
+==========================================================
+
+Beside run4, a checkout with 0a5e22e's synthesis, floorplan, placement and tree inputs (the same files; its
+commit was rebased before landing) ran ``make place NUM_CORES=3`` and ``make cts NUM_CORES=3`` from an empty
+build folder, to see what the canonicalize hook does to the layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run3 and run4
+     - run5
+   * - placed cells
+     - 79,259
+     - 79,963
+   * - setup at SS, placed
+     - -6.8 ps (TNS -0.095 ns)
+     - -4.8 ps (TNS -0.015 ns)
+   * - cell area, placed
+     - 11,705.9 um2
+     - 11,668.6 um2
+   * - clock gates changed, leaf delay buffers
+     - 36, 55
+     - 44, 3
+   * - ``clk`` latency at SS, min to max (``4_clock.txt``)
+     - 183 to 474 ps
+     - 168 to 519 ps
+   * - hold buffers after the tree
+     - 565
+     - 5,707 (+3.3% area)
+   * - setup after the tree
+     - +0.002 ps
+     - +0.007 ps
+
+Placement is slightly better, but the tree is not: ``clk``'s spread grew by 61 ps and hold repair needed ten
+times the buffers, with ``u_antenna/out_data[186]`` last. The cause has not been looked at yet; it must be
+found before run5 is routed.
