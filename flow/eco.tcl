@@ -197,8 +197,9 @@ foreach inst $locked {
 check_placement -verbose
 
 # ROUTE THE CHANGED NETS AGAIN
-# The signal nets of cells beside a new or resized cell are routed again too: in run4 the router stopped with
-# DRT-1231 (no access point) on the scan input of an untouched register next to a new buffer.
+# The signal nets of cells within 0.5 um and a row of a new or resized cell are routed again too, against
+# DRT-1231 (a pin without access point) on untouched cells. In run4 the pin that stopped the router lay
+# outside that window and the retry below got past it, so the window is a precaution, not a proven cure.
 set nets {}
 proc mud_add_nets {inst nets_name kinds} {
   upvar $nets_name nets
