@@ -4,7 +4,7 @@
 # coarsely: it drives an ICGx1 gate's subtree slowly and may put its own delay buffers ahead of the gate. Where a
 # gate's port registers arrive late on average, the gate is first sized up, then takes its clock from the net
 # ahead of each buffer that feeds it, one buffer at a time, while that brings its registers nearer the mean.
-# Single port registers still late on free branches move one buffer up their branch. Leaves whose port
+# Leaves with late port registers on free branches are fed from one buffer higher up. Leaves whose port
 # registers arrive early get delay buffers ahead of their sinks, and early port registers on a branch move down
 # it. Sourced after the tree is built and before timing repair, with the clocks propagated.
 
@@ -118,6 +118,22 @@ proc mud_gates::worst {offsets} {
   return $worst
 }
 
+# The offset in ps from the clock's mean, at any corner, of the pin that lies furthest from it.
+proc mud_gates::pin_extreme {clock pins means} {
+  sta::worst_slack_cmd max
+  set extreme 0.0
+  foreach pin $pins {
+    set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    dict for {corner time} [dict get $arrival $clock] {
+      set value [expr {($time - [dict get $means $corner]) * 1e12}]
+      if {abs($value) > abs($extreme)} {
+        set extreme $value
+      }
+    }
+  }
+  return $extreme
+}
+
 # The mean place of a net's sinks, in um.
 proc mud_gates::sink_center {net} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -228,39 +244,78 @@ proc mud_gates::balance {} {
     utl::info FLW 930 [format "gate %s (%s, %d port registers): %.1f -> %.1f ps from the mean%s" $gate_name $clock \
       [llength $pins] $before $current [expr {[llength $steps] ? ": [join $steps {, }]" : ", unchanged"}]]
   }
-  # Single late port registers on free branches take their clock from the net ahead of their leaf buffer, one
-  # buffer delay earlier.
+  # Leaves with late port registers on free branches take their clock from one buffer higher up: the leaf's
+  # buffer is fed from the net ahead of the buffer that feeds it, one buffer delay earlier, and kept there if that
+  # brings the leaf's port registers nearer the mean. Moving the late registers themselves to the net ahead of
+  # their leaf buffer, as this did before, hung 35 registers on one branch net in run5 and slowed its edge to
+  # 219 ps at FF, which made a register file's clock buffer on that net the latest sink of the clock.
   variable late_register_ps
   estimate_parasitics -placement
   dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
     set mean_slow [dict get $means $clock slow]
+    set leaf_ports {}
+    set late_leaves {}
     dict for {pin corners} $pins {
-      set late [expr {([dict get $corners slow] - $mean_slow) * 1e12}]
       set name [get_full_name [$pin instance]]
-      if {$late <= $late_register_ps || ![dict exists $ports $name]} {
+      if {![dict exists $ports $name]} {
         continue
       }
       set inst [sta::sta_to_db_inst [$pin instance]]
       if {[gate_of $inst] ne ""} {
-        # Behind a gate, the net ahead of the leaf is the root of the gate's small subtree, which these
-        # registers' load slows for the rest of it; the gate was balanced above.
+        # Behind a gate, the nets ahead of the leaf belong to the gate's small subtree; the gate was balanced above.
         continue
       }
-      set iterm [$inst findITerm CLK]
-      set leaf [$iterm getNet]
+      set leaf_name [[[$inst findITerm CLK] getNet] getName]
+      dict lappend leaf_ports $leaf_name $pin
+      if {([dict get $corners slow] - $mean_slow) * 1e12 > $late_register_ps} {
+        dict set late_leaves $leaf_name 1
+      }
+    }
+    foreach leaf_name [dict keys $late_leaves] {
+      set leaf [$block findNet $leaf_name]
+      set leaf_pins [dict get $leaf_ports $leaf_name]
       set buffer [driver $leaf]
-      if {$buffer ne "" && ![regexp {^BUF} [[$buffer getMaster] getName]]} {
-        set buffer ""
+      set feed_buffer ""
+      if {$buffer ne "" && [regexp {^BUF} [[$buffer getMaster] getName]] && [input_net $buffer] ne "NULL"} {
+        set feed_buffer [driver [input_net $buffer]]
       }
-      if {$buffer eq "" || [input_net $buffer] eq "NULL"} {
-        utl::warn FLW 929 [format "port register %s: %.1f ps late, and no leaf buffer to take its clock from" $name $late]
+      if {$feed_buffer eq "" || ![regexp {^BUF} [[$feed_buffer getMaster] getName]]
+          || [input_net $feed_buffer] eq "NULL"} {
+        utl::warn FLW 929 [format "leaf %s: %d port registers, some over %.0f ps late, and no buffer above its own to take its clock from" \
+          $leaf_name [llength $leaf_pins] $late_register_ps]
         continue
       }
-      $iterm disconnect
-      $iterm connect [input_net $buffer]
+      set before [pin_extreme $clock $leaf_pins [dict get $means $clock]]
+      set old_net [input_net $buffer]
+      # A macro's own clock buffer beside this leaf's buffer (flow/cts_repair.tcl) moves up with it.
+      set inputs [list [$buffer findITerm A]]
+      foreach term [$old_net getITerms] {
+        set sink [$term getInst]
+        if {[$term isInputSignal] && [string match clkbuf_macro_* [$sink getName]]
+            && [$sink getLocation] eq [$buffer getLocation]} {
+          lappend inputs $term
+        }
+      }
+      foreach input $inputs {
+        $input disconnect
+        $input connect [input_net $feed_buffer]
+      }
+      estimate_parasitics -placement
+      set after [pin_extreme $clock $leaf_pins [dict get $means $clock]]
+      if {abs($after) >= abs($before)} {
+        foreach input $inputs {
+          $input disconnect
+          $input connect $old_net
+        }
+        estimate_parasitics -placement
+        utl::info FLW 934 [format "leaf %s: %d port registers, at worst %.1f ps from the mean; %.1f ps ahead of %s, so left" \
+          $leaf_name [llength $leaf_pins] $before $after [$feed_buffer getName]]
+        continue
+      }
       incr changed
-      utl::info FLW 934 [format "port register %s: %.1f ps late, from %s to %s, ahead of %s" $name $late \
-        [$leaf getName] [[input_net $buffer] getName] [$buffer getName]]
+      utl::info FLW 934 [format "leaf %s: %d port registers, at worst %.1f -> %.1f ps from the mean, its buffer %s%s now fed ahead of %s" \
+        $leaf_name [llength $leaf_pins] $before $after [$buffer getName] \
+        [expr {[llength $inputs] > 1 ? " and [expr {[llength $inputs] - 1}] macro clock buffer(s)" : ""}] [$feed_buffer getName]]
     }
   }
 
