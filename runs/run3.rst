@@ -37,8 +37,10 @@ The two antenna-bus gates' registers are early on average by less than the thres
 spreads them from -66 to +22 ps (an analysis of cts3's tree after the same changes), so single leaves of it
 stand beyond 50 ps before the mean. That run's commit does not treat early leaves; the next commit does (see
 below). 13 root buffers on ``axil_clk`` brought its mean to 5.3 ps after ``clk``'s. Repair on the built tree
-took setup from -98.6 ps over 788 endpoints to +0.002 ps, and hold from 3,981 endpoints to +10.0 ps with 601
-buffers (5,274 for full-2's RVT tree). 85,612 instances.
+took setup from -98.6 ps over 788 endpoints to +0.002 ps, and hold from 3,981 endpoints to +10.0 ps with 6,472
+buffers, counted as ``hold*`` instances in ``4_1_cts.odb``. (The repair's log line ``RSZ-0032`` reads 601, and
+this record first gave that figure; the 5,274 of full-2's RVT tree was read from the same line.) 85,612
+instances.
 
 Global route (47 minutes)
 =========================

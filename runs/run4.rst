@@ -32,7 +32,9 @@ Clock trees (34 minutes)
 leaves; it moved the two antenna-bus branch registers that failed port skew in run3 down their branch
 (``u_antenna/out_data[54]`` to -24.6 ps of the mean, ``u_antenna/first_data[54]`` to -20.4 ps). 13 root
 buffers on ``axil_clk`` brought the clocks' mean arrivals within 4.7 ps. Repair took setup from -98.6 ps over
-739 endpoints to +0.002 ps, and hold from 3,995 endpoints to +10.0 ps with 565 buffers.
+739 endpoints to +0.002 ps, and hold from 3,995 endpoints to +10.0 ps. The repair's own line reads ``Inserted 565 hold buffers``, but
+``4_1_cts.odb`` holds 6,372 instances named ``hold*`` against 2 in ``3_place.odb``: the tree stage added
+6,370 (+2.7% area). The earlier records took the 565 from the log line.
 
 Global route (52 minutes)
 =========================
@@ -131,13 +133,36 @@ build folder, to see what the canonicalize hook does to the layout.
    * - ``clk`` latency at SS, min to max (``4_clock.txt``)
      - 183 to 474 ps
      - 168 to 519 ps
-   * - hold buffers after the tree
-     - 565
-     - 5,707 (+3.3% area)
+   * - hold buffers after the tree (``hold*`` instances added by the stage; the log line ``RSZ-0032`` in brackets)
+     - 6,370, +2.7% area (565)
+     - 7,942, +3.3% area (5,707)
    * - setup after the tree
      - +0.002 ps
      - +0.007 ps
 
-Placement is slightly better, but the tree is not: ``clk``'s spread grew by 61 ps and hold repair needed ten
-times the buffers, with ``u_antenna/out_data[186]`` last. The cause has not been looked at yet; it must be
-found before run5 is routed.
+Placement is slightly better, but the tree is not: ``clk``'s spread grew by 61 ps and hold repair added 25%
+more buffers. (This record first said ten times as many: it compared the two runs' ``RSZ-0032`` lines, which
+fall far short of the buffers that the stage adds; counted in the databases, run3 added 6,472 and run4 6,370.)
+
+The latest sink is a register file's clock pin, ``u_ingest/g_bank[0].u_ram/u_macro/clk`` at 519 ps. Its path,
+read in ``4_cts.odb`` at FF with placement parasitics::
+
+     47   61.6   14.8   21.5  234.4 ^ clkbuf_5_10__f_clk_regs/Y (BUFx12_ASAP7_75t_L)
+               219.3   72.7  307.1 ^ clkbuf_macro_0/A (BUFx12_ASAP7_75t_L)
+      1   26.9   26.7   36.7  343.8 ^ clkbuf_macro_0/Y (BUFx12_ASAP7_75t_L)
+
+The branch net ``clknet_5_10__leaf_clk_regs`` drove 47 loads with 61.6 fF, and its far end rose in 219 ps.
+The tree builder gave it a few leaf buffers; ``flow/clock_gates.tcl`` then found 35 port registers of
+``u_ingest`` on leaves 65 to 69 about 43 ps late and moved each to the net ahead of its leaf buffer, which is
+that branch net::
+
+    [INFO FLW-0934] port register u_ingest/stage_data[108]$_DFF_P_: 43.0 ps late, from clknet_leaf_65_clk_regs to clknet_5_10__leaf_clk_regs, ahead of clkbuf_leaf_65_clk_regs
+
+The register file's own clock buffer (``flow/cts_repair.tcl``) hangs on the same net, so at FF the register
+file's clock came 125 ps after that of the registers that feed it (227 ps at ``stage_data[0]``, 352 ps), and its 128 data and 8 address inputs drew hold buffers
+(``u_ingest/stage_data`` to ``wd_in``, -86 ps before repair). In run3 one register was moved so, in run4 none.
+
+Fix (2a87964): a leaf with late port registers is fed from one buffer higher up instead (the leaf's buffer,
+and a macro clock buffer beside it, take their clock from the net ahead of the buffer that feeds them), and the
+change is kept only if the leaf's port registers come nearer the mean. No register moves onto a branch net.
+run5 went on to global route unchanged, for its figures; run6 builds the tree again with the fix.

@@ -115,7 +115,7 @@ the end of the stage named; routed figures are sign-off's. Area is standard-cell
      - 79,963 (placed)
      - -4.8 (placed); +0.007 (tree)
      - -0.015 (placed)
-     - +10.0 (repair margin, 5,707 hold buffers)
+     - +10.0 (repair margin, 7,942 hold buffers)
      - not routed
      - not routed
      - 11,668.6 (placed)

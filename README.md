@@ -24,7 +24,7 @@ picture (`6_final.png`).
 | cells | about 50,000 placed | 80,099 synthesized, 79,259 placed, 89,263 final (fill and taps aside) | run3 at 11d212c |
 | setup at SS, placed | about -50 ps for the trial netlist | -6.8 ps | full-2 at a79f516 |
 | setup at SS, global route | 0 ps at sign-off | -7.25 ps at one endpoint (TNS -0.021 ns); run3: -11.7 ps | run4 at 4119ab7 |
-| hold at FF, global route | 0 ps at sign-off | +10.0 ps (the repair's margin; 565 buffers after the tree, 663 at global route) | run4 at 4119ab7 |
+| hold at FF, global route | 0 ps at sign-off | +10.0 ps (the repair's margin; 6,370 buffers after the tree, 663 at global route) | run4 at 4119ab7 |
 | port registers against the mean clock arrival | within 5% of the period or 30 ps (sign-off `clocks`) | sign-off: 66.9 ps at SS, 2 of 1,721 port registers over 50 ps (the antenna bus's branch registers); clock-pin slew 90.8 ps at TT on 10 pins (at most 60), on a leaf that also carried a register file's clock pins. run4's tree moved the two registers to -24.6 and -20.4 ps of the mean on placement wires and gave each macro its own clock buffer; not yet through sign-off | run3 at 11d212c; run4 at 4119ab7 |
 | power, workload | reported | 87.2 mW (leakage 1.1 mW, clock 7.0 mW, macros 52.4 mW) over 35.1 us of the workload | run3 at 11d212c |
 | routing | no overflow, no violation | global route without overflow (M2 60.0%, M5 11.5% of resources); detailed routing clean after 5 passes (20,409, 2,213, 1,209, 17, 0 violations); sign-off `routing`, `drc` and `lvs` pass | run3 at 11d212c |
@@ -41,8 +41,9 @@ picture (`6_final.png`).
 Open items stand in signoff/pending. The rtl check's register mismatch comes from synthesis, which joined the
 words of unpacked arrays into wide registers and recoded two state machines; from 0a5e22e synthesis maps them
 first (`flow/synth_canonicalize.tcl`), and the check passed on that synthesized netlist alone. No layout of
-that synthesis has been routed yet: its tree (run5) needed ten times run4's hold buffers, for a reason not
-found yet.
+that synthesis has been routed yet. Its tree (run5) put a register file's clock 125 ps (at FF) after the registers
+feeding it, since a step of `flow/clock_gates.tcl` had moved 35 late port registers onto one branch net;
+2a87964 feeds such a leaf from one buffer higher up instead (runs/run4.rst, run5).
 
 The RTL is frozen at commit ecd6a9d. From here an RTL change needs a reason from a report, a review finding or
 a failing test, stated in its commit.
