@@ -32,9 +32,9 @@ Clock trees (34 minutes)
 leaves; it moved the two antenna-bus branch registers that failed port skew in run3 down their branch
 (``u_antenna/out_data[54]`` to -24.6 ps of the mean, ``u_antenna/first_data[54]`` to -20.4 ps). 13 root
 buffers on ``axil_clk`` brought the clocks' mean arrivals within 4.7 ps. Repair took setup from -98.6 ps over
-739 endpoints to +0.002 ps, and hold from 3,995 endpoints to +10.0 ps. The repair's own line reads ``Inserted 565 hold buffers``, but
-``4_1_cts.odb`` holds 6,372 instances named ``hold*`` against 2 in ``3_place.odb``: the tree stage added
-6,370 (+2.7% area). The earlier records took the 565 from the log line.
+739 endpoints to +0.002 ps, and hold from 3,995 endpoints to +10.0 ps. The repair's own line reads
+``Inserted 565 hold buffers``, but ``4_1_cts.odb`` holds 6,372 instances named ``hold*`` against 2 in
+``3_place.odb``: the tree stage added 6,370 (+2.7% area). The earlier records took the 565 from the log line.
 
 Global route (52 minutes)
 =========================
@@ -159,8 +159,9 @@ that branch net::
     [INFO FLW-0934] port register u_ingest/stage_data[108]$_DFF_P_: 43.0 ps late, from clknet_leaf_65_clk_regs to clknet_5_10__leaf_clk_regs, ahead of clkbuf_leaf_65_clk_regs
 
 The register file's own clock buffer (``flow/cts_repair.tcl``) hangs on the same net, so at FF the register
-file's clock came 125 ps after that of the registers that feed it (227 ps at ``stage_data[0]``, 352 ps), and its 128 data and 8 address inputs drew hold buffers
-(``u_ingest/stage_data`` to ``wd_in``, -86 ps before repair). In run3 one register was moved so, in run4 none.
+file's clock came 125 ps after that of the registers that feed it (352 ps against 227 ps at
+``stage_data[0]``), and its 128 data and 8 address inputs drew hold buffers (``u_ingest/stage_data`` to
+``wd_in``, -86 ps before repair). In run3 one register was moved so, in run4 none.
 
 Fix (2a87964): a leaf with late port registers is fed from one buffer higher up instead (the leaf's buffer,
 and a macro clock buffer beside it, take their clock from the net ahead of the buffer that feeds them), and the
