@@ -144,7 +144,7 @@ Placement is slightly better, but the tree is not: ``clk``'s spread grew by 61 p
 more buffers. (This record first said ten times as many: it compared the two runs' ``RSZ-0032`` lines, which
 fall far short of the buffers that the stage adds; counted in the databases, run3 added 6,472 and run4 6,370.)
 
-The latest sink is a register file's clock pin, ``u_ingest/g_bank[0].u_ram/u_macro/clk`` at 519 ps. Its path,
+The latest sink is an SRAM's clock pin, ``u_ingest/g_bank[0].u_ram/u_macro/clk`` at 519 ps. Its path,
 read in ``4_cts.odb`` at FF with placement parasitics::
 
      47   61.6   14.8   21.5  234.4 ^ clkbuf_5_10__f_clk_regs/Y (BUFx12_ASAP7_75t_L)
@@ -158,8 +158,8 @@ that branch net::
 
     [INFO FLW-0934] port register u_ingest/stage_data[108]$_DFF_P_: 43.0 ps late, from clknet_leaf_65_clk_regs to clknet_5_10__leaf_clk_regs, ahead of clkbuf_leaf_65_clk_regs
 
-The register file's own clock buffer (``flow/cts_repair.tcl``) hangs on the same net, so at FF the register
-file's clock came 125 ps after that of the registers that feed it (352 ps against 227 ps at
+The SRAM's own clock buffer (``flow/cts_repair.tcl``) hangs on the same net, so at FF the SRAM's
+clock came 125 ps after that of the registers that feed it (352 ps against 227 ps at
 ``stage_data[0]``), and its 128 data and 8 address inputs drew hold buffers (``u_ingest/stage_data`` to
 ``wd_in``, -86 ps before repair). In run3 one register was moved so, in run4 none.
 

@@ -41,7 +41,7 @@ picture (`6_final.png`).
 Open items stand in signoff/pending. The rtl check's register mismatch comes from synthesis, which joined the
 words of unpacked arrays into wide registers and recoded two state machines; from 0a5e22e synthesis maps them
 first (`flow/synth_canonicalize.tcl`), and the check passed on that synthesized netlist alone. No layout of
-that synthesis has been routed yet. Its tree (run5) put a register file's clock 125 ps (at FF) after the registers
+that synthesis has been routed yet. Its tree (run5) put an SRAM's clock 125 ps (at FF) after the registers
 feeding it, since a step of `flow/clock_gates.tcl` had moved 35 late port registers onto one branch net;
 2a87964 feeds such a leaf from one buffer higher up instead (runs/run4.rst, run5).
 
