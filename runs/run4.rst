@@ -167,3 +167,8 @@ Fix (2a87964): a leaf with late port registers is fed from one buffer higher up 
 and a macro clock buffer beside it, take their clock from the net ahead of the buffer that feeds them), and the
 change is kept only if the leaf's port registers come nearer the mean. No register moves onto a branch net.
 run5 went on to global route unchanged, for its figures; run6 builds the tree again with the fix.
+
+run5's global route (52 minutes, 7 threads, at d6e6ef1, whose routing inputs are those of b32af69) ended
+without overflow, with the same layer use as run4 (M2 61.5%, M4 50.3%, M6 35.5%). The slew repair at the 40%
+margin found 986 pins, resized 666 cells and added 724 buffers; timing repair then left setup at -3.63 ps
+(TNS -0.006 ns, against run4's -7.25 ps) and added 118 hold buffers. run5 was not routed further.
