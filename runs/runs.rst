@@ -110,13 +110,24 @@ the end of the stage named; routed figures are sign-off's. Area is standard-cell
      - 18,074 with macros (global route)
      - run4.rst
    * - run5
-     - inputs of 0a5e22e up to the tree, empty build folder
-     - clock tree
-     - 79,963 (placed)
-     - -4.8 (placed); +0.007 (tree)
-     - -0.015 (placed)
-     - +10.0 (repair margin, 7,942 hold buffers)
+     - inputs of 0a5e22e up to the tree, empty build folder; global route at d6e6ef1
+     - global route
+     - 95,795 (global route)
+     - -3.63 (global route)
+     - -0.006 (global route)
+     - +10.0 (repair margin; 7,942 hold buffers in the tree)
+     - 0
      - not routed
-     - not routed
-     - 11,668.6 (placed)
+     - 12,986.7 (global route)
      - run4.rst (last section)
+   * - run6
+     - run5's placement (inputs of 0a5e22e), 2a87964 from the tree on
+     - global route (detailed routing running)
+     - 95,154 (global route)
+     - -2.55 (global route)
+     - -0.009 (global route)
+     - +10.0 (repair margin)
+     - 0
+     - not routed
+     - 12,942.0 (global route)
+     - run6.rst

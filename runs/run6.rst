@@ -1,0 +1,77 @@
+===================================================
+run6: the name-keeping synthesis with a mended tree
+===================================================
+
+run6 is run5's synthesis, floorplan and placement (0a5e22e's inputs) with the tree built again at 2a87964,
+which feeds a leaf with late port registers from one buffer higher up instead of moving the registers onto
+the branch net (runs/run4.rst, run5). The build folder was a copy of run5's up to placement; a clone of
+2a87964 ran ``make cts`` (6 threads), kept synthesis, floorplan and placement by their keys, and went on to
+global routing. Detailed routing, the ECO, the final stage and sign-off follow from ``make signoff
+NUM_CORES=11 SIGNOFF_ARGS=--record`` in the same checkout.
+
+Clock trees (40 minutes)
+========================
+
+The new step moved five leaves, each kept because its port registers came nearer the mean::
+
+    [INFO FLW-0934] leaf clknet_leaf_67_clk_regs: 12 port registers, at worst 55.8 -> 8.5 ps from the mean, its buffer clkbuf_leaf_67_clk_regs and 1 macro clock buffer(s) now fed ahead of clkbuf_5_10__f_clk_regs
+    [INFO FLW-0934] leaf clknet_leaf_69_clk_regs: 2 port registers, at worst 57.8 -> 19.1 ps from the mean, its buffer clkbuf_leaf_69_clk_regs and 1 macro clock buffer(s) now fed ahead of clkbuf_5_10__f_clk_regs
+
+The others were leaves 65 (47.0 to 17.9 ps), 68 (42.6 to -5.1 ps) and 91 (52.7 to 9.9 ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run5 (old step)
+     - run6
+   * - port registers moved onto a branch net
+     - 35
+     - 0 (five leaves fed one buffer higher)
+   * - clock gates changed, leaf delay buffers
+     - 44, 3
+     - 14, 3
+   * - ``clk`` latency at SS, min to max (``4_clock.txt``)
+     - 168 to 519 ps (an ingest SRAM)
+     - 168 to 484 ps (a register file's ``rclk``)
+   * - hold buffers after the tree (``hold*`` instances)
+     - 7,942, +3.3% area
+     - 7,055, +3.0% area
+   * - setup after the tree
+     - +0.007 ps
+     - +0.007 ps
+
+Global route (54 minutes)
+=========================
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run4 (old synthesis)
+     - run5
+     - run6
+   * - overflow
+     - 0
+     - 0
+     - 0
+   * - M2, M4, M6 use
+     - 60.1%, 48.1%, 35.7%
+     - 61.5%, 50.3%, 35.5%
+     - 61.1%, 49.9%, 35.2%
+   * - slews repaired at the 40% margin (pins, buffers)
+     - 930, 718
+     - 986, 724
+     - 1,009, 736
+   * - setup at SS after repair (TNS)
+     - -7.25 ps (-0.021 ns)
+     - -3.63 ps (-0.006 ns)
+     - -2.55 ps (-0.009 ns)
+   * - hold buffers added
+     - 663
+     - 118
+     - 240
+   * - instances
+     - 93,720
+     - 95,795
+     - 95,154
