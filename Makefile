@@ -37,7 +37,8 @@ FINAL_IN       = "flow/config.mk@FINAL REPORT" flow/final_report.tcl flow/report
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk WORK_HOME=$(WORK) \
        NUM_CORES=$(NUM_CORES) MUD_RTL="$(MUD_RTL)" FLOW_VARIANT=$(VARIANT)
 
-.PHONY: ci synth floorplan place ir-floorplan power-sources check-floorplan check-floorplan-bad ci-place ci-stages cts route eco final signoff clean
+.PHONY: ci synth floorplan place ir-floorplan power-sources check-floorplan check-floorplan-bad ci-place ci-stages cts route eco final signoff \
+        views clean
 
 # CONTINUOUS INTEGRATION
 ci:
@@ -126,6 +127,20 @@ signoff: final
 	signoff run signoff/mud.toml $(SIGNOFF_ARGS) || status=1; \
 	bash scripts/own_checks.sh $(RESULTS)/6_final.odb || status=1; \
 	exit $$status
+
+# HAND-OFF VIEWS
+# Each Liberty view is written in a session that loads its corner alone, and each mode's SDC in one with both
+# corners. ASAP7 has one set of extraction rules, so one SPEF serves both corners.
+VIEWS = build/views
+views: final
+	mkdir -p $(VIEWS)
+	$(ORFS) CORNERS=slow MUD_VIEWS=$(VIEWS) run RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=7_views_slow
+	$(ORFS) CORNERS=fast MUD_VIEWS=$(VIEWS) run RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=7_views_fast
+	$(ORFS) MUD_VIEWS=$(VIEWS) MUD_MODE=func run RUN_SCRIPT=flow/views_sdc.tcl RUN_LOG_NAME_STEM=7_views_func
+	$(ORFS) MUD_VIEWS=$(VIEWS) MUD_MODE=shift run RUN_SCRIPT=flow/views_sdc.tcl RUN_LOG_NAME_STEM=7_views_shift
+	cp $(RESULTS)/6_final.gds $(VIEWS)/mud.gds
+	cp $(RESULTS)/6_final.v $(VIEWS)/mud.v
+	cp $(RESULTS)/6_final.spef $(VIEWS)/mud.spef
 
 clean:
 	rm -rf $(WORK)
