@@ -38,7 +38,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/
        NUM_CORES=$(NUM_CORES) MUD_RTL="$(MUD_RTL)" FLOW_VARIANT=$(VARIANT)
 
 .PHONY: ci synth floorplan place ir-floorplan power-sources check-floorplan check-floorplan-bad ci-place ci-stages cts route eco final signoff \
-        views clean
+        views check-views check-views-bad clean
 
 # CONTINUOUS INTEGRATION
 ci:
@@ -141,6 +141,21 @@ views: final
 	cp $(RESULTS)/6_final.gds $(VIEWS)/mud.gds
 	cp $(RESULTS)/6_final.v $(VIEWS)/mud.v
 	cp $(RESULTS)/6_final.spef $(VIEWS)/mud.spef
+	bash scripts/check_views.sh $(VIEWS)
+
+check-views:
+	bash scripts/check_views.sh $(VIEWS)
+
+# The fault case must fail on a missing port, a missing arc and fast figures that are not below the slow ones.
+check-views-bad:
+	mkdir -p build/checks
+	bash scripts/check_views.sh --case tests/cases/bad_views.tcl $(VIEWS) > build/checks/views_bad.log 2>&1; \
+	  status=$$?; \
+	  grep -E "^FAIL" build/checks/views_bad.log; \
+	  [ $$status -ne 0 ] && grep -q "^FAIL ff view misses ports of the netlist (1): flt_tuser$$" build/checks/views_bad.log && \
+	  grep -q "^FAIL ff view lacks arcs (1): irq (Reg Clk to Q)$$" build/checks/views_bad.log && \
+	  grep -q "^FAIL ff clock-to-output is not below 0.8 of ss" build/checks/views_bad.log && \
+	  echo "bad case rejected as expected"
 
 clean:
 	rm -rf $(WORK)
