@@ -130,7 +130,8 @@ signoff: final
 
 # HAND-OFF VIEWS
 # Each Liberty view is written in a session that loads its corner alone, and each mode's SDC in one with both
-# corners. ASAP7 has one set of extraction rules, so one SPEF serves both corners.
+# corners. ASAP7 has one set of extraction rules, so one SPEF serves both corners. The netlist is the final
+# stage's, which leaves out fill, decap and tap cells because they carry no logic and the kit has no Liberty for them.
 VIEWS = build/views
 views: final
 	mkdir -p $(VIEWS)

@@ -65,5 +65,116 @@ Test
 Views
 =====
 
-The hand-off holds the GDS, LEF, Liberty at SS and FF, the netlist, SPEF and the SDC by mode. The SRAM and
-register-file views of the kit are typical only, so every figure that rests on them is an estimate.
+``make views`` writes the hand-off to ``build/views/`` from the final database, after ``make final``, and ends
+with the view check below. The SRAM and register-file views of the kit are typical only, so every figure that
+rests on them is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``mud.gds``
+     - the final GDS. The cells of the eight SRAM and register-file macros are empty, because the kit gives
+       these macros as abstracts and timing models only.
+   * - ``mud.lef``
+     - the abstract (``write_abstract_lef -bloat_occupied_layers``). It has the signal pins on the west, east
+       and north edges, VDD and VSS as the M9 straps, and blockages over the whole block on M1 to M9.
+   * - ``mud_ss.lib``, ``mud_ff.lib``
+     - timing models at SS (0.63 V, 100 C) and FF
+   * - ``mud.v``
+     - the final netlist for timing and simulation, without fill, decap and tap cells and without supply ports
+   * - ``mud.spef``
+     - the parasitics of the final database, for both corners
+   * - ``mud_func.sdc``, ``mud_shift.sdc``
+     - the constraints of each mode as sign-off reads them, written out on the final database
+
+Timing models
+-------------
+
+Each Liberty view is written by ``write_timing_model`` in an OpenROAD session that loads its own corner alone
+(``flow/views.tcl``), with the extracted parasitics of the final database. With both corners in one session the
+fast view takes the slow corner's delays. On an earlier routed database such a view had clock-to-output delays
+of 0.97 to 1.00 times the SS view's, against 0.52 to 0.65 from a session with the fast corner alone.
+
+- The constraints are the functional ones, read through ``constraints/mud_views.sdc`` without
+  ``set_driving_cell``. ``write_timing_model`` adds an input's driving cell to every arc from that input, the
+  clock ports' included, while the SoC times its own drivers into the block.
+- ``scan_en`` and ``test_mode`` are left free, as in the implementation flow, so that they keep their setup and
+  hold arcs and one view serves both modes. ``test_mode`` also reaches ``irq``, ``ch_tready``, ``flt_tvalid``
+  and five AXI4-Lite handshake outputs as combinational arcs, through the reset gating of
+  ``mud_reset_sync``.
+- The views hold no OCV derate and no clock uncertainty. We wrote the SS view again with the derates at 1.0
+  and with the uncertainty at 0, and it came out the same. The SoC applies its own to the block's arcs.
+- ``rst_n`` and ``axil_rst_n`` have a setup arc alone, because the block's SDC sets no hold check on them.
+  The 35 inputs that no logic reads (address bits 1:0, write data above bit 3, strobes of lanes 1 to 3) and
+  the four tied response outputs have pins without arcs.
+- ``write_timing_model`` writes VDD and VSS as plain input pins. ``flow/views.tcl`` turns them into supply
+  pins at the corner's nominal voltage (0.63 V at SS, 0.77 V at FF).
+- Each output pin's capacitance is the wire of its net inside the block, and the delay tables are indexed by
+  that wire and the SoC's load together.
+
+The clock pins carry the insertion delay from the port to the registers and macros as clock tree path arcs.
+On the earlier routed database (rising edge):
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - SS, min to max
+     - FF, min to max
+   * - ``clk``
+     - 266.1 to 410.7 ps
+     - 163.1 to 246.2 ps
+   * - ``axil_clk``
+     - 370.7 to 383.5 ps
+     - 224.9 to 232.9 ps
+
+The SoC's clock tree must allow for these latencies, and for the ±20 ps between the two clock ports of
+*Clocks* above.
+
+Parasitics
+----------
+
+The kit has one set of extraction rules (``rcx_patterns.rules`` holds a single model), so SS and FF have the
+same parasitics, and the hand-off carries one SPEF rather than two identical files. It is the final stage's
+extraction (``6_final.spef``), which the Liberty views are made from too. The SoC reads it at each corner.
+
+Constraints
+-----------
+
+``mud_func.sdc`` and ``mud_shift.sdc`` are ``constraints/mud_func.sdc`` and ``constraints/mud_shift.sdc`` as
+sign-off reads them, with ``scan_en`` and ``test_mode`` held by case analysis in ``func``. ``flow/views_sdc.tcl``
+reads each on the final database with its parasitics and writes it out with ``write_sdc``, so that every port
+budget names its reference register and the files no longer need the sign-off helper. That session loads both
+corners, so the reference register is the one nearest the mean clock arrival at both. Sign-off picks one for
+each corner. The files are in ps and fF, like the kit's Liberty, and have no comments. The reasons for every
+exception stand in ``constraints/``.
+
+View check
+----------
+
+``scripts/check_views.sh`` reads both Liberty views and the netlist in OpenSTA. It fails when
+
+- a view misses a port of the netlist, has a pin that the netlist lacks, or does not mark ``clk`` and
+  ``axil_clk`` as clocks,
+- an input that the netlist reads has no setup or no hold arc to a clock, or an output that is not tied has
+  no clock-to-output arc,
+- an FF clock-to-output delay, with 10 fF on the output, is above 0.8 times its SS figure.
+
+``make check-views-bad`` runs it on copies that ``tests/cases/bad_views.tcl`` writes, with the pin
+``flt_tuser`` removed, ``irq`` without its clock-to-output arc and the SS figures in the FF view. It passes
+only when all three faults are reported. On the earlier routed database the check passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - SS
+     - FF
+   * - clock-to-output at 10 fF, 651 outputs
+     - 471.2 to 925.9 ps
+     - 269.4 to 556.2 ps
+   * - FF against SS
+     -
+     - 0.52 to 0.65

@@ -79,6 +79,7 @@ verdict SIGNOFF PASS signs the block off.
 | `make cts`, `make route` | clock trees; global and detailed routing |
 | `make eco` | ECO on the routed database: extracted timing at both corners, repair, and routing of the changed nets |
 | `make final` | fill, final report and GDS |
+| `make views` | the hand-off views in `build/views/` (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC by mode) and their check (doc/integration.rst, Views) |
 | `make signoff` | everything above, then the whole `signoff run signoff/mud.toml`, then the own checks on the final database (`SIGNOFF_ARGS=--record` renews runs/signoff.csv) |
 
 Each stage is kept while the content of its inputs is unchanged (`scripts/stage.py`): a build folder kept
