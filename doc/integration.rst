@@ -65,8 +65,8 @@ Test
 Views
 =====
 
-``make views`` writes the hand-off to ``build/views/`` from the final database, after ``make final``, and ends
-with the view check below. The SRAM and register-file views of the kit are typical only, so every figure that
+``make views`` builds the final database as ``make final`` does, writes the hand-off to ``build/views/`` and
+ends with the view check below. The SRAM and register-file views of the kit are typical only, so every figure that
 rests on them is an estimate.
 
 .. list-table::
@@ -79,9 +79,10 @@ rests on them is an estimate.
        these macros as abstracts and timing models only.
    * - ``mud.lef``
      - the abstract (``write_abstract_lef -bloat_occupied_layers``). It has the signal pins on the west, east
-       and north edges, VDD and VSS as the M9 straps, and blockages over the whole block on M1 to M9.
+       and north edges, VDD and VSS as the M9 straps, and blockages on M1 to M9 that cover the block from its
+       lowest shape, 0.181 um above the south edge, to the north edge.
    * - ``mud_ss.lib``, ``mud_ff.lib``
-     - timing models at SS (0.63 V, 100 C) and FF
+     - timing models at SS (0.63 V, 100 C) and FF (0.77 V, 0 C)
    * - ``mud.v``
      - the final netlist for timing and simulation, without fill, decap and tap cells and without supply ports
    * - ``mud.spef``
@@ -154,7 +155,7 @@ exception stand in ``constraints/``.
 View check
 ----------
 
-``scripts/check_views.sh`` reads both Liberty views and the netlist in OpenSTA. It fails when
+``scripts/check_views.sh`` reads both Liberty views and the netlist in OpenSTA. It fails when:
 
 - a view misses a port of the netlist, has a pin that the netlist lacks, or does not mark ``clk`` and
   ``axil_clk`` as clocks,
