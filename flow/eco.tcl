@@ -127,12 +127,112 @@ if {$setup < 0} {
   set vt_swaps [mud_vt_swap $setup_target_ps]
   lassign [mud_eco_report "after [llength $vt_swaps] Vt swaps"] setup hold electrical
 }
+
+# VT SWAPS ON SLEW AND HOLD
+# Routing an ECO's new cells on this block took hours: in run4 the router stopped with DRT-1231 on untouched
+# pins twice, each time after a full pass over the die. Slew and hold are mended first without a new wire where
+# a flavour serves. A pin over its slew limit gets its driver's faster flavour, and a hold path a slower flavour
+# on one of its cells while setup keeps the target; a swap that helps nothing is taken back.
+proc mud_slower_master {master_name} {
+  if {[regexp {^(.*_ASAP7_75t_)(SL|L)$} $master_name -> base flavour]} {
+    set slower [[ord::get_db] findMaster ${base}[expr {$flavour eq "SL" ? "L" : "R"}]]
+    if {$slower ne "NULL"} {
+      return $slower
+    }
+  }
+  return ""
+}
+proc mud_slew_pins {} {
+  utl::teeStringBegin
+  report_check_types -max_slew -violators
+  set text [utl::teeStringEnd]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return [lsort -unique $pins]
+}
+proc mud_slew_swap {setup_target_ps} {
+  set swaps {}
+  foreach pin_name [mud_slew_pins] {
+    utl::info FLW 947 "slew over its limit at $pin_name"
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+      set cell [get_cells -of_objects $driver]
+      set master [get_property $cell ref_name]
+      if {[mud_faster_master $master] eq ""} {
+        continue
+      }
+      set slews [sta::max_slew_violation_count]
+      set hold [worst_slack -min]
+      replace_cell $cell [lindex [get_lib_cells */[[mud_faster_master $master] getName]] 0]
+      if {[sta::max_slew_violation_count] >= $slews || [worst_slack -min] < min($hold, 0.0)} {
+        replace_cell $cell [lindex [get_lib_cells */$master] 0]
+        continue
+      }
+      lappend swaps [get_full_name $cell]
+    }
+  }
+  return $swaps
+}
+proc mud_hold_swap {setup_target_ps} {
+  set swaps {}
+  set tried [dict create]
+  for {set round 0} {$round < 50 && [worst_slack -min] < 0} {incr round} {
+    set changed 0
+    foreach path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100 -endpoint_path_count 1] {
+      foreach point [get_property $path_end points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "output"} {
+          continue
+        }
+        set cell [get_cells -of_objects $pin]
+        set name [get_full_name $cell]
+        set master [get_property $cell ref_name]
+        if {[dict exists $tried $name] || [mud_slower_master $master] eq ""} {
+          continue
+        }
+        dict set tried $name 1
+        set hold [worst_slack -min]
+        set slews [sta::max_slew_violation_count]
+        replace_cell $cell [lindex [get_lib_cells */[[mud_slower_master $master] getName]] 0]
+        if {[worst_slack -max] < min($setup_target_ps, 0.0) || [sta::max_slew_violation_count] > $slews
+            || [worst_slack -min] < $hold} {
+          replace_cell $cell [lindex [get_lib_cells */$master] 0]
+          continue
+        }
+        lappend swaps $name
+        set changed 1
+        break
+      }
+    }
+    if {!$changed} {
+      break
+    }
+  }
+  return $swaps
+}
+if {$electrical > 0} {
+  set slew_swaps [mud_slew_swap $setup_target_ps]
+  lappend vt_swaps {*}$slew_swaps
+  lassign [mud_eco_report "after [llength $slew_swaps] faster drivers on slews"] setup hold electrical
+}
+if {$hold < 0} {
+  set hold_swaps [mud_hold_swap $setup_target_ps]
+  lappend vt_swaps {*}$hold_swaps
+  lassign [mud_eco_report "after [llength $hold_swaps] slower cells on hold paths"] setup hold electrical
+}
 if {$setup >= 0 && $hold >= 0 && $electrical == 0} {
   if {[llength $vt_swaps] == 0} {
     utl::info FLW 941 "nothing to repair; the routed database is taken unchanged"
     file copy -force $::env(RESULTS_DIR)/5_3_fillcell.odb $::env(RESULTS_DIR)/5_route.odb
   } else {
-    utl::info FLW 945 "[llength $vt_swaps] cells swapped to a faster flavour; no wire changed"
+    utl::info FLW 945 "[llength $vt_swaps] cells swapped to another flavour; no wire changed"
     orfs_write_db $::env(RESULTS_DIR)/5_route.odb
   }
   file copy -force $::env(RESULTS_DIR)/5_1_grt.sdc $::env(RESULTS_DIR)/5_route.sdc
