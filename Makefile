@@ -105,10 +105,13 @@ route: cts
 	$(STAGE) end route
 
 # ECO ON THE ROUTED DATABASE: extracted timing at both corners, repair, and routing of the changed nets
+# ECO_NEW_CELLS=0 keeps the ECO to Vt swaps, which change no wire; whatever they leave goes to sign-off.
+ECO_NEW_CELLS ?= 1
 eco: route
-	$(STAGE) begin eco "$(DONT_USE_LAYOUT)" $(ECO_IN)
+	$(STAGE) begin eco "$(DONT_USE_LAYOUT) ECO_NEW_CELLS=$(ECO_NEW_CELLS)" $(ECO_IN)
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE_LAYOUT)" run RUN_SCRIPT=flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
-	$(ORFS) DONT_USE_CELLS="$(DONT_USE_LAYOUT)" run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE_LAYOUT)" MUD_ECO_NEW_CELLS=$(ECO_NEW_CELLS) run RUN_SCRIPT=flow/eco.tcl \
+	  RUN_LOG_NAME_STEM=5_4_eco
 	$(STAGE) end eco
 
 # FILL, FINAL REPORT AND GDS

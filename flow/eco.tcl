@@ -227,9 +227,14 @@ if {$hold < 0} {
   lappend vt_swaps {*}$hold_swaps
   lassign [mud_eco_report "after [llength $hold_swaps] slower cells on hold paths"] setup hold electrical
 }
-if {$setup >= 0 && $hold >= 0 && $electrical == 0} {
+set clean [expr {$setup >= 0 && $hold >= 0 && $electrical == 0}]
+if {!$clean && !$::env(MUD_ECO_NEW_CELLS)} {
+  utl::warn FLW 948 [format "ECO_NEW_CELLS=0: setup %.1f ps, hold %.1f ps and %d slew or capacitance violations are left" \
+    $setup $hold $electrical]
+}
+if {$clean || !$::env(MUD_ECO_NEW_CELLS)} {
   if {[llength $vt_swaps] == 0} {
-    utl::info FLW 941 "nothing to repair; the routed database is taken unchanged"
+    utl::info FLW 941 "no cell changed; the routed database is taken unchanged"
     file copy -force $::env(RESULTS_DIR)/5_3_fillcell.odb $::env(RESULTS_DIR)/5_route.odb
   } else {
     utl::info FLW 945 "[llength $vt_swaps] cells swapped to another flavour; no wire changed"
