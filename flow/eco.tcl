@@ -228,11 +228,12 @@ if {$hold < 0} {
   lassign [mud_eco_report "after [llength $hold_swaps] slower cells on hold paths"] setup hold electrical
 }
 set clean [expr {$setup >= 0 && $hold >= 0 && $electrical == 0}]
-if {!$clean && !$::env(MUD_ECO_NEW_CELLS)} {
+set new_cells [expr {![info exists ::env(MUD_ECO_NEW_CELLS)] || $::env(MUD_ECO_NEW_CELLS)}]
+if {!$clean && !$new_cells} {
   utl::warn FLW 948 [format "ECO_NEW_CELLS=0: setup %.1f ps, hold %.1f ps and %d slew or capacitance violations are left" \
     $setup $hold $electrical]
 }
-if {$clean || !$::env(MUD_ECO_NEW_CELLS)} {
+if {$clean || !$new_cells} {
   if {[llength $vt_swaps] == 0} {
     utl::info FLW 941 "no cell changed; the routed database is taken unchanged"
     file copy -force $::env(RESULTS_DIR)/5_3_fillcell.odb $::env(RESULTS_DIR)/5_route.odb
