@@ -92,14 +92,43 @@ a row of a new cell again as well (61 cells, 144 nets in all), and on DRT-1231 r
 failing pin's net and routes once more. In the rerun the same pin stopped the first routing at the same
 point; the second routing passed it.
 
-Where the run stood at the stop
-===============================
+ECO, second and third tries
+===========================
 
-The ECO's second routing ended its first pass with 1,523 violations, most of them left by the stopped first
-routing, and was in its second pass when the session's runs were stopped. The ECO has not written a routed
-database, so the final stage and sign-off did not run in run4, and the run gives no sign-off figure. The
-figures above are the flow's own. Next, ``make signoff NUM_CORES=12 SIGNOFF_ARGS=--record`` in the same
-checkout reruns the ECO from the kept routed database.
+In the next session ``make signoff NUM_CORES=8 SIGNOFF_ARGS=--record`` reran the ECO from the kept routed
+database. The swaps and repairs came out as before (12 cells, 61 beside them, 144 nets). Each routing of the
+ECO walked the whole die, as a full routing does (about 55 minutes a pass on 8 threads):
+
+- First try: DRT-1231 on ``positive_mask[0]/SI`` again, 22 minutes in.
+- Second try, without that net's wires: pass 1 ended with 1,523 violations (the partial first try's included)
+  after 55 minutes, pass 2 with 1,091 after about 43; pass 3 stopped with DRT-1231 on another untouched pin::
+
+    [ERROR DRT-1231] Pin u_seq/g_lane\[1\].u_lane/partial_tag\[6\]$_DFF_P_/SE does not have access point
+
+- The third and last try was stopped by hand, 2 hours 35 minutes after the ECO had started.
+
+Pin access itself found an access point for every pin (``#stdCellPinNoAp = 0`` in each try), so the error
+comes later, when a pass reroutes a region. The cause inside the router is not known.
+
+36ec7e3 mends slew by the driver's faster flavour and hold by a slower flavour before any repair that adds
+cells. The one slew left could not be mended so: it is at a port buffer's input, driven by the port itself::
+
+    input485/A                            320.00  389.72  -69.72 (VIOLATED)
+    [INFO FLW-0947] slew over its limit at input485/A
+
+``input485`` buffers ``ant_in_data[229]`` and stands 200 um from its pin on the west edge, beside the
+registers it feeds; 13 of the 309 input buffers stand more than 140 um from their pins. That is a placement
+fault: the port buffers belong at their pins, and the long net belongs behind them, where the slew repair can
+buffer it.
+
+0a56567 adds ``make eco ECO_NEW_CELLS=0``, an ECO of swaps alone that leaves what they cannot mend to
+sign-off. run4 finished with it: its checkout took ``flow/eco.tcl`` of 0a56567 and the Makefile's ``eco``
+rule of the same commit, all else at ec137a1, and ran ``make signoff NUM_CORES=4 ECO_NEW_CELLS=0
+SIGNOFF_ARGS=--record``::
+
+    [INFO FLW-0940] after 0 faster drivers on slews: worst setup slack 2.3 ps (0 endpoints), worst hold slack 1.3 ps (0 endpoints), 1 slew and 0 capacitance violations
+    [WARNING FLW-0948] ECO_NEW_CELLS=0: setup 2.3 ps, hold 1.3 ps and 1 slew or capacitance violations are left
+    [INFO FLW-0945] 16 cells swapped to another flavour; no wire changed
 
 Not checked in this run: the clock-pin slew and port skew after routing (the two items run3 failed in
 ``clocks``), the IR drop at the bump landings of ``signoff/power_sources.toml``, and the rtl check, which
