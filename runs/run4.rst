@@ -105,7 +105,7 @@ ECO walked the whole die, as a full routing does (about 55 minutes a pass on 8 t
 
     [ERROR DRT-1231] Pin u_seq/g_lane\[1\].u_lane/partial_tag\[6\]$_DFF_P_/SE does not have access point
 
-- The third and last try was stopped by hand, 2 hours 35 minutes after the ECO had started.
+- The third and last try was stopped 2 hours 35 minutes after the ECO had started.
 
 Pin access itself found an access point for every pin (``#stdCellPinNoAp = 0`` in each try), so the error
 comes later, when a pass reroutes a region. The cause inside the router is not known.
