@@ -77,7 +77,7 @@ verdict SIGNOFF PASS signs the block off.
 | `make ir-floorplan` | static IR on the floorplan at the macro powers |
 | `make power-sources` | writes sign-off's IR feed points at the assumed bump landings (`signoff/power_sources.toml`) |
 | `make cts`, `make route` | clock trees; global and detailed routing |
-| `make eco` | ECO on the routed database: extracted timing at both corners, repair, and routing of the changed nets |
+| `make eco` | ECO on the routed database: extracted timing at both corners, Vt swaps for setup, slew and hold, then repair and routing of the changed nets for what the swaps leave (`ECO_NEW_CELLS=0`: swaps alone, no new wire) |
 | `make final` | fill, final report and GDS |
 | `make views` | the hand-off views in `build/views/` (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC by mode) and their check (doc/integration.rst, Views) |
 | `make signoff` | everything above, then the whole `signoff run signoff/mud.toml`, then the own checks on the final database (`SIGNOFF_ARGS=--record` renews runs/signoff.csv) |
