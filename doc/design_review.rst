@@ -126,9 +126,8 @@ First round
      - Bump sites as 10 um M9 segments on a 40 um grid, stated in the integration notes. Static IR on the
        floorplan as soon as the grid exists, and M8 and M9 widened over the bank column if needed.
      - ``make ir-floorplan`` with the macro powers, sign-off's IR check
-     - VDD 0.94% and VSS 0.82% on the floorplan (macro power only); sign-off IR in run3, at the workload's
-       power but fed over all M9 straps: VDD 0.67%, VSS 0.68%; fed at the bump landings
-       (``signoff/power_sources.toml``, 7bd97b5): not yet run
+     - VDD 0.94% and VSS 0.82% on the floorplan (macro power only); sign-off IR in run4 at the workload's
+       power, fed at the bump landings (``signoff/power_sources.toml``): VDD 1.14%, VSS 1.02%, passes
    * - R12
      - A channel bank flush with the west edge blocks the M4 pin slots behind it, so the bus needs about
        half of the remaining slots.
@@ -196,8 +195,8 @@ Second round
      - ±20 ps allowed between the clock ports, added to the setup and hold uncertainty between the two
        clocks, and stated in the integration notes.
      - 20 ps inter-clock uncertainty in ``constraints/mud_func.sdc``, timed at sign-off
-     - run3's sign-off run: every path between the clocks meets setup and hold at every corner; the one
-       slack miss (setup -8.2 ps) lies inside ``clk``
+     - run4's sign-off run: every slack item passes at every corner in both modes, the paths between the
+       clocks included (run3's one miss, setup -8.2 ps, lay inside ``clk``)
    * - C6
      - A core reset after 30 words of a filter packet, then a complete PRB, reaches the sink as one packet of
        102 words, which it drops whole.

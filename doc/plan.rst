@@ -989,10 +989,13 @@ parasitics are extracted in a session of their own (``flow/eco_extract.tcl``, si
 router's patches from its session's database) and read at both corners. A setup miss is first met by Vt swaps
 on the failing paths: a cell's LVT and SLVT flavours have the RVT cell's size and pins, so the wires and the
 extracted parasitics stand. A swap that adds a slew violation or a hold miss is taken back. On run3's routed
-database 14 swaps took setup from -8.2 to +2.2 ps. What remains (slew, hold, or setup that swaps can't reach)
-is repaired by sizing and buffering, the cells that are not new or resized are locked while the new ones are
-legalized, and only the nets of new and resized cells are routed again. With nothing to repair the routed
-database passes on unchanged. The final stage then fills, reports and writes the GDS.
+database 14 swaps took setup from -8.2 to +2.2 ps. A pin over its slew limit then gets its driver's faster
+flavour, and a hold miss a slower flavour on its path where setup allows. What remains is repaired by sizing
+and buffering, the cells that are not new or resized are locked while the new ones are legalized, and only
+the nets of new and resized cells are routed again. On this block that routing walks the whole die in each
+pass, and in run4 it stopped twice with DRT-1231 on untouched pins, so ``make eco ECO_NEW_CELLS=0`` stops
+after the swaps and leaves the rest to sign-off. With nothing to repair the routed database passes on
+unchanged. The final stage then fills, reports and writes the GDS.
 
 
 Stages and the build folder
@@ -1042,5 +1045,6 @@ What has been run
   and full-2 on to global routing and two passes of detailed routing; it was stopped in the third. Run run3
   took the same RTL through the whole flow to the GDS and the first whole sign-off run (SIGNOFF FAIL, 21
   checks passing; the failing items stand in signoff/pending). Run run4 took run3's placement through the
-  tree, routing and the ECO's Vt swaps again and was stopped in the ECO's routing, before sign-off; run5 took
-  the synthesis of 0a5e22e to the tree. Their figures are in runs/ and in the README.
+  tree, routing, an ECO of Vt swaps and a whole sign-off run (SIGNOFF FAIL, 24 checks passing). run5 took the
+  synthesis of 0a5e22e to global routing, and run6 the same with the mended tree of 2a87964. Their figures
+  are in runs/ and in the README.

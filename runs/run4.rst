@@ -130,9 +130,58 @@ SIGNOFF_ARGS=--record``::
     [WARNING FLW-0948] ECO_NEW_CELLS=0: setup 2.3 ps, hold 1.3 ps and 1 slew or capacitance violations are left
     [INFO FLW-0945] 16 cells swapped to another flavour; no wire changed
 
-Not checked in this run: the clock-pin slew and port skew after routing (the two items run3 failed in
-``clocks``), the IR drop at the bump landings of ``signoff/power_sources.toml``, and the rtl check, which
-this netlist would still fail, since it predates the synthesis change of 0a5e22e.
+Final stage and sign-off
+========================
+
+The final stage (fill, extraction, report and GDS) took about 15 minutes, and the whole sign-off run 51
+minutes, beside run6's detailed routing on 11 threads (the machine went 14 GB into swap)::
+
+    SIGNOFF FAIL mud (not signed off): 24 passed; failed: slack, clocks, record; open: rtl, electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - run3
+     - run4
+   * - setup, worst (SS, func)
+     - -8.2 ps, 4 endpoints
+     - +2.3 ps
+   * - hold, worst (FF)
+     - +0.5 ps
+     - +1.8 ps
+   * - slew over Liberty's limit at SS
+     - 220 pins
+     - 1 pin (``input485/A``, 389.7 ps)
+   * - port skew at SS (``clk``, at most 50 ps)
+     - 66.9 ps, 2 registers over
+     - 37.7 ps, none over
+   * - clock-pin slew at TT (at most 60 ps)
+     - 90.8 ps, 10 pins
+     - 67.2 ps, 10 pins
+   * - static IR, VDD and VSS
+     - 0.67%, 0.68% (fed over all M9 straps)
+     - 1.14%, 1.02% (fed at the bump landings)
+   * - power, workload at TT
+     - 87.2 mW
+     - 87.5 mW
+   * - rtl: registers that differ
+     - 2,996 of 10,343
+     - 3,147 of 10,323
+
+slack, record and the port-skew item of clocks failed only on their pending rows, which the run showed to
+be met; the rows are removed, and ``runs/signoff.csv`` holds the run's 16 figures. The own checks on the
+final database passed (Vt mix SLVT 3.3%, RVT 76.7%; floorplan; known control outputs; update loop bound; scan
+shift through all 16 chains).
+
+What still fails:
+
+- Clock-pin slew at TT: all ten pins hang on one leaf behind the clock gate ``u_ingest/g_slot[3].u_gate``.
+  The leaf buffer ``clkbuf_2_1__f_u_ingest/g_slot[3].slot_clk`` stands at x = 63.1 um, while its 11 sinks
+  spread from x = 22.3 to 51.6 um, so its wire reaches 41 um past the nearest sink. The tree step had sized
+  the gate to ICGx4 and fed it ahead of a delay buffer; the leaf buffer's place is the builder's.
+- The slew at ``input485/A``, above (24cce54, not yet through layout).
+- The rtl check, whose cause is the synthesis that run6 replaces.
 
 run5: the synthesis that keeps register names, to the tree
 ==========================================================

@@ -99,15 +99,16 @@ the end of the stage named; routed figures are sign-off's. Area is standard-cell
      - 12,706.6
      - run3.rst
    * - run4
-     - run3's placement; 4119ab7 from the tree on, ec137a1 from the ECO on (run3's build folder copied)
-     - ECO, second detailed routing (stopped)
-     - 
-     - -7.25 (global route); -25.6 routed, +2.3 after 16 Vt swaps (ECO, SPEF at SS)
-     - -0.021 (global route)
-     - +1.3 (ECO, SPEF at FF)
+     - run3's placement; 4119ab7 from the tree on, ec137a1 from the ECO on (run3's build folder copied), with
+       the ECO of 0a56567 (Vt swaps alone)
+     - whole sign-off run (SIGNOFF FAIL, 24 checks pass)
+     - 89,802
+     - +2.3 (sign-off, SS)
      - 0
-     - 0 (router, before the ECO)
-     - 18,074 with macros (global route)
+     - +1.8 (sign-off, FF)
+     - 0
+     - 0 (router and sign-off drc)
+     - 12,810.6
      - run4.rst
    * - run5
      - inputs of 0a5e22e up to the tree, empty build folder; global route at d6e6ef1

@@ -10,8 +10,8 @@ signed off yet. The design is flat: `mud` is its only level.
 
 ![Routed layout](runs/mud_routed.png)
 
-The picture is the routed layout of run `run3` at 11d212c (see runs/run3.rst), from the final stage's own
-picture (`6_final.png`).
+The picture is the routed layout of run `run4` (ec137a1, with the ECO of 0a56567; see runs/run4.rst), from the
+final stage's own picture (`6_final.png`).
 
 ## Targets and results
 
@@ -21,29 +21,30 @@ picture (`6_final.png`).
 | lanes | 2 to 4, planned 2 | 2 | same run (`FIGURE lanes 2`) |
 | model error, 0 to 30 dB | 0.05 dB SINR, 2e-2 weights | 0.021 dB, 6.0e-3 | tests/cases/model_error.txt |
 | update loop | at most 60 cycles | 59 (RTL assertion; detection stage 28) | engine bench in `make ci` at 046e789 |
-| cells | about 50,000 placed | 80,099 synthesized, 79,259 placed, 89,263 final (fill and taps aside) | run3 at 11d212c |
+| cells | about 50,000 placed | 80,099 synthesized, 79,259 placed, 89,802 final (fill and taps aside) | run3 at 11d212c; final: run4 (ec137a1, ECO of 0a56567) |
 | setup at SS, placed | about -50 ps for the trial netlist | -6.8 ps | full-2 at a79f516 |
-| setup at SS, global route | 0 ps at sign-off | -7.25 ps at one endpoint (TNS -0.021 ns); run3: -11.7 ps | run4 at 4119ab7 |
+| setup at SS, global route | 0 ps at sign-off | -7.25 ps at one endpoint (TNS -0.021 ns); run3: -11.7 ps; with 0a5e22e's synthesis -2.55 ps (TNS -0.009 ns) | run4 at 4119ab7; run6 at 2a87964 |
 | hold at FF, global route | 0 ps at sign-off | +10.0 ps (the repair's margin; 6,370 buffers after the tree, 663 at global route) | run4 at 4119ab7 |
-| port registers against the mean clock arrival | within 5% of the period or 30 ps (sign-off `clocks`) | sign-off: 66.9 ps at SS, 2 of 1,721 port registers over 50 ps (the antenna bus's branch registers); clock-pin slew 90.8 ps at TT on 10 pins (at most 60), on a leaf that also carried a register file's clock pins. run4's tree moved the two registers to -24.6 and -20.4 ps of the mean on placement wires and gave each macro its own clock buffer; not yet through sign-off | run3 at 11d212c; run4 at 4119ab7 |
-| power, workload | reported | 87.2 mW (leakage 1.1 mW, clock 7.0 mW, macros 52.4 mW) over 35.1 us of the workload | run3 at 11d212c |
-| routing | no overflow, no violation | global route without overflow (M2 60.0%, M5 11.5% of resources); detailed routing clean after 5 passes (20,409, 2,213, 1,209, 17, 0 violations); sign-off `routing`, `drc` and `lvs` pass | run3 at 11d212c |
-| setup and hold, sign-off | 0 ps at every corner in both modes | setup -8.2 ps at SS in func (4 of 22,372 endpoints, TNS -0.021 ns); every other slack item passes, hold included. run4's ECO, on extracted wires: -25.6 ps routed, +2.3 ps after 16 Vt swaps, hold +1.3 ps (not a sign-off figure) | run3 at 11d212c; run4 at ec137a1 |
-| slew | Liberty's limits | 220 pins over 320 ps at SS (port buffers, antenna bus), 3 at TT, 1 at FF; run4's ECO read 1 pin over on the routed wires after the 40% margin at global route (not a sign-off figure) | run3 at 11d212c; run4 at ec137a1 |
+| port registers against the mean clock arrival | within 5% of the period or 30 ps (sign-off `clocks`) | sign-off: 37.7 ps at SS (at most 50), 0 of 1,721 port registers over; clock-pin slew 67.2 ps at TT on 10 of 10,800 pins (at most 60), all behind one clock gate of the ingest unit (run3: 66.9 ps and 2 registers over; 90.8 ps on a leaf with a register file's clock pins) | run4 (ec137a1, ECO of 0a56567) |
+| power, workload | reported | 87.5 mW (leakage 1.1 mW, clock 7.1 mW, macros 52.4 mW) over 35.1 us of the workload | run4 (ec137a1, ECO of 0a56567) |
+| routing | no overflow, no violation | global route without overflow (M2 60.1%, M5 11.5% of resources); detailed routing clean after 5 passes (20,359, 2,242, 1,222, 31, 0 violations); sign-off `routing`, `drc` and `lvs` pass | run4 (ec137a1, ECO of 0a56567) |
+| setup and hold, sign-off | 0 ps at every corner in both modes | setup +2.3 ps at SS in func, hold +1.8 ps at FF; every slack item passes (the ECO swapped 16 cells to a faster Vt; run3: -8.2 ps) | run4 (ec137a1, ECO of 0a56567) |
+| slew | Liberty's limits | 1 pin over at SS and TT: input485/A at 389.7 ps (at most 320), a port buffer 200 um from its pin, which 24cce54 moves back to its pin (not yet through layout); run3: 220 pins | run4 (ec137a1, ECO of 0a56567) |
 | outline | 1.6:1 at 53% starting utilization | core 217.296 x 135.810 um (1.600:1), 53.08%; die 221.616 x 140.130 um | full-2 at a79f516 |
-| static IR | at most 2% per rail | sign-off: VDD 0.67%, VSS 0.68% at the workload's power, fed over all M9 straps (the bump landings of 7bd97b5 were not yet in that run); floorplan with bumps: VDD 0.94%, VSS 0.82% (macro power only) | run3 at 11d212c; `make ir-floorplan` at 801552b |
-| scan | 16 chains, balanced within 5% | 15 x 708 or 709 (clk), 1 x 168 (axil_clk); the shift check passes through all 16 chains of the final netlist | run3 at 11d212c |
-| Vt mix (final) | SLVT at most 28%, RVT at least 30% | SLVT 3.3%, LVT 19.6%, RVT 77.0% of 89,263 cells (own check on the final database) | run3 at 11d212c |
+| static IR | at most 2% per rail | sign-off, fed at the bump landings (`signoff/power_sources.toml`): VDD 1.14%, VSS 1.02% at the workload's power | run4 (ec137a1, ECO of 0a56567) |
+| scan | 16 chains, balanced within 5% | 15 x 708 or 709 (clk), 1 x 168 (axil_clk); the shift check passes through all 16 chains of the final netlist | run4 (ec137a1, ECO of 0a56567) |
+| Vt mix (final) | SLVT at most 28%, RVT at least 30% | SLVT 3.3%, LVT 20.0%, RVT 76.7% of 89,802 cells (own check on the final database) | run4 (ec137a1, ECO of 0a56567) |
 | coverage | lines and branches at 90% | 99.15% and 98.37% | `make ci` at 046e789 |
 | mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 (the four left are traced in doc/plan.rst, What has been run) | `signoff run --only bench,mutants` at 10338b9 |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL, first whole run (runs/run3.rst): 21 checks pass (lock, design, bench, coverage, size, equiv, gatesim, placement, macros, grid, routing, power, ir, drc, lvs, corners, parasitics, exceptions, constrained, sdc, goals); structure and crossings failed on unlisted items, listed at dee65a0 and then passing by `--only`; slack, electrical, clocks, rtl and record fail and stand in signoff/pending; mutants open (now passing by `--only`, see above). run4, which answers slack, electrical and clocks, was stopped in its ECO before sign-off (runs/run4.rst) | run3 at 11d212c |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL (runs/run4.rst): 24 checks pass, among them ir at the bump landings, routing, drc, lvs, structure and crossings. slack and record fail only on pending rows that no longer fail (every slack item passes, and runs/signoff.csv was written), clocks on the clock-pin slew above and a port-skew row that no longer fails; those rows are removed. Open: electrical (the port-driven slew above) and rtl (this layout predates 0a5e22e's synthesis). run3, the first whole run from a clean checkout, passed 21 checks | run4 (ec137a1, ECO of 0a56567); run3 at 11d212c |
 
 Open items stand in signoff/pending. The rtl check's register mismatch comes from synthesis, which joined the
 words of unpacked arrays into wide registers and recoded two state machines; from 0a5e22e synthesis maps them
 first (`flow/synth_canonicalize.tcl`), and the check passed on that synthesized netlist alone. No layout of
-that synthesis has been routed yet. Its tree (run5) put an SRAM's clock 125 ps (at FF) after the registers
-feeding it, since a step of `flow/clock_gates.tcl` had moved 35 late port registers onto one branch net;
-2a87964 feeds such a leaf from one buffer higher up instead (runs/run4.rst, run5).
+that synthesis had been routed by run4. Its first tree (run5) put an SRAM's clock 125 ps (at FF) after the
+registers feeding it, since a step of `flow/clock_gates.tcl` had moved 35 late port registers onto one branch
+net; 2a87964 feeds such a leaf from one buffer higher up instead (runs/run4.rst, run5). run6 takes that
+synthesis through layout with the mended tree (runs/run6.rst).
 
 The RTL is frozen at commit ecd6a9d. From here an RTL change needs a reason from a report, a review finding or
 a failing test, stated in its commit.
