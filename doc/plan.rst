@@ -866,9 +866,10 @@ repair)::
     A_core   = (A_cells + A_macros) / 0.53
     W        = sqrt(1.6 x A_core),   H = sqrt(A_core / 1.6)
 
-W and H are rounded up to whole sites and rows. Each 1,000 um² of synthesized cells adds 1,887 um² of core.
-The figures below come from the synthesis of the RTL at commit 7f4c2aa in the CI placement run; they move with
-the RTL until it is frozen.
+W and H are rounded to whole sites and rows. Each 1,000 um² of synthesized cells adds 1,887 um² of core.
+The outline was frozen with the RTL (ecd6a9d), from the synthesis of run full-2's floorplan, and
+``flow/config.mk`` holds it (``MUD_CORE_WIDTH``, ``MUD_CORE_HEIGHT``), so a later synthesis no longer moves it.
+The synthesis of 0a5e22e, which keeps register names, has 10,560.9 um² of cells, 53.24% of the frozen core.
 
 .. list-table::
    :header-rows: 1
@@ -878,11 +879,13 @@ the RTL until it is frozen.
    * - A_macros
      - 5,149.76 um²
    * - A_cells, synthesized standard-cell area
-     - 11,954.4 um²
+     - 10,514.9 um²
    * - A_core
-     - 32,271.5 um²
-   * - W x H
-     - 227.232 x 142.020 um
+     - 29,556.0 um², rounded to 29,511.0 um² (53.08%)
+   * - W x H, core
+     - 217.296 x 135.810 um (1.600:1)
+   * - W x H, die (2.16 um margin)
+     - 221.616 x 140.130 um
 
 The outline is frozen at RTL freeze. Macros, halos and the antenna corridor take about a third of the core,
 so we also report the utilization of the free area (core less macros and halos) at every stage. Scan adds

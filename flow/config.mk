@@ -42,6 +42,10 @@ export FOOTPRINT_TCL      = flow/floorplan.tcl
 export POST_FLOORPLAN_TCL = flow/scan.tcl
 export MUD_UTILIZATION    = 0.53
 export MUD_ASPECT         = 1.6
+# The core was sized at RTL freeze (ecd6a9d) for 53% at 1.6:1, from 10,514.9 um2 of synthesized cells and
+# 5,149.8 um2 of macros, and stays at that size whatever a later synthesis gives.
+export MUD_CORE_WIDTH     = 217.296
+export MUD_CORE_HEIGHT    = 135.810
 export MUD_CORRIDOR       = 22.0
 export MACRO_ROWS_HALO_X  = 2
 export MACRO_ROWS_HALO_Y  = 2

@@ -14,16 +14,11 @@ foreach inst [$block getInsts] {
 }
 
 # OUTLINE
-# The core height is a whole number of rows and the width a whole number of sites. The margin of 2.16 um
+# The core is the one frozen with the RTL: a whole number of rows high and of sites wide. The margin of 2.16 um
 # (8 rows, 40 sites) keeps rows, sites and the M4 tracks in phase with the die origin.
-set utilization $::env(MUD_UTILIZATION)
-set aspect $::env(MUD_ASPECT)
-set row 0.270
-set site 0.054
+set width $::env(MUD_CORE_WIDTH)
+set height $::env(MUD_CORE_HEIGHT)
 set margin 2.16
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set height [expr {round(sqrt($core_area / $aspect) / $row) * $row}]
-set width [expr {round($aspect * $height / $site) * $site}]
 set die_width [expr {$width + 2 * $margin}]
 set die_height [expr {$height + 2 * $margin}]
 
