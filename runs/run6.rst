@@ -9,6 +9,10 @@ the branch net (runs/run4.rst, run5). The build folder was a copy of run5's up t
 global routing. Detailed routing, the ECO, the final stage and sign-off follow from ``make signoff
 NUM_CORES=11 SIGNOFF_ARGS=--record`` in the same checkout.
 
+Its floorplan, taken from run5, was sized by ``flow/outline.tcl`` from the new synthesis: core 217.728 x
+136.080 um, against the 217.296 x 135.810 um frozen with the RTL. From f7f093c the frozen outline stands in
+``flow/config.mk``, so run6 measures the synthesis and the tree's changes; it is not the layout to sign off.
+
 Clock trees (40 minutes)
 ========================
 
