@@ -15,7 +15,7 @@ foreach inst [$block getInsts] {
   set port ""
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && [llength [$net getBTerms]] == 1} {
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [llength [$net getBTerms]] == 1} {
       set port [lindex [$net getBTerms] 0]
     }
   }
