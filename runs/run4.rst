@@ -180,7 +180,7 @@ What still fails:
   The leaf buffer ``clkbuf_2_1__f_u_ingest/g_slot[3].slot_clk`` stands at x = 63.1 um, while its 11 sinks
   spread from x = 22.3 to 51.6 um, so its wire reaches 41 um past the nearest sink. The tree step had sized
   the gate to ICGx4 and fed it ahead of a delay buffer; the leaf buffer's place is the builder's.
-- The slew at ``input485/A``, above (24cce54, not yet through layout).
+- The slew at ``input485/A``, above (24cce54 and f2e55ce, not yet through a routed layout).
 - The rtl check, whose cause is the synthesis that run6 replaces.
 
 run5: the synthesis that keeps register names, to the tree

@@ -29,7 +29,7 @@ final stage's own picture (`6_final.png`).
 | power, workload | reported | 87.5 mW (leakage 1.1 mW, clock 7.1 mW, macros 52.4 mW) over 35.1 us of the workload | run4 (ec137a1, ECO of 0a56567) |
 | routing | no overflow, no violation | global route without overflow (M2 60.1%, M5 11.5% of resources); detailed routing clean after 5 passes (20,359, 2,242, 1,222, 31, 0 violations); sign-off `routing`, `drc` and `lvs` pass | run4 (ec137a1, ECO of 0a56567) |
 | setup and hold, sign-off | 0 ps at every corner in both modes | setup +2.3 ps at SS in func, hold +1.8 ps at FF; every slack item passes (the ECO swapped 16 cells to a faster Vt; run3: -8.2 ps) | run4 (ec137a1, ECO of 0a56567) |
-| slew | Liberty's limits | 1 pin over at SS and TT: input485/A at 389.7 ps (at most 320), a port buffer 200 um from its pin, which 24cce54 moves back to its pin (not yet through layout); run3: 220 pins | run4 (ec137a1, ECO of 0a56567) |
+| slew | Liberty's limits | 1 pin over at SS and TT: input485/A at 389.7 ps (at most 320), a port buffer 200 um from its pin, which 24cce54 and f2e55ce move back to its pin (run7 places so; not yet routed); run3: 220 pins | run4 (ec137a1, ECO of 0a56567) |
 | outline | 1.6:1 at 53% starting utilization | core 217.296 x 135.810 um (1.600:1), 53.08%; die 221.616 x 140.130 um; frozen in `flow/config.mk` from f7f093c (0a5e22e's synthesis fills 53.24% of it; run5 and run6 were sized from that synthesis at 217.728 x 136.080 um) | full-2 at a79f516 |
 | static IR | at most 2% per rail | sign-off, fed at the bump landings (`signoff/power_sources.toml`): VDD 1.14%, VSS 1.02% at the workload's power | run4 (ec137a1, ECO of 0a56567) |
 | scan | 16 chains, balanced within 5% | 15 x 708 or 709 (clk), 1 x 168 (axil_clk); the shift check passes through all 16 chains of the final netlist | run4 (ec137a1, ECO of 0a56567) |
