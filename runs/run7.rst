@@ -1,0 +1,16 @@
+=======================================================
+run7: the frozen outline, port buffers at their pins
+=======================================================
+
+run7 is the first layout with every fix since run4: 0a5e22e's synthesis (kept from run6's build folder by
+its stage key), the outline frozen with the RTL (f7f093c: core 217.296 x 135.810 um), port buffers at their
+pins (24cce54 with f2e55ce), the tree's late-leaf step of 2a87964 and leaf buffers among their sinks
+(6098e27). A clone of main ran ``make place NUM_CORES=4`` and then the tree and global routing.
+
+Placement
+=========
+
+The first placement, at f7f093c, left every port buffer where the placer had put it: the new step read the
+supply nets too, whose one port (VSS) won, so ``ant_in_data[8]``'s buffer stood 177 um from its pin. Its
+figures (setup -2.8 ps, 80,192 cells, 11,697.1 um2) are not those of the intended placement. f2e55ce reads
+signal nets only, and the placement was built again.
