@@ -76,25 +76,31 @@ proc mud_vt_swap {target_ps} {
   set swaps {}
   set frozen [dict create]
   for {set round 0} {$round < 100} {incr round} {
-    set round_swaps [dict create]
-    set rejected 0
+    # Each path's cell is chosen before any swap: a swap leaves the path objects stale, and OpenSTA aborts on
+    # a stale path's points.
+    set candidates {}
     foreach path_end [find_timing_paths -path_delay max -slack_max $target_ps -group_path_count 200 \
                         -endpoint_path_count 1] {
       set cell [mud_slowest_cell $path_end $frozen]
-      if {$cell eq "" || [dict exists $round_swaps [get_full_name $cell]]} {
-        continue
+      if {$cell ne "" && [get_full_name $cell] ni [lmap entry $candidates {lindex $entry 1}]} {
+        lappend candidates [list $cell [get_full_name $cell]]
       }
+    }
+    set round_swaps [dict create]
+    set rejected 0
+    foreach entry $candidates {
+      lassign $entry cell name
       set master [get_property $cell ref_name]
       set slews [sta::max_slew_violation_count]
       replace_cell $cell [lindex [get_lib_cells */[[mud_faster_master $master] getName]] 0]
       if {[sta::max_slew_violation_count] > $slews} {
         # The faster flavour's larger input pins slowed an edge past its limit.
         replace_cell $cell [lindex [get_lib_cells */$master] 0]
-        dict set frozen [get_full_name $cell] 1
+        dict set frozen $name 1
         incr rejected
         continue
       }
-      dict set round_swaps [get_full_name $cell] [list $cell $master]
+      dict set round_swaps $name [list $cell $master]
     }
     if {[dict size $round_swaps] == 0} {
       if {$rejected} {
@@ -104,16 +110,20 @@ proc mud_vt_swap {target_ps} {
     }
     if {[worst_slack -min] < 0} {
       # Take back this round's swaps on the failing hold paths.
+      set undo {}
       foreach path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 200 -endpoint_path_count 1] {
         foreach point [get_property $path_end points] {
           set name [get_full_name [get_cells -of_objects [get_property $point pin]]]
-          if {[dict exists $round_swaps $name]} {
-            lassign [dict get $round_swaps $name] cell master
-            replace_cell $cell [lindex [get_lib_cells */$master] 0]
-            dict unset round_swaps $name
-            dict set frozen $name 1
+          if {[dict exists $round_swaps $name] && $name ni $undo} {
+            lappend undo $name
           }
         }
+      }
+      foreach name $undo {
+        lassign [dict get $round_swaps $name] cell master
+        replace_cell $cell [lindex [get_lib_cells */$master] 0]
+        dict unset round_swaps $name
+        dict set frozen $name 1
       }
     }
     dict for {name entry} $round_swaps {
@@ -184,7 +194,8 @@ proc mud_hold_swap {setup_target_ps} {
   set swaps {}
   set tried [dict create]
   for {set round 0} {$round < 50 && [worst_slack -min] < 0} {incr round} {
-    set changed 0
+    # The failing paths' cells are read before any swap, as in mud_vt_swap.
+    set candidates {}
     foreach path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100 -endpoint_path_count 1] {
       foreach point [get_property $path_end points] {
         set pin [get_property $point pin]
@@ -193,23 +204,30 @@ proc mud_hold_swap {setup_target_ps} {
         }
         set cell [get_cells -of_objects $pin]
         set name [get_full_name $cell]
-        set master [get_property $cell ref_name]
-        if {[dict exists $tried $name] || [mud_slower_master $master] eq ""} {
-          continue
+        if {![dict exists $tried $name] && $name ni [lmap entry $candidates {lindex $entry 1}]} {
+          lappend candidates [list $cell $name]
         }
-        dict set tried $name 1
-        set hold [worst_slack -min]
-        set slews [sta::max_slew_violation_count]
-        replace_cell $cell [lindex [get_lib_cells */[[mud_slower_master $master] getName]] 0]
-        if {[worst_slack -max] < min($setup_target_ps, 0.0) || [sta::max_slew_violation_count] > $slews
-            || [worst_slack -min] < $hold} {
-          replace_cell $cell [lindex [get_lib_cells */$master] 0]
-          continue
-        }
-        lappend swaps $name
-        set changed 1
-        break
       }
+    }
+    set changed 0
+    foreach entry $candidates {
+      lassign $entry cell name
+      dict set tried $name 1
+      set master [get_property $cell ref_name]
+      if {[mud_slower_master $master] eq ""} {
+        continue
+      }
+      set hold [worst_slack -min]
+      set slews [sta::max_slew_violation_count]
+      replace_cell $cell [lindex [get_lib_cells */[[mud_slower_master $master] getName]] 0]
+      if {[worst_slack -max] < min($setup_target_ps, 0.0) || [sta::max_slew_violation_count] > $slews
+          || [worst_slack -min] <= $hold} {
+        replace_cell $cell [lindex [get_lib_cells */$master] 0]
+        continue
+      }
+      lappend swaps $name
+      set changed 1
+      break
     }
     if {!$changed} {
       break
