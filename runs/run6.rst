@@ -79,3 +79,27 @@ Global route (54 minutes)
      - 93,720
      - 95,795
      - 95,154
+
+Detailed routing (2 hours 30 minutes, 11 threads)
+=================================================
+
+``make signoff NUM_CORES=11 SIGNOFF_ARGS=--record`` at 2a87964 routed in seven passes, 20,633, 2,397, 1,267,
+12, 4, 4 and 0 violations, with run4's sign-off run beside it for most of the time (peak memory 32.0 GB).
+
+ECO
+===
+
+The run was stopped once routing had been stamped, and its checkout moved to 225c553, whose stages up to
+routing have the same inputs, so that the ECO could be swaps alone (``ECO_NEW_CELLS=0``)::
+
+    [INFO FLW-0940] routed: worst setup slack -14.8 ps (16 endpoints), worst hold slack -1.4 ps (2 endpoints), 3 slew and 0 capacitance violations
+    [INFO FLW-0940] after 16 Vt swaps: worst setup slack 3.5 ps (0 endpoints), worst hold slack -1.4 ps (2 endpoints), 3 slew and 0 capacitance violations
+    [INFO FLW-0947] slew over its limit at input564/A
+    [INFO FLW-0947] slew over its limit at input808/A
+    [INFO FLW-0947] slew over its limit at u_antenna/first_data[204]$_DFF_P_/D
+    [INFO FLW-0940] after 1 faster drivers on slews: worst setup slack 3.5 ps (0 endpoints), worst hold slack -1.4 ps (2 endpoints), 2 slew and 0 capacitance violations
+
+The hold swaps then aborted in OpenSTA (``sta::Path::prevArc``, SIGABRT): they read the points of a path found
+before an earlier swap. c2ba4d7 reads every candidate before swapping. The ECO ran again with ``flow/eco.tcl``
+of c2ba4d7 and ``signoff/pending`` of the same commit copied into the checkout, the rest at 225c553:
+``make signoff NUM_CORES=12 ECO_NEW_CELLS=0 SIGNOFF_ARGS=--record``.
