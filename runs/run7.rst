@@ -14,3 +14,30 @@ The first placement, at f7f093c, left every port buffer where the placer had put
 supply nets too, whose one port (VSS) won, so ``ant_in_data[8]``'s buffer stood 177 um from its pin. Its
 figures (setup -2.8 ps, 80,192 cells, 11,697.1 um2) are not those of the intended placement. f2e55ce reads
 signal nets only, and the placement was built again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run6 (run5's placement)
+     - run7
+   * - core
+     - 217.728 x 136.080 um
+     - 217.296 x 135.810 um (frozen)
+   * - farthest input buffer from its pin
+     - 
+     - 22.7 um (run4: 200.1 um)
+   * - setup at SS, placed (TNS)
+     - -4.8 ps (-0.015 ns)
+     - -2.9 ps (-0.003 ns)
+   * - cells, placed
+     - 79,963
+     - 80,475
+   * - cell area, placed
+     - 11,668.6 um2
+     - 11,779.7 um2
+   * - utilization of the free area
+     - 50.9%
+     - 51.7%
+
+The tree step then moved 21 leaf buffers among their sinks (6098e27).
