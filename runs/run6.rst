@@ -103,3 +103,56 @@ The hold swaps then aborted in OpenSTA (``sta::Path::prevArc``, SIGABRT): they r
 before an earlier swap. c2ba4d7 reads every candidate before swapping. The ECO ran again with ``flow/eco.tcl``
 of c2ba4d7 and ``signoff/pending`` of the same commit copied into the checkout, the rest at 225c553:
 ``make signoff NUM_CORES=12 ECO_NEW_CELLS=0 SIGNOFF_ARGS=--record``.
+
+::
+
+    [INFO FLW-0940] after 1 slower cells on hold paths: worst setup slack 3.5 ps (0 endpoints), worst hold slack -0.3 ps (1 endpoints), 2 slew and 0 capacitance violations
+    [WARNING FLW-0948] ECO_NEW_CELLS=0: setup 3.5 ps, hold -0.3 ps and 2 slew or capacitance violations are left
+    [INFO FLW-0945] 18 cells swapped to another flavour; no wire changed
+
+Sign-off
+========
+
+The final stage and the whole sign-off run took about an hour::
+
+    SIGNOFF FAIL mud (not signed off): 24 passed; failed: rtl, slack, clocks; open: electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - run4 (old synthesis)
+     - run6
+   * - rtl: registers and macro inputs
+     - 3,147 of 10,323 registers differ
+     - every point matched (73 of 34,309 compare points rest on 20,000 random cycles)
+   * - setup, worst (SS)
+     - +2.3 ps
+     - +3.5 ps
+   * - hold, worst (FF)
+     - +1.8 ps
+     - -0.285 ps, 1 endpoint (a scan hop with no cell to slow)
+   * - port skew at SS (``clk``, at most 50 ps)
+     - 37.7 ps
+     - 54.9 ps, 1 of 1,734 (``u_packer/out_free_words[8]``)
+   * - clock-pin slew at TT (at most 60 ps)
+     - 67.2 ps, 10 pins
+     - 51.0 ps, none over
+   * - slew over Liberty's limit at SS
+     - 1 pin
+     - 2 pins (``input564/A`` 367.5 ps, ``input808/A`` 354.4 ps)
+   * - static IR, VDD and VSS, at the bump landings
+     - 1.14%, 1.02%
+     - 1.25%, 1.37%
+   * - power, workload at TT
+     - 87.5 mW
+     - 87.4 mW
+   * - cells, final
+     - 89,802
+     - 91,229
+
+rtl failed only on its two pending rows, which the run showed to be met: the synthesis of 0a5e22e matches the
+RTL register for register through layout. The new port-skew miss comes from 2a87964's own step: the five
+leaves it fed from the branch net above theirs (``clknet_4_5_0_clk_regs``, now 9 sinks) made that net slower
+and every other leaf under it later, among them ``u_packer/out_free_words[8]``'s (leaf 93, under
+``clknet_5_11``). The step measures only the leaves it moves. ``runs/signoff.csv`` holds this run's figures.
