@@ -122,13 +122,13 @@ the end of the stage named; routed figures are sign-off's. Area is standard-cell
      - 12,986.7 (global route)
      - run4.rst (last section)
    * - run6
-     - run5's placement (inputs of 0a5e22e), 2a87964 from the tree on
-     - global route (detailed routing running)
-     - 95,154 (global route)
-     - -2.55 (global route)
-     - -0.009 (global route)
-     - +10.0 (repair margin)
+     - run5's placement (inputs of 0a5e22e), 2a87964 from the tree on, 225c553 with the ECO of c2ba4d7
+     - whole sign-off run (SIGNOFF FAIL, 24 checks pass)
+     - 91,229
+     - +3.5 (sign-off, SS)
      - 0
-     - not routed
-     - 12,942.0 (global route)
+     - -0.285 (sign-off, FF, 1 endpoint)
+     - 0
+     - 0 (router and sign-off drc)
+     - 12,827.8
      - run6.rst
