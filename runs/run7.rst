@@ -41,3 +41,21 @@ signal nets only, and the placement was built again.
      - 51.7%
 
 The tree step then moved 21 leaf buffers among their sinks (6098e27).
+
+Clock trees (33 minutes)
+========================
+
+21 leaf buffers moved among their sinks, and the late-leaf step of 2a87964 fed seven leaves under
+``clknet_5_10__f_clk_regs`` from the net above it (run6: five), two of them with a macro clock buffer::
+
+    [INFO FLW-0934] leaf clknet_leaf_67_clk_regs: 5 port registers, at worst 50.9 -> 8.4 ps from the mean, its buffer clkbuf_leaf_67_clk_regs and 1 macro clock buffer(s) now fed ahead of clkbuf_5_10__f_clk_regs
+
+17 clock gates changed, 11 leaf delay buffers went in, and 13 root buffers on ``axil_clk`` brought the
+clocks' means within 8.4 ps. Repair met setup (+0.027 ps) and hold to its 10 ps margin (``RSZ-0032``: 3,740
+hold buffers, not yet counted in the database). ``4_clock.txt`` gives ``clk`` a latency of 108.3 to 479.0 ps
+at SS, and the earliest sink is a register file's ``rclk`` (``u_seq/u_pstore/g_bank[3]``), some 60 ps ahead
+of run6's earliest. That sink has not been looked at yet, and neither has the port skew under the net that
+now feeds seven leaves, which in run6 put one register over the limit with five.
+
+Global routing was running when the session's runs were stopped; the tree and placement are kept in the
+build folder by their stage keys.
