@@ -52,10 +52,15 @@ Clock trees (33 minutes)
 
 17 clock gates changed, 11 leaf delay buffers went in, and 13 root buffers on ``axil_clk`` brought the
 clocks' means within 8.4 ps. Repair met setup (+0.027 ps) and hold to its 10 ps margin (``RSZ-0032``: 3,740
-hold buffers, not yet counted in the database). ``4_clock.txt`` gives ``clk`` a latency of 108.3 to 479.0 ps
+hold buffers; the database holds 6,796 instances named ``hold*``). ``4_clock.txt`` gives ``clk`` a latency of 108.3 to 479.0 ps
 at SS, and the earliest sink is a register file's ``rclk`` (``u_seq/u_pstore/g_bank[3]``), some 60 ps ahead
 of run6's earliest. That sink has not been looked at yet, and neither has the port skew under the net that
 now feeds seven leaves, which in run6 put one register over the limit with five.
 
-Global routing was running when the session's runs were stopped; the tree and placement are kept in the
-build folder by their stage keys.
+Global route (50 minutes, 4 threads)
+====================================
+
+No overflow (M2 61.1%, M4 50.9%, M6 35.1% of resources). The slew repair at the 40% margin found 935 pins and
+added 835 buffers in 414 nets; timing repair left setup at -3.29 ps (TNS -0.003 ns) and added 10 hold
+buffers. The global route is stamped as the first half of the route stage, so ``make signoff`` in the same
+checkout goes on with detailed routing.
