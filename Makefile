@@ -80,6 +80,7 @@ check-floorplan-bad:
 	  grep -E "^FAIL" $(LOGS)/check_floorplan_bad.log; \
 	  grep -q "^FAIL .* orientation R180" $(LOGS)/check_floorplan_bad.log && \
 	  grep -q "^FAIL pins on their sides .*ant_in_data\[0\] (north)" $(LOGS)/check_floorplan_bad.log && \
+	  grep -q "^FAIL die 221.616 x 140.130 um, aspect 1.5815" $(LOGS)/check_floorplan_bad.log && \
 	  echo "bad case rejected as expected"
 
 # CI: synthesis, floorplan and global placement in a variant of their own, without timing-driven steps

@@ -42,10 +42,12 @@ export FOOTPRINT_TCL      = flow/floorplan.tcl
 export POST_FLOORPLAN_TCL = flow/scan.tcl
 export MUD_UTILIZATION    = 0.53
 export MUD_ASPECT         = 1.6
-# The core was sized at RTL freeze (ecd6a9d) for 53% at 1.6:1, from 10,514.9 um2 of synthesized cells and
-# 5,149.8 um2 of macros, and stays at that size whatever a later synthesis gives.
-export MUD_CORE_WIDTH     = 217.296
-export MUD_CORE_HEIGHT    = 135.810
+# The outline is fixed at RTL freeze (ecd6a9d) and stays whatever a later synthesis gives. The die is 1.6:1,
+# since its height is the row shared with the neighbouring blocks: 222.912 x 139.320 um (4,128 sites by 516 rows).
+# Its core, inside the 2.16 um margin, is 218.592 x 135.000 um (500 rows), where the freeze's 10,514.9 um2 of
+# synthesized cells and 5,149.8 um2 of macros fill 53.08%.
+export MUD_CORE_WIDTH     = 218.592
+export MUD_CORE_HEIGHT    = 135.000
 export MUD_CORRIDOR       = 22.0
 export MACRO_ROWS_HALO_X  = 2
 export MACRO_ROWS_HALO_Y  = 2

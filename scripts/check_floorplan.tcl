@@ -51,8 +51,10 @@ set outline $::env(REPORTS_DIR)/outline.txt
 set synthesized_area [expr {[report_value $outline synthesized_cell_area_um2] + [report_value $outline macro_area_um2]}]
 set start [expr {100.0 * $synthesized_area / ($core_width * $core_height)}]
 verdict [expr {abs($start - 100.0 * $::env(MUD_UTILIZATION)) <= 1.0}] [format "starting utilization %.2f%% of this core (target %.0f%%)" $start [expr {100.0 * $::env(MUD_UTILIZATION)}]]
-set aspect [expr {$core_width / $core_height}]
-verdict [expr {abs($aspect - $::env(MUD_ASPECT)) <= 0.02}] [format "core %.2f x %.2f um, aspect %.3f" $core_width $core_height $aspect]
+# The die, not the core, is held to the aspect: its height is the row shared with the neighbouring blocks.
+# One row (0.27 um) of rounding moves the aspect by about 0.003.
+set die_aspect [expr {double([$die dx]) / [$die dy]}]
+verdict [expr {abs($die_aspect - $::env(MUD_ASPECT)) <= 0.004}] [format "die %.3f x %.3f um, aspect %.4f (core %.3f x %.3f um, %.3f)" [um [$die dx]] [um [$die dy]] $die_aspect $core_width $core_height [expr {$core_width / $core_height}]]
 verdict [expr {abs($core_width - [report_value $outline core_width_um]) < 0.001 && abs($core_height - [report_value $outline core_height_um]) < 0.001}] "core matches the outline computed from the synthesized netlist"
 
 # Fill cells (spacers and decaps) fill the rows after routing and are no logic: they are left out of both

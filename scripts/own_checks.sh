@@ -88,11 +88,11 @@ for odb in "${databases[@]}"; do
       MUD_STAGE=$stage timeout 1800 make --no-print-directory check-floorplan-bad VARIANT="$variant" NUM_CORES=4 \
         > "$out/floorplan_$name.log" 2>&1
       status=$?
-      grep -E "^FAIL (starting utilization|core .* aspect|.* orientation R180|pins on their sides)" \
+      grep -E "^FAIL (starting utilization|die .* aspect|.* orientation R180|pins on their sides)" \
         "$logs/check_floorplan_bad.log"
       [ $status -eq 0 ] && grep -q "^bad case rejected as expected" "$out/floorplan_$name.log" \
         && grep -q "^FAIL starting utilization" "$logs/check_floorplan_bad.log" \
-        && grep -q "^FAIL core .* aspect" "$logs/check_floorplan_bad.log" && verdict=REJECTED || verdict=MISSED
+        && grep -q "^FAIL die .* aspect" "$logs/check_floorplan_bad.log" && verdict=REJECTED || verdict=MISSED
     fi
   else
     echo "no database of the flow's results at $odb"
