@@ -29,7 +29,7 @@ FLOORPLAN_IN   = "flow/config.mk@FLOORPLAN" flow/outline.tcl flow/floorplan.tcl 
 PLACE_IN       = "flow/config.mk@PLACEMENT" flow/place.tcl flow/scan_chains.tcl flow/global_place.tcl \
                  flow/detail_place.tcl flow/report_place.tcl flow/cell_summary.tcl
 CTS_IN         = "flow/config.mk@CLOCK TREE" flow/cts.tcl flow/cts_repair.tcl flow/clock_gates.tcl \
-                 flow/clock_report.tcl constraints/mud_func.sdc
+                 flow/scan_reorder.tcl flow/clock_report.tcl flow/clock_figures.tcl constraints/mud_func.sdc
 ROUTE_IN       = "flow/config.mk@ROUTING" flow/global_route.tcl
 ECO_IN         = flow/eco_extract.tcl flow/eco.tcl
 FINAL_IN       = "flow/config.mk@FINAL REPORT" flow/final_report.tcl flow/report_final.tcl flow/cell_summary.tcl
@@ -106,8 +106,10 @@ route: cts
 	$(STAGE) end route
 
 # ECO ON THE ROUTED DATABASE: extracted timing at both corners, repair, and routing of the changed nets
-# ECO_NEW_CELLS=0 keeps the ECO to Vt swaps, which change no wire; whatever they leave goes to sign-off.
-ECO_NEW_CELLS ?= 1
+# ECO_NEW_CELLS=0, the default, keeps the ECO to Vt swaps, which change no wire; whatever they leave goes to
+# sign-off. With ECO_NEW_CELLS=1 the ECO may add buffers and routes them again, which in run4 stopped three times
+# with DRT-1231 (a pin without access point) on nets that it had not touched, after 55 minutes a pass.
+ECO_NEW_CELLS ?= 0
 eco: route
 	$(STAGE) begin eco "$(DONT_USE_LAYOUT) ECO_NEW_CELLS=$(ECO_NEW_CELLS)" $(ECO_IN)
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE_LAYOUT)" run RUN_SCRIPT=flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract

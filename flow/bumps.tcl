@@ -25,7 +25,7 @@ proc mud_bump_landings {net} {
   }
   set straps [lsort -real -unique $straps]
   if {![llength $straps]} {
-    utl::error FLW 950 "$net has no M9 strap"
+    utl::error FLW 954 "$net has no M9 strap"
   }
   set landings {}
   for {set x [expr {$offset + 10.0}]} {$x < $width} {set x [expr {$x + 40.0}]} {

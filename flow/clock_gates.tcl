@@ -150,6 +150,31 @@ proc mud_gates::sink_center {net} {
     [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys]) / $dbu}]]
 }
 
+# The register clock pins among pins whose clock passes through the net: up from each pin's own net through
+# buffers, inverters and clock gates.
+proc mud_gates::pins_under {net pins} {
+  set found {}
+  foreach pin $pins {
+    set current [[[sta::sta_to_db_inst [$pin instance]] findITerm CLK] getNet]
+    while {$current ne "NULL"} {
+      if {$current eq $net} {
+        lappend found $pin
+        break
+      }
+      set upper [driver $current]
+      if {$upper eq "" || ![regexp {^(BUF|INV|CKINV|HB|ICG)} [[$upper getMaster] getName]]} {
+        break
+      }
+      if {[regexp {^ICG} [[$upper getMaster] getName]]} {
+        set current [[$upper findITerm CLK] getNet]
+      } else {
+        set current [input_net $upper]
+      }
+    }
+  }
+  return $found
+}
+
 # The buffer that drives the net of the gate's clock pin, or "".
 proc mud_gates::feeding_buffer {gate} {
   set driver [driver [[$gate findITerm CLK] getNet]]
@@ -248,18 +273,20 @@ proc mud_gates::balance {} {
   # buffer is fed from the net ahead of the buffer that feeds it, one buffer delay earlier, and kept there if that
   # brings the leaf's port registers nearer the mean. Moving the late registers themselves to the net ahead of
   # their leaf buffer, as this did before, hung 35 registers on one branch net in run5 and slowed its edge to
-  # 219 ps at FF, which made a register file's clock buffer on that net the latest sink of the clock.
+  # 219 ps at FF, which made an SRAM's clock buffer on that net the latest sink of the clock.
   variable late_register_ps
   estimate_parasitics -placement
   dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
     set mean_slow [dict get $means $clock slow]
     set leaf_ports {}
     set late_leaves {}
+    set port_pins {}
     dict for {pin corners} $pins {
       set name [get_full_name [$pin instance]]
       if {![dict exists $ports $name]} {
         continue
       }
+      lappend port_pins $pin
       set inst [sta::sta_to_db_inst [$pin instance]]
       if {[gate_of $inst] ne ""} {
         # Behind a gate, the nets ahead of the leaf belong to the gate's small subtree; the gate was balanced above.
@@ -285,7 +312,13 @@ proc mud_gates::balance {} {
           $leaf_name [llength $leaf_pins] $late_register_ps]
         continue
       }
-      set before [pin_extreme $clock $leaf_pins [dict get $means $clock]]
+      # The step loads the net ahead of the feeding buffer, which makes every leaf under that net later: it is
+      # judged on all port registers under that net, the moved leaf's among them (run6 judged the moved leaf
+      # alone, and a leaf beside it ended 54.9 ps late at sign-off).
+      set upper [input_net $feed_buffer]
+      set judged [pins_under $upper $port_pins]
+      set before [pin_extreme $clock $judged [dict get $means $clock]]
+      set leaf_before [pin_extreme $clock $leaf_pins [dict get $means $clock]]
       set old_net [input_net $buffer]
       # A macro's own clock buffer beside this leaf's buffer (flow/cts_repair.tcl) moves up with it.
       set inputs [list [$buffer findITerm A]]
@@ -301,20 +334,23 @@ proc mud_gates::balance {} {
         $input connect [input_net $feed_buffer]
       }
       estimate_parasitics -placement
-      set after [pin_extreme $clock $leaf_pins [dict get $means $clock]]
+      set after [pin_extreme $clock $judged [dict get $means $clock]]
+      set leaf_after [pin_extreme $clock $leaf_pins [dict get $means $clock]]
       if {abs($after) >= abs($before)} {
         foreach input $inputs {
           $input disconnect
           $input connect $old_net
         }
         estimate_parasitics -placement
-        utl::info FLW 934 [format "leaf %s: %d port registers, at worst %.1f ps from the mean; %.1f ps ahead of %s, so left" \
-          $leaf_name [llength $leaf_pins] $before $after [$feed_buffer getName]]
+        utl::info FLW 934 [format "leaf %s: %d port registers, at worst %.1f ps from the mean (%d under %s: %.1f); ahead of %s %.1f (%.1f), so left" \
+          $leaf_name [llength $leaf_pins] $leaf_before [llength $judged] [$upper getName] $before \
+          [$feed_buffer getName] $leaf_after $after]
         continue
       }
       incr changed
-      utl::info FLW 934 [format "leaf %s: %d port registers, at worst %.1f -> %.1f ps from the mean, its buffer %s%s now fed ahead of %s" \
-        $leaf_name [llength $leaf_pins] $before $after [$buffer getName] \
+      utl::info FLW 934 [format "leaf %s: %d port registers, at worst %.1f -> %.1f ps from the mean (%d under %s: %.1f -> %.1f), its buffer %s%s now fed ahead of %s" \
+        $leaf_name [llength $leaf_pins] $leaf_before $leaf_after [llength $judged] [$upper getName] $before $after \
+        [$buffer getName] \
         [expr {[llength $inputs] > 1 ? " and [expr {[llength $inputs] - 1}] macro clock buffer(s)" : ""}] [$feed_buffer getName]]
     }
   }

@@ -36,6 +36,12 @@ proc mud_root_net {net} {
   }
 }
 
+# A leaf counts only registers: clock gates are sequential cells too, and in run7 an SRAM joined a net of the
+# upper tree that fed a clock gate, and was clocked 250 ps ahead of the registers (108 ps against their mean).
+proc mud_register {inst} {
+  set master [$inst getMaster]
+  return [expr {[$inst isPlaced] && [$master isSequential] && ![regexp {^ICG} [$master getName]]}]
+}
 set leaves {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
@@ -46,7 +52,7 @@ foreach net [$block getNets] {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       set driver_master [[[$iterm getInst] getMaster] getName]
-    } elseif {[[$iterm getInst] isPlaced] && [[[$iterm getInst] getMaster] isSequential]} {
+    } elseif {[mud_register [$iterm getInst]]} {
       incr flops
     }
   }
@@ -70,7 +76,7 @@ foreach entry $mud_macro_clock_pins {
       continue
     }
     foreach sink [$net getITerms] {
-      if {[$sink isOutputSignal]} {
+      if {[$sink isOutputSignal] || ![mud_register [$sink getInst]]} {
         continue
       }
       lassign [mud_pin_center $sink] sx sy
@@ -176,6 +182,13 @@ source /opt/signoff/sdc.tcl
 set_propagated_clock [all_clocks]
 source flow/clock_gates.tcl
 utl::info FLW 933 "[mud_gates::balance] clock gates changed"
+
+# SCAN CHAINS IN CLOCK-LEAF ORDER
+# Once the leaves are final, each chain is put in leaf order, so that most shift hops stay within one leaf and
+# need no hold buffer (flow/scan_reorder.tcl).
+source flow/scan_reorder.tcl
+mud_scan::reorder
+estimate_parasitics -placement
 
 # PORT BUDGETS ON THE BUILT TREE
 # The port budgets count from the registers' mean clock arrival, so the constraints are read again now that the

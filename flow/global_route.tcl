@@ -17,3 +17,9 @@ set_global_routing_layer_adjustment M7 0.20
 # here to 40% under the limit (192 ps), which takes in that net; the ECO stage repairs what still remains on the
 # extracted wires.
 set ::env(SLEW_MARGIN) 40
+
+# HOLD MARGIN
+# The tree stage and this one repaired hold to 10 ps on estimated wires, and in run6 one scan hop between two
+# branches of the tree still ended at -0.285 ps on the extracted wires at FF. The repair after global routing
+# takes hold to 15 ps.
+set ::env(HOLD_SLACK_MARGIN) 15

@@ -18,6 +18,6 @@ foreach net {VDD VSS} {
     }
   }
   puts $out "sources.$net = \[\n  [join $points ",\n  "],\n\]"
-  utl::info FLW 951 "$net: [expr {[llength $points] / 5}] bump landings"
+  utl::info FLW 955 "$net: [expr {[llength $points] / 5}] bump landings"
 }
 close $out

@@ -1,0 +1,182 @@
+# CLOCK FIGURES BY SINK KIND, AND HOLD BUFFERS BY PATH CLASS
+# mud_clock_figures FILE writes, for each clock and loaded corner, the insertion delay (the mean of the early and
+# late arrival of the active edge, as sign-off's port budgets measure it) of the registers, of the clock gates'
+# clock pins and of the macros' clock pins, each kind apart, with the spread among the registers; then the hold
+# buffers (instances named hold*, as the repair names them) by the class of path that they sit on:
+#   scan shift hop  the buffer leads to a scan flop's SI pin
+#   input port      it is fed, through other buffers, from an input port or the port's buffer
+#   output port     it leads to an output port
+#   functional      any other path
+# Needs the clocks propagated and parasitics in place. Used by the tree stage (flow/clock_report.tcl) and by
+# 'make clock-figures' on the final database.
+
+if {[info commands ::clock_arrival::at_vertex] eq ""} {
+  source /opt/signoff/sdc.tcl
+}
+
+namespace eval mud_figures {}
+
+proc mud_figures::stats {values} {
+  set sorted [lsort -real $values]
+  set count [llength $sorted]
+  set mean [expr {[tcl::mathop::+ {*}$sorted] / $count}]
+  set p1 [lindex $sorted [expr {int(0.01 * ($count - 1))}]]
+  set p99 [lindex $sorted [expr {int(0.99 * ($count - 1))}]]
+  return [format "count %d min %.1f p1 %.1f mean %.1f p99 %.1f max %.1f spread %.1f" $count [lindex $sorted 0] \
+    $p1 $mean $p99 [lindex $sorted end] [expr {[lindex $sorted end] - [lindex $sorted 0]}]]
+}
+
+# {{clock corner} {ps ...}} for the given sta pins' rising edge.
+proc mud_figures::arrivals {pins} {
+  set found {}
+  foreach pin $pins {
+    dict for {clock corners} [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] {
+      dict for {corner time} $corners {
+        dict lappend found [list $clock $corner] [expr {$time * 1e12}]
+      }
+    }
+  }
+  return $found
+}
+
+proc mud_figures::is_buffer {inst} {
+  return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
+}
+
+proc mud_figures::output_net {inst} {
+  foreach term [$inst getITerms] {
+    if {[$term isOutputSignal]} {
+      return [$term getNet]
+    }
+  }
+  return "NULL"
+}
+
+proc mud_figures::input_net {inst} {
+  foreach term [$inst getITerms] {
+    if {[$term isInputSignal] && [$term getNet] ne "NULL"} {
+      return [$term getNet]
+    }
+  }
+  return "NULL"
+}
+
+# The class of the path through a hold buffer.
+proc mud_figures::hold_class {inst} {
+  # Back through buffers to the source.
+  set net [input_net $inst]
+  for {set step 0} {$step < 100 && $net ne "NULL"} {incr step} {
+    if {[llength [$net getBTerms]]} {
+      return "input port"
+    }
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      }
+    }
+    if {$driver eq "" || ![is_buffer $driver]} {
+      break
+    }
+    if {[string match input* [$driver getName]]} {
+      return "input port"
+    }
+    set net [input_net $driver]
+  }
+  # Forward through buffers to the loads.
+  set nets [list [output_net $inst]]
+  set kinds {}
+  for {set step 0} {$step < 100 && [llength $nets]} {incr step} {
+    set next {}
+    foreach net $nets {
+      if {$net eq "NULL"} {
+        continue
+      }
+      if {[llength [$net getBTerms]]} {
+        dict set kinds "output port" 1
+      }
+      foreach term [$net getITerms] {
+        if {![$term isInputSignal]} {
+          continue
+        }
+        set load [$term getInst]
+        if {[is_buffer $load]} {
+          lappend next [output_net $load]
+        } elseif {[[$term getMTerm] getName] eq "SI" && [string match SDF* [[$load getMaster] getName]]} {
+          dict set kinds "scan shift hop" 1
+        } else {
+          dict set kinds functional 1
+        }
+      }
+    }
+    set nets $next
+  }
+  foreach kind {"output port" "scan shift hop" functional} {
+    if {[dict exists $kinds $kind]} {
+      return $kind
+    }
+  }
+  return functional
+}
+
+proc mud_clock_figures {file} {
+  set block [ord::get_db_block]
+  sta::worst_slack_cmd max
+  set lines {}
+  # Registers, as sign-off measures them (clock gates and macros left out).
+  set registers {}
+  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    dict for {pin corners} $pins {
+      dict for {corner time} $corners {
+        dict lappend registers [list $clock $corner] [expr {$time * 1e12}]
+      }
+    }
+  }
+  set gate_pins {}
+  set macro_pins {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[regexp {^ICG} [$master getName]]} {
+      lappend gate_pins [sta::find_pin "[$inst getName]/CLK"]
+    } elseif {[$master isBlock]} {
+      foreach term [$inst getITerms] {
+        if {[regexp {^[rw]?clk$} [[$term getMTerm] getName]] && [$term getNet] ne "NULL"} {
+          lappend macro_pins [sta::find_pin "[$inst getName]/[[$term getMTerm] getName]"]
+        }
+      }
+    }
+  }
+  foreach {kind found} [list registers $registers "clock gates" [mud_figures::arrivals $gate_pins] \
+                          macros [mud_figures::arrivals $macro_pins]] {
+    foreach key [lsort [dict keys $found]] {
+      lassign $key clock corner
+      lappend lines [format "clock %s %s %s: %s ps" $clock $corner [string map {" " _} $kind] \
+        [mud_figures::stats [dict get $found $key]]]
+    }
+  }
+  # Hold buffers by class.
+  set classes {}
+  set instances 0
+  foreach inst [$block getInsts] {
+    set type [[$inst getMaster] getType]
+    if {[[$inst getMaster] isBlock] || $type in {CORE_SPACER CORE_WELLTAP} || [string match FILLER* [[$inst getMaster] getName]]
+        || [string match DECAP* [[$inst getMaster] getName]] || [string match TAPCELL* [[$inst getMaster] getName]]} {
+      continue
+    }
+    incr instances
+    if {[string match hold* [$inst getName]] && [mud_figures::is_buffer $inst]} {
+      dict incr classes [mud_figures::hold_class $inst]
+    }
+  }
+  set total [tcl::mathop::+ 0 {*}[dict values $classes]]
+  lappend lines [format "hold buffers: %d of %d cells (%.1f%%, fill, tap and decap aside)" $total $instances \
+    [expr {100.0 * $total / max(1, $instances)}]]
+  foreach kind {"scan shift hop" functional "input port" "output port"} {
+    set count [expr {[dict exists $classes $kind] ? [dict get $classes $kind] : 0}]
+    lappend lines [format "hold buffers %s: %d" [string map {" " _} $kind] $count]
+  }
+  set stream [open $file w]
+  puts $stream [join $lines \n]
+  close $stream
+  puts [join $lines \n]
+}
