@@ -32,7 +32,8 @@ CTS_IN         = "flow/config.mk@CLOCK TREE" flow/cts.tcl flow/cts_repair.tcl fl
                  flow/scan_reorder.tcl flow/clock_report.tcl flow/clock_figures.tcl constraints/mud_func.sdc
 ROUTE_IN       = "flow/config.mk@ROUTING" flow/global_route.tcl
 ECO_IN         = flow/eco_extract.tcl flow/eco.tcl
-FINAL_IN       = "flow/config.mk@FINAL REPORT" flow/final_report.tcl flow/report_final.tcl flow/cell_summary.tcl
+FINAL_IN       = "flow/config.mk@FINAL REPORT" flow/final_report.tcl flow/report_final.tcl flow/cell_summary.tcl \
+                 flow/clock_figures.tcl flow/clock_figures_final.tcl
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk WORK_HOME=$(WORK) \
        NUM_CORES=$(NUM_CORES) MUD_RTL="$(MUD_RTL)" FLOW_VARIANT=$(VARIANT)
@@ -122,6 +123,7 @@ final: eco
 	$(STAGE) begin final "$(DONT_USE_LAYOUT)" $(FINAL_IN)
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE_LAYOUT)" finish
 	$(ORFS) run RUN_SCRIPT=flow/report_final.tcl RUN_LOG_NAME_STEM=6_report_final
+	$(ORFS) run RUN_SCRIPT=flow/clock_figures_final.tcl RUN_LOG_NAME_STEM=6_clock_figures
 	$(STAGE) end final
 
 # SIGN-OFF

@@ -8,7 +8,7 @@
 #   output port     it leads to an output port
 #   functional      any other path
 # Needs the clocks propagated and parasitics in place. Used by the tree stage (flow/clock_report.tcl) and by
-# 'make clock-figures' on the final database.
+# flow/clock_figures_final.tcl on the final database.
 
 if {[info commands ::clock_arrival::at_vertex] eq ""} {
   source /opt/signoff/sdc.tcl
