@@ -10,7 +10,7 @@ SINR east to the cancellation block. The block also carries the FFT block's 512-
 east through two register stages.
 
 We build it as one flat ASAP7 hard macro, top module ``mud``, signed off at 1.0 GHz at SS (0.63 V, 100 C) with
-5% OCV. It holds eight SRAM macros and, by our estimate below, about 62,000 placed cells. The engine must
+5% OCV. It holds eight SRAM macros and, as synthesized, 81,202 cells (section Units). The engine must
 sustain one PRB per 2,560/N core cycles with N lanes (parameter ``LANES``, 2 or 4, planned 2), which covers
 273 PRBs in a 500 us slot.
 
@@ -356,96 +356,99 @@ sm = 16,777 and se = 9, first antenna row of eight entries 0.900390625), the mod
 Units
 =====
 
+The planned size is the synthesis of the frozen RTL at LANES = 2, 81,202 cells. Each unit's figure below is
+its own cells without its submodules (the reciprocal sits inside the pivot), from the report ``synth_units.txt``
+of the synthesis of 0a5e22e. That synthesis was made in run5 and carried through run6's sign-off run
+(runs/run6.rst). The planned column keeps the estimates that the plan held before any synthesis.
+
 .. list-table::
    :header-rows: 1
-   :widths: 20 60 20
+   :widths: 20 48 16 16
 
    * - unit
      - job
-     - estimate (cells)
+     - planned (estimate)
+     - synthesized (0a5e22e)
    * - ``mud_ingest``
      - AXI4-Stream slave, packet parsing and checks, writes the filling channel bank, batch closing
      - 1,500
+     - 1,688
    * - ``mud_lane`` x LANES
      - complex 24 x 24 multiply by the conjugate, product shift, 40-bit accumulate, round and saturate
-     - 10,500 each
+     - 21,000 (10,500 each)
+     - 26,988 (13,485 and 13,503)
    * - ``mud_recip``
      - reciprocal, 8 cycles
      - 3,000
+     - 6,497
    * - ``mud_pivot``
-     - d, su and um, Nt, r·u, diagonal write-back on four multipliers, argmin, pivot column, SINR,
+     - d, su and um, Nt, r·u, diagonal write-back on two shared multipliers, argmin, pivot column, SINR,
        exponents
      - 12,000
+     - 22,458
    * - ``mud_pstore``
      - four register files, entry-to-macro map, read shift and conjugation
      - 1,500
+     - 3,003
    * - ``mud_seq``
      - batch and task scheduler, operand staging, loop assertions
      - 4,000
+     - 9,090
    * - ``mud_packer``
      - weight exponent and rounding, records into the output ring, AXI4-Stream master
      - 2,000
+     - 5,696
    * - ``mud_regs``
      - AXI4-Lite slave and registers on ``axil_clk``, crossings
      - 2,500
+     - 809
    * - ``mud_antenna_pipe``
      - 529-bit two-stage pipeline
      - 1,200
+     - 2,116
+   * - wrappers and top
+     - eight macros with their read registers, 104 clock gates, two reset synchronizers, top-level buffers
+     -
+     - 2,857
    * - total at LANES = 2
      -
-     - 48,700 synthesized, about 62,000 placed
+     - 48,700
+     - 81,202
 
-The lane and pivot figures were raised from 24 x 16 to 24 x 24 operands and are our estimates. The placed
-figure adds 28% for scan, hold buffers, repair and the clock tree.
+The statement of work estimated about 50,000 placed cells before the first synthesis, and the plan's estimates
+above came to about 62,000 placed. The final layout of run6 holds 91,229 cells (fill and taps aside) after
+scan, the clock tree, hold buffers and repair. LANES = 2 is already the lowest setting. LANES = 4 would add two
+lanes of about 13,500 cells each and still miss its own rate, because a detection stage reads one channel-bank
+beat a cycle (section Work and schedule).
 
-Synthesized cells by unit
--------------------------
+Causes of the size
+------------------
 
-The first synthesis of the complete RTL (run place-1 in runs/, ORFS with the ABC speed script, ASAP7 SS)
-came out far above the estimates. The pivot and the packer were then rebuilt for area (second column, CI
-placement run at 7f4c2aa). A second rework registered the pivot's Booth digits, kept its products in
-carry-save form, gated the wide registers that load on events and gave each P store bank one lane port (third
-column, run full-2 at a79f516).
+Three findings of *Balclutha-MUD design review* put hardware into the design after the statement of work's
+estimate was made. The cell counts below are our estimates, not synthesis results. We count about four cells
+per bit product of a multiplier array (a lane as a whole has 13,494 / 2,304 = 5.9 with its registers, adders
+and shifters), and one cell per bit and level of a shifter.
 
-.. list-table::
-   :header-rows: 1
+- Lanes, case C1. u and the pivot column are 24-bit mantissas, not 16-bit, so each lane's four real products
+  are 24 x 24 instead of 24 x 16. That adds 2 lanes x 4 x 24 x 8 = 1,536 bit products, about 6,100 cells.
+- Pivot, finding R10. The diagonal step must form r·Nt for eight diagonals inside the 60-cycle loop, which one
+  multiplier cannot do. The review fix gave the pivot four multipliers, and the area rework built it around two
+  27 x 24 multipliers shared by d, Nt, r·Nt, r·u and the SINR. Their arrays are 2 x 27 x 24 = 1,296 bit
+  products, about 5,200 cells, where a single multiplier would take about 2,600.
+- Lanes, pivot and P store, finding R6. Block floating point needs a shift wherever a scale changes. The lanes
+  shift each product (2 lanes x 2 x 49 bits x 6 levels = 1,176), the P store shifts and saturates every read
+  (2 ports x 2 x 24 bits x 5 levels = 480), and the pivot rounds u by su (2 x 25 x 5 = 250) and aligns the
+  r·Nt products (2 x 40 x 6 = 480). The pivot also holds u at 40 bits until su is known, 8 rows x 2 x 16 =
+  256 flip-flops more than a 24-bit row. Together about 2,600 cells.
 
-   * - unit
-     - first synthesis
-     - first rework
-     - second rework
-   * - ``mud_pivot`` with ``mud_recip``
-     - 85,956
-     - 38,995
-     - 28,788
-   * - ``mud_lane`` x 2
-     - 26,149
-     - 26,184
-     - 26,064
-   * - ``mud_packer``
-     - 18,264
-     - 5,683
-     - 5,662
-   * - ``mud_seq``
-     - 13,947
-     - 12,983
-     - 9,150
-   * - ``mud_pstore``
-     - 7,498
-     - 3,260
-     - 2,965
-   * - others (ingest, antenna pipe, registers, wrappers)
-     - 7,407
-     - 7,384
-     - 7,470
-   * - total
-     - 159,221
-     - 94,489
-     - 80,099
+These three come to about 14,000 cells, less than half of the 32,502 cells between the estimates and the
+synthesis. The rest is spread over every unit (the sequencer, reciprocal and packer each came out at two to
+three times their estimate) and is not traced here to one cause.
 
-We keep LANES = 2. It is the planned size and the smallest allowed, and even so the design is 60% above the
-planned 50,000 cells. LANES = 4 would add two lanes of about 13,000 cells each and still miss its own rate,
-because a detection stage reads one channel-bank beat a cycle (section Work and schedule).
+The first synthesis of the complete RTL had 159,221 cells (run place-1). The area reworks of the pivot and the
+packer brought it to 94,489 (run place-2) and 80,099 (run full-1). The synthesis of 0a5e22e maps arrays and
+tables to flip-flops first and keeps the state encodings, so that register names match the RTL. From the
+same RTL it gives 81,202.
 
 Macros and cells sit behind wrappers: ``mud_ram_256x128``, ``mud_ram_256x64``, ``mud_rf_64x64`` (with the
 project's own Verilog model of the register file, because the kit's model has the wrong ports),
