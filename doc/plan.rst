@@ -1045,8 +1045,43 @@ What has been run
   lowers an odd total by one, which the shift by 5 drops, so that mutant is equivalent. Carry bit 48 of lane 1's
   real product reaches the 40-bit term only at a product shift of 9 or more, where both operands are at most
   2^22. The detection write guard moved from age 17 to 16 only gates clean issue, and no clean can issue while
-  a detection phase (21 cycles at least) runs. ``ctx_copied[1]`` stuck at 1 matters only with the engine idle,
-  a task ready, the clean buffer filling and the other context not yet copied, a state that no run reached.
+  a detection phase (21 cycles at least) runs. ``ctx_copied[1]`` stuck at 1 cannot be reached from the ports, so
+  no test catches it. The mutated read feeds only the pivot's start check, and there it can change a start only
+  while the clean buffer fills behind the running task, with the engine idle, a task ready and the next context
+  free. In every other case the gap that keeps a new task's diagonal reads behind the running task's last one
+  holds the start back longer than the copy age does (46 cycles into an update against 41, for example), a ready
+  buffer gives the lanes to its clean phase first, and a taken or empty buffer lets the start through. The buffer
+  fills behind the running task only when the task before it copies out during the running task's A phase, which
+  happens once the clean phase ahead has emptied the buffer or that task has reached its copy age. The eight
+  scale products then take free multiplier cycles around the running task's own fixed steps, which begin at age
+  13 in a detection stage and leave ages 11 to 15 and 20 to 23 free in an update, so the buffer is ready well
+  before the engine goes idle. None of these ages depends on the data, the stalls or the batch sizes. In cycles
+  from the running task's start:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - running task
+       - task before copies out, latest
+       - clean buffer ready, latest
+       - engine idle, earliest
+     * - update
+       - 10
+       - 26
+       - 32
+     * - detection stage
+       - 4
+       - 16
+       - 22
+
+  We checked this on the RTL of ecd6a9d with a probe of the state in the nine bench runs, in 84 runs of the top
+  testbench at other seeds (random, stalls and malformed at seeds 3 to 30) and in 400 runs of the engine
+  testbench over packer stalls, drain periods and batch gaps. The state never occurred, and the table's figures
+  are the extremes of those runs. The nine bench runs also pass with the mutant. The engine testbench now fails a
+  run that reaches the state and prints the smallest margin between the buffer becoming ready and the engine
+  going idle, which is 6 cycles in each of its five runs (CI's engine step at 72b9b9a). With a detection stage's
+  copy age raised from 25 to 33 in a copy of the RTL, that check failed case sustained from cycle 6,652 on while
+  every record still matched.
 - Runs full-1 and full-2 (runs/) took the RTL at ecd6a9d through synthesis, placement and the clock trees,
   and full-2 on to global routing and two passes of detailed routing; it was stopped in the third. Run run3
   took the same RTL through the whole flow to the GDS and the first whole sign-off run (SIGNOFF FAIL, 21
