@@ -64,3 +64,18 @@ No overflow (M2 61.1%, M4 50.9%, M6 35.1% of resources). The slew repair at the 
 added 835 buffers in 414 nets; timing repair left setup at -3.29 ps (TNS -0.003 ns) and added 10 hold
 buffers. The global route is stamped as the first half of the route stage, so ``make signoff`` in the same
 checkout goes on with detailed routing.
+
+Detailed routing (stopped)
+==========================
+
+Detailed routing started at cdbf819 on 10 threads. Its first pass ended with 21,041 violations after about
+40 minutes, and the second was 40% through after another 26 minutes (31 GB) when it was stopped to leave the
+machine's memory to run8's routing, which carries every fix of this run and the 1.6:1 die. run7 has no routed
+database, so its port-buffer and tree fixes are judged in run8.
+
+The tree database was read once more afterwards. Its clock figures (clock wires on M5, as the tree stage
+estimates them) put clk's registers at 321.1 to 448.4 ps at SS (mean 377.1 ps), so the 108 ps of
+``4_clock.txt`` was the SRAM ``u_seq/u_pstore/g_bank[3]``, whose clock buffer had joined a net of the upper
+tree that fed a clock gate. 6,247 of its buffers were named ``hold*``, 5,322 of them on scan shift hops. Of
+its 10,769 hops, 7,260 crossed from one clock leaf to another and carried 5,387 buffers, and the 3,509 hops
+within a leaf carried 26. Both findings were fixed for run8 (0894847).
