@@ -38,7 +38,7 @@ FINAL_IN       = "flow/config.mk@FINAL REPORT" flow/final_report.tcl flow/report
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk WORK_HOME=$(WORK) \
        NUM_CORES=$(NUM_CORES) MUD_RTL="$(MUD_RTL)" FLOW_VARIANT=$(VARIANT)
 
-.PHONY: ci synth floorplan place ir-floorplan power-sources check-floorplan check-floorplan-bad ci-place ci-stages cts route eco final signoff \
+.PHONY: ci synth floorplan place ir-floorplan power-sources check-floorplan check-floorplan-bad ci-place ci-stages cts route eco final eco-leakage signoff \
         views check-views check-views-bad clean
 
 # CONTINUOUS INTEGRATION
@@ -125,6 +125,14 @@ final: eco
 	$(ORFS) run RUN_SCRIPT=flow/report_final.tcl RUN_LOG_NAME_STEM=6_report_final
 	$(ORFS) run RUN_SCRIPT=flow/clock_figures_final.tcl RUN_LOG_NAME_STEM=6_clock_figures
 	$(STAGE) end final
+
+# LEAKAGE RECOVERY
+# Vt swaps on the final database, written as a variant of its own with the flow's GDS step. No wire changes, so
+# the final SPEF and SDC still hold and are copied.
+eco-leakage: final
+	$(ORFS) FLOW_VARIANT=leakage MUD_ECO_START=$(RESULTS) run RUN_SCRIPT=flow/eco_leakage.tcl \
+	  RUN_LOG_NAME_STEM=7_eco_leakage
+	$(ORFS) FLOW_VARIANT=leakage do-gds
 
 # SIGN-OFF
 # The whole sign-off run, then the project's own checks on the final database. Both run even when one fails.

@@ -1,0 +1,409 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+
+# FROZEN DATABASE AND PARASITICS
+# The start is the final stage of the frozen variant. Its SDC is the flow's functional one with scan_en and
+# test_mode left free, which times every functional path and every scan hop at the 1 GHz core clock, so it is at
+# least as strict as either sign-off mode (shift runs at 200 MHz). A swap changes no wire, so the start's SPEF
+# holds for the result.
+set start $::env(MUD_ECO_START)
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $start/6_final.odb
+read_sdc $start/6_final.sdc
+set_propagated_clock [all_clocks]
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $start/6_final.spef
+}
+set block [ord::get_db_block]
+set began [clock seconds]
+
+# LEAKAGE AT TT
+# A cell's leakage is its Liberty's leakage_power without a when condition (the state average), summed over the
+# supply pins. Flops, latches and clock gates have these groups too.
+set leakage [dict create]
+foreach file $::env(TC_NLDM_LIB_FILES) {
+  set channel [open |[list zcat -f $file | grep -E {^ *(cell \(|leakage_power|value :|when :|related_pg_pin)}]]
+  set group 0
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^\s*cell\s*\(\s*"?([^")]+)"?\s*\)} $line -> cell]} {
+      dict set leakage $cell 0.0
+      set group 0
+    } elseif {[string match *leakage_power* $line]} {
+      set group 1
+      set conditional 0
+      set value 0.0
+    } elseif {$group && [regexp {value\s*:\s*"?([-0-9.eE+]+)} $line -> value]} {
+    } elseif {$group && [string match *when* $line]} {
+      set conditional 1
+    } elseif {$group && [string match *related_pg_pin* $line]} {
+      if {!$conditional} {
+        dict set leakage $cell [expr {[dict get $leakage $cell] + $value}]
+      }
+      set group 0
+    }
+  }
+  close $channel
+}
+
+# Cells as the Vt check counts them: every standard cell with a signal pin. Leakage in uW.
+proc mud_vt_summary {block leakage} {
+  set summary [dict create R 0 L 0 SL 0 leakage 0.0 unknown 0]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> flavour]} {
+      continue
+    }
+    set signals 0
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] ni {POWER GROUND}} {
+        incr signals
+      }
+    }
+    if {!$signals} {
+      continue
+    }
+    dict incr summary $flavour
+    if {[dict exists $leakage [$master getName]]} {
+      dict set summary leakage [expr {[dict get $summary leakage] + 1e-6 * [dict get $leakage [$master getName]]}]
+    } else {
+      dict incr summary unknown
+    }
+  }
+  return $summary
+}
+
+proc mud_worst_slacks {} {
+  set slacks {}
+  foreach corner $::env(CORNERS) {
+    lappend slacks [worst_slack -max -scene $corner] [worst_slack -min -scene $corner]
+  }
+  return $slacks
+}
+
+set before [mud_vt_summary $block $leakage]
+set slacks_before [mud_worst_slacks]
+utl::info FLW 960 [format "start: %d SLVT, %d LVT, %d RVT cells, %.2f uW at TT; %d slew and %d capacitance violations" \
+  [dict get $before SL] [dict get $before L] [dict get $before R] [dict get $before leakage] \
+  [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+
+# MARGINS
+# Every endpoint keeps 5 ps of setup and of hold slack, or what it had at the start if that was less. This session
+# reads the same wires, SDC and corners as the ECO stage, and on run6 it gave sign-off's worst slacks exactly. The
+# margin covers what can still move between sessions: with the mode SDCs read in one session with both corners,
+# the port budgets' reference register moved and fast-corner hold read 1.6 ps lower. Hold gets the same margin,
+# because flat timing at the SoC reads hold inside a block a few ps worse than the block alone.
+set setup_margin 5.0
+set hold_margin 5.0
+proc mud_endpoint_slacks {delay margin} {
+  set slacks [dict create]
+  foreach path_end [find_timing_paths -path_delay $delay -slack_max $margin -group_path_count 100000 \
+                      -endpoint_path_count 1] {
+    set endpoint [get_full_name [get_property $path_end endpoint]]
+    set slack [get_property $path_end slack]
+    if {![dict exists $slacks $endpoint] || $slack < [dict get $slacks $endpoint]} {
+      dict set slacks $endpoint $slack
+    }
+  }
+  return $slacks
+}
+set setup_floors [mud_endpoint_slacks max $setup_margin]
+set hold_floors [mud_endpoint_slacks min $hold_margin]
+utl::info FLW 961 [format "%d endpoints under the setup margin and %d under the hold margin at the start" \
+  [dict size $setup_floors] [dict size $hold_floors]]
+
+# ELECTRICAL VIOLATIONS AT THE START
+proc mud_violators {check} {
+  utl::redirectStringBegin
+  report_check_types -$check -violators
+  set text [utl::redirectStringEnd]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return [lsort -unique $pins]
+}
+set slew_start [mud_violators max_slew]
+set capacitance_start [mud_violators max_capacitance]
+
+# SLOWER FLAVOURS
+# SLVT goes to LVT and LVT to RVT: the same cell with the same footprint and pins.
+proc mud_slower_name {master_name} {
+  if {[regexp {^(.*_ASAP7_75t_)(SL|L)$} $master_name -> base flavour]} {
+    return ${base}[expr {$flavour eq "SL" ? "L" : "R"}]
+  }
+  return ""
+}
+set lib_cells [dict create]
+proc mud_lib_cell {name} {
+  upvar #0 lib_cells lib_cells
+  if {![dict exists $lib_cells $name]} {
+    dict set lib_cells $name [lindex [get_lib_cells -quiet */$name] 0]
+  }
+  return [dict get $lib_cells $name]
+}
+
+# CELLS THAT STAY
+# The clock tree and clock gates (any cell on a clock net, registers aside), macros, physical-only cells and
+# dont_touch cells keep their masters.
+set kept [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set on_clock 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK" && !([$master isSequential] && [$iterm isInputSignal])} {
+      set on_clock 1
+    }
+  }
+  if {$on_clock || [string match ICG* [$master getName]] || [$inst isDoNotTouch] || [$master isBlock]} {
+    dict set kept [$inst getName] 1
+  }
+}
+
+# Worst setup (max) or hold (min) slack over a cell's signal pins, a register's D, SI and SE pins included.
+proc mud_cell_slack {cell delay} {
+  set slack 1e30
+  foreach pin [get_pins -of_objects $cell] {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    set pin_slack [get_property $pin slack_$delay]
+    if {[string is double -strict $pin_slack] && $pin_slack < $slack} {
+      set slack $pin_slack
+    }
+  }
+  return $slack
+}
+
+# CANDIDATES
+# {cell name saving slack}: each cell with a slower flavour, most-leaking first. A cell under the setup margin
+# already is not tried.
+proc mud_candidates {leakage kept frozen setup_margin} {
+  set candidates {}
+  foreach cell [get_cells *] {
+    set inst [sta::sta_to_db_inst $cell]
+    set name [$inst getName]
+    if {[dict exists $kept $name] || [dict exists $frozen $name]} {
+      continue
+    }
+    set master_name [[$inst getMaster] getName]
+    set slower [mud_slower_name $master_name]
+    if {$slower eq "" || [mud_lib_cell $slower] eq "" || ![dict exists $leakage $slower]
+        || ![dict exists $leakage $master_name]} {
+      continue
+    }
+    set slack [mud_cell_slack $cell max]
+    if {$slack < $setup_margin + 0.5} {
+      continue
+    }
+    lappend candidates [list $cell $name [expr {[dict get $leakage $master_name] - [dict get $leakage $slower]}] $slack]
+  }
+  return [lsort -real -decreasing -index 2 $candidates]
+}
+
+# OFFENDERS
+# The path ends under their floor, and on each the batch's swapped cells with the longest arcs, enough of them that
+# a third of their arcs covers the shortfall: a swap from SLVT to LVT or LVT to RVT slowed an arc by 20 to 50% at
+# SS. Names are read before any cell is changed, since a swap leaves OpenSTA's path objects stale.
+proc mud_offenders {delay margin floors swapped} {
+  set offenders [dict create]
+  set failing 0
+  foreach path_end [find_timing_paths -path_delay $delay -slack_max $margin -group_path_count 100000 \
+                      -endpoint_path_count 1] {
+    set endpoint [get_full_name [get_property $path_end endpoint]]
+    set floor $margin
+    if {[dict exists $floors $endpoint]} {
+      set floor [expr {min($margin, [dict get $floors $endpoint])}]
+    }
+    set shortfall [expr {$floor - [get_property $path_end slack]}]
+    if {$shortfall <= 0.01} {
+      continue
+    }
+    incr failing
+    set arcs {}
+    set previous_cell ""
+    set previous_arrival 0.0
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      set arrival [get_property $point arrival]
+      if {[get_property $pin is_port]} {
+        set previous_cell ""
+        continue
+      }
+      set cell [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName]
+      if {[dict exists $swapped $cell]} {
+        lappend arcs [list $cell [expr {$cell eq $previous_cell ? $arrival - $previous_arrival : 0.0}]]
+      }
+      set previous_cell $cell
+      set previous_arrival $arrival
+    }
+    set recovered 0.0
+    foreach arc [lsort -real -decreasing -index 1 $arcs] {
+      if {$recovered >= $shortfall} {
+        break
+      }
+      dict set offenders [lindex $arc 0] 1
+      set recovered [expr {$recovered + abs([lindex $arc 1]) / 3.0}]
+    }
+  }
+  return [list $failing [dict keys $offenders]]
+}
+
+# A pin or port that is newly over its slew or capacitance limit names its net's driver. The reports are read only
+# when a count has changed.
+proc mud_electrical_offenders {slew_start capacitance_start swapped} {
+  if {[sta::max_slew_violation_count] == [llength $slew_start]
+      && [sta::max_capacitance_violation_count] == [llength $capacitance_start]} {
+    return {0 {}}
+  }
+  set offenders {}
+  set failing 0
+  foreach {check start} [list max_slew $slew_start max_capacitance $capacitance_start] {
+    foreach pin_name [mud_violators $check] {
+      if {$pin_name in $start} {
+        continue
+      }
+      incr failing
+      set pin [get_pins -quiet $pin_name]
+      if {$pin eq ""} {
+        set pin [get_ports -quiet $pin_name]
+      }
+      if {$pin eq ""} {
+        continue
+      }
+      foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+        set cell [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getName]
+        if {[dict exists $swapped $cell]} {
+          lappend offenders $cell
+        }
+      }
+    }
+  }
+  return [list $failing [lsort -unique $offenders]]
+}
+
+proc mud_all_offenders {swapped} {
+  upvar #0 setup_margin setup_margin hold_margin hold_margin setup_floors setup_floors hold_floors hold_floors \
+    slew_start slew_start capacitance_start capacitance_start
+  lassign [mud_offenders max $setup_margin $setup_floors $swapped] setup_failing setup_offenders
+  lassign [mud_offenders min $hold_margin $hold_floors $swapped] hold_failing hold_offenders
+  lassign [mud_electrical_offenders $slew_start $capacitance_start $swapped] electrical_failing electrical_offenders
+  return [list [expr {$setup_failing + $hold_failing + $electrical_failing}] \
+    [lsort -unique [concat $setup_offenders $hold_offenders $electrical_offenders]]]
+}
+
+# SWAPS IN BATCHES, MOST-LEAKING FIRST
+# A batch is swapped and timed, its offenders go back and are not tried again, and this repeats until no path end
+# or pin is under its floor. Where nothing on the failing paths can be blamed, or after eight rounds, the whole
+# batch goes back. The batch doubles while at most 10% of it comes back and halves while over 40% does. Cells that
+# went from SLVT to LVT are tried for RVT in the next pass.
+set batch_size 400
+set frozen [dict create]
+set swaps [dict create]
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set candidates [mud_candidates $leakage $kept $frozen $setup_margin]
+  utl::info FLW 962 "pass $pass: [llength $candidates] candidates"
+  set pass_swaps 0
+  set index 0
+  while {$index < [llength $candidates]} {
+    set batch [lrange $candidates $index [expr {$index + $batch_size - 1}]]
+    incr index [llength $batch]
+    set swapped [dict create]
+    foreach entry $batch {
+      lassign $entry cell name
+      set master_name [[[sta::sta_to_db_inst $cell] getMaster] getName]
+      if {[replace_cell $cell [mud_lib_cell [mud_slower_name $master_name]]]} {
+        dict set swapped $name [list $cell $master_name]
+      }
+    }
+    set tried [dict size $swapped]
+    for {set round 1} {[dict size $swapped] > 0} {incr round} {
+      lassign [mud_all_offenders $swapped] failing offenders
+      if {$failing == 0} {
+        break
+      }
+      if {[llength $offenders] == 0 || $round > 8} {
+        utl::info FLW 964 "$failing path ends or pins fail with no swapped cell to blame; the batch goes back"
+        set offenders [dict keys $swapped]
+      }
+      foreach name $offenders {
+        lassign [dict get $swapped $name] cell master_name
+        replace_cell $cell [mud_lib_cell $master_name]
+        dict unset swapped $name
+        dict set frozen $name 1
+      }
+    }
+    dict for {name entry} $swapped {
+      if {![dict exists $swaps $name]} {
+        dict set swaps $name [lindex $entry 1]
+      }
+    }
+    incr pass_swaps [dict size $swapped]
+    set returned [expr {$tried - [dict size $swapped]}]
+    utl::info FLW 963 [format "pass %d, %d of %d: %d swapped, %d back after %d rounds; setup %.2f ps, hold %.2f ps" \
+      $pass $index [llength $candidates] [dict size $swapped] $returned $round [worst_slack -max] [worst_slack -min]]
+    if {$returned > 0.4 * $tried} {
+      set batch_size [expr {max(50, $batch_size / 2)}]
+    } elseif {$returned <= 0.1 * $tried} {
+      set batch_size [expr {min(4000, $batch_size * 2)}]
+    }
+  }
+  if {$pass_swaps == 0} {
+    break
+  }
+}
+
+# RESULT
+set after [mud_vt_summary $block $leakage]
+set slacks_after [mud_worst_slacks]
+set lines {}
+lappend lines [format "%-8s %8s %8s %8s %8s %12s" "" cells "SLVT %" "LVT %" "RVT %" "TT leak uW"]
+foreach {label summary} [list before $before after $after] {
+  set total [expr {[dict get $summary SL] + [dict get $summary L] + [dict get $summary R]}]
+  lappend lines [format "%-8s %8d %8.1f %8.1f %8.1f %12.2f" $label $total \
+    [expr {100.0 * [dict get $summary SL] / $total}] [expr {100.0 * [dict get $summary L] / $total}] \
+    [expr {100.0 * [dict get $summary R] / $total}] [dict get $summary leakage]]
+}
+lappend lines ""
+set header [format "%-8s" ""]
+foreach corner $::env(CORNERS) {
+  append header [format " %12s %12s" "setup $corner" "hold $corner"]
+}
+lappend lines $header
+foreach {label slacks} [list before $slacks_before after $slacks_after] {
+  set line [format "%-8s" $label]
+  foreach slack $slacks {
+    append line [format " %12.2f" $slack]
+  }
+  lappend lines $line
+}
+lappend lines ""
+lappend lines [format "%d cells swapped, %d put back, %d slew and %d capacitance violations, %d s" [dict size $swaps] \
+  [dict size $frozen] [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
+  [expr {[clock seconds] - $began}]]
+lappend lines "worst slacks in ps with the flow's SDC (func, scan_en and test_mode free); leakage of the standard cells"
+if {[dict get $after unknown]} {
+  lappend lines "[dict get $after unknown] cells have no leakage in the TT Liberty and count as 0"
+}
+set report [open $::env(REPORTS_DIR)/eco_leakage.txt w]
+puts $report [join $lines "\n"]
+close $report
+puts [join $lines "\n"]
+
+set report [open $::env(REPORTS_DIR)/eco_leakage_swaps.txt w]
+dict for {name master_name} $swaps {
+  puts $report "$name $master_name [[[$block findInst $name] getMaster] getName]"
+}
+close $report
+
+# DATABASE, NETLIST AND DEF FOR THE GDS
+# The wires are the start's, so its SPEF and SDC are copied. Physical-only cells are left out of the netlist.
+write_db $::env(RESULTS_DIR)/6_final.odb
+file copy -force $start/6_final.sdc $::env(RESULTS_DIR)/6_final.sdc
+file copy -force $start/6_final.spef $::env(RESULTS_DIR)/6_final.spef
+write_verilog $::env(RESULTS_DIR)/6_final.v -remove_cells [find_physical_only_masters]
+source $::env(SCRIPTS_DIR)/deleteRoutingObstructions.tcl
+deleteRoutingObstructions
+write_def $::env(RESULTS_DIR)/6_final.def
