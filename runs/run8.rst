@@ -89,3 +89,12 @@ Repair met setup (+0.014 ps) and hold to its 10 ps margin. The tree stage's cloc
      - 373, 39, 784
 
 The run7 column was read afterwards from run7's tree database (``4_cts.odb``) by the same procedure.
+
+Global route
+============
+
+No overflow (M2 63.0%, M4 53.8%, M5 17.4%, M6 38.1% of resources). The slew repair at the 40% margin found
+1,327 pins and added 1,281 buffers in 650 nets (run7: 935 and 835). Timing repair met setup on its own
+estimate (+0.036 ps), and took hold to the new 15 ps margin with 412 buffers on 1,366 endpoints. Read again
+after the last incremental route, the stage's report gives setup -9.99 ps (TNS -0.048 ns) at SS. Pin access
+took 8 minutes, the slew repair 16 and the timing repair 24.
