@@ -98,3 +98,35 @@ No overflow (M2 63.0%, M4 53.8%, M5 17.4%, M6 38.1% of resources). The slew repa
 estimate (+0.036 ps), and took hold to the new 15 ps margin with 412 buffers on 1,366 endpoints. Read again
 after the last incremental route, the stage's report gives setup -9.99 ps (TNS -0.048 ns) at SS. Pin access
 took 8 minutes, the slew repair 16 and the timing repair 24.
+
+Detailed routing and ECO
+========================
+
+Detailed routing took 2 h 06 min on 12 threads with a peak of 35 GB, and its violations fell from 22,326 after
+the first pass to 2,512, 1,467 and on to 0. The ECO, which swaps Vt only (``ECO_NEW_CELLS=0``), read the
+extracted routed database at 24.5 ps short of setup on 14 endpoints and met it with 23 swaps to a faster Vt:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - routed, extracted
+     - after the ECO
+   * - setup at SS
+     - -24.5 ps (14 endpoints)
+     - +2.0 ps
+   * - hold at FF
+     - +5.1 ps
+     - +5.1 ps
+   * - slew and capacitance violations
+     - 0, 0
+     - 0, 0
+
+These are the ECO's own figures, not sign-off's.
+
+End of the run
+==============
+
+The run was in its final stage (the final report written, the GDS merge running) when the machine was
+replaced, and its build folder went with it. Sign-off did not run, so run8 has no sign-off figure. run9
+repeats it from the same stage inputs.

@@ -132,3 +132,25 @@ the end of the stage named; routed figures are sign-off's. Area is standard-cell
      - 0 (router and sign-off drc)
      - 12,827.8
      - run6.rst
+   * - run7
+     - inputs of f2e55ce, frozen outline, 0a5e22e's synthesis
+     - detailed routing, second pass (stopped)
+     - 80,475 (placed)
+     - -3.29 (global route)
+     - -0.003 (global route)
+     - +10.0 (repair margin; 6,247 hold buffers in the tree)
+     - 0
+     - not routed
+     - 11,779.7 (placed)
+     - run7.rst
+   * - run8
+     - 1.6:1 die (ad4b254), tree and scan fixes of 0894847, whole run at a36ece4
+     - final stage (cut off, no sign-off)
+     - 80,452 (placed)
+     - +0.014 (tree)
+     - 0 (tree)
+     - +10.0 (repair margin; 1,196 hold buffers in the tree)
+     - 0
+     - 0 (router)
+     - 11,777.8 (placed)
+     - run8.rst
