@@ -130,8 +130,8 @@ final: eco
 # Vt swaps on the final database, written as a variant of its own with the flow's GDS step. No wire changes, so
 # the final SPEF and SDC still hold and are copied.
 eco-leakage: final
-	$(ORFS) FLOW_VARIANT=leakage MUD_ECO_START=$(RESULTS) run RUN_SCRIPT=flow/eco_leakage.tcl \
-	  RUN_LOG_NAME_STEM=7_eco_leakage
+	$(ORFS) FLOW_VARIANT=leakage DONT_USE_CELLS="$(DONT_USE_LAYOUT)" MUD_ECO_START=$(RESULTS) run \
+	  RUN_SCRIPT=flow/eco_leakage.tcl RUN_LOG_NAME_STEM=7_eco_leakage
 	$(ORFS) FLOW_VARIANT=leakage do-gds
 
 # SIGN-OFF
