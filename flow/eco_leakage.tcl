@@ -16,6 +16,12 @@ foreach corner $::env(CORNERS) {
 set block [ord::get_db_block]
 set began [clock seconds]
 
+proc mud_progress {id message} {
+  set elapsed [expr {[clock seconds] - $::began}]
+  utl::info FLW $id [format "%s (%d:%02d) %s" [clock format [clock seconds] -format %H:%M:%S] [expr {$elapsed / 60}] \
+    [expr {$elapsed % 60}] $message]
+}
+
 # LEAKAGE AT TT
 # A cell's leakage is its Liberty's leakage_power without a when condition (the state average), summed over the
 # supply pins. Flops, latches and clock gates have these groups too.
@@ -81,7 +87,7 @@ proc mud_worst_slacks {} {
 
 set before [mud_vt_summary $block $leakage]
 set slacks_before [mud_worst_slacks]
-utl::info FLW 960 [format "start: %d SLVT, %d LVT, %d RVT cells, %.2f uW at TT; %d slew and %d capacitance violations" \
+mud_progress 960 [format "start: %d SLVT, %d LVT, %d RVT cells, %.2f uW at TT; %d slew and %d capacitance violations" \
   [dict get $before SL] [dict get $before L] [dict get $before R] [dict get $before leakage] \
   [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 
@@ -107,7 +113,7 @@ proc mud_endpoint_slacks {delay margin} {
 }
 set setup_floors [mud_endpoint_slacks max $setup_margin]
 set hold_floors [mud_endpoint_slacks min $hold_margin]
-utl::info FLW 961 [format "%d endpoints under the setup margin and %d under the hold margin at the start" \
+mud_progress 961 [format "%d endpoints under the setup margin and %d under the hold margin at the start" \
   [dict size $setup_floors] [dict size $hold_floors]]
 
 # ELECTRICAL VIOLATIONS AT THE START
@@ -134,6 +140,7 @@ proc mud_slower_name {master_name} {
   }
   return ""
 }
+
 set lib_cells [dict create]
 proc mud_lib_cell {name} {
   upvar #0 lib_cells lib_cells
@@ -141,6 +148,9 @@ proc mud_lib_cell {name} {
     dict set lib_cells $name [lindex [get_lib_cells -quiet */$name] 0]
   }
   return [dict get $lib_cells $name]
+}
+proc mud_swap {cell master_name} {
+  return [replace_cell $cell [mud_lib_cell $master_name]]
 }
 
 # CELLS THAT STAY
@@ -161,14 +171,59 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Worst setup (max) or hold (min) slack over a cell's signal pins, a register's D, SI and SE pins included.
-proc mud_cell_slack {cell delay} {
-  set slack 1e30
+# CELLS THAT CAN CHANGE
+# name -> {cell pins inputs outputs drivers}. Pins are the signal pins off the clock (a register's D, SI, SE and
+# QN). Inputs are where the arc starts (a register's clock pin) and drivers are the pins that drive the input nets,
+# whose hold paths speed up when a swap lowers the load.
+set cells [dict create]
+foreach cell [get_cells *] {
+  set inst [sta::sta_to_db_inst $cell]
+  set name [$inst getName]
+  set master_name [[$inst getMaster] getName]
+  set slower [mud_slower_name $master_name]
+  if {[dict exists $kept $name] || $slower eq "" || [mud_lib_cell $slower] eq ""
+      || ![dict exists $leakage $slower] || ![dict exists $leakage $master_name]} {
+    continue
+  }
+  set sequential [[$inst getMaster] isSequential]
+  set pins {}
+  set inputs {}
+  set outputs {}
+  set drivers {}
   foreach pin [get_pins -of_objects $cell] {
-    set net [[sta::sta_to_db_pin $pin] getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
       continue
     }
+    if {[$net getSigType] eq "CLOCK"} {
+      lappend inputs $pin
+      continue
+    }
+    lappend pins $pin
+    if {[$iterm isOutputSignal]} {
+      lappend outputs $pin
+      continue
+    }
+    if {!$sequential} {
+      lappend inputs $pin
+    }
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [sta::find_pin [[$other getInst] getName]/[[$other getMTerm] getName]]
+        if {$driver ni {"" NULL}} {
+          lappend drivers $driver
+        }
+      }
+    }
+  }
+  dict set cells $name [list $cell $pins $inputs $outputs $drivers]
+}
+mud_progress 962 "[dict size $cells] cells have a slower flavour"
+
+proc mud_slack {pins delay} {
+  set slack 1e30
+  foreach pin $pins {
     set pin_slack [get_property $pin slack_$delay]
     if {[string is double -strict $pin_slack] && $pin_slack < $slack} {
       set slack $pin_slack
@@ -177,45 +232,59 @@ proc mud_cell_slack {cell delay} {
   return $slack
 }
 
-# CANDIDATES
-# {cell name saving slack}: each cell with a slower flavour, most-leaking first. A cell under the setup margin
-# already is not tried.
-proc mud_candidates {leakage kept frozen setup_margin} {
-  set candidates {}
-  foreach cell [get_cells *] {
-    set inst [sta::sta_to_db_inst $cell]
-    set name [$inst getName]
-    if {[dict exists $kept $name] || [dict exists $frozen $name]} {
-      continue
+# Latest output arrival less the latest input arrival at the slow corner: the cell's arc on its worst path, near
+# enough. A register's arc starts at its clock pin.
+proc mud_arc {inputs outputs} {
+  set arrivals {}
+  foreach pins [list $inputs $outputs] {
+    set latest -1e30
+    foreach pin $pins {
+      foreach property {arrival_max_rise arrival_max_fall} {
+        set arrival [get_property $pin $property]
+        if {[string is double -strict $arrival] && $arrival > $latest} {
+          set latest $arrival
+        }
+      }
     }
-    set master_name [[$inst getMaster] getName]
-    set slower [mud_slower_name $master_name]
-    if {$slower eq "" || [mud_lib_cell $slower] eq "" || ![dict exists $leakage $slower]
-        || ![dict exists $leakage $master_name]} {
-      continue
-    }
-    set slack [mud_cell_slack $cell max]
-    if {$slack < $setup_margin + 0.5} {
-      continue
-    }
-    lappend candidates [list $cell $name [expr {[dict get $leakage $master_name] - [dict get $leakage $slower]}] $slack]
+    lappend arrivals $latest
   }
-  return [lsort -real -decreasing -index 2 $candidates]
+  lassign $arrivals input output
+  return [expr {$input > -1e29 && $output > -1e29 ? max(0.0, $output - $input) : 0.0}]
 }
 
-# OFFENDERS
-# The path ends under their floor, and on each the batch's swapped cells with the longest arcs, enough of them that
-# a third of their arcs covers the shortfall: a swap from SLVT to LVT or LVT to RVT slowed an arc by 20 to 50% at
-# SS. Names are read before any cell is changed, since a swap leaves OpenSTA's path objects stale.
+# ADDED DELAY
+# A swap from SLVT to LVT slowed the arc by a median of 22% and LVT to RVT by 33% at SS, on 1,500 cells of the
+# final database that shared no net (90th percentiles 28% and 39%). The estimate takes 30% and 42%, which leaves a
+# little for the slower edge at the fanout. It ranks the cells and screens them; the timer then judges each round.
+set slowdown [dict create SL 0.30 L 0.42]
+
+# OFFENDERS ON A FAILING PATH
+# A path end under its floor blames the swapped cells on its path with the longest arcs, enough of them to cover
+# the shortfall, and then the swapped cells beside the path: loads of its nets, whose lower input capacitance
+# speeds up the path's drivers, and registers on its launch and capture clock nets, which move the clock edge.
+# Names are read before any cell is changed, since a swap leaves OpenSTA's path objects stale.
+proc mud_side_cells {net swapped} {
+  set names {}
+  if {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      set name [[$iterm getInst] getName]
+      if {[dict exists $swapped $name]} {
+        lappend names $name
+      }
+    }
+  }
+  return $names
+}
+
 proc mud_offenders {delay margin floors swapped} {
   set offenders [dict create]
   set failing 0
   foreach path_end [find_timing_paths -path_delay $delay -slack_max $margin -group_path_count 100000 \
                       -endpoint_path_count 1] {
-    set endpoint [get_full_name [get_property $path_end endpoint]]
+    set endpoint [get_property $path_end endpoint]
     set floor $margin
-    if {[dict exists $floors $endpoint]} {
-      set floor [expr {min($margin, [dict get $floors $endpoint])}]
+    if {[dict exists $floors [get_full_name $endpoint]]} {
+      set floor [expr {min($margin, [dict get $floors [get_full_name $endpoint]])}]
     }
     set shortfall [expr {$floor - [get_property $path_end slack]}]
     if {$shortfall <= 0.01} {
@@ -223,6 +292,7 @@ proc mud_offenders {delay margin floors swapped} {
     }
     incr failing
     set arcs {}
+    set side {}
     set previous_cell ""
     set previous_arrival 0.0
     foreach point [get_property $path_end points] {
@@ -232,20 +302,54 @@ proc mud_offenders {delay margin floors swapped} {
         set previous_cell ""
         continue
       }
-      set cell [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName]
-      if {[dict exists $swapped $cell]} {
-        lappend arcs [list $cell [expr {$cell eq $previous_cell ? $arrival - $previous_arrival : 0.0}]]
+      set iterm [sta::sta_to_db_pin $pin]
+      set cell [[$iterm getInst] getName]
+      if {[dict exists $swapped $cell] && $cell eq $previous_cell} {
+        lappend arcs [list $cell [expr {$arrival - $previous_arrival}]]
+      }
+      if {[$iterm isOutputSignal]} {
+        lappend side {*}[mud_side_cells [$iterm getNet] $swapped]
+      } else {
+        # The timer takes a cell's output slew as the worst over all its inputs, so the drivers of the path
+        # cell's other inputs can slow the path too.
+        foreach other [[$iterm getInst] getITerms] {
+          if {[$other isInputSignal] && [$other getNet] ne "NULL" && [[$other getNet] getSigType] ne "CLOCK"} {
+            foreach driver [[$other getNet] getITerms] {
+              if {[$driver isOutputSignal] && [dict exists $swapped [[$driver getInst] getName]]} {
+                lappend side [[$driver getInst] getName]
+              }
+            }
+          }
+        }
       }
       set previous_cell $cell
       set previous_arrival $arrival
     }
-    set recovered 0.0
-    foreach arc [lsort -real -decreasing -index 1 $arcs] {
-      if {$recovered >= $shortfall} {
-        break
+    foreach pin [list [get_property $path_end startpoint] $endpoint] {
+      if {[get_property $pin is_port]} {
+        continue
       }
-      dict set offenders [lindex $arc 0] 1
-      set recovered [expr {$recovered + abs([lindex $arc 1]) / 3.0}]
+      foreach iterm [[[sta::sta_to_db_pin $pin] getInst] getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+          lappend side {*}[mud_side_cells $net $swapped]
+        }
+      }
+    }
+    set recovered 0.0
+    if {$delay eq "max"} {
+      foreach arc [lsort -real -decreasing -index 1 $arcs] {
+        if {$recovered >= $shortfall} {
+          break
+        }
+        dict set offenders [lindex $arc 0] 1
+        set recovered [expr {$recovered + abs([lindex $arc 1]) / 3.0}]
+      }
+    }
+    if {$recovered < $shortfall} {
+      foreach name $side {
+        dict set offenders $name 1
+      }
     }
   }
   return [list $failing [dict keys $offenders]]
@@ -290,69 +394,115 @@ proc mud_all_offenders {swapped} {
   lassign [mud_offenders max $setup_margin $setup_floors $swapped] setup_failing setup_offenders
   lassign [mud_offenders min $hold_margin $hold_floors $swapped] hold_failing hold_offenders
   lassign [mud_electrical_offenders $slew_start $capacitance_start $swapped] electrical_failing electrical_offenders
-  return [list [expr {$setup_failing + $hold_failing + $electrical_failing}] \
+  return [list $setup_failing $hold_failing $electrical_failing \
     [lsort -unique [concat $setup_offenders $hold_offenders $electrical_offenders]]]
 }
 
-# SWAPS IN BATCHES, MOST-LEAKING FIRST
-# A batch is swapped and timed, its offenders go back and are not tried again, and this repeats until no path end
-# or pin is under its floor. Where nothing on the failing paths can be blamed, or after eight rounds, the whole
-# batch goes back. The batch doubles while at most 10% of it comes back and halves while over 40% does. Cells that
-# went from SLVT to LVT are tried for RVT in the next pass.
-set batch_size 400
-set frozen [dict create]
+proc mud_put_back {names} {
+  upvar #0 swapped swapped frozen frozen
+  foreach name $names {
+    lassign [dict get $swapped $name] cell master_name
+    mud_swap $cell $master_name
+    dict unset swapped $name
+    dict set frozen $name 1
+  }
+}
+
+# SWAPS BY FLAVOUR STEP
+# Each pass takes one step (SLVT to LVT, then LVT to RVT, cells from the first pass included). Every cell whose
+# setup slack covers the margin and its own added delay is swapped at once, which is far too much on the deep
+# paths, and then cells come back in rounds. A cell whose worst path is under the margin measures how much of the
+# path's loss must be recovered (rho, the shortfall over the loss since the pass began). It goes back when its rank
+# by leakage saved per ps added lies under rho, so that each failing path returns about that share of its added
+# delay, taken from its least useful cells. The factor grows each round to end the rounds quickly. Path ends
+# under their floor at either corner, and new slew or capacitance violations, then send back the cells that they
+# blame until none is left.
 set swaps [dict create]
-for {set pass 1} {$pass <= 3} {incr pass} {
-  set candidates [mud_candidates $leakage $kept $frozen $setup_margin]
-  utl::info FLW 962 "pass $pass: [llength $candidates] candidates"
-  set pass_swaps 0
+foreach flavour {SL L} {
+  set frozen [dict create]
+  set tried [dict create]
+  set screened 0
+  dict for {name entry} $cells {
+    lassign $entry cell pins inputs outputs drivers
+    set master_name [get_property $cell ref_name]
+    if {![string match *_ASAP7_75t_$flavour $master_name]} {
+      continue
+    }
+    set added [expr {[dict get $slowdown $flavour] * [mud_arc $inputs $outputs]}]
+    set setup [mud_slack $pins max]
+    set hold [mud_slack [concat $pins $drivers] min]
+    if {$setup < $setup_margin + $added || $hold < $hold_margin + 1.0} {
+      incr screened
+      continue
+    }
+    set saving [expr {[dict get $leakage $master_name] - [dict get $leakage [mud_slower_name $master_name]]}]
+    dict set tried $name [list $cell $master_name $setup [expr {$saving / max($added, 0.5)}]]
+  }
+
+  # Rank by leakage saved per ps added, from 0 (least useful) to 1
+  set order [lsort -real -increasing -index 1 [lmap {name entry} $tried {list $name [lindex $entry 3]}]]
+  set rank [dict create]
   set index 0
-  while {$index < [llength $candidates]} {
-    set batch [lrange $candidates $index [expr {$index + $batch_size - 1}]]
-    incr index [llength $batch]
-    set swapped [dict create]
-    foreach entry $batch {
-      lassign $entry cell name
-      set master_name [[[sta::sta_to_db_inst $cell] getMaster] getName]
-      if {[replace_cell $cell [mud_lib_cell [mud_slower_name $master_name]]]} {
-        dict set swapped $name [list $cell $master_name]
-      }
+  foreach item $order {
+    dict set rank [lindex $item 0] [expr {double($index) / max(1, [llength $order])}]
+    incr index
+  }
+
+  set swapped [dict create]
+  dict for {name entry} $tried {
+    lassign $entry cell master_name
+    if {[mud_swap $cell [mud_slower_name $master_name]]} {
+      dict set swapped $name [list $cell $master_name]
     }
-    set tried [dict size $swapped]
-    for {set round 1} {[dict size $swapped] > 0} {incr round} {
-      lassign [mud_all_offenders $swapped] failing offenders
-      if {$failing == 0} {
-        break
-      }
-      if {[llength $offenders] == 0 || $round > 8} {
-        utl::info FLW 964 "$failing path ends or pins fail with no swapped cell to blame; the batch goes back"
-        set offenders [dict keys $swapped]
-      }
-      foreach name $offenders {
-        lassign [dict get $swapped $name] cell master_name
-        replace_cell $cell [mud_lib_cell $master_name]
-        dict unset swapped $name
-        dict set frozen $name 1
-      }
-    }
+  }
+  mud_progress 963 [format "%s: %d cells swapped, %d screened out; setup %.2f ps, hold %.2f ps" $flavour \
+    [dict size $swapped] $screened [worst_slack -max] [worst_slack -min]]
+
+  for {set round 1} {$round <= 6} {incr round} {
+    set back {}
+    set failing 0
     dict for {name entry} $swapped {
-      if {![dict exists $swaps $name]} {
-        dict set swaps $name [lindex $entry 1]
+      set slack [mud_slack [lindex [dict get $cells $name] 1] max]
+      if {$slack >= $setup_margin} {
+        continue
+      }
+      incr failing
+      set start_slack [lindex [dict get $tried $name] 2]
+      set rho [expr {($setup_margin - $slack) / max($start_slack - $slack, 0.5)}]
+      if {[dict get $rank $name] < 1.25 * $round * $rho + 0.02 * $round} {
+        lappend back $name
       }
     }
-    incr pass_swaps [dict size $swapped]
-    set returned [expr {$tried - [dict size $swapped]}]
-    utl::info FLW 963 [format "pass %d, %d of %d: %d swapped, %d back after %d rounds; setup %.2f ps, hold %.2f ps" \
-      $pass $index [llength $candidates] [dict size $swapped] $returned $round [worst_slack -max] [worst_slack -min]]
-    if {$returned > 0.4 * $tried} {
-      set batch_size [expr {max(50, $batch_size / 2)}]
-    } elseif {$returned <= 0.1 * $tried} {
-      set batch_size [expr {min(4000, $batch_size * 2)}]
+    if {$failing == 0} {
+      break
+    }
+    mud_put_back $back
+    mud_progress 964 [format "%s, round %d: %d cells under the margin, %d back; setup %.2f ps, hold %.2f ps" \
+      $flavour $round $failing [llength $back] [worst_slack -max] [worst_slack -min]]
+  }
+
+  for {set round 1} {[dict size $swapped] > 0} {incr round} {
+    lassign [mud_all_offenders $swapped] setup_failing hold_failing electrical_failing offenders
+    if {$setup_failing + $hold_failing + $electrical_failing == 0} {
+      break
+    }
+    if {[llength $offenders] == 0 || $round > 8} {
+      utl::warn FLW 965 "$flavour: path ends or pins fail with no swapped cell to blame; every swap of the pass goes back"
+      set offenders [dict keys $swapped]
+    }
+    mud_put_back $offenders
+    mud_progress 964 [format "%s, path ends: %d setup, %d hold and %d slew or capacitance failing, %d back;\
+ setup %.2f ps, hold %.2f ps" $flavour $setup_failing $hold_failing $electrical_failing [llength $offenders] \
+      [worst_slack -max] [worst_slack -min]]
+  }
+
+  dict for {name entry} $swapped {
+    if {![dict exists $swaps $name]} {
+      dict set swaps $name [lindex $entry 1]
     }
   }
-  if {$pass_swaps == 0} {
-    break
-  }
+  mud_progress 966 [format "%s: %d of %d cells kept the slower flavour, %d came back" $flavour \
+    [dict size $swapped] [dict size $tried] [dict size $frozen]]
 }
 
 # RESULT
@@ -380,9 +530,8 @@ foreach {label slacks} [list before $slacks_before after $slacks_after] {
   lappend lines $line
 }
 lappend lines ""
-lappend lines [format "%d cells swapped, %d put back, %d slew and %d capacitance violations, %d s" [dict size $swaps] \
-  [dict size $frozen] [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
-  [expr {[clock seconds] - $began}]]
+lappend lines [format "%d cells swapped, %d slew and %d capacitance violations, %d s" [dict size $swaps] \
+  [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [expr {[clock seconds] - $began}]]
 lappend lines "worst slacks in ps with the flow's SDC (func, scan_en and test_mode free); leakage of the standard cells"
 if {[dict get $after unknown]} {
   lappend lines "[dict get $after unknown] cells have no leakage in the TT Liberty and count as 0"
