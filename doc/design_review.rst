@@ -205,3 +205,80 @@ Second round
        it.
      - resets run (the first PRB after a core reset starts with ``flt_tuser`` and is delivered)
      - passes
+
+Closure
+=======
+
+The first whole layouts (runs run3 to run7) were read against the sign-off limits and the plan. Each finding
+below was fixed where it arose, and run8 and run9 are the layouts with all the fixes (run9 reached sign-off).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 26 7 25 23 15
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - S1
+     - The die was 221.616 x 140.130 um (1.58:1), because the core, not the die, had been made 1.6:1 and the
+       margin round it is equal on all sides. The die's height is the row shared with the neighbouring blocks.
+     - serious
+     - Die 222.912 x 139.320 um (1.6:1), core of 500 rows, 218.592 x 135.000 um, at 53.08% of the freeze's
+       15,664.7 um2, fixed in ``flow/config.mk``. The floorplan check holds the die, not the core, to 1.6:1.
+     - floorplan check (its bad case carries the old die and fails on it), sign-off ``goals``
+       (``die_area_um2`` at most 31,200)
+     - closed: run9 die 222.912 x 139.320 um, floorplan check PASS at 1.6000, sign-off ``goals`` passes (31,056 um2)
+   * - S2
+     - The plan's "about 50,000 placed cells" was an estimate made before the first synthesis, and the frozen
+       RTL synthesizes to 81,202 cells at LANES = 2.
+     - moderate
+     - Planned size corrected unit by unit in *Balclutha-MUD specification and plan*, with the cells that C1,
+       R10 and R6 added.
+     - sign-off ``size`` (at most 1.5 times the planned cells)
+     - closed: run9 sign-off ``size`` passes (81,194 synthesized cells)
+   * - S3
+     - Port buffers of the antenna bus were placed up to 200 um from their pins, so the port drove that wire
+       alone and its slew reached 389.7 ps at SS against 320 (run4, run6).
+     - serious
+     - Every port buffer is moved back to its pin after global placement (``flow/global_place.tcl``).
+     - sign-off ``electrical``
+     - closed: run9 has no slew over Liberty's limit at any corner (sign-off ``electrical``)
+   * - S4
+     - Feeding a late leaf from the net above its own loaded that net and made the leaves that stayed on it
+       later, and one port register ended 54.9 ps from the mean at SS against 50 (run6).
+     - serious
+     - The step keeps a move only when the worst port register under the loaded net comes nearer the mean
+       (``flow/clock_gates.tcl``).
+     - sign-off ``clocks`` (port skew)
+     - open: the late-leaf step moved nothing in run9, but port skew is 60.8 ps at SS on a scan chain's last flop on a late gated leaf (S7)
+   * - S5
+     - Scan chains stitched by location before the tree crossed leaves on 7,260 of 10,769 hops. Those hops
+       carried 5,322 of the tree stage's 6,247 hold buffers (run7), and one of them missed hold by 0.285 ps at
+       FF after routing (run6). Adding a hold buffer on the routed database stopped the router with DRT-1231.
+     - serious
+     - After the tree the clk chains are put in leaf order and cut again into 15 equal chains
+       (``flow/scan_reorder.tcl``), and hold is repaired to 15 ps after global routing.
+     - sign-off ``slack`` (hold in ``func`` and ``shift``), scan shift simulation through all 16 chains of
+       the final netlist
+     - closed: run9 hold +7.6 ps at FF in both modes, 713 hold buffers on scan hops against 5,676 in run6; scan shift passes on all 16 chains
+   * - S6
+     - An SRAM's clock buffer joined a net of the upper tree that fed a clock gate, so the SRAM was clocked at
+       108 ps against the registers' mean of 377 ps at SS (run7).
+     - moderate
+     - Macro clock buffers join leaves that drive registers, never clock gates (``flow/cts_repair.tcl``).
+     - clock figures of the tree stage and the final database (``flow/clock_figures.tcl``)
+     - closed: run9 macro clock pins 396.8 to 409.9 ps at SS against the registers' mean of 372.2 ps
+   * - S7
+     - ``report_clock_latency`` gave clk 108 to 479 ps at SS (run7) and mixed registers, clock gates and
+       macros, and hold buffers were 7 to 8% of the cells with no account of their cause.
+     - moderate
+     - The clock figures give insertion delay for registers, clock gates and macro pins apart, and count the
+       hold buffers by path class (scan shift hop, functional, input port, output port).
+     - ``4_clock_figures.txt`` and ``6_clock_figures.txt`` of each run
+     - open: in run8's tree the 3,648 free registers lie within 376 to 415 ps at SS, but the means of the 104
+       gated branches range from 337 to 459 ps, because the tree builder balances each gate's subtree
+       against the free tree only coarsely. Balancing every gate, not only those with port registers, is
+       the tree fix still to make

@@ -154,3 +154,14 @@ the end of the stage named; routed figures are sign-off's. Area is standard-cell
      - 0 (router)
      - 11,777.8 (placed)
      - run8.rst
+   * - run9
+     - run8's inputs, whole run at 5e2910b
+     - sign-off (SIGNOFF FAIL: port skew, rtl error)
+     - 87,630 (final)
+     - +2.0
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 12,703
+     - run9.rst

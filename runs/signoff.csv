@@ -1,17 +1,17 @@
 name,figure,value
 mud,bench_cycles_per_prb,1154
 mud,bench_lanes,2
-mud,cell_area_um2,12827.8
-mud,core_area_um2,29628.4
-mud,die_area_um2,31175.5
+mud,cell_area_um2,12702.8
+mud,core_area_um2,29509.9
+mud,die_area_um2,31056.1
 mud,excepted_endpoints,8
 mud,exceptions,9
-mud,hold_slack_ns,-0.000285
+mud,hold_slack_ns,0.007595
 mud,max_delays_ns,3
 mud,period_ns,1
-mud,power_mw,87.3532
+mud,power_mw,88.3143
 mud,prb_lane_cycles,2308
-mud,setup_slack_ns,0.003543
+mud,setup_slack_ns,0.002004
 mud,synth_cells,81194
 mud,timed_endpoints,56891
-mud,wire_length_um,636722
+mud,wire_length_um,709317
