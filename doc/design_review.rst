@@ -230,7 +230,7 @@ below was fixed where it arose, and run8 and run9 are the layouts with all the f
        15,664.7 um2, fixed in ``flow/config.mk``. The floorplan check holds the die, not the core, to 1.6:1.
      - floorplan check (its bad case carries the old die and fails on it), sign-off ``goals``
        (``die_area_um2`` at most 31,200)
-     - closed: run9 die 222.912 x 139.320 um, floorplan check PASS at 1.6000, sign-off ``goals`` passes (31,056 um2)
+     - closed: run9 die 222.912 x 139.320 um, the floorplan check passes on the final database (1.6000 in run8), sign-off ``goals`` passes (31,056 um2)
    * - S2
      - The plan's "about 50,000 placed cells" was an estimate made before the first synthesis, and the frozen
        RTL synthesizes to 81,202 cells at LANES = 2.

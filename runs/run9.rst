@@ -4,7 +4,7 @@ run9: run8 repeated to sign-off
 
 run9 is run8 built again from a clean build folder at 5e2910b, whose stage inputs are run8's, after run8's
 build folder was lost with its machine. A clone of main ran ``make signoff NUM_CORES=12
-SIGNOFF_ARGS=--record``, and no stage was reused. Synthesis to the end of sign-off took 2 h 30 min. Every
+SIGNOFF_ARGS=--record``, and no stage was reused. Synthesis to the end of the own checks took about 2 h 20 min. Every
 figure up to the ECO repeated run8's: placement at -8.8 ps, the same scan reorder (7,227 to 1,136 hops across
 leaves), the same tree figures, and the routed ECO from -24.5 ps to +2.0 ps with 23 swaps. Detailed routing
 took 51 min on 12 threads this time, against 2 h 06 min for run8 on the old machine, with a peak of 34.6 GB.

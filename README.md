@@ -11,7 +11,7 @@ item and stops with an error in the rtl check (see Open).
 
 ![Routed layout](runs/mud_routed.png)
 
-The picture and every layout figure below are from run9, a whole `make signoff` at 5e2910b from an empty
+The picture and every figure below, but for the model error and the update loop, are from run9, a whole `make signoff` at 5e2910b from an empty
 build folder (runs/run9.rst). The history of earlier runs is in runs/.
 
 ## Targets and results
@@ -20,8 +20,8 @@ build folder (runs/run9.rst). The history of earlier runs is in runs/.
 |---|---|---|
 | cycles per PRB (LANES = 2) | at most 1,280 | 1,154 (bench workload run) |
 | lanes | 2 to 4, planned 2 | 2 |
-| model error, 0 to 30 dB | 0.05 dB SINR, 2e-2 weights | 0.021 dB, 6.0e-3 (tests/cases/model_error.txt) |
-| update loop | at most 60 cycles | 59 (RTL assertion in `make ci`) |
+| model error, 0 to 30 dB | 0.05 dB SINR, 2e-2 weights | 0.021 dB, 6.0e-3 (tests/cases/model_error.txt, `make ci` at 046e789, not part of run9) |
+| update loop | at most 60 cycles | 59 (RTL assertion in the engine bench, `make ci` at 046e789, not part of run9) |
 | cells | about 50,000 placed; plan corrected to the frozen RTL's 81,202 (doc/plan.rst) | 81,194 synthesized, 80,452 placed, 87,630 final (fill, tap and decap aside) |
 | die | 1.6:1 at 53% starting utilization, at most 31,200 um2 | 222.912 x 139.320 um (1.600:1), 31,056 um2, core at 53.08% |
 | setup, sign-off | 0 ps at every corner in both modes | +2.0 ps at SS in func |
