@@ -127,37 +127,46 @@ final: eco
 	$(STAGE) end final
 
 # LEAKAGE RECOVERY
-# Vt swaps on the final database, written as a variant of its own with the flow's GDS step. No wire changes, so
-# the final SPEF and SDC still hold and are copied.
+# Vt swaps on the final database, written as a variant of its own (leakage) with the flow's GDS step. No wire
+# changes, so the final SPEF and SDC still hold and are copied. Its stage key follows the final stage's.
+LEAKAGE         = $(WORK)/results/asap7/mud/leakage
+LEAKAGE_THREADS = 3
+LEAKAGE_IN      = flow/eco_leakage.tcl
 eco-leakage: final
-	$(ORFS) FLOW_VARIANT=leakage DONT_USE_CELLS="$(DONT_USE_LAYOUT)" MUD_ECO_START=$(RESULTS) run \
-	  RUN_SCRIPT=flow/eco_leakage.tcl RUN_LOG_NAME_STEM=7_eco_leakage
+	STAGE_START_VARIANT=$(VARIANT) python3 scripts/stage.py $(WORK) leakage begin leakage \
+	  "$(DONT_USE_LAYOUT) $(VARIANT) $(LEAKAGE_THREADS)" $(LEAKAGE_IN)
+	$(ORFS) NUM_CORES=$(LEAKAGE_THREADS) FLOW_VARIANT=leakage DONT_USE_CELLS="$(DONT_USE_LAYOUT)" MUD_ECO_START=$(RESULTS) \
+	  run RUN_SCRIPT=flow/eco_leakage.tcl RUN_LOG_NAME_STEM=7_eco_leakage
 	$(ORFS) FLOW_VARIANT=leakage do-gds
+	python3 scripts/stage.py $(WORK) leakage end leakage
 
 # SIGN-OFF
-# The whole sign-off run, then the project's own checks on the final database. Both run even when one fails.
-# SIGNOFF_ARGS=--record renews runs/signoff.csv from a whole run.
+# The whole sign-off run of mud and of its leakage ECO (mud_eco), then the project's own checks on both final
+# databases. Each runs even when another fails. SIGNOFF_ARGS=--record renews runs/signoff.csv from a whole run.
 SIGNOFF_ARGS ?=
-signoff: final
+signoff: final eco-leakage
 	status=0; \
 	signoff run signoff/mud.toml $(SIGNOFF_ARGS) || status=1; \
-	bash scripts/own_checks.sh $(RESULTS)/6_final.odb || status=1; \
+	signoff run signoff/mud_eco.toml $(SIGNOFF_ARGS) || status=1; \
+	bash scripts/own_checks.sh $(RESULTS)/6_final.odb $(LEAKAGE)/6_final.odb || status=1; \
 	exit $$status
 
 # HAND-OFF VIEWS
-# Each Liberty view is written in a session that loads its corner alone, and each mode's SDC in one with both
-# corners. ASAP7 has one set of extraction rules, so one SPEF serves both corners. The netlist is the final
-# stage's, which leaves out fill, decap and tap cells because they carry no logic and the kit has no Liberty for them.
+# From the leakage ECO's database, the one that is handed off. Each Liberty view is written in a session that loads
+# its corner alone, and each mode's SDC in one with both corners. ASAP7 has one set of extraction rules, so one
+# SPEF serves both corners. The netlist is the ECO's, which leaves out fill, decap and tap cells because they carry
+# no logic and the kit has no Liberty for them.
 VIEWS = build/views
-views: final
+views: eco-leakage
 	mkdir -p $(VIEWS)
-	$(ORFS) CORNERS=slow MUD_VIEWS=$(VIEWS) run RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=7_views_slow
-	$(ORFS) CORNERS=fast MUD_VIEWS=$(VIEWS) run RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=7_views_fast
-	$(ORFS) MUD_VIEWS=$(VIEWS) MUD_MODE=func run RUN_SCRIPT=flow/views_sdc.tcl RUN_LOG_NAME_STEM=7_views_func
-	$(ORFS) MUD_VIEWS=$(VIEWS) MUD_MODE=shift run RUN_SCRIPT=flow/views_sdc.tcl RUN_LOG_NAME_STEM=7_views_shift
-	cp $(RESULTS)/6_final.gds $(VIEWS)/mud.gds
-	cp $(RESULTS)/6_final.v $(VIEWS)/mud.v
-	cp $(RESULTS)/6_final.spef $(VIEWS)/mud.spef
+	$(ORFS) FLOW_VARIANT=leakage CORNERS=slow MUD_VIEWS=$(VIEWS) run RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=7_views_slow
+	$(ORFS) FLOW_VARIANT=leakage CORNERS=fast MUD_VIEWS=$(VIEWS) run RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=7_views_fast
+	$(ORFS) FLOW_VARIANT=leakage MUD_VIEWS=$(VIEWS) MUD_MODE=func run RUN_SCRIPT=flow/views_sdc.tcl RUN_LOG_NAME_STEM=7_views_func
+	$(ORFS) FLOW_VARIANT=leakage MUD_VIEWS=$(VIEWS) MUD_MODE=shift run RUN_SCRIPT=flow/views_sdc.tcl RUN_LOG_NAME_STEM=7_views_shift
+	$(ORFS) FLOW_VARIANT=leakage MUD_VIEWS=$(VIEWS) run RUN_SCRIPT=flow/pins.tcl RUN_LOG_NAME_STEM=7_views_pins
+	cp $(LEAKAGE)/6_final.gds $(VIEWS)/mud.gds
+	cp $(LEAKAGE)/6_final.v $(VIEWS)/mud.v
+	cp $(LEAKAGE)/6_final.spef $(VIEWS)/mud.spef
 	bash scripts/check_views.sh $(VIEWS)
 
 check-views:

@@ -72,12 +72,19 @@ done
 
 # FLOORPLAN
 # The floorplan check reads the flow's reports, so it takes a database of the flow's results by variant and stage.
+# The leakage ECO's database is read with the reports of the base flow.
 for odb in "${databases[@]}"; do
   name=$(basename "$(dirname "$odb")")_$(basename "$odb" .odb)
   start=$SECONDS
   if [[ "$odb" =~ build/flow/results/asap7/mud/([^/]+)/([^/]+)\.odb$ ]] && [ -f "$odb" ]; then
     variant=${BASH_REMATCH[1]}
     stage=${BASH_REMATCH[2]}
+    # The leakage ECO's database keeps the outline, rows, macros, pins and scan chains of the final database that
+    # it starts from, so it is checked against the floorplan and scan reports of that flow (base).
+    if [ "$variant" = leakage ]; then
+      variant=base
+      stage=../leakage/$stage
+    fi
     logs=build/flow/logs/asap7/mud/$variant
     if [ $bad -eq 0 ]; then
       MUD_STAGE=$stage timeout 1800 make --no-print-directory check-floorplan VARIANT="$variant" NUM_CORES=4 > "$out/floorplan_$name.log" 2>&1

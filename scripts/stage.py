@@ -12,6 +12,9 @@ outputs and those of every later stage are removed, and make builds them again.
     stage.py WORK VARIANT adopt STAGE COMMAND [INPUT ...]   stamps outputs built before stamps existed, by hand,
                                                             where the inputs are known to be those they were built from
 
+The leakage stage is the last one of a variant of its own (leakage), and its key follows the final stage of the
+variant that it starts from, named by STAGE_START_VARIANT (default base).
+
 An INPUT written FILE@A|B stands for the lines of FILE's sections A and B (a section starts at '# CAPITALS') and
 those ahead of its first section.
 """
@@ -30,6 +33,7 @@ OUTPUTS = {
     "route": ["5_1_", "5_2_", "5_3_", "5_route_drc", "route.guide"],
     "eco": ["5_4_", "5_route."],
     "final": ["6_"],
+    "leakage": ["6_", "7_"],
 }
 STAGES = list(OUTPUTS)
 
@@ -62,7 +66,8 @@ def key(work, variant, stage, command, inputs):
     digest = hashlib.sha256()
     index = STAGES.index(stage)
     if index > 0:
-        previous = stamp_path(work, variant, STAGES[index - 1])
+        start = os.environ.get("STAGE_START_VARIANT", "base") if stage == "leakage" else variant
+        previous = stamp_path(work, start, STAGES[index - 1])
         if not os.path.exists(previous):
             sys.exit(f"stage.py: {STAGES[index - 1]} has no stamp, so {stage} can't be keyed")
         digest.update(read(previous).encode())

@@ -87,8 +87,9 @@ verdict SIGNOFF PASS signs the block off.
 | `make cts`, `make route` | clock trees; global and detailed routing |
 | `make eco` | ECO on the routed database: extracted timing at both corners, Vt swaps for setup, slew and hold, then repair and routing of the changed nets for what the swaps leave (`ECO_NEW_CELLS=0`: swaps alone, no new wire) |
 | `make final` | fill, final report and GDS |
-| `make views` | the hand-off views in `build/views/` (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC by mode) and their check (doc/integration.rst, Views) |
-| `make signoff` | everything above, then the whole `signoff run signoff/mud.toml`, then the own checks on the final database (`SIGNOFF_ARGS=--record` renews runs/signoff.csv) |
+| `make eco-leakage` | the leakage-recovery ECO on the final database (`flow/eco_leakage.tcl`): Vt swaps only, written with its GDS as the variant `leakage`, signed off as `mud_eco` (signoff/mud_eco.toml) |
+| `make views` | the hand-off views in `build/views/` from the ECO's database (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC by mode, pins by edge and layer) and their check (doc/integration.rst, Views) |
+| `make signoff` | everything above but the views, then the whole `signoff run` of `signoff/mud.toml` and of `signoff/mud_eco.toml`, then the own checks on both final databases (`SIGNOFF_ARGS=--record` renews runs/signoff.csv) |
 
 Each stage is kept while the content of its inputs is unchanged (`scripts/stage.py`): a build folder kept
 beside a fresh checkout is reused up to the first stage whose inputs differ, and everything from there on is
