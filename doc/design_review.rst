@@ -211,6 +211,7 @@ Closure
 
 The first whole layouts (runs run3 to run7) were read against the sign-off limits and the plan. Each finding
 below was fixed where it arose, and run8 and run9 are the layouts with all the fixes (run9 reached sign-off).
+S8 and S9 were found in run9's sign-off, and run10 carries the fix of S8 (not finished at this commit).
 
 .. list-table::
    :header-rows: 1
@@ -282,3 +283,25 @@ below was fixed where it arose, and run8 and run9 are the layouts with all the f
        gated branches range from 337 to 459 ps, because the tree builder balances each gate's subtree
        against the free tree only coarsely. Balancing every gate, not only those with port registers, is
        the tree fix still to make
+   * - S8
+     - Once the chains are cut again in leaf order after the tree (S5), a chain's first or last register can lie
+       on a late gated leaf. The last register of chain 4 drives ``scan_out[4]`` and arrived 60.8 ps after
+       clk's mean at SS, against 50 (run9).
+     - serious
+     - Each chain's head and tail move to its own registers within 10 ps of their clock's mean arrival at the
+       tree stage, the nearest to the port (``flow/scan_reorder.tcl``, ``MUD_SCAN_END_OFFSET``).
+     - sign-off ``clocks`` (port skew), scan shift simulation through all 16 chains of the final netlist
+     - open: in run10 every chain begins and ends within 9.6 ps of its clock's mean at the tree stage; run10 had not reached sign-off at this commit
+   * - S9
+     - The rtl check leaves the accumulator ``u_seq.u_pivot.d_acc`` to its random cycles: the bits fed by the
+       ``[[retimed]]`` multiplier sum bits 63:51 are unmatched, and lower bits are undecided in some netlists.
+       Random port stimulus never starts the engine, so the accumulator moves only from a random start. In
+       run9 only bits 63:51 were left to the random cycles, none of them moved, and the check stopped with an
+       error. On run10's floorplan database (the synthesis with its scan flops) 71 points rested on the random cycles, d_acc[10] to
+       d_acc[50] among them, and the check passed.
+     - moderate
+     - None in the design. The multiplier's constant sum bits are tied off by synthesis as the RTL allows.
+     - sign-off ``rtl``; sign-off ``gatesim``, which runs the nine bench runs on the final netlist and
+       compares every ``flt_`` word with the model's vectors
+     - open: the run9 row stays in signoff/pending until a finished run shows whether the check decides
+

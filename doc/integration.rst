@@ -30,7 +30,44 @@ Neighbours
 ==========
 
 - Pins are on three edges: antenna bus in and channel stream on the west, bus out and filter stream on the
-  east, and AXI4-Lite, ``irq``, clocks, resets and scan on the north.
+  east, and AXI4-Lite, ``irq``, clocks, resets and scan on the north. The south edge has none. ``make views``
+  writes each pin's edge, layer and place along its edge to ``build/views/pins.txt`` (``flow/pins.tcl``). The
+  pins are placed at the floorplan and do not move after it. ``flow/pins.tcl`` on run10's floorplan database
+  gave:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - edge
+       - M4
+       - M5
+       - M6
+       - ports
+     * - west
+       - 302
+       -
+       - 358
+       - antenna bus in (529), channel stream (131)
+     * - east
+       - 370
+       -
+       - 227
+       - antenna bus out (529), filter stream (68)
+     * - north
+       -
+       - 145
+       -
+       - AXI4-Lite, ``irq``, clocks, resets, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     * - south
+       -
+       -
+       -
+       - none
+
+- The antenna bus has a latency of exactly two ``clk`` cycles: ``ant_out_valid`` at cycle t is
+  ``ant_in_valid`` at cycle t − 2 on every cycle, and data and tag follow whenever it is 1 and hold the last
+  valid beat while it is 0 (*Balclutha-MUD interface*, Antenna bus). The pipeline has no reset and ignores
+  both resets, so the FFT block and the cancellation block see the same two-cycle delay in reset too.
 - The port budgets of *Balclutha-MUD interface* assume that the neighbour drives every input through a
   BUFx4_ASAP7_75t_R equivalent and loads every output with no more than 10 fF. The AXI4-Lite budgets are
   taken against ``axil_clk``.
@@ -45,14 +82,55 @@ Neighbours
 Power
 =====
 
-- The block's grid uses M8 and M9 as its upper mesh, and signals stay on M1 to M7.
-- Static IR drop is signed off at no more than 2% per rail, measured from the bump sites down to the cells.
-  The block is flat, so the whole 2% is this level's, and the drop of the package and of the SoC above the
-  bump sites is not part of it.
+- The block has one supply pair, VDD (0.7 V nominal; 0.63 V at SS, 0.77 V at FF) and VSS. Its grid uses M8
+  and M9 as its upper mesh, and signals stay on M1 to M7. The abstract gives VDD and VSS as the M9 straps.
 - The analysis assumes that each rail is fed at bump sites on a 40 um grid over the block, each site landing
-  on a 10 um segment of the block's M9 strap for that rail. A coarser bump grid or a shorter landing makes
-  the sign-off figure optimistic.
+  on a 10 um segment of the block's M9 strap for that rail (``signoff/power_sources.toml``, written by
+  ``make power-sources``). A coarser bump grid or a shorter landing makes the block's figure optimistic.
 - The macro powers in the analysis are 4 mW per 256x128, 2.5 mW per 256x64 and 1.5 mW per 64x64 macro.
+- The block's own static IR drop, at the workload power below and fed at those sites, is 1.11% (7.7 mV)
+  of the supply at the worst rail (sign-off ``ir`` on run9's final database). The limit is 2% per rail from the bumps down to the cells.
+  In the SoC the drops of the levels add: the drop of the SoC's own grid and package between the bump and the
+  block's M9 landing comes on top of the block's, so the SoC must keep its share within 2% less the block's
+  figure (0.89% at these figures). Where the bumps land directly on the block's straps, as the analysis
+  assumes, the SoC's share is the package alone.
+- Power at TT for the workload (bench ``+test=workload``, sign-off ``power``), on run9's final database:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - database
+       - total
+       - clock
+       - leakage
+     * - ``mud`` (run9, final)
+       - 88.3 mW
+       - 7.2 mW
+       - 1.12 mW
+     * - ``mud_eco``
+       - not yet measured by sign-off
+       -
+       - the ECO's own count on run9's database: standard-cell leakage 120.69 uW before, 104.49 uW after
+
+- The macros' power is the typical figure above at every corner, since the kit's SRAM and register-file
+  views are typical only. Leakage at SS is about seven times that at TT.
+- Vt mix of the standard cells (fill, tap and decap aside), counted by ``scripts/check_vt.tcl``:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - database
+       - SLVT
+       - LVT
+       - RVT
+     * - ``mud`` (run9, final)
+       - 3.2%
+       - 21.4%
+       - 75.4%
+     * - ``mud_eco``
+       - not yet counted
+       -
+       - the ECO's trial on run9's database moved 9,477 cells from LVT to RVT
 
 Test
 ====
@@ -65,8 +143,9 @@ Test
 Views
 =====
 
-``make views`` builds the final database as ``make final`` does, writes the hand-off to ``build/views/`` and
-ends with the view check below. The SRAM and register-file views of the kit are typical only, so every figure that
+``make views`` builds the leakage ECO's database as ``make eco-leakage`` does (the final database with Vt swaps
+only, signed off as ``mud_eco``), writes the hand-off from it to ``build/views/`` and ends with the view check
+below. The SRAM and register-file views of the kit are typical only, so every figure that
 rests on them is an estimate.
 
 .. list-table::
@@ -75,26 +154,29 @@ rests on them is an estimate.
    * - file
      - contents
    * - ``mud.gds``
-     - the final GDS. The cells of the eight SRAM and register-file macros are empty, because the kit gives
+     - the ECO's GDS. The cells of the eight SRAM and register-file macros are empty, because the kit gives
        these macros as abstracts and timing models only.
    * - ``mud.lef``
      - the abstract (``write_abstract_lef -bloat_occupied_layers``). It has the signal pins on the west, east
        and north edges, VDD and VSS as the M9 straps, and blockages on M1 to M9 that cover the block from its
        lowest shape, 0.181 um above the south edge, to the north edge.
    * - ``mud_ss.lib``, ``mud_ff.lib``
-     - timing models at SS (0.63 V, 100 C) and FF (0.77 V, 0 C)
+     - timing models at SS (0.63 V, 100 C) and FF (0.77 V, 0 C). Every arc into or out of a macro rests on the
+       kit's typical-only SRAM and register-file views and is an estimate.
+   * - ``pins.txt``
+     - each signal pin's edge, layer and place along its edge (``flow/pins.tcl``)
    * - ``mud.v``
-     - the final netlist for timing and simulation, without fill, decap and tap cells and without supply ports
+     - the ECO's netlist for timing and simulation, without fill, decap and tap cells and without supply ports
    * - ``mud.spef``
-     - the parasitics of the final database, for both corners
+     - the parasitics of the final database, for both corners (the ECO changes no wire)
    * - ``mud_func.sdc``, ``mud_shift.sdc``
-     - the constraints of each mode as sign-off reads them, written out on the final database
+     - the constraints of each mode as sign-off reads them, written out on the ECO's database
 
 Timing models
 -------------
 
 Each Liberty view is written by ``write_timing_model`` in an OpenROAD session that loads its own corner alone
-(``flow/views.tcl``), with the extracted parasitics of the final database. With both corners in one session the
+(``flow/views.tcl``), with the extracted parasitics of the final database on the ECO's cells. With both corners in one session the
 fast view takes the slow corner's delays. On an earlier routed database such a view had clock-to-output delays
 of 0.97 to 1.00 times the SS view's, against 0.52 to 0.65 from a session with the fast corner alone.
 
@@ -105,8 +187,8 @@ of 0.97 to 1.00 times the SS view's, against 0.52 to 0.65 from a session with th
   hold arcs and one view serves both modes. ``test_mode`` also reaches ``irq``, ``ch_tready``, ``flt_tvalid``
   and five AXI4-Lite handshake outputs as combinational arcs, through the reset gating of
   ``mud_reset_sync``.
-- The views hold no OCV derate and no clock uncertainty. We wrote the SS view again with the derates at 1.0
-  and with the uncertainty at 0, and it came out the same. The SoC applies its own to the block's arcs.
+- The views hold no OCV derate and no clock uncertainty: an SS view written once more with the derates at 1.0
+  and the uncertainty at 0 came out the same. The SoC applies its own to the block's arcs.
 - ``rst_n`` and ``axil_rst_n`` have a setup arc alone, because the block's SDC sets no hold check on them.
   The 35 inputs that no logic reads (address bits 1:0, write data above bit 3, strobes of lanes 1 to 3) and
   the four tied response outputs have pins without arcs.
@@ -179,3 +261,19 @@ only when all three faults are reported. On the earlier routed database the chec
    * - FF against SS
      -
      - 0.52 to 0.65
+
+What was not run or checked
+===========================
+
+- The kit's SRAM and register-file views are typical only. Sign-off times them at SS and FF with their
+  typical figures and derates, so the macro arcs in the timing views and the macro powers are estimates.
+- DRC is the flow's ASAP7 deck, which sign-off reads; the kit has no other sign-off deck. LVS is sign-off's.
+  The flow's own ``make lvs`` was not run: it fails as installed.
+- Static IR drop only. Dynamic drop and electromigration were not analysed (the kit's LEF has no current
+  limits).
+- No gate-level simulation with delays (SDF). Sign-off's bench runs on the synthesized and final netlists
+  without delays, and the project's scan shift simulation runs on the final netlist without delays.
+- No ATPG and no fault coverage figure: the scan chains are shown to shift, not to test.
+- Power comes from the workload at TT. No power figure was made at SS or FF, nor for the idle block.
+- The leakage ECO times the flow's SDC, with ``scan_en`` and ``test_mode`` free, rather than ``func`` and
+  ``shift`` apart; sign-off then times both modes on its database.

@@ -165,3 +165,14 @@ the end of the stage named; routed figures are sign-off's. Area is standard-cell
      - 0
      - 12,703
      - run9.rst
+   * - run10
+     - chain ends near the mean arrival, whole run at 5584016
+     - cut off in detailed routing (new, slower machine)
+     - 80,452 (placed)
+     - +0.044 (global route)
+     - 0
+     - +15.0 (repair margin; 384 hold buffers)
+     - 0
+     - not reached
+     - not read
+     - run10.rst

@@ -42,14 +42,19 @@ build folder (runs/run9.rst). The history of earlier runs is in runs/.
 ## Open
 
 - Port skew: `u_seq/u_pivot/g_scale[2].rum_im[18]` ends scan chain 4 and drives `scan_out[4]` at 433.0 ps
-  against clk's mean of 372.2 ps. The chains are cut in clock-leaf order after the tree, so an end can fall on
-  a late gated branch. The gated branches spread over 126.7 to 371.8 ps at their gates, because the tree
-  builder balances them against the free tree only coarsely.
+  against clk's mean of 372.2 ps. The chains are cut in clock-leaf order after the tree, so an end could fall
+  on a late gated branch. From 5584016 each chain's head and tail move to registers within 10 ps of their
+  clock's mean at the tree stage (doc/design_review.rst, S8); run10, which carries that change, had reached
+  detailed routing on a slower machine at this commit and has no sign-off yet (runs/run10.rst). The gated
+  branches still spread over 126.7 to 371.8 ps at their gates (S7).
 - rtl: the random cycles never moved `u_seq.u_pivot.d_acc[63:51]`, which the `[[retimed]]` multiplier sum bits
-  feed, so the check stops with an error. run6, with the same synthesis, passed.
-- Leakage-recovery ECO (`make eco-leakage`): a first trial on run9's database moved 9,477 cells from LVT to
-  RVT (standard-cell leakage at TT 120.69 to 104.49 uW). The SLVT step still gives every swap back, and
-  `mud_eco` has not been signed off.
+  feed, so the check stops with an error. run6 passed with the same synthesis, and so did run10's floorplan
+  database with `--only rtl`, where lower accumulator bits also rested on the random cycles and moved (S9).
+- Leakage-recovery ECO: `make signoff` now builds it as a stage (variant `leakage`) and signs off `mud_eco`,
+  and `make views` writes the hand-off from its database; neither has run yet. A trial on run9's database
+  moved 9,477 cells from LVT to RVT (standard-cell leakage at TT 120.69 to 104.49 uW). Its SLVT step still
+  gives every swap back.
+- Release 1.0 is not made: it waits on a whole `make signoff` that signs off `mud` and `mud_eco`.
 
 Both misses stand in signoff/pending with their figures.
 
