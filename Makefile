@@ -107,15 +107,19 @@ route: cts
 	$(STAGE) end route
 
 # ECO ON THE ROUTED DATABASE: extracted timing at both corners, repair, and routing of the changed nets
+# The flow's run target always runs, so the scripted stages run only while their stamp is pending, that is
+# when scripts/stage.py has found their inputs changed; a kept stage's database is not written again.
 # ECO_NEW_CELLS=0, the default, keeps the ECO to Vt swaps, which change no wire; whatever they leave goes to
 # sign-off. With ECO_NEW_CELLS=1 the ECO may add buffers and routes them again, which in run4 stopped three times
 # with DRT-1231 (a pin without access point) on nets that it had not touched, after 55 minutes a pass.
 ECO_NEW_CELLS ?= 0
 eco: route
 	$(STAGE) begin eco "$(DONT_USE_LAYOUT) ECO_NEW_CELLS=$(ECO_NEW_CELLS)" $(ECO_IN)
-	$(ORFS) DONT_USE_CELLS="$(DONT_USE_LAYOUT)" run RUN_SCRIPT=flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
-	$(ORFS) DONT_USE_CELLS="$(DONT_USE_LAYOUT)" MUD_ECO_NEW_CELLS=$(ECO_NEW_CELLS) run RUN_SCRIPT=flow/eco.tcl \
-	  RUN_LOG_NAME_STEM=5_4_eco
+	if [ -f $(RESULTS)/.stage-eco.pending ]; then \
+	  $(ORFS) DONT_USE_CELLS="$(DONT_USE_LAYOUT)" run RUN_SCRIPT=flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract && \
+	  $(ORFS) DONT_USE_CELLS="$(DONT_USE_LAYOUT)" MUD_ECO_NEW_CELLS=$(ECO_NEW_CELLS) run RUN_SCRIPT=flow/eco.tcl \
+	    RUN_LOG_NAME_STEM=5_4_eco; \
+	fi
 	$(STAGE) end eco
 
 # FILL, FINAL REPORT AND GDS
@@ -135,9 +139,11 @@ LEAKAGE_IN      = flow/eco_leakage.tcl
 eco-leakage: final
 	STAGE_START_VARIANT=$(VARIANT) python3 scripts/stage.py $(WORK) leakage begin leakage \
 	  "$(DONT_USE_LAYOUT) $(VARIANT) $(LEAKAGE_THREADS)" $(LEAKAGE_IN)
-	$(ORFS) NUM_CORES=$(LEAKAGE_THREADS) FLOW_VARIANT=leakage DONT_USE_CELLS="$(DONT_USE_LAYOUT)" MUD_ECO_START=$(RESULTS) \
-	  run RUN_SCRIPT=flow/eco_leakage.tcl RUN_LOG_NAME_STEM=7_eco_leakage
-	$(ORFS) FLOW_VARIANT=leakage do-gds
+	if [ -f $(LEAKAGE)/.stage-leakage.pending ]; then \
+	  $(ORFS) NUM_CORES=$(LEAKAGE_THREADS) FLOW_VARIANT=leakage DONT_USE_CELLS="$(DONT_USE_LAYOUT)" MUD_ECO_START=$(RESULTS) \
+	    run RUN_SCRIPT=flow/eco_leakage.tcl RUN_LOG_NAME_STEM=7_eco_leakage && \
+	  $(ORFS) FLOW_VARIANT=leakage do-gds; \
+	fi
 	python3 scripts/stage.py $(WORK) leakage end leakage
 
 # SIGN-OFF
