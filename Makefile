@@ -107,8 +107,9 @@ route: cts
 	$(STAGE) end route
 
 # ECO ON THE ROUTED DATABASE: extracted timing at both corners, repair, and routing of the changed nets
-# The flow's run target always runs, so the scripted stages run only while their stamp is pending, that is
-# when scripts/stage.py has found their inputs changed; a kept stage's database is not written again.
+# The flow's run target always runs, and its GDS merge always repeats (it depends on a phony check), so the ECO
+# and final stages run only while their stamp is pending, that is when scripts/stage.py has found their inputs
+# changed; a kept stage's database and GDS are not written again.
 # ECO_NEW_CELLS=0, the default, keeps the ECO to Vt swaps, which change no wire; whatever they leave goes to
 # sign-off. With ECO_NEW_CELLS=1 the ECO may add buffers and routes them again, which in run4 stopped three times
 # with DRT-1231 (a pin without access point) on nets that it had not touched, after 55 minutes a pass.
@@ -125,9 +126,11 @@ eco: route
 # FILL, FINAL REPORT AND GDS
 final: eco
 	$(STAGE) begin final "$(DONT_USE_LAYOUT)" $(FINAL_IN)
-	$(ORFS) DONT_USE_CELLS="$(DONT_USE_LAYOUT)" finish
-	$(ORFS) run RUN_SCRIPT=flow/report_final.tcl RUN_LOG_NAME_STEM=6_report_final
-	$(ORFS) run RUN_SCRIPT=flow/clock_figures_final.tcl RUN_LOG_NAME_STEM=6_clock_figures
+	if [ -f $(RESULTS)/.stage-final.pending ]; then \
+	  $(ORFS) DONT_USE_CELLS="$(DONT_USE_LAYOUT)" finish && \
+	  $(ORFS) run RUN_SCRIPT=flow/report_final.tcl RUN_LOG_NAME_STEM=6_report_final && \
+	  $(ORFS) run RUN_SCRIPT=flow/clock_figures_final.tcl RUN_LOG_NAME_STEM=6_clock_figures; \
+	fi
 	$(STAGE) end final
 
 # LEAKAGE RECOVERY
