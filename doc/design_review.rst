@@ -211,7 +211,7 @@ Closure
 
 The first whole layouts (runs run3 to run7) were read against the sign-off limits and the plan. Each finding
 below was fixed where it arose, and run8 and run9 are the layouts with all the fixes (run9 reached sign-off).
-S8 and S9 were found in run9's sign-off, and run10 carries the fix of S8 (not finished at this commit).
+S8 and S9 were found in run9's sign-off, and run10 carries the fix of S8.
 
 .. list-table::
    :header-rows: 1
@@ -291,7 +291,7 @@ S8 and S9 were found in run9's sign-off, and run10 carries the fix of S8 (not fi
      - Each chain's head and tail move to its own registers within 10 ps of their clock's mean arrival at the
        tree stage, the nearest to the port (``flow/scan_reorder.tcl``, ``MUD_SCAN_END_OFFSET``).
      - sign-off ``clocks`` (port skew), scan shift simulation through all 16 chains of the final netlist
-     - open: in run10 every chain begins and ends within 9.6 ps of its clock's mean at the tree stage; run10 had not reached sign-off at this commit
+     - closed: run10 port skew 43.1 ps at SS in func (at most 50), 0 of 1,735 port registers over; every chain ends within 9.6 ps of its clock's mean at the tree stage
    * - S9
      - The rtl check leaves the accumulator ``u_seq.u_pivot.d_acc`` to its random cycles: the bits fed by the
        ``[[retimed]]`` multiplier sum bits 63:51 are unmatched, and lower bits are undecided in some netlists.
@@ -303,5 +303,5 @@ S8 and S9 were found in run9's sign-off, and run10 carries the fix of S8 (not fi
      - None in the design. The multiplier's constant sum bits are tied off by synthesis as the RTL allows.
      - sign-off ``rtl``; sign-off ``gatesim``, which runs the nine bench runs on the final netlist and
        compares every ``flt_`` word with the model's vectors
-     - open: the run9 row stays in signoff/pending until a finished run shows whether the check decides
+     - closed in run10: every point matched, 63 of 34,309 on the random cycles, which moved some of them; the pending row is removed. Whether a later netlist leaves only bits 63:51 to the random cycles again is not in the project's hands, so this row stays as a known weakness
 

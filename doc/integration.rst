@@ -110,7 +110,7 @@ Power
      * - ``mud_eco``
        - not yet measured by sign-off
        -
-       - the ECO's own count on run9's database: standard-cell leakage 120.69 uW before, 104.49 uW after
+       - the ECO's own count on run10's database: standard-cell leakage 119.37 uW before, 103.35 uW after
 
 - The macros' power is the typical figure above at every corner, since the kit's SRAM and register-file
   views are typical only. Leakage at SS is about seven times that at TT.
@@ -127,10 +127,10 @@ Power
        - 3.2%
        - 21.4%
        - 75.4%
-     * - ``mud_eco``
-       - not yet counted
-       -
-       - the ECO's trial on run9's database moved 9,477 cells from LVT to RVT
+     * - ``mud_eco`` (the ECO's own count on run10's database, not yet the Vt check)
+       - 3.1%
+       - 10.8%
+       - 86.1%
 
 Test
 ====

@@ -167,12 +167,12 @@ the end of the stage named; routed figures are sign-off's. Area is standard-cell
      - run9.rst
    * - run10
      - chain ends near the mean arrival, whole run at 5584016
-     - cut off in detailed routing (new, slower machine)
-     - 80,452 (placed)
-     - +0.044 (global route)
+     - sign-off (SIGNOFF FAIL only on the two stale pending rows)
+     - 87,552 (final)
+     - +2.4
      - 0
-     - +15.0 (repair margin; 384 hold buffers)
+     - +4.7
      - 0
-     - not reached
-     - not read
+     - 0
+     - 12,698
      - run10.rst

@@ -1,17 +1,17 @@
 name,figure,value
 mud,bench_cycles_per_prb,1154
 mud,bench_lanes,2
-mud,cell_area_um2,12702.8
+mud,cell_area_um2,12697.7
 mud,core_area_um2,29509.9
 mud,die_area_um2,31056.1
 mud,excepted_endpoints,8
 mud,exceptions,9
-mud,hold_slack_ns,0.007595
+mud,hold_slack_ns,0.00468
 mud,max_delays_ns,3
 mud,period_ns,1
-mud,power_mw,88.3143
+mud,power_mw,88.3274
 mud,prb_lane_cycles,2308
-mud,setup_slack_ns,0.002004
+mud,setup_slack_ns,0.002412
 mud,synth_cells,81194
 mud,timed_endpoints,56891
-mud,wire_length_um,709317
+mud,wire_length_um,709753

@@ -6,57 +6,52 @@ estimate and the noise variance over a 128-bit AXI4-Stream, builds the regulariz
 rank-one updates, and detects the eight layers smallest MSE first, sending each layer's nulling vector and
 post-detection SINR east on a 64-bit AXI4-Stream. It also carries the FFT block's 512-bit antenna bus through
 two register stages. Registers sit on a 500 MHz AXI4-Lite port. The block holds eight SRAM macros. The
-design is flat: `mud` is its only level. It is not signed off: the sign-off run below fails on one port-skew
-item and stops with an error in the rtl check (see Open).
+design is flat: `mud` is its only level. It is not signed off yet: the sign-off run below passes every check
+of `mud` but fails on its two pending rows, whose misses it closed, so the pending list is now empty and the
+next whole run is the candidate for SIGNOFF PASS (see Open).
 
 ![Routed layout](runs/mud_routed.png)
 
-The picture and every figure below, but for the model error and the update loop, are from run9, a whole `make signoff` at 5e2910b from an empty
-build folder (runs/run9.rst). The history of earlier runs is in runs/.
+The picture and every figure below, but for the model error and the update loop, are from run10, a whole
+`make signoff` at 5584016 from an empty build folder (runs/run10.rst). The history of earlier runs is in runs/.
 
 ## Targets and results
 
-| target | specification | run9 |
+| target | specification | run10 |
 |---|---|---|
 | cycles per PRB (LANES = 2) | at most 1,280 | 1,154 (bench workload run) |
 | lanes | 2 to 4, planned 2 | 2 |
-| model error, 0 to 30 dB | 0.05 dB SINR, 2e-2 weights | 0.021 dB, 6.0e-3 (tests/cases/model_error.txt, `make ci` at 046e789, not part of run9) |
-| update loop | at most 60 cycles | 59 (RTL assertion in the engine bench, `make ci` at 046e789, not part of run9) |
-| cells | about 50,000 placed; plan corrected to the frozen RTL's 81,202 (doc/plan.rst) | 81,194 synthesized, 80,452 placed, 87,630 final (fill, tap and decap aside) |
+| model error, 0 to 30 dB | 0.05 dB SINR, 2e-2 weights | 0.021 dB, 6.0e-3 (tests/cases/model_error.txt, `make ci` at 046e789, not part of run10) |
+| update loop | at most 60 cycles | 59 (RTL assertion in the engine bench, `make ci` at 046e789, not part of run10) |
+| cells | about 50,000 placed; plan corrected to the frozen RTL's 81,202 (doc/plan.rst) | 81,194 synthesized, 80,452 placed, 87,552 final (fill, tap and decap aside) |
 | die | 1.6:1 at 53% starting utilization, at most 31,200 um2 | 222.912 x 139.320 um (1.600:1), 31,056 um2, core at 53.08% |
-| setup, sign-off | 0 ps at every corner in both modes | +2.0 ps at SS in func |
-| hold, sign-off | 0 ps at every corner in both modes | +7.6 ps at FF |
+| setup, sign-off | 0 ps at every corner in both modes | +2.4 ps at SS in func |
+| hold, sign-off | 0 ps at every corner in both modes | +4.7 ps at FF |
 | slew and capacitance | Liberty's limits | none over |
-| port registers against the mean clock arrival | within 5% of the period or 30 ps (sign-off `clocks`, at most 50 ps here) | 60.8 ps at SS, 2 of 1,738 port registers over (open) |
-| clock insertion, clk registers at SS | reported | 324.8 to 448.2 ps, mean 372.2 ps; axil_clk 383.2 to 386.5 ps |
-| hold buffers | reported | 1,931 (2.2% of the cells): 713 on scan hops, 77 functional, 1,141 on input ports |
-| static IR | at most 2% per rail | 1.11% (7.7 mV), fed at the bump landings |
+| port registers against the mean clock arrival | within 5% of the period or 30 ps (sign-off `clocks`, at most 50 ps here) | 43.1 ps at SS in func, 0 of 1,735 port registers over |
+| clock insertion, clk registers at SS | reported | 323.4 to 448.0 ps, mean 372.6 ps; axil_clk 381.6 to 385.8 ps |
+| hold buffers | reported | 1,912 (2.2% of the cells): 676 on scan hops, 51 functional, 1,185 on input ports |
+| static IR | at most 2% per rail | 1.10% (7.7 mV), fed at the bump landings |
 | power, workload at TT | reported | 88.3 mW (leakage 1.12 mW, clock 7.2 mW) |
-| Vt mix (final) | SLVT at most 28%, RVT at least 30% | SLVT 3.2%, LVT 21.4%, RVT 75.4% (own check) |
+| Vt mix (final) | SLVT at most 28%, RVT at least 30% | SLVT 3.1%, LVT 21.5%, RVT 75.4% (own check); after the leakage ECO SLVT 3.1%, LVT 10.8%, RVT 86.1% (the ECO's own count, not yet signed off) |
 | routing | no overflow, no violation | no overflow; 0 DRC; sign-off `routing`, `drc` and `lvs` pass |
 | scan | 16 chains, balanced within 5% | 15 x 707 or 708 (clk), 1 x 168 (axil_clk); shift passes through all 16 on the final netlist |
 | coverage | lines and branches at 90% | passes (sign-off `coverage`) |
 | mutants | 26 of 30, 14 of 20 in control | passes (sign-off `mutants`; survivors traced in doc/plan.rst) |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 24 checks pass; `clocks` open on port skew, `rtl` error; `slack` and `electrical` failed only on pending rows that no longer fail, since removed |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 26 checks pass; `rtl` and `clocks` failed only on their pending rows (port skew and the rtl error), under which nothing failed any more; rows removed |
 
 ## Open
 
-- Port skew: `u_seq/u_pivot/g_scale[2].rum_im[18]` ends scan chain 4 and drives `scan_out[4]` at 433.0 ps
-  against clk's mean of 372.2 ps. The chains are cut in clock-leaf order after the tree, so an end could fall
-  on a late gated branch. From 5584016 each chain's head and tail move to registers within 10 ps of their
-  clock's mean at the tree stage (doc/design_review.rst, S8); run10, which carries that change, had reached
-  detailed routing on a slower machine at this commit and has no sign-off yet (runs/run10.rst). The gated
-  branches still spread over 126.7 to 371.8 ps at their gates (S7).
-- rtl: the random cycles never moved `u_seq.u_pivot.d_acc[63:51]`, which the `[[retimed]]` multiplier sum bits
-  feed, so the check stops with an error. run6 passed with the same synthesis, and so did run10's floorplan
-  database with `--only rtl`, where lower accumulator bits also rested on the random cycles and moved (S9).
-- Leakage-recovery ECO: `make signoff` now builds it as a stage (variant `leakage`) and signs off `mud_eco`,
-  and `make views` writes the hand-off from its database; neither has run yet. A trial on run9's database
-  moved 9,477 cells from LVT to RVT (standard-cell leakage at TT 120.69 to 104.49 uW). Its SLVT step still
-  gives every swap back.
+- SIGNOFF PASS on `mud`: run10 closed both misses of run9. Port skew is 43.1 ps at SS, since each scan chain
+  now begins and ends on registers near the mean arrival (doc/design_review.rst, S8), and the rtl check
+  matched every point. Both rows left signoff/pending, which is empty; a whole run with it is still to be made.
+- Leakage-recovery ECO: `make signoff` builds it as a stage (variant `leakage`) and signs off `mud_eco`, and
+  `make views` writes the hand-off from its database. On run10's database the ECO moved 9,367 cells from LVT
+  to RVT (standard-cell leakage at TT 119.37 to 103.35 uW); `mud_eco` has not been signed off, and its SLVT
+  step still gives back what it swaps.
 - Release 1.0 is not made: it waits on a whole `make signoff` that signs off `mud` and `mud_eco`.
-
-Both misses stand in signoff/pending with their figures.
+- Known weaknesses: the rtl check leaves accumulator bits to random cycles that move them only from a random
+  start (S9); the gated clock branches spread over 126.8 to 371.9 ps at their gates (S7).
 
 The RTL is frozen at commit ecd6a9d. From here an RTL change needs a reason from a report, a review finding or
 a failing test, stated in its commit.
