@@ -108,7 +108,7 @@ route: cts
 
 # ECO ON THE ROUTED DATABASE: extracted timing at both corners, repair, and routing of the changed nets
 # The flow's run target always runs, and its GDS merge always repeats (it depends on a phony check), so the ECO
-# and final stages run only while their stamp is pending, that is when scripts/stage.py has found their inputs
+# and final stages run only while scripts/stage.py calls them pending, that is when it has found their inputs
 # changed; a kept stage's database and GDS are not written again.
 # ECO_NEW_CELLS=0, the default, keeps the ECO to Vt swaps, which change no wire; whatever they leave goes to
 # sign-off. With ECO_NEW_CELLS=1 the ECO may add buffers and routes them again, which in run4 stopped three times
@@ -116,7 +116,7 @@ route: cts
 ECO_NEW_CELLS ?= 0
 eco: route
 	$(STAGE) begin eco "$(DONT_USE_LAYOUT) ECO_NEW_CELLS=$(ECO_NEW_CELLS)" $(ECO_IN)
-	if [ -f $(RESULTS)/.stage-eco.pending ]; then \
+	if $(STAGE) pending eco; then \
 	  $(ORFS) DONT_USE_CELLS="$(DONT_USE_LAYOUT)" run RUN_SCRIPT=flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract && \
 	  $(ORFS) DONT_USE_CELLS="$(DONT_USE_LAYOUT)" MUD_ECO_NEW_CELLS=$(ECO_NEW_CELLS) run RUN_SCRIPT=flow/eco.tcl \
 	    RUN_LOG_NAME_STEM=5_4_eco; \
@@ -126,7 +126,7 @@ eco: route
 # FILL, FINAL REPORT AND GDS
 final: eco
 	$(STAGE) begin final "$(DONT_USE_LAYOUT)" $(FINAL_IN)
-	if [ -f $(RESULTS)/.stage-final.pending ]; then \
+	if $(STAGE) pending final; then \
 	  $(ORFS) DONT_USE_CELLS="$(DONT_USE_LAYOUT)" finish && \
 	  $(ORFS) run RUN_SCRIPT=flow/report_final.tcl RUN_LOG_NAME_STEM=6_report_final && \
 	  $(ORFS) run RUN_SCRIPT=flow/clock_figures_final.tcl RUN_LOG_NAME_STEM=6_clock_figures; \
@@ -142,7 +142,7 @@ LEAKAGE_IN      = flow/eco_leakage.tcl
 eco-leakage: final
 	STAGE_START_VARIANT=$(VARIANT) python3 scripts/stage.py $(WORK) leakage begin leakage \
 	  "$(DONT_USE_LAYOUT) $(VARIANT) $(LEAKAGE_THREADS)" $(LEAKAGE_IN)
-	if [ -f $(LEAKAGE)/.stage-leakage.pending ]; then \
+	if python3 scripts/stage.py $(WORK) leakage pending leakage; then \
 	  $(ORFS) NUM_CORES=$(LEAKAGE_THREADS) FLOW_VARIANT=leakage DONT_USE_CELLS="$(DONT_USE_LAYOUT)" MUD_ECO_START=$(RESULTS) \
 	    run RUN_SCRIPT=flow/eco_leakage.tcl RUN_LOG_NAME_STEM=7_eco_leakage && \
 	  $(ORFS) FLOW_VARIANT=leakage do-gds; \

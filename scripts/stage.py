@@ -11,6 +11,10 @@ outputs and those of every later stage are removed, and make builds them again.
     stage.py WORK VARIANT end STAGE                         after it has succeeded
     stage.py WORK VARIANT adopt STAGE COMMAND [INPUT ...]   stamps outputs built before stamps existed, by hand,
                                                             where the inputs are known to be those they were built from
+    stage.py WORK VARIANT pending STAGE                     exits 0 while begin has found the stage's inputs changed
+                                                            and end has not yet run, 1 while the stage is kept: a make
+                                                            rule runs its scripts only then, since the flow's run
+                                                            target and GDS merge repeat whatever the dates say
 
 The leakage stage is the last one of a variant of its own (leakage), and its key follows the final stage of the
 variant that it starts from, named by STAGE_START_VARIANT (default base).
@@ -146,6 +150,8 @@ def main(argv):
         adopt(argv[1], argv[2], argv[4], argv[5], argv[6:])
     elif len(argv) == 5 and argv[3] == "end" and argv[4] in STAGES:
         end(argv[1], argv[2], argv[4])
+    elif len(argv) == 5 and argv[3] == "pending" and argv[4] in STAGES:
+        sys.exit(0 if os.path.exists(stamp_path(argv[1], argv[2], argv[4], True)) else 1)
     else:
         sys.exit(__doc__)
 
