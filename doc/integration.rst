@@ -127,7 +127,7 @@ Power
        - 3.2%
        - 21.4%
        - 75.4%
-     * - ``mud_eco`` (the ECO's own count on run10's database, not yet the Vt check)
+     * - ``mud_eco`` (run10's database after ``make eco-leakage`` at c4da3fe)
        - 3.1%
        - 10.8%
        - 86.1%

@@ -97,8 +97,11 @@ with its GDS. Its own report (``eco_leakage.txt``, standard cells, flow SDC with
     before           2.41        11.01       238.29         3.98
     after            2.54        11.01       238.73         3.98
 
-9,367 cells kept RVT; the SLVT step again gave back what it swapped. ``mud_eco`` was not signed off in this
-run: run10 started before ``make signoff`` covered it.
+9,367 cells kept RVT; the SLVT step again gave back what it swapped. The own checks, run afterwards on both
+databases with the scripts of ec11660 (``scripts/own_checks.sh``), passed 8 of 8: on the ECO's database the Vt check
+counts SLVT 2,716 (3.1%), LVT 9,439 (10.8%), RVT 75,397 (86.1%), and the floorplan check and the scan shift
+through all 16 chains pass. ``mud_eco`` was not signed off in this run: run10 started before ``make signoff``
+covered it.
 
 Not yet done
 ============

@@ -33,7 +33,7 @@ The picture and every figure below, but for the model error and the update loop,
 | hold buffers | reported | 1,912 (2.2% of the cells): 676 on scan hops, 51 functional, 1,185 on input ports |
 | static IR | at most 2% per rail | 1.10% (7.7 mV), fed at the bump landings |
 | power, workload at TT | reported | 88.3 mW (leakage 1.12 mW, clock 7.2 mW) |
-| Vt mix (final) | SLVT at most 28%, RVT at least 30% | SLVT 3.1%, LVT 21.5%, RVT 75.4% (own check); after the leakage ECO SLVT 3.1%, LVT 10.8%, RVT 86.1% (the ECO's own count, not yet signed off) |
+| Vt mix (final) | SLVT at most 28%, RVT at least 30% | SLVT 3.1%, LVT 21.5%, RVT 75.4% (own check); after the leakage ECO SLVT 3.1%, LVT 10.8%, RVT 86.1% (own check on the ECO's database, `make eco-leakage` at c4da3fe on run10's; `mud_eco` not yet signed off) |
 | routing | no overflow, no violation | no overflow; 0 DRC; sign-off `routing`, `drc` and `lvs` pass |
 | scan | 16 chains, balanced within 5% | 15 x 707 or 708 (clk), 1 x 168 (axil_clk); shift passes through all 16 on the final netlist |
 | coverage | lines and branches at 90% | passes (sign-off `coverage`) |
@@ -42,7 +42,7 @@ The picture and every figure below, but for the model error and the update loop,
 
 ## Open
 
-- SIGNOFF PASS on `mud`: run10 closed both misses of run9. Port skew is 43.1 ps at SS, since each scan chain
+- Sign-off of `mud`: run10 closed both misses of run9. Port skew is 43.1 ps at SS, since each scan chain
   now begins and ends on registers near the mean arrival (doc/design_review.rst, S8), and the rtl check
   matched every point. Both rows left signoff/pending, which is empty; a whole run with it is still to be made.
 - Leakage-recovery ECO: `make signoff` builds it as a stage (variant `leakage`) and signs off `mud_eco`, and
