@@ -32,8 +32,8 @@ Neighbours
 - Pins are on three edges: antenna bus in and channel stream on the west, bus out and filter stream on the
   east, and AXI4-Lite, ``irq``, clocks, resets and scan on the north. The south edge has none. ``make views``
   writes each pin's edge, layer and place along its edge to ``build/views/pins.txt`` (``flow/pins.tcl``). The
-  pins are placed at the floorplan and do not move after it. ``flow/pins.tcl`` on run10's floorplan database
-  gave:
+  pins are placed at the floorplan and do not move after it. ``make views`` on the release database (run rel1,
+  the ECO's database) gave:
 
   .. list-table::
      :header-rows: 1
@@ -88,13 +88,14 @@ Power
   on a 10 um segment of the block's M9 strap for that rail (``signoff/power_sources.toml``, written by
   ``make power-sources``). A coarser bump grid or a shorter landing makes the block's figure optimistic.
 - The macro powers in the analysis are 4 mW per 256x128, 2.5 mW per 256x64 and 1.5 mW per 64x64 macro.
-- The block's own static IR drop, at the workload power below and fed at those sites, is 1.11% (7.7 mV)
-  of the supply at the worst rail (sign-off ``ir`` on run9's final database). The limit is 2% per rail from the bumps down to the cells.
+- The block's own static IR drop, at the workload power below and fed at those sites, is 1.10% (7.7 mV)
+  of the supply at the worst rail, VSS (VDD 1.07%, 7.5 mV; sign-off ``ir`` in run rel1, on both ``mud`` and
+  ``mud_eco``). The limit is 2% per rail from the bumps down to the cells.
   In the SoC the drops of the levels add: the drop of the SoC's own grid and package between the bump and the
   block's M9 landing comes on top of the block's, so the SoC must keep its share within 2% less the block's
-  figure (0.89% at these figures). Where the bumps land directly on the block's straps, as the analysis
+  figure (0.90% at these figures). Where the bumps land directly on the block's straps, as the analysis
   assumes, the SoC's share is the package alone.
-- Power at TT for the workload (bench ``+test=workload``, sign-off ``power``), on run9's final database:
+- Power at TT for the workload (bench ``+test=workload``, sign-off ``power`` in run rel1):
 
   .. list-table::
      :header-rows: 1
@@ -103,14 +104,14 @@ Power
        - total
        - clock
        - leakage
-     * - ``mud`` (run9, final)
-       - 88.3 mW
-       - 7.2 mW
-       - 1.12 mW
-     * - ``mud_eco``
-       - not yet measured by sign-off
-       -
-       - the ECO's own count on run10's database: standard-cell leakage 119.37 uW before, 103.35 uW after
+     * - ``mud`` (final, before the leakage ECO)
+       - 88.33 mW
+       - 7.22 mW
+       - 1.116 mW (standard cells alone 119.37 uW, by the ECO's report)
+     * - ``mud_eco`` (handed off)
+       - 88.17 mW
+       - 7.22 mW
+       - 1.107 mW (standard cells alone 103.35 uW, by the ECO's report)
 
 - The macros' power is the typical figure above at every corner, since the kit's SRAM and register-file
   views are typical only. Leakage at SS is about seven times that at TT.
@@ -123,11 +124,11 @@ Power
        - SLVT
        - LVT
        - RVT
-     * - ``mud`` (run9, final)
-       - 3.2%
-       - 21.4%
+     * - ``mud`` (final, run rel1)
+       - 3.1%
+       - 21.5%
        - 75.4%
-     * - ``mud_eco`` (run10's database after ``make eco-leakage`` at c4da3fe)
+     * - ``mud_eco`` (handed off, run rel1)
        - 3.1%
        - 10.8%
        - 86.1%
@@ -198,7 +199,7 @@ of 0.97 to 1.00 times the SS view's, against 0.52 to 0.65 from a session with th
   that wire and the SoC's load together.
 
 The clock pins carry the insertion delay from the port to the registers and macros as clock tree path arcs.
-On the earlier routed database (rising edge):
+From ``make views`` on the release database (run rel1), rising edge:
 
 .. list-table::
    :header-rows: 1
@@ -207,11 +208,11 @@ On the earlier routed database (rising edge):
      - SS, min to max
      - FF, min to max
    * - ``clk``
-     - 266.1 to 410.7 ps
-     - 163.1 to 246.2 ps
+     - 291.1 to 429.7 ps
+     - 173.3 to 256.9 ps
    * - ``axil_clk``
-     - 370.7 to 383.5 ps
-     - 224.9 to 232.9 ps
+     - 370.1 to 382.2 ps
+     - 224.8 to 232.5 ps
 
 The SoC's clock tree must allow for these latencies, and for the ±20 ps between the two clock ports of
 *Clocks* above.
@@ -247,7 +248,7 @@ View check
 
 ``make check-views-bad`` runs it on copies that ``tests/cases/bad_views.tcl`` writes, with the pin
 ``flt_tuser`` removed, ``irq`` without its clock-to-output arc and the SS figures in the FF view. It passes
-only when all three faults are reported. On the earlier routed database the check passed:
+only when all three faults are reported. On the release database (run rel1) the check passed:
 
 .. list-table::
    :header-rows: 1
@@ -256,11 +257,11 @@ only when all three faults are reported. On the earlier routed database the chec
      - SS
      - FF
    * - clock-to-output at 10 fF, 651 outputs
-     - 471.2 to 925.9 ps
-     - 269.4 to 556.2 ps
+     - 494.0 to 925.7 ps
+     - 281.9 to 544.8 ps
    * - FF against SS
      -
-     - 0.52 to 0.65
+     - 0.52 to 0.59
 
 What was not run or checked
 ===========================

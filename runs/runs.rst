@@ -176,3 +176,14 @@ the end of the stage named; routed figures are sign-off's. Area is standard-cell
      - 0
      - 12,698
      - run10.rst
+   * - rel1
+     - release 1.0, whole run at 8057245, every stage reused from run10 and its leakage ECO
+     - sign-off (SIGNOFF PASS on ``mud`` and ``mud_eco``)
+     - 87,552 (final)
+     - +2.4 (``mud_eco`` +2.5)
+     - 0
+     - +4.7
+     - 0
+     - 0
+     - 12,698
+     - rel1.rst

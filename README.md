@@ -6,52 +6,64 @@ estimate and the noise variance over a 128-bit AXI4-Stream, builds the regulariz
 rank-one updates, and detects the eight layers smallest MSE first, sending each layer's nulling vector and
 post-detection SINR east on a 64-bit AXI4-Stream. It also carries the FFT block's 512-bit antenna bus through
 two register stages. Registers sit on a 500 MHz AXI4-Lite port. The block holds eight SRAM macros. The
-design is flat: `mud` is its only level. It is not signed off yet: the sign-off run below passes every check
-of `mud` but fails on its two pending rows, whose misses it closed, so the pending list is now empty and the
-next whole run is the candidate for SIGNOFF PASS (see Open).
+design is flat: `mud` is its only level. The hand-off is `mud_eco`, the signed-off `mud` after a
+leakage-recovery ECO that only swaps cells between Vt flavours of one footprint.
 
-![Routed layout](runs/mud_routed.png)
+**Release 1.0 is commit 8057245** (tag `v1.0`). Its release run, rel1, a whole `make signoff` on a fresh
+clone of that commit, gave SIGNOFF PASS on `mud` and on `mud_eco`, and the own checks passed 8 of 8
+(runs/rel1.rst). It reused every stage of run10's build folder by its content key; runs/run10.rst records
+how those stages were built.
 
-The picture and every figure below, but for the model error and the update loop, are from run10, a whole
-`make signoff` at 5584016 from an empty build folder (runs/run10.rst). The history of earlier runs is in runs/.
+![Final layout](runs/mud_release.png)
 
 ## Targets and results
 
-| target | specification | run10 |
+Every figure below, but for the model error and the update loop, is from rel1 at 8057245: its sign-off
+reports, own checks and views, and the flow's reports of the stages that it reused (cells placed, clock
+insertion, hold buffers). Where `mud` and `mud_eco` differ, both are given.
+
+| target | specification | rel1 |
 |---|---|---|
-| cycles per PRB (LANES = 2) | at most 1,280 | 1,154 (bench workload run) |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS on `mud` (28 checks) and `mud_eco` (29 checks); signoff/pending empty |
+| cycles per PRB (LANES = 2) | at most 1,280 | 1,154 (sign-off bench, workload run) |
 | lanes | 2 to 4, planned 2 | 2 |
-| model error, 0 to 30 dB | 0.05 dB SINR, 2e-2 weights | 0.021 dB, 6.0e-3 (tests/cases/model_error.txt, `make ci` at 046e789, not part of run10) |
-| update loop | at most 60 cycles | 59 (RTL assertion in the engine bench, `make ci` at 046e789, not part of run10) |
+| model error, 0 to 30 dB | 0.05 dB SINR, 2e-2 weights | 0.021 dB, 6.0e-3 (tests/cases/model_error.txt, `make ci` at 046e789, not part of rel1) |
+| update loop | at most 60 cycles | 59 (RTL assertion in the engine bench, `make ci` at 046e789, not part of rel1) |
 | cells | about 50,000 placed; plan corrected to the frozen RTL's 81,202 (doc/plan.rst) | 81,194 synthesized, 80,452 placed, 87,552 final (fill, tap and decap aside) |
 | die | 1.6:1 at 53% starting utilization, at most 31,200 um2 | 222.912 x 139.320 um (1.600:1), 31,056 um2, core at 53.08% |
-| setup, sign-off | 0 ps at every corner in both modes | +2.4 ps at SS in func |
-| hold, sign-off | 0 ps at every corner in both modes | +4.7 ps at FF |
+| setup, sign-off | 0 ps at every corner in both modes | +2.4 ps (`mud`), +2.5 ps (`mud_eco`), SS in func |
+| hold, sign-off | 0 ps at every corner in both modes | +4.7 ps at FF, both |
 | slew and capacitance | Liberty's limits | none over |
 | port registers against the mean clock arrival | within 5% of the period or 30 ps (sign-off `clocks`, at most 50 ps here) | 43.1 ps at SS in func, 0 of 1,735 port registers over |
 | clock insertion, clk registers at SS | reported | 323.4 to 448.0 ps, mean 372.6 ps; axil_clk 381.6 to 385.8 ps |
 | hold buffers | reported | 1,912 (2.2% of the cells): 676 on scan hops, 51 functional, 1,185 on input ports |
-| static IR | at most 2% per rail | 1.10% (7.7 mV), fed at the bump landings |
-| power, workload at TT | reported | 88.3 mW (leakage 1.12 mW, clock 7.2 mW) |
-| Vt mix (final) | SLVT at most 28%, RVT at least 30% | SLVT 3.1%, LVT 21.5%, RVT 75.4% (own check); after the leakage ECO SLVT 3.1%, LVT 10.8%, RVT 86.1% (own check on the ECO's database, `make eco-leakage` at c4da3fe on run10's; `mud_eco` not yet signed off) |
+| static IR | at most 2% per rail | 1.10% (7.7 mV) on VSS, fed at the bump landings |
+| power, workload at TT | reported | 88.33 mW (`mud`), 88.17 mW (`mud_eco`); clock 7.22 mW |
+| leakage at TT, before and after the ECO | reported | block 1.116 to 1.107 mW (sign-off `power`); standard cells 119.37 to 103.35 uW (the ECO's report) |
+| Vt mix, standard cells | SLVT at most 28%, RVT at least 30% | before the ECO SLVT 3.1%, LVT 21.5%, RVT 75.4%; after (`mud_eco`) SLVT 3.1%, LVT 10.8%, RVT 86.1% (own check) |
+| ECO frozen database | ports, logic, tree, placement, pins, outline and M1 to M9 unchanged | `mud_eco` `frozen`: 25 of 25 items, 0 changes |
 | routing | no overflow, no violation | no overflow; 0 DRC; sign-off `routing`, `drc` and `lvs` pass |
-| scan | 16 chains, balanced within 5% | 15 x 707 or 708 (clk), 1 x 168 (axil_clk); shift passes through all 16 on the final netlist |
+| scan | 16 chains, balanced within 5% | 15 x 707 or 708 (clk), 1 x 168 (axil_clk); shift passes through all 16 on both final netlists |
 | coverage | lines and branches at 90% | passes (sign-off `coverage`) |
 | mutants | 26 of 30, 14 of 20 in control | passes (sign-off `mutants`; survivors traced in doc/plan.rst) |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 26 checks pass; `rtl` and `clocks` failed only on their pending rows (port skew and the rtl error), under which nothing failed any more; rows removed |
+| hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC by mode | `make views` on rel1's build: view check passes; FF clock-to-output 0.52 to 0.59 of SS (doc/integration.rst) |
 
-## Open
+## Closed and open
 
-- Sign-off of `mud`: run10 closed both misses of run9. Port skew is 43.1 ps at SS, since each scan chain
-  now begins and ends on registers near the mean arrival (doc/design_review.rst, S8), and the rtl check
-  matched every point. Both rows left signoff/pending, which is empty; a whole run with it is still to be made.
-- Leakage-recovery ECO: `make signoff` builds it as a stage (variant `leakage`) and signs off `mud_eco`, and
-  `make views` writes the hand-off from its database. On run10's database the ECO moved 9,367 cells from LVT
-  to RVT (standard-cell leakage at TT 119.37 to 103.35 uW); `mud_eco` has not been signed off, and its SLVT
-  step still gives back what it swaps.
-- Release 1.0 is not made: it waits on a whole `make signoff` that signs off `mud` and `mud_eco`.
+Closed in release 1.0: SIGNOFF PASS on `mud` at the 1.6:1 die with an empty pending list; the leakage ECO
+with its own sign-off configuration (signoff/mud_eco.toml) and SIGNOFF PASS on `mud_eco`; the hand-off views
+from the ECO's database; the integration notes (doc/integration.rst).
+
+Open, none of them a sign-off miss:
+
+- The ECO's SLVT step gives back all of its swaps (SLVT stays at 3.1%): one path end stays under its floor
+  with no swapped cell to blame, likely a swapped capturing register, whose setup time the blame does not
+  count (runs/rel1.rst). The Vt mix is met without it.
 - Known weaknesses: the rtl check leaves accumulator bits to random cycles that move them only from a random
-  start (S9); the gated clock branches spread over 126.8 to 371.9 ps at their gates (S7).
+  start (S9); the gated clock branches spread over 126.8 to 371.9 ps at their gates (S7). The kit's SRAM and
+  register-file views are typical only, so macro arcs, the worst hold path (into an SRAM address pin) and
+  the macro powers are estimates.
+- Not run: dynamic IR and electromigration, gate-level simulation with delays, ATPG (doc/integration.rst).
 
 The RTL is frozen at commit ecd6a9d. From here an RTL change needs a reason from a report, a review finding or
 a failing test, stated in its commit.
