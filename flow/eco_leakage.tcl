@@ -293,6 +293,7 @@ proc mud_offenders {delay margin floors swapped} {
     incr failing
     set arcs {}
     set side {}
+    set path_cells [dict create]
     set previous_cell ""
     set previous_arrival 0.0
     foreach point [get_property $path_end points] {
@@ -304,6 +305,7 @@ proc mud_offenders {delay margin floors swapped} {
       }
       set iterm [sta::sta_to_db_pin $pin]
       set cell [[$iterm getInst] getName]
+      dict set path_cells $cell [$iterm getInst]
       if {[dict exists $swapped $cell] && $cell eq $previous_cell} {
         lappend arcs [list $cell [expr {$arrival - $previous_arrival}]]
       }
@@ -351,8 +353,41 @@ proc mud_offenders {delay margin floors swapped} {
         dict set offenders $name 1
       }
     }
+    # With nothing on the path or beside it left to blame, the slack has moved through a second net: a swapped
+    # load on a net that drives or loads a cell beside the path changes that cell's slew. The swapped cells two
+    # nets from the path go back then, rather than every swap of the pass.
+    if {[llength $arcs] == 0 && [llength $side] == 0} {
+      dict for {name inst} $path_cells {
+        foreach neighbour [mud_net_cells $inst] {
+          foreach name [mud_net_cells $neighbour $swapped] {
+            dict set offenders $name 1
+          }
+        }
+      }
+    }
   }
   return [list $failing [dict keys $offenders]]
+}
+
+# The cells on the signal nets of a cell, the cell included: every instance, or with a dictionary of swaps only
+# the swapped cells' names.
+proc mud_net_cells {inst {swapped ""}} {
+  set cells [dict create]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set cell [$other getInst]
+      if {$swapped eq ""} {
+        dict set cells [$cell getName] $cell
+      } elseif {[dict exists $swapped [$cell getName]]} {
+        dict set cells [$cell getName] $cell
+      }
+    }
+  }
+  return [expr {$swapped eq "" ? [dict values $cells] : [dict keys $cells]}]
 }
 
 # A pin or port that is newly over its slew or capacitance limit names its net's driver. The reports are read only
