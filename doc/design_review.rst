@@ -211,8 +211,9 @@ Closure
 
 The first whole layouts (runs run3 to run7) were read against the sign-off limits and the plan. Each finding
 below was fixed where it arose, and run8 and run9 are the layouts with all the fixes (run9 reached sign-off).
-S8 and S9 were found in run9's sign-off, and run10 carries the fix of S8. The release run rel1, on run10's
-stages, gave SIGNOFF PASS on ``mud`` and ``mud_eco`` with the pending list empty (runs/rel1.rst).
+S8 and S9 were found in run9's sign-off, and run10 carries the fix of S8. The release runs rel1 (release 1.0)
+and rel2 (release 1.1), on run10's stages, gave SIGNOFF PASS on ``mud`` and ``mud_eco`` with the pending list
+empty (runs/rel1.rst, runs/rel2.rst).
 
 .. list-table::
    :header-rows: 1

@@ -32,7 +32,7 @@ Neighbours
 - Pins are on three edges: antenna bus in and channel stream on the west, bus out and filter stream on the
   east, and AXI4-Lite, ``irq``, clocks, resets and scan on the north. The south edge has none. ``make views``
   writes each pin's edge, layer and place along its edge to ``build/views/pins.txt`` (``flow/pins.tcl``). The
-  pins are placed at the floorplan and do not move after it. ``make views`` on the release database (run rel1,
+  pins are placed at the floorplan and do not move after it. ``make views`` on the release database (run rel2,
   the ECO's database) gave:
 
   .. list-table::
@@ -89,13 +89,13 @@ Power
   ``make power-sources``). A coarser bump grid or a shorter landing makes the block's figure optimistic.
 - The macro powers in the analysis are 4 mW per 256x128, 2.5 mW per 256x64 and 1.5 mW per 64x64 macro.
 - The block's own static IR drop, at the workload power below and fed at those sites, is 1.10% (7.7 mV)
-  of the supply at the worst rail, VSS (VDD 1.07%, 7.5 mV; sign-off ``ir`` in run rel1, on both ``mud`` and
+  of the supply at the worst rail, VSS (VDD 1.07%, 7.5 mV; sign-off ``ir`` in run rel2, on both ``mud`` and
   ``mud_eco``). The limit is 2% per rail from the bumps down to the cells.
   In the SoC the drops of the levels add: the drop of the SoC's own grid and package between the bump and the
   block's M9 landing comes on top of the block's, so the SoC must keep its share within 2% less the block's
   figure (0.90% at these figures). Where the bumps land directly on the block's straps, as the analysis
   assumes, the SoC's share is the package alone.
-- Power at TT for the workload (bench ``+test=workload``, sign-off ``power`` in run rel1):
+- Power at TT for the workload (bench ``+test=workload``, sign-off ``power`` in run rel2, release 1.1):
 
   .. list-table::
      :header-rows: 1
@@ -109,9 +109,9 @@ Power
        - 7.22 mW
        - 1.116 mW (standard cells alone 119.37 uW, by the ECO's report)
      * - ``mud_eco`` (handed off)
-       - 88.17 mW
-       - 7.22 mW
-       - 1.107 mW (standard cells alone 103.35 uW, by the ECO's report)
+       - 88.07 mW
+       - 7.21 mW
+       - 1.091 mW (standard cells alone 85.35 uW, by the ECO's report)
 
 - The macros' power is the typical figure above at every corner, since the kit's SRAM and register-file
   views are typical only. Leakage at SS is about seven times that at TT.
@@ -124,14 +124,14 @@ Power
        - SLVT
        - LVT
        - RVT
-     * - ``mud`` (final, run rel1)
+     * - ``mud`` (final, run rel2)
        - 3.1%
        - 21.5%
        - 75.4%
-     * - ``mud_eco`` (handed off, run rel1)
-       - 3.1%
-       - 10.8%
-       - 86.1%
+     * - ``mud_eco`` (handed off, run rel2)
+       - 2.1%
+       - 12.6%
+       - 85.2%
 
 Test
 ====
@@ -199,7 +199,7 @@ of 0.97 to 1.00 times the SS view's, against 0.52 to 0.65 from a session with th
   that wire and the SoC's load together.
 
 The clock pins carry the insertion delay from the port to the registers and macros as clock tree path arcs.
-From ``make views`` on the release database (run rel1), rising edge:
+From ``make views`` on the release database (run rel2), rising edge:
 
 .. list-table::
    :header-rows: 1
@@ -248,7 +248,7 @@ View check
 
 ``make check-views-bad`` runs it on copies that ``tests/cases/bad_views.tcl`` writes, with the pin
 ``flt_tuser`` removed, ``irq`` without its clock-to-output arc and the SS figures in the FF view. It passes
-only when all three faults are reported. On the release database (run rel1) the check passed:
+only when all three faults are reported. On the release database (run rel2) the check passed:
 
 .. list-table::
    :header-rows: 1
@@ -257,8 +257,8 @@ only when all three faults are reported. On the release database (run rel1) the 
      - SS
      - FF
    * - clock-to-output at 10 fF, 651 outputs
-     - 494.0 to 925.7 ps
-     - 281.9 to 544.8 ps
+     - 494.0 to 928.2 ps
+     - 281.9 to 545.6 ps
    * - FF against SS
      -
      - 0.52 to 0.59

@@ -114,9 +114,12 @@ Leakage at TT and the share of each Vt in the standard cells (fill, tap and deca
 The ECO moved 9,367 cells from LVT to RVT and none from SLVT. Its log (``7_eco_leakage.log``) shows the SLVT
 step swap 1,959 cells and bring setup back to +2.48 ps in its rounds; then one path end stayed under its floor
 with no swapped cell on its path to blame, and the step, by its rule, gave back every swap that was left (868).
-The likely cause, found by reading ``mud_offenders`` in ``flow/eco_leakage.tcl`` and not yet tried, is that a
-swapped capturing register is never blamed: its slower setup time lies on no arc between two points of the
-path. The Vt mix is met without the step.
+A diagnostic run of the same script on a scratch variant then printed that path end:
+``u_seq/u_pivot/u_recip/input_x[21]`` from ``u_seq/u_pivot/d_acc[3]``, 0.032 ps under its floor (its start slack
+of 4.219 ps, below the 5 ps margin), with no swapped cell on the path, beside it or on its clock nets. fd6e81d
+then blames the swapped cells two nets from such a path; that cleared it with 35 cells back, and the step kept
+838 of its swaps (runs/rel2.rst).
+The Vt mix is met without the step.
 
 The two leakage figures fall by different amounts (9.6 uW in sign-off's figure, 16.0 uW in the ECO's);
 they come from different tools and conditions, and the difference was not traced. By the ECO's figure the

@@ -187,3 +187,14 @@ the end of the stage named; routed figures are sign-off's. Area is standard-cell
      - 0
      - 12,698
      - rel1.rst
+   * - rel2
+     - release 1.1, whole run at fd6e81d, run10's stages reused, leakage ECO rebuilt
+     - sign-off (SIGNOFF PASS on ``mud`` and ``mud_eco``)
+     - 87,552 (final)
+     - +2.4 (``mud_eco`` +2.5)
+     - 0
+     - +4.7
+     - 0
+     - 0
+     - 12,698
+     - rel2.rst

@@ -25,7 +25,7 @@ mud_eco,exceptions,9
 mud_eco,hold_slack_ns,0.00468
 mud_eco,max_delays_ns,3
 mud_eco,period_ns,1
-mud_eco,power_mw,88.1674
+mud_eco,power_mw,88.07
 mud_eco,prb_lane_cycles,2308
 mud_eco,setup_slack_ns,0.002545
 mud_eco,synth_cells,81194

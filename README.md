@@ -9,26 +9,27 @@ two register stages. Registers sit on a 500 MHz AXI4-Lite port. The block holds 
 design is flat: `mud` is its only level. The hand-off is `mud_eco`, the signed-off `mud` after a
 leakage-recovery ECO that only swaps cells between Vt flavours of one footprint.
 
-**Release 1.0 is commit 8057245** (tag `v1.0`). Its release run, rel1, a whole `make signoff` on a fresh
+**Release 1.1 is commit fd6e81d** (tag `v1.1`). Its release run, rel2, a whole `make signoff` on a fresh
 clone of that commit, gave SIGNOFF PASS on `mud` and on `mud_eco`, and the own checks passed 8 of 8
-(runs/rel1.rst). It reused every stage of run10's build folder by its content key; runs/run10.rst records
-how those stages were built.
+(runs/rel2.rst). It reused run10's stages by their content keys (runs/run10.rst records how they were built)
+and rebuilt the leakage ECO. Release 1.0 (commit 8057245, tag `v1.0`, run rel1, runs/rel1.rst) signed off
+the same `mud`; 1.1 differs only in the ECO, whose SLVT step now keeps its swaps.
 
 ![Final layout](runs/mud_release.png)
 
 ## Targets and results
 
-Every figure below, but for the model error and the update loop, is from rel1 at 8057245: its sign-off
+Every figure below, but for the model error and the update loop, is from rel2 at fd6e81d: its sign-off
 reports, own checks and views, and the flow's reports of the stages that it reused (cells placed, clock
 insertion, hold buffers). Where `mud` and `mud_eco` differ, both are given.
 
-| target | specification | rel1 |
+| target | specification | rel2 |
 |---|---|---|
 | sign-off | SIGNOFF PASS | SIGNOFF PASS on `mud` (28 checks) and `mud_eco` (29 checks); signoff/pending empty |
 | cycles per PRB (LANES = 2) | at most 1,280 | 1,154 (sign-off bench, workload run) |
 | lanes | 2 to 4, planned 2 | 2 |
-| model error, 0 to 30 dB | 0.05 dB SINR, 2e-2 weights | 0.021 dB, 6.0e-3 (tests/cases/model_error.txt, `make ci` at 046e789, not part of rel1) |
-| update loop | at most 60 cycles | 59 (RTL assertion in the engine bench, `make ci` at 046e789, not part of rel1) |
+| model error, 0 to 30 dB | 0.05 dB SINR, 2e-2 weights | 0.021 dB, 6.0e-3 (tests/cases/model_error.txt, `make ci` at 046e789, not part of rel2) |
+| update loop | at most 60 cycles | 59 (RTL assertion in the engine bench, `make ci` at 046e789, not part of rel2) |
 | cells | about 50,000 placed; plan corrected to the frozen RTL's 81,202 (doc/plan.rst) | 81,194 synthesized, 80,452 placed, 87,552 final (fill, tap and decap aside) |
 | die | 1.6:1 at 53% starting utilization, at most 31,200 um2 | 222.912 x 139.320 um (1.600:1), 31,056 um2, core at 53.08% |
 | setup, sign-off | 0 ps at every corner in both modes | +2.4 ps (`mud`), +2.5 ps (`mud_eco`), SS in func |
@@ -38,27 +39,38 @@ insertion, hold buffers). Where `mud` and `mud_eco` differ, both are given.
 | clock insertion, clk registers at SS | reported | 323.4 to 448.0 ps, mean 372.6 ps; axil_clk 381.6 to 385.8 ps |
 | hold buffers | reported | 1,912 (2.2% of the cells): 676 on scan hops, 51 functional, 1,185 on input ports |
 | static IR | at most 2% per rail | 1.10% (7.7 mV) on VSS, fed at the bump landings |
-| power, workload at TT | reported | 88.33 mW (`mud`), 88.17 mW (`mud_eco`); clock 7.22 mW |
-| leakage at TT, before and after the ECO | reported | block 1.116 to 1.107 mW (sign-off `power`); standard cells 119.37 to 103.35 uW (the ECO's report) |
-| Vt mix, standard cells | SLVT at most 28%, RVT at least 30% | before the ECO SLVT 3.1%, LVT 21.5%, RVT 75.4%; after (`mud_eco`) SLVT 3.1%, LVT 10.8%, RVT 86.1% (own check) |
+| power, workload at TT | reported | 88.33 mW (`mud`), 88.07 mW (`mud_eco`); clock 7.2 mW |
+| leakage at TT, before and after the ECO | reported | see the table below |
+| Vt mix, standard cells (`mud_eco`) | SLVT at most 28%, RVT at least 30% | SLVT 2.1%, LVT 12.6%, RVT 85.2% (own check) |
 | ECO frozen database | ports, logic, tree, placement, pins, outline and M1 to M9 unchanged | `mud_eco` `frozen`: 25 of 25 items, 0 changes |
 | routing | no overflow, no violation | no overflow; 0 DRC; sign-off `routing`, `drc` and `lvs` pass |
 | scan | 16 chains, balanced within 5% | 15 x 707 or 708 (clk), 1 x 168 (axil_clk); shift passes through all 16 on both final netlists |
 | coverage | lines and branches at 90% | passes (sign-off `coverage`) |
 | mutants | 26 of 30, 14 of 20 in control | passes (sign-off `mutants`; survivors traced in doc/plan.rst) |
-| hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC by mode | `make views` on rel1's build: view check passes; FF clock-to-output 0.52 to 0.59 of SS (doc/integration.rst) |
+| hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC by mode | `make views` on rel2's build: view check passes; FF clock-to-output 0.52 to 0.59 of SS (doc/integration.rst) |
+
+Leakage at TT and the Vt share of the standard cells (fill, tap and decap aside) before and after the
+leakage-recovery ECO, rel2:
+
+| figure, corner TT | before (`mud`) | after (`mud_eco`) |
+|---|---|---|
+| leakage of the block, workload run (sign-off `power`, macros included) | 1.116 mW | 1.091 mW |
+| leakage of the standard cells (the ECO's report) | 119.37 uW | 85.35 uW |
+| SLVT (own check, of 87,552 cells) | 2,716 (3.1%) | 1,878 (2.1%) |
+| LVT | 18,806 (21.5%) | 11,073 (12.6%) |
+| RVT | 66,030 (75.4%) | 74,601 (85.2%) |
+
+The macros' typical figure is most of the block's leakage, and no Vt swap reaches it.
 
 ## Closed and open
 
-Closed in release 1.0: SIGNOFF PASS on `mud` at the 1.6:1 die with an empty pending list; the leakage ECO
-with its own sign-off configuration (signoff/mud_eco.toml) and SIGNOFF PASS on `mud_eco`; the hand-off views
-from the ECO's database; the integration notes (doc/integration.rst).
+Closed in releases 1.0 and 1.1: SIGNOFF PASS on `mud` at the 1.6:1 die with an empty pending list; the
+leakage ECO with its own sign-off configuration (signoff/mud_eco.toml) and SIGNOFF PASS on `mud_eco`; the
+hand-off views from the ECO's database; the integration notes (doc/integration.rst). In 1.1 the ECO's SLVT
+step keeps 838 of its swaps, where in 1.0 one path end with nothing to blame sent all of them back.
 
 Open, none of them a sign-off miss:
 
-- The ECO's SLVT step gives back all of its swaps (SLVT stays at 3.1%): one path end stays under its floor
-  with no swapped cell to blame, likely a swapped capturing register, whose setup time the blame does not
-  count (runs/rel1.rst). The Vt mix is met without it.
 - Known weaknesses: the rtl check leaves accumulator bits to random cycles that move them only from a random
   start (S9); the gated clock branches spread over 126.8 to 371.9 ps at their gates (S7). The kit's SRAM and
   register-file views are typical only, so macro arcs, the worst hold path (into an SRAM address pin) and
