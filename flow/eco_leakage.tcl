@@ -353,13 +353,21 @@ proc mud_offenders {delay margin floors swapped} {
         dict set offenders $name 1
       }
     }
-    # With nothing on the path or beside it left to blame, the slack has moved through a second net: a swapped
-    # load on a net that drives or loads a cell beside the path changes that cell's slew. The swapped cells two
-    # nets from the path go back then, rather than every swap of the pass.
+    # With nothing on the path or beside it left to blame, the slack can have moved through a second net: a
+    # swapped load on a net of a cell that shares a net with the path changes that cell's slew. The swapped cells
+    # two nets from the path go back then, rather than every swap of the pass.
     if {[llength $arcs] == 0 && [llength $side] == 0} {
-      dict for {name inst} $path_cells {
-        foreach neighbour [mud_net_cells $inst] {
-          foreach name [mud_net_cells $neighbour $swapped] {
+      set neighbours [dict create]
+      dict for {cell inst} $path_cells {
+        foreach net [mud_signal_nets $inst] {
+          foreach iterm [$net getITerms] {
+            dict set neighbours [[$iterm getInst] getName] [$iterm getInst]
+          }
+        }
+      }
+      dict for {cell inst} $neighbours {
+        foreach net [mud_signal_nets $inst] {
+          foreach name [mud_side_cells $net $swapped] {
             dict set offenders $name 1
           }
         }
@@ -369,25 +377,16 @@ proc mud_offenders {delay margin floors swapped} {
   return [list $failing [dict keys $offenders]]
 }
 
-# The cells on the signal nets of a cell, the cell included: every instance, or with a dictionary of swaps only
-# the swapped cells' names.
-proc mud_net_cells {inst {swapped ""}} {
-  set cells [dict create]
+# The signal nets of a cell (supply and clock nets aside).
+proc mud_signal_nets {inst} {
+  set nets {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-      continue
-    }
-    foreach other [$net getITerms] {
-      set cell [$other getInst]
-      if {$swapped eq ""} {
-        dict set cells [$cell getName] $cell
-      } elseif {[dict exists $swapped [$cell getName]]} {
-        dict set cells [$cell getName] $cell
-      }
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      lappend nets $net
     }
   }
-  return [expr {$swapped eq "" ? [dict values $cells] : [dict keys $cells]}]
+  return $nets
 }
 
 # A pin or port that is newly over its slew or capacitance limit names its net's driver. The reports are read only
