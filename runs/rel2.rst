@@ -18,6 +18,10 @@ cell on its path, beside it or on its clock nets to blame (rel1.rst). fd6e81d bl
 swapped cells on the nets of the cells that share a net with the path. In rel2 that sent 35 cells back and
 cleared the last two path ends, and the SLVT step kept 838 swaps.
 
+After the release, c3e5701 restructured that blame without changing it. Rerun on run10's database (a scratch
+variant, 3 threads), it gave the same swap list, report and step counts as rel2. A ``make signoff`` at c3e5701 or
+later rebuilds the leakage stage, with the same swaps by that rerun.
+
 Sign-off
 ========
 
