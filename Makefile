@@ -1,5 +1,8 @@
 FLOW_HOME ?= /opt/orfs/flow
-NUM_CORES ?= 8
+# Every stage runs on 12 threads, the count that built the released databases. Placement, repair and routing
+# can come out differently on another count, so the count is fixed here (a NUM_CORES on the command line is
+# overridden) and is part of the first stage's key.
+override NUM_CORES := 12
 MUD_RTL   ?= $(sort $(wildcard rtl/*.sv))
 VARIANT   ?= base
 
@@ -19,16 +22,16 @@ DONT_USE_LAYOUT = $(DONT_USE_COMMON)
 PLACE_CORNERS = CORNERS=slow
 
 # Each stage is kept while its key holds: the previous stage's key, its command and the content of its inputs
-# below (scripts/stage.py). The tools' versions are part of the first key; the thread count is not part of any.
+# below (scripts/stage.py). The tools' versions and the thread count are part of the first key.
 STAGE          = python3 scripts/stage.py $(WORK) $(VARIANT)
-TOOLS          = $(shell yosys -V) openroad $(shell openroad -version 2>/dev/null | tail -1)
+TOOLS          = $(shell yosys -V) openroad $(shell openroad -version 2>/dev/null | tail -1) threads $(NUM_CORES)
 CONFIG_COMMON  = flow/config.mk@SOURCES|LIBRARIES AND CORNERS|ROUTING LAYERS
 SYNTH_IN       = "$(CONFIG_COMMON)|SYNTHESIS" $(MUD_RTL) constraints/mud_func.sdc scripts/unit_cells.py \
                  flow/synth_canonicalize.tcl
 FLOORPLAN_IN   = "flow/config.mk@FLOORPLAN" flow/outline.tcl flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl
 PLACE_IN       = "flow/config.mk@PLACEMENT" flow/place.tcl flow/scan_chains.tcl flow/global_place.tcl \
                  flow/detail_place.tcl flow/report_place.tcl flow/cell_summary.tcl
-CTS_IN         = "flow/config.mk@CLOCK TREE" flow/cts.tcl flow/cts_repair.tcl flow/clock_gates.tcl \
+CTS_IN         = "flow/config.mk@CLOCK TREE" flow/cts.tcl flow/cts_repair.tcl flow/clock_balance.tcl \
                  flow/scan_reorder.tcl flow/clock_report.tcl flow/clock_figures.tcl constraints/mud_func.sdc
 ROUTE_IN       = "flow/config.mk@ROUTING" flow/global_route.tcl
 ECO_IN         = flow/eco_extract.tcl flow/eco.tcl

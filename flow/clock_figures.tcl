@@ -1,7 +1,8 @@
 # CLOCK FIGURES BY SINK KIND, AND HOLD BUFFERS BY PATH CLASS
 # mud_clock_figures FILE writes, for each clock and loaded corner, the insertion delay (the mean of the early and
 # late arrival of the active edge, as sign-off's port budgets measure it) of the registers, of the clock gates'
-# clock pins and of the macros' clock pins, each kind apart, with the spread among the registers; then the hold
+# clock pins and of the macros' clock pins, each kind apart, with the spread among the registers; the registers
+# that no clock gate drives (free) and each gate's registers' mean against theirs; then the hold
 # buffers (instances named hold*, as the repair names them) by the class of path that they sit on:
 #   scan shift hop  the buffer leads to a scan flop's SI pin
 #   input port      it is fed, through other buffers, from an input port or the port's buffer
@@ -37,6 +38,39 @@ proc mud_figures::arrivals {pins} {
     }
   }
   return $found
+}
+
+proc mud_figures::mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# The clock gate above a register, through clock buffers and inverters, by name, or "".
+proc mud_figures::gate_of {inst} {
+  set iterm [$inst findITerm CLK]
+  if {$iterm eq "NULL"} {
+    return ""
+  }
+  set net [$iterm getNet]
+  for {set step 0} {$step < 100 && $net ne "NULL"} {incr step} {
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set master [[$driver getMaster] getName]
+    if {[regexp {^ICG} $master]} {
+      return [$driver getName]
+    }
+    if {![regexp {^(BUF|INV|CKINV|HB)} $master]} {
+      return ""
+    }
+    set net [input_net $driver]
+  }
+  return ""
 }
 
 proc mud_figures::is_buffer {inst} {
@@ -125,10 +159,18 @@ proc mud_clock_figures {file} {
   set lines {}
   # Registers, as sign-off measures them (clock gates and macros left out).
   set registers {}
+  set free {}
+  set gated {}
   dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
     dict for {pin corners} $pins {
+      set gate [mud_figures::gate_of [sta::sta_to_db_inst [$pin instance]]]
       dict for {corner time} $corners {
         dict lappend registers [list $clock $corner] [expr {$time * 1e12}]
+        if {$gate eq ""} {
+          dict lappend free [list $clock $corner] [expr {$time * 1e12}]
+        } else {
+          dict lappend gated [list $clock $corner] $gate [expr {$time * 1e12}]
+        }
       }
     }
   }
@@ -153,6 +195,38 @@ proc mud_clock_figures {file} {
       lappend lines [format "clock %s %s %s: %s ps" $clock $corner [string map {" " _} $kind] \
         [mud_figures::stats [dict get $found $key]]]
     }
+  }
+  # Free registers (no clock gate above them) and, for each clock gate, the mean of its registers against the
+  # free registers' mean: the worst gate, and how many gates lie more than 15 ps from it.
+  foreach key [lsort [dict keys $free]] {
+    lassign $key clock corner
+    lappend lines [format "clock %s %s free_registers: %s ps" $clock $corner [mud_figures::stats [dict get $free $key]]]
+  }
+  foreach key [lsort [dict keys $gated]] {
+    lassign $key clock corner
+    set free_mean [mud_figures::mean [dict get $free $key]]
+    set sums {}
+    foreach {gate time} [dict get $gated $key] {
+      dict lappend sums $gate $time
+    }
+    set worst_gate ""
+    set worst 0.0
+    set over 0
+    set offsets {}
+    dict for {gate times} $sums {
+      set offset [expr {[mud_figures::mean $times] - $free_mean}]
+      lappend offsets $offset
+      if {abs($offset) > 15.0} {
+        incr over
+      }
+      if {$worst_gate eq "" || abs($offset) > abs($worst)} {
+        set worst $offset
+        set worst_gate $gate
+      }
+    }
+    lappend lines [format "clock %s %s gate_means_from_free_mean: gates %d min %+.1f max %+.1f worst %+.1f (%s), %d over 15 ps" \
+      $clock $corner [dict size $sums] [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $worst \
+      $worst_gate $over]
   }
   # Hold buffers by class.
   set classes {}

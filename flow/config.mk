@@ -75,9 +75,9 @@ export POST_CTS_TCL           = flow/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 # LVT buffers: an RVT tree gave 420 to 530 ps of insertion at SS, and more skew between gated branches.
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
-# Each scan chain begins and ends on a register within this many ps of its clock's mean arrival at the tree
-# stage, since sign-off holds port registers, scan's too, near the mean (flow/scan_reorder.tcl).
-export MUD_SCAN_END_OFFSET    = 10
+# Each clock gate's registers are split into groups within this many um (Manhattan) of their centre, one gate
+# or clone a group (flow/cts.tcl).
+export MUD_GATE_RADIUS        = 40
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL  = flow/global_route.tcl

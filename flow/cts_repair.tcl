@@ -129,63 +129,21 @@ dict for {macro_name pins} $macro_pins {
   }
   incr macro_buffers
 }
-# LEAF BUFFERS AMONG THEIR SINKS
-# The builder left some leaf buffers far outside the spread of their registers: in run4 up to 38 um beside the
-# ingest slots' registers, whose farthest clock pin lay 59.5 um off and saw 67 ps of slew at TT against 60. A
-# leaf buffer more than 10 um outside its sinks' box moves to their centre, and detailed placement legalizes it.
-set leaf_moves 0
-set limit [expr {10 * [$block getDbUnitsPerMicron]}]
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
-    continue
-  }
-  set driver ""
-  set xs {}
-  set ys {}
-  set sequential 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-      continue
-    }
-    set master [[$iterm getInst] getMaster]
-    if {[$master isSequential] || [$master isBlock]} {
-      incr sequential
-    }
-    lassign [mud_pin_center $iterm] x y
-    lappend xs $x
-    lappend ys $y
-  }
-  if {$driver eq "" || $sequential == 0 || ![regexp {^BUF} [[$driver getMaster] getName]]} {
-    continue
-  }
-  lassign [mud_pin_center [$driver findITerm Y]] x y
-  set outside [expr {max(0, [tcl::mathfunc::min {*}$xs] - $x) + max(0, $x - [tcl::mathfunc::max {*}$xs])
-                     + max(0, [tcl::mathfunc::min {*}$ys] - $y) + max(0, $y - [tcl::mathfunc::max {*}$ys])}]
-  if {$outside <= $limit} {
-    continue
-  }
-  set master [$driver getMaster]
-  set x [expr {round(([tcl::mathop::+ {*}$xs] / double([llength $xs])) - [$master getWidth] / 2.0)}]
-  set y [expr {round(([tcl::mathop::+ {*}$ys] / double([llength $ys])) - [$master getHeight] / 2.0)}]
-  $driver setLocation $x $y
-  incr leaf_moves
-}
-utl::info FLW 951 "$leaf_moves leaf buffers moved among their sinks"
-
 global_connect
 estimate_parasitics -placement
 
-# CLOCK GATES ON PORT PATHS
-# Port registers behind slow clock gates are brought to the mean arrival (flow/clock_gates.tcl).
+# GATED BRANCHES BALANCED
+# Every gate's registers are brought to the free registers' mean by delays measured on the built tree
+# (flow/clock_balance.tcl); the builder's own balance is coarse.
 source /opt/signoff/sdc.tcl
 set_propagated_clock [all_clocks]
-source flow/clock_gates.tcl
-utl::info FLW 933 "[mud_gates::balance] clock gates changed"
+source flow/clock_balance.tcl
+utl::info FLW 933 "[mud_balance::run] clock tree changes to balance the gated branches"
+global_connect
 
 # SCAN CHAINS IN CLOCK-LEAF ORDER
-# Once the leaves are final, each chain is put in leaf order, so that most shift hops stay within one leaf and
-# need no hold buffer (flow/scan_reorder.tcl).
+# Hops within one leaf need no hold buffer, so the chains are put in leaf order once the leaves are final
+# (flow/scan_reorder.tcl).
 source flow/scan_reorder.tcl
 mud_scan::reorder
 estimate_parasitics -placement

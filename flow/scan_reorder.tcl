@@ -127,13 +127,6 @@ proc mud_scan::reorder {} {
       dict set new [lindex $group $k] [lrange $all $first $last]
     }
   }
-  # Chain ends near the mean arrival. Sign-off holds every register on a port path near its clock's mean
-  # arrival, scan_in's first register and scan_out's last one too. Cut in leaf order, a chain can begin or end on
-  # a late gated leaf: in run9 the last register of chain 4 arrived 60.8 ps after clk's mean at SS. Each chain's
-  # head and tail are therefore chosen among its own registers that lie within MUD_SCAN_END_OFFSET ps of their
-  # clock's mean at every loaded corner, the one nearest to its port, and moved to that end of the chain; where
-  # none lies so near, the nearest to the mean is taken.
-  set new [mud_scan::chain_ends $new]
   # Hops across leaves, before and after.
   set hops 0
   set cross_before 0
@@ -202,88 +195,4 @@ proc mud_scan::reorder {} {
   close $report
   utl::info FLW 963 [format "scan chains in clock-leaf order: %d of %d hops crossed leaves, now %d; %d scan inputs moved, %d buffers of old hops removed; chain lengths %s" \
     $cross_before $hops $cross_after $moved $removed [join $lengths " "]]
-}
-
-# {instance name} -> worst offset in ps of its clock pin's arrival from its clock's mean over the loaded corners.
-proc mud_scan::arrival_offsets {} {
-  set offsets {}
-  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
-    set times {}
-    dict for {pin corners} $pins {
-      dict for {corner time} $corners {
-        dict lappend times $corner $time
-      }
-    }
-    set means [dict map {corner values} $times {expr {[tcl::mathop::+ {*}$values] / [llength $values]}}]
-    dict for {pin corners} $pins {
-      set offset 0.0
-      dict for {corner time} $corners {
-        set offset [expr {max($offset, abs($time - [dict get $means $corner]) * 1e12)}]
-      }
-      dict set offsets [[sta::sta_to_db_inst [$pin instance]] getName] $offset
-    }
-  }
-  return $offsets
-}
-
-proc mud_scan::distance {inst bterm} {
-  set box [$bterm getBBox]
-  set px [expr {([$box xMin] + [$box xMax]) / 2}]
-  set py [expr {([$box yMin] + [$box yMax]) / 2}]
-  lassign [$inst getLocation] x y
-  return [expr {abs($x - $px) + abs($y - $py)}]
-}
-
-# The register of order to put at one end of a chain whose port is bterm: among those within the limit, the
-# nearest to the port; else the one nearest to the mean. Returns its index.
-proc mud_scan::pick_end {order bterm offsets limit skip} {
-  set best -1
-  set best_key ""
-  for {set k 0} {$k < [llength $order]} {incr k} {
-    if {$k == $skip} {
-      continue
-    }
-    set inst [lindex $order $k]
-    if {![dict exists $offsets [$inst getName]]} {
-      utl::error FLW 964 "scan register [$inst getName] has no clock arrival"
-    }
-    set offset [dict get $offsets [$inst getName]]
-    set key [expr {$offset <= $limit ? [list 0 [distance $inst $bterm]] : [list 1 $offset]}]
-    if {$best < 0 || [lindex $key 0] < [lindex $best_key 0]
-        || ([lindex $key 0] == [lindex $best_key 0] && [lindex $key 1] < [lindex $best_key 1])} {
-      set best $k
-      set best_key $key
-    }
-  }
-  return $best
-}
-
-# Each chain of new with its head and tail moved to registers near the mean arrival.
-proc mud_scan::chain_ends {new} {
-  set block [ord::get_db_block]
-  set limit $::env(MUD_SCAN_END_OFFSET)
-  set offsets [arrival_offsets]
-  set result {}
-  set worst 0.0
-  set moved 0
-  foreach chain [lsort -integer [dict keys $new]] {
-    set order [dict get $new $chain]
-    set head [pick_end $order [$block findBTerm "scan_in\[$chain\]"] $offsets $limit -1]
-    set tail [pick_end $order [$block findBTerm "scan_out\[$chain\]"] $offsets $limit $head]
-    set first [lindex $order $head]
-    set last [lindex $order $tail]
-    incr moved [expr {($head != 0) + ($tail != [llength $order] - 1)}]
-    set middle {}
-    foreach inst $order {
-      if {$inst ne $first && $inst ne $last} {
-        lappend middle $inst
-      }
-    }
-    dict set result $chain [list $first {*}$middle $last]
-    foreach inst [list $first $last] {
-      set worst [expr {max($worst, [dict get $offsets [$inst getName]])}]
-    }
-  }
-  utl::info FLW 965 [format "scan chain ends: %d moved; the ends lie at most %.1f ps from their clock's mean" $moved $worst]
-  return $result
 }

@@ -33,7 +33,7 @@ sources_lane() {
 
 flow_lane() {
     # FLOW THROUGH GLOBAL PLACEMENT WITH THE FLOORPLAN AND SCAN CHECK
-    step place make ci-place NUM_CORES=8
+    step place make ci-place
     step signoff-early bash -c 'signoff run signoff/mud.toml --early build/flow/results/asap7/mud/ci/3_3_place_gp.odb'
 
     # OWN CHECKS ON THE PLACED DATABASE, AND THEIR BAD CASES

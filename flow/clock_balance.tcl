@@ -1,0 +1,339 @@
+# GATED BRANCHES BALANCED AGAINST THE FREE REGISTERS
+# The tree builder clocks the 104 clock gates from a tree of their own and balances each gate's subtree against
+# the free registers with delay buffers, from its own estimate of each subtree's insertion delay. That estimate
+# is coarse: on the release placement each gate's registers came 55 ps before to 33 ps after the free registers'
+# mean at SS. Here each gate is brought to that mean by the delays that static timing measures on the built
+# tree, every gate alike: an early gate gets delay buffers ahead of its clock pin, a late gate takes its clock
+# from ahead of the buffer that feeds it (the builder's delay buffers first). Then the leaves that still arrive
+# early get buffers of the tree's cell ahead of their sinks, and the gates are balanced again. Sourced in
+# flow/cts_repair.tcl with the clocks propagated, before timing repair.
+
+namespace eval mud_balance {
+  # A gate is left once its registers' mean is within this many ps of the free registers' mean.
+  variable gate_ps 5.0
+  # A leaf is delayed once its registers arrive this many ps before the free registers' mean.
+  variable leaf_ps 20.0
+  variable rounds 6
+  # Ahead of a clock gate a small buffer serves: it drives one clock pin.
+  variable gate_delay_cell BUFx2_ASAP7_75t_L
+  # Ahead of a leaf's sinks, the tree's own cell, which keeps the leaf's edge.
+  variable leaf_delay_cell BUFx12_ASAP7_75t_L
+  variable inserted 0
+  variable gate_stage_ps 0.0
+  variable root_ps 0.0
+}
+
+proc mud_balance::driver {net} {
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      return [$term getInst]
+    }
+  }
+  return ""
+}
+
+proc mud_balance::input_net {inst} {
+  foreach term [$inst getITerms] {
+    if {[$term isInputSignal] && [$term getNet] ne "NULL"} {
+      return [$term getNet]
+    }
+  }
+  return "NULL"
+}
+
+proc mud_balance::output_net {inst} {
+  foreach term [$inst getITerms] {
+    if {[$term isOutputSignal]} {
+      return [$term getNet]
+    }
+  }
+  return "NULL"
+}
+
+proc mud_balance::is_buffer {inst} {
+  return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
+}
+
+# The clock gate above a register through buffers, or "".
+proc mud_balance::gate_of {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    set up [driver $net]
+    if {$up eq ""} {
+      return ""
+    }
+    set master [[$up getMaster] getName]
+    if {[regexp {^ICG} $master]} {
+      return $up
+    }
+    if {![regexp {^(BUF|INV|CKINV|HB)} $master]} {
+      return ""
+    }
+    set net [input_net $up]
+  }
+  return ""
+}
+
+proc mud_balance::mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# Arrivals of clk's registers at SS in ps: {free {ps ...} gates {gate {ps ...}} leaves {net {ps ...}}}.
+proc mud_balance::measure {} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set free {}
+  set gates {}
+  set leaves {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+    set time [expr {[dict get $corners slow] * 1e12}]
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    set gate [gate_of $inst]
+    if {$gate eq ""} {
+      lappend free $time
+    } else {
+      dict lappend gates [$gate getName] $time
+    }
+    dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $time
+  }
+  return [dict create free $free gates $gates leaves $leaves]
+}
+
+# A chain of COUNT buffers of CELL ahead of the given clock pins, beside their instance.
+proc mud_balance::delay {iterms count cell} {
+  variable inserted
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [[[lindex $iterms 0] getInst] getLocation] x y
+  for {set stage 0} {$stage < $count} {incr stage} {
+    set name mud_clock_delay_[incr inserted]
+    set pins {}
+    foreach iterm $iterms {
+      lappend pins [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+    insert_buffer -load_pins $pins -buffer_cell $cell -buffer_name $name -net_name ${name}_net \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    [[lindex $iterms 0] getNet] setSigType CLOCK
+    set buffer [driver [[lindex $iterms 0] getNet]]
+    [input_net $buffer] setSigType CLOCK
+  }
+}
+
+# The input pin, on the clock port's net, of the buffer at the root of the free registers' tree.
+proc mud_balance::free_root {clock} {
+  set block [ord::get_db_block]
+  set port_net [[$block findBTerm $clock] getNet]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isSequential] || [string match ICG* [[$inst getMaster] getName]]
+        || [$inst findITerm CLK] eq "NULL" || [gate_of $inst] ne ""} {
+      continue
+    }
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    while {1} {
+      set up [driver $net]
+      if {$up eq "" || ![is_buffer $up]} {
+        break
+      }
+      if {[input_net $up] eq $port_net} {
+        return [$up findITerm A]
+      }
+      set net [input_net $up]
+    }
+  }
+  utl::error FLW 979 "no buffer of $clock's free tree on the port's net"
+}
+
+# A gate over the target that has delay buffers of this step ahead of it drops the last of them.
+proc mud_balance::drop_delay {gate} {
+  set pin [$gate findITerm CLK]
+  set net [$pin getNet]
+  set feed [driver $net]
+  if {$feed eq "" || ![string match mud_clock_delay_* [$feed getName]] || [input_net $feed] eq "NULL"} {
+    return 0
+  }
+  $pin disconnect
+  $pin connect [input_net $feed]
+  return 1
+}
+
+# Clock buffers left without a load are removed.
+proc mud_balance::sweep {} {
+  set removed 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![is_buffer $inst]} {
+      continue
+    }
+    set net [output_net $inst]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      incr removed
+    }
+  }
+  return $removed
+}
+
+# The delay that one more buffer adds, measured: the mean change of the delayed groups' offsets per buffer.
+proc mud_balance::stage_delay {before after counts} {
+  set gains {}
+  dict for {name count} $counts {
+    if {$count > 0 && [dict exists $after $name]} {
+      lappend gains [expr {([dict get $after $name] - [dict get $before $name]) / $count}]
+    }
+  }
+  return [expr {[llength $gains] ? [mean $gains] : 0.0}]
+}
+
+# Offsets in ps of each gate's registers' mean from the free registers' mean.
+proc mud_balance::offsets {figures} {
+  set free_mean [mean [dict get $figures free]]
+  set offsets {}
+  dict for {name times} [dict get $figures gates] {
+    dict set offsets $name [expr {[mean $times] - $free_mean}]
+  }
+  return $offsets
+}
+
+# Brings every gate's registers within gate_ps of the free registers' mean by adding delay only, so that no step
+# undoes another: first the free tree and every gate are delayed to the latest gate, then each gate that is
+# still early gets one more buffer, and one over gets one of its own buffers taken away. Returns the changes.
+proc mud_balance::gates {label} {
+  variable gate_ps
+  variable rounds
+  variable gate_delay_cell
+  variable leaf_delay_cell
+  variable gate_stage_ps
+  variable root_ps
+  set block [ord::get_db_block]
+  set changes 0
+  set figures [measure]
+  set offsets [offsets $figures]
+  set latest [tcl::mathfunc::max 0.0 {*}[dict values $offsets]]
+  utl::info FLW 972 [format "%s: free mean %.1f ps, gates %+.1f to %+.1f ps from it" $label \
+    [mean [dict get $figures free]] [tcl::mathfunc::min {*}[dict values $offsets]] $latest]
+  # The free tree's root takes buffers of the tree's cell up to the latest gate; the first one gives their delay.
+  set count 0
+  if {$root_ps == 0 && $latest > 11.0} {
+    delay [list [free_root clk]] 1 $leaf_delay_cell
+    set after [measure]
+    set root_ps [expr {[mean [dict get $after free]] - [mean [dict get $figures free]]}]
+    if {$root_ps < 3.0} {
+      utl::error FLW 974 [format "a root buffer adds only %.1f ps to the free registers" $root_ps]
+    }
+    set count 1
+    set figures $after
+  }
+  if {$root_ps > 0} {
+    set more [expr {int(round($latest / $root_ps)) - $count}]
+    if {$more > 0} {
+      delay [list [free_root clk]] $more $leaf_delay_cell
+      incr count $more
+    }
+  }
+  if {$count} {
+    utl::info FLW 973 [format "%d buffers of %.1f ps ahead of the free tree's root" $count $root_ps]
+    incr changes
+    set figures [measure]
+  }
+  set offsets [offsets $figures]
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set counts {}
+    set late {}
+    set step [expr {$gate_stage_ps > 0 ? $gate_stage_ps : 19.0}]
+    dict for {name offset} $offsets {
+      if {$offset < -$gate_ps} {
+        set count [expr {int(round(-$offset / $step))}]
+        if {$count == 0} {
+          continue
+        }
+        delay [list [[$block findInst $name] findITerm CLK]] $count $gate_delay_cell
+        dict set counts $name $count
+      } elseif {$offset > $gate_ps && $offset > $step / 2} {
+        lappend late $name
+      }
+    }
+    # Pins move by odb after the buffers are in: insert_buffer refuses to run between an odb edit and the next
+    # parasitics estimate (EST-0104).
+    foreach name $late {
+      if {[drop_delay [$block findInst $name]]} {
+        dict set counts $name -1
+      }
+    }
+    sweep
+    incr changes [dict size $counts]
+    set figures [measure]
+    set after [offsets $figures]
+    if {$gate_stage_ps == 0 && [llength [lmap count [dict values $counts] {expr {$count > 0 ? 1 : [continue]}}]]} {
+      set gate_stage_ps [stage_delay $offsets $after $counts]
+      utl::info FLW 975 [format "a %s ahead of a gate adds %.1f ps at SS" $gate_delay_cell $gate_stage_ps]
+      if {$gate_stage_ps < 3.0} {
+        utl::error FLW 976 [format "a gate delay buffer adds only %.1f ps" $gate_stage_ps]
+      }
+    }
+    set offsets $after
+    set values [dict values $offsets]
+    set over [llength [lmap value $values {expr {abs($value) > $gate_ps ? 1 : [continue]}}]]
+    utl::info FLW 972 [format "%s round %d: %d gates changed; gates %+.1f to %+.1f ps from the free mean, %d over %.0f ps" \
+      $label $round [dict size $counts] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $over $gate_ps]
+    if {[dict size $counts] == 0} {
+      break
+    }
+  }
+  return $changes
+}
+
+# Leaves whose registers arrive leaf_ps or more before the free mean get buffers of the tree's cell ahead of
+# their sinks, as many as bring them nearest the mean; returns the number of leaves.
+proc mud_balance::leaves {} {
+  variable leaf_ps
+  variable leaf_delay_cell
+  set block [ord::get_db_block]
+  set figures [measure]
+  set free_mean [mean [dict get $figures free]]
+  set stage_ps 0.0
+  set count 0
+  dict for {name times} [dict get $figures leaves] {
+    set offset [expr {[mean $times] - $free_mean}]
+    if {$offset > -$leaf_ps} {
+      continue
+    }
+    set net [$block findNet $name]
+    set sinks {}
+    foreach term [$net getITerms] {
+      if {[$term isInputSignal]} {
+        lappend sinks $term
+      }
+    }
+    set stages [expr {$stage_ps > 0 ? max(1, int(round(-$offset / $stage_ps))) : 1}]
+    delay $sinks $stages $leaf_delay_cell
+    if {$stage_ps == 0} {
+      set after [measure]
+      set moved_to [[[lindex $sinks 0] getNet] getName]
+      set stage_ps [expr {[mean [dict get $after leaves $moved_to]] - [mean [dict get $after free]] - $offset}]
+      utl::info FLW 980 [format "a %s ahead of a leaf adds %.1f ps at SS" $leaf_delay_cell $stage_ps]
+      if {$stage_ps < 3.0} {
+        utl::error FLW 981 [format "a leaf delay buffer adds only %.1f ps" $stage_ps]
+      }
+      set more [expr {int(round(-$offset / $stage_ps)) - 1}]
+      if {$more > 0} {
+        delay $sinks $more $leaf_delay_cell
+      }
+    }
+    incr count
+  }
+  utl::info FLW 977 "$count early leaves delayed"
+  return $count
+}
+
+proc mud_balance::run {} {
+  set changes [gates "gates"]
+  set leaves [leaves]
+  incr changes [gates "gates after the leaves"]
+  return [expr {$changes + $leaves}]
+}

@@ -9,10 +9,10 @@ two register stages. Registers sit on a 500 MHz AXI4-Lite port. The block holds 
 design is flat: `mud` is its only level. The hand-off is `mud_eco`, the signed-off `mud` after a
 leakage-recovery ECO that only swaps cells between Vt flavours of one footprint.
 
-**Release 1.1 is commit fd6e81d** (tag `v1.1`). Its release run, rel2, a whole `make signoff` on a fresh
+**Release 1.1 is commit fd6e81d**. Its release run, rel2, a whole `make signoff` on a fresh
 clone of that commit, gave SIGNOFF PASS on `mud` and on `mud_eco`, and the own checks passed 8 of 8
 (runs/rel2.rst). It reused run10's stages by their content keys (runs/run10.rst records how they were built)
-and rebuilt the leakage ECO. Release 1.0 (commit 8057245, tag `v1.0`, run rel1, runs/rel1.rst) signed off
+and rebuilt the leakage ECO. Release 1.0 (commit 8057245, run rel1, runs/rel1.rst) signed off
 the same `mud`; 1.1 differs only in the ECO, whose SLVT step now keeps its swaps.
 
 ![Final layout](runs/mud_release.png)
