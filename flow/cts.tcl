@@ -163,5 +163,10 @@ foreach gate $gates {
   }
 }
 utl::info FLW 971 "[llength $gates] clock gates sized to [$gate_master getName] and placed at their registers' centre, $clones clones"
+# A gate's clones share its enable net, which then spans all their groups (the antenna bus's reached 1 ns of slew
+# at SS): repaired for slew and load before the tree, then legalized.
+estimate_parasitics -placement
+set_dont_use $::env(DONT_USE_CELLS)
+repair_design
 global_connect
 detailed_placement
