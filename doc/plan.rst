@@ -957,16 +957,31 @@ trunks run, so the tree is built and judged with M5's resistance (``flow/cts.tcl
   the net that feeds that leaf's buffer, so a macro is clocked at the depth of the registers that feed and
   sample it. A macro clock pin loads 25 fF against under 1 fF for a register, and in run3, where the pins
   joined the leaf itself, a register file's two pins slowed their leaf's edge to 90.8 ps at TT (at most 60).
-- The builder clocks the clock gates from a branch of their own and balances the gated registers against
-  the free ones with delay buffers, coarsely: behind an ICGx1 gate with a long subtree, the ingest slot
-  registers arrived 63 to 72 ps after ``clk``'s mean at SS (run cts3). Sign-off holds the registers on port
-  paths near the mean, so ``flow/clock_gates.tcl`` sizes such a gate to ICGx4 LVT and takes its clock from
-  ahead of a feeding buffer while that brings its port registers nearer the mean; a single port register
-  still more than 35 ps late on a free branch moves one buffer up its branch. On the antenna-bus gates'
-  subtrees single leaves came 35 to 67 ps early: each leaf whose port registers are more than 35 ps early gets
-  buffers of the tree's cell ahead of its sinks (about 23 ps each at SS), and an early port register on a
-  branch moves down it. On cts3's tree this left the port registers of ``clk`` between -35 and +35 ps of the
-  mean at SS.
+- Gated branches. The RTL's 104 clock gates (ICGx1_ASAP7_75t_R) drive 6,971 of the 10,619 ``clk``
+  registers. The builder clocks the gates from a tree of their own, builds each gate's subtree from the gate,
+  and balances the subtrees against the free registers with delay buffers chosen from its own estimate of each
+  subtree's insertion delay. That estimate is coarse, and a gate whose registers lie far apart gets a long
+  subtree: on the placement that cfc7135 builds (12 threads) the gates' means came 47 ps before to 61 ps
+  after the free registers' mean at SS, and the antenna bus's two gates, whose 528 registers each lie along
+  the south edge and near the north pins, spread their own registers over 70 ps. The tree stage therefore
+  works in three steps:
+
+  1. Before the tree (``flow/cts.tcl``) every gate becomes ICGx4_ASAP7_75t_L, and its registers are split by
+     k-means into groups within ``MUD_GATE_RADIUS`` (40 um, Manhattan) of their centre; each further group
+     gets a clone of the gate on the same clock, enable and test enable, and each gate and clone stands at its
+     group's centre. The clones' shared enable net is repaired for slew before the tree.
+  2. The builder builds the trees.
+  3. After it (``flow/clock_balance.tcl``), with the clocks propagated and placement wires, the free tree's
+     root and every gate that is early get buffers ahead of them, by delays measured on the built tree
+     (BUFx12 at the root, BUFx2 ahead of a gate, about 22 and 18 ps at SS), until every gate's registers lie
+     within half a buffer of the free registers' mean. Only delay is added, so no step undoes another. Leaves
+     still 20 ps or more early get buffers ahead of their sinks, and the gates are balanced again.
+
+  On that placement this took the ``clk`` registers' spread at SS from 126.7 ps (the earlier tree
+  stage) to 30.1 ps, with every gate's mean within 8.9 ps of the free registers' (trial tree, placement
+  wires). The earlier flow's steps for port registers (gate moves, late-leaf feeds, early-leaf and branch
+  moves, leaf-buffer moves, and scan chain ends moved to registers near the mean) are no longer needed and
+  have left it.
 - Every path between ``clk`` and ``axil_clk`` is timed single-cycle on the shared edge, with the port skew in
   its uncertainty. The small register tree reaches its registers far earlier than the core tree, so
   ``flow/cts_repair.tcl`` puts buffers of the tree's own cell at the root of ``axil_clk`` until the two mean

@@ -1,12 +1,13 @@
 # GATED BRANCHES BALANCED AGAINST THE FREE REGISTERS
-# The tree builder clocks the 104 clock gates from a tree of their own and balances each gate's subtree against
-# the free registers with delay buffers, from its own estimate of each subtree's insertion delay. That estimate
-# is coarse: on the release placement each gate's registers came 55 ps before to 33 ps after the free registers'
-# mean at SS. Here each gate is brought to that mean by the delays that static timing measures on the built
-# tree, every gate alike: an early gate gets delay buffers ahead of its clock pin, a late gate takes its clock
-# from ahead of the buffer that feeds it (the builder's delay buffers first). Then the leaves that still arrive
-# early get buffers of the tree's cell ahead of their sinks, and the gates are balanced again. Sourced in
-# flow/cts_repair.tcl with the clocks propagated, before timing repair.
+# The tree builder clocks the clock gates from a tree of their own and balances each gate's subtree against the
+# free registers with delay buffers, from its own estimate of each subtree's insertion delay. That estimate is
+# coarse: on the placement that cfc7135 builds, with the gates and clones of flow/cts.tcl, each gate's registers
+# came 45 ps before to 54 ps after the free registers' mean at SS. Here every gate is brought to that mean by
+# delays that static timing measures on the built tree, adding delay only, so that no step undoes another: the
+# free tree's root and each gate are first delayed to the latest gate, then each gate still early gets more
+# buffers ahead of its clock pin, and one over takes one of these buffers away. Leaves still early get buffers
+# of the tree's cell ahead of their sinks, and the gates are balanced again, also once the buffers are
+# legalized. Sourced in flow/cts_repair.tcl with the clocks propagated, before timing repair.
 
 namespace eval mud_balance {
   # A gate is left once its registers' mean is within this many ps of the free registers' mean.
@@ -331,9 +332,32 @@ proc mud_balance::leaves {} {
   return $count
 }
 
+# The clock cells (every buffer, inverter and gate that drives a clock net) are made FIRM, so that the later
+# legalizations, which place the repair's buffers, move none of them.
+proc mud_balance::hold_in_place {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set inst [driver $net]
+    if {$inst ne "" && [regexp {^(BUF|HB|INV|CKINV|ICG)} [[$inst getMaster] getName]]} {
+      $inst setPlacementStatus FIRM
+      incr count
+    }
+  }
+  utl::info FLW 982 "$count clock cells held in place"
+}
+
+# The delay buffers go in where their gate or leaf stands, over other cells; once legalized, the gates are
+# measured and balanced again, and the new buffers legalized, before the clock cells are held in place.
 proc mud_balance::run {} {
   set changes [gates "gates"]
   set leaves [leaves]
   incr changes [gates "gates after the leaves"]
+  detailed_placement
+  incr changes [gates "gates after legalization"]
+  detailed_placement
+  hold_in_place
   return [expr {$changes + $leaves}]
 }
