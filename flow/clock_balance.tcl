@@ -204,7 +204,7 @@ proc mud_balance::offsets {figures} {
 # Brings every gate's registers within gate_ps of the free registers' mean by adding delay only, so that no step
 # undoes another: first the free tree and every gate are delayed to the latest gate, then each gate that is
 # still early gets one more buffer, and one over gets one of its own buffers taken away. Returns the changes.
-proc mud_balance::gates {label} {
+proc mud_balance::gates {label {first 0}} {
   variable gate_ps
   variable rounds
   variable gate_delay_cell
@@ -218,9 +218,10 @@ proc mud_balance::gates {label} {
   set latest [tcl::mathfunc::max 0.0 {*}[dict values $offsets]]
   utl::info FLW 972 [format "%s: free mean %.1f ps, gates %+.1f to %+.1f ps from it" $label \
     [mean [dict get $figures free]] [tcl::mathfunc::min {*}[dict values $offsets]] $latest]
-  # The free tree's root takes buffers of the tree's cell up to the latest gate; the first one gives their delay.
+  # On the first call the free tree's root takes buffers of the tree's cell up to the latest gate, the first of
+  # which gives their delay. Later a late gate gives back one of its own buffers instead.
   set count 0
-  if {$root_ps == 0 && $latest > 11.0} {
+  if {$root_ps == 0 && $first && $latest > 11.0} {
     delay [list [free_root clk]] 1 $leaf_delay_cell
     set after [measure]
     set root_ps [expr {[mean [dict get $after free]] - [mean [dict get $figures free]]}]
@@ -230,7 +231,7 @@ proc mud_balance::gates {label} {
     set count 1
     set figures $after
   }
-  if {$root_ps > 0} {
+  if {$root_ps > 0 && $first} {
     set more [expr {int(round($latest / $root_ps)) - $count}]
     if {$more > 0} {
       delay [list [free_root clk]] $more $leaf_delay_cell
@@ -352,7 +353,7 @@ proc mud_balance::hold_in_place {} {
 # The delay buffers go in where their gate or leaf stands, over other cells; once legalized, the gates are
 # measured and balanced again, and the new buffers legalized, before the clock cells are held in place.
 proc mud_balance::run {} {
-  set changes [gates "gates"]
+  set changes [gates "gates" 1]
   set leaves [leaves]
   incr changes [gates "gates after the leaves"]
   detailed_placement
