@@ -152,7 +152,8 @@ proc mud_balance::drop_delay {gate} {
   set pin [$gate findITerm CLK]
   set net [$pin getNet]
   set feed [driver $net]
-  if {$feed eq "" || ![string match mud_clock_delay_* [$feed getName]] || [input_net $feed] eq "NULL"} {
+  # insert_buffer puts the buffer in its load's module and extends its name.
+  if {$feed eq "" || ![string match *mud_clock_delay_* [$feed getName]] || [input_net $feed] eq "NULL"} {
     return 0
   }
   $pin disconnect

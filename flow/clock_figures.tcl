@@ -3,7 +3,9 @@
 # late arrival of the active edge, as sign-off's port budgets measure it) of the registers, of the clock gates'
 # clock pins and of the macros' clock pins, each kind apart, with the spread among the registers; the registers
 # that no clock gate drives (free) and each gate's registers' mean against theirs; then the hold
-# buffers (instances named hold*, as the repair names them) by the class of path that they sit on:
+# buffers (instances named holdN, as the repair names them, at the top or inside a module: the repair puts a
+# buffer in its load's module, and the count up to 9346be7 took only the top's, missing 36 to 42% of them at the tree
+# stage; the line 'hold buffers at the top' still gives that count) by the class of path that they sit on:
 #   scan shift hop  the buffer leads to a scan flop's SI pin
 #   input port      it is fed, through other buffers, from an input port or the port's buffer
 #   output port     it leads to an output port
@@ -231,6 +233,7 @@ proc mud_clock_figures {file} {
   # Hold buffers by class.
   set classes {}
   set instances 0
+  set top_level 0
   foreach inst [$block getInsts] {
     set type [[$inst getMaster] getType]
     if {[[$inst getMaster] isBlock] || $type in {CORE_SPACER CORE_WELLTAP} || [string match FILLER* [[$inst getMaster] getName]]
@@ -238,13 +241,17 @@ proc mud_clock_figures {file} {
       continue
     }
     incr instances
-    if {[string match hold* [$inst getName]] && [mud_figures::is_buffer $inst]} {
+    if {[regexp {(^|/)hold[0-9]+$} [$inst getName]] && [mud_figures::is_buffer $inst]} {
+      if {[string match hold* [$inst getName]]} {
+        incr top_level
+      }
       dict incr classes [mud_figures::hold_class $inst]
     }
   }
   set total [tcl::mathop::+ 0 {*}[dict values $classes]]
   lappend lines [format "hold buffers: %d of %d cells (%.1f%%, fill, tap and decap aside)" $total $instances \
     [expr {100.0 * $total / max(1, $instances)}]]
+  lappend lines [format "hold buffers at the top: %d" $top_level]
   foreach kind {"scan shift hop" functional "input port" "output port"} {
     set count [expr {[dict exists $classes $kind] ? [dict get $classes $kind] : 0}]
     lappend lines [format "hold buffers %s: %d" [string map {" " _} $kind] $count]
