@@ -253,10 +253,11 @@ empty (runs/rel1.rst, runs/rel2.rst).
      - Feeding a late leaf from the net above its own loaded that net and made the leaves that stayed on it
        later, and one port register ended 54.9 ps from the mean at SS against 50 (run6).
      - serious
-     - The step keeps a move only when the worst port register under the loaded net comes nearer the mean
-       (``flow/clock_gates.tcl``).
+     - The step kept a move only when the worst port register under the loaded net came nearer the mean
+       (``flow/clock_gates.tcl``). From 4e4483f the step is gone with the rest of that script: the tree of S7
+       leaves no late leaf to feed.
      - sign-off ``clocks`` (port skew)
-     - open: the late-leaf step moved nothing in run9, but port skew is 60.8 ps at SS on a scan chain's last flop on a late gated leaf (S7)
+     - closed by S7's tree: run10 and rel2 passed port skew with the step (43.1 ps); rel3's sign-off, without it, is not yet run
    * - S5
      - Scan chains stitched by location before the tree crossed leaves on 7,260 of 10,769 hops. Those hops
        carried 5,322 of the tree stage's 6,247 hold buffers (run7), and one of them missed hold by 0.285 ps at
@@ -278,22 +279,27 @@ empty (runs/rel1.rst, runs/rel2.rst).
      - ``report_clock_latency`` gave clk 108 to 479 ps at SS (run7) and mixed registers, clock gates and
        macros, and hold buffers were 7 to 8% of the cells with no account of their cause.
      - moderate
-     - The clock figures give insertion delay for registers, clock gates and macro pins apart, and count the
-       hold buffers by path class (scan shift hop, functional, input port, output port).
+     - The clock figures give insertion delay for registers, clock gates and macro pins apart, the free
+       registers and each gate's mean against theirs, and count the hold buffers by path class (scan shift hop,
+       functional, input port, output port), inside modules too from 4e4483f. The tree builder balances each
+       gate's subtree against the free tree only coarsely (run8: free registers 376 to 415 ps at SS, the 104
+       gated branches' means 337 to 459 ps). From 4e4483f every gate is sized, split into clones by location
+       and placed at its registers' centre before the tree, and after it every gate is balanced against the
+       free registers by measured delays (``flow/cts.tcl``, ``flow/clock_balance.tcl``).
      - ``4_clock_figures.txt`` and ``6_clock_figures.txt`` of each run
-     - open: in run8's tree the 3,648 free registers lie within 376 to 415 ps at SS, but the means of the 104
-       gated branches range from 337 to 459 ps, because the tree builder balances each gate's subtree
-       against the free tree only coarsely. Balancing every gate, not only those with port registers, is
-       the tree fix still to make
+     - open: on rel3's final extracted database the clk registers lie within 353.3 to 387.9 ps at SS (34.6 ps;
+       124.6 in run10), and 152 of 153 gates' means within 15 ps of the free registers' (one clone at +17.5 ps,
+       within 9.2 at the tree stage); rel3's sign-off is not yet recorded (runs/rel3.rst)
    * - S8
      - Once the chains are cut again in leaf order after the tree (S5), a chain's first or last register can lie
        on a late gated leaf. The last register of chain 4 drives ``scan_out[4]`` and arrived 60.8 ps after
        clk's mean at SS, against 50 (run9).
      - serious
-     - Each chain's head and tail move to its own registers within 10 ps of their clock's mean arrival at the
-       tree stage, the nearest to the port (``flow/scan_reorder.tcl``, ``MUD_SCAN_END_OFFSET``).
+     - Each chain's head and tail moved to its own registers within 10 ps of their clock's mean arrival at the
+       tree stage, the nearest to the port (``flow/scan_reorder.tcl``, ``MUD_SCAN_END_OFFSET``; run10). From
+       4e4483f no register lies far from the mean (S7), and the step is gone.
      - sign-off ``clocks`` (port skew), scan shift simulation through all 16 chains of the final netlist
-     - closed: run10 port skew 43.1 ps at SS in func (at most 50), 0 of 1,735 port registers over; every chain ends within 9.6 ps of its clock's mean at the tree stage
+     - closed in run10 with the step (port skew 43.1 ps at SS in func, at most 50, 0 of 1,735 port registers over); without it, rel3's tree stage has the clk registers at 366.0 to 395.3 ps at SS against their mean of 381.0; its sign-off is not yet run
    * - S9
      - The rtl check leaves the accumulator ``u_seq.u_pivot.d_acc`` to its random cycles: the bits fed by the
        ``[[retimed]]`` multiplier sum bits 63:51 are unmatched, and lower bits are undecided in some netlists.

@@ -198,3 +198,14 @@ the end of the stage named; routed figures are sign-off's. Area is standard-cell
      - 0
      - 12,698
      - rel2.rst
+   * - rel3
+     - the balanced clock tree, whole run from an empty build folder, tree stage onward at 4e4483f
+     - leakage ECO; sign-off begun, not recorded
+     - 87,349 (final)
+     - +2.2 (flow SDC, after the routed ECO)
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - 12,691
+     - rel3.rst

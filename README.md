@@ -37,7 +37,7 @@ insertion, hold buffers). Where `mud` and `mud_eco` differ, both are given.
 | slew and capacitance | Liberty's limits | none over |
 | port registers against the mean clock arrival | within 5% of the period or 30 ps (sign-off `clocks`, at most 50 ps here) | 43.1 ps at SS in func, 0 of 1,735 port registers over |
 | clock insertion, clk registers at SS | reported | 323.4 to 448.0 ps, mean 372.6 ps; axil_clk 381.6 to 385.8 ps |
-| hold buffers | reported | 1,912 (2.2% of the cells): 676 on scan hops, 51 functional, 1,185 on input ports |
+| hold buffers | reported | 1,912 named at the top: 676 on scan hops, 51 functional, 1,185 on input ports. The count left out those that the repair puts inside modules (from 4e4483f counted too; on cfc7135's tree stage rebuilt here, 703 of 1,932) |
 | static IR | at most 2% per rail | 1.10% (7.7 mV) on VSS, fed at the bump landings |
 | power, workload at TT | reported | 88.33 mW (`mud`), 88.07 mW (`mud_eco`); clock 7.2 mW |
 | leakage at TT, before and after the ECO | reported | see the table below |
@@ -71,8 +71,16 @@ step keeps 838 of its swaps, where in 1.0 one path end with nothing to blame sen
 
 Open, none of them a sign-off miss:
 
+- The balanced clock tree of the next release (1.2): every clock gate sized, split by location and balanced
+  against the free registers by measured delays (doc/plan.rst, Clock trees). Its whole run rel3 began from an
+  empty build folder and reached the leakage ECO (runs/rel3.rst, picture runs/mud_rel3.png). On its final
+  extracted database at SS the clk registers lie within 34.6 ps (124.6 in release 1.1), 152 of the 153 gates'
+  means within 15 ps of the free registers' (one clone at +17.5 ps, a first miss of that target), 1,480 hold
+  buffers by release 1.1's count (1,912; 2,657 with those inside modules), setup +2.2 ps and hold +5.2 ps on the
+  flow's SDC. Its sign-off, port skew, clock power, own checks and views are not yet recorded, so release 1.1
+  stands.
 - Known weaknesses: the rtl check leaves accumulator bits to random cycles that move them only from a random
-  start (S9); the gated clock branches spread over 126.8 to 371.9 ps at their gates (S7). The kit's SRAM and
+  start (S9); in release 1.1 the gated clock branches spread over 126.8 to 371.9 ps at their gates (S7). The kit's SRAM and
   register-file views are typical only, so macro arcs, the worst hold path (into an SRAM address pin) and
   the macro powers are estimates.
 - Not run: dynamic IR and electromigration, gate-level simulation with delays, ATPG (doc/integration.rst).
@@ -117,7 +125,10 @@ verdict SIGNOFF PASS signs the block off.
 
 Each stage is kept while the content of its inputs is unchanged (`scripts/stage.py`): a build folder kept
 beside a fresh checkout is reused up to the first stage whose inputs differ, and everything from there on is
-built again.
+built again. Every stage runs on 12 threads, the count of the release runs: the Makefile fixes it (a
+`NUM_CORES` on the command line is overridden) and it is part of the first stage's key, so `make signoff`
+as given here is the command that built the released databases. Releases 1.0 and 1.1 were built with
+`NUM_CORES=12` on the command line, which their Makefile did not fix.
 
 The design is flat, so `mud` is the only level, and flat timing across a hierarchy does not apply. The own
 checks (`scripts/own_checks.sh`) cover what `signoff` does not measure: the scan shift through all 16 chains
