@@ -143,8 +143,15 @@ The picture ``runs/mud_rel3.png`` is rel3's ``6_final.png``, reduced by
 Not yet done
 ============
 
-When this record was written, ``make signoff`` had finished the final stage and the leakage ECO and had begun
-``signoff run signoff/mud.toml``. The sign-off of ``mud`` and ``mud_eco``, port skew, clock power, the own
-checks, ``--record``, ``make views`` and the layout picture are not yet recorded, and the run was stopped with
-the session. Its build folder is kept outside the repository; a ``make signoff`` on a later commit that changes
+``make signoff`` then ran both sign-offs (the own checks had not finished when the run was stopped)::
+
+    SIGNOFF FAIL mud (not signed off): 27 passed; failed: clocks
+    SIGNOFF FAIL mud_eco (not signed off): 28 passed; failed: clocks
+    fail slew/func/TT: 64.254 ps (at most 60), u_ingest/g_slot[4].slot_tag[5]$_DFF_P_/CLK; 10 of 10789 pins over
+    fail slew/shift/TT: the same
+
+14 of the 16 items of ``clocks`` passed, port skew among them; only the clock-pin slew at TT failed, on one
+leaf of an ingest slot. That is the failure that the leaf-buffer moves removed in 5820ff2 had mended (run4),
+so the step, or a tree that does not need it, is the next fix. Clock power, the own checks, ``--record``
+and ``make views`` are not yet recorded. Its build folder is kept outside the repository; a ``make signoff`` on a later commit that changes
 no stage's inputs reuses every stage by key and runs the sign-off.

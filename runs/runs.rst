@@ -200,7 +200,7 @@ the end of the stage named; routed figures are sign-off's. Area is standard-cell
      - rel2.rst
    * - rel3
      - the balanced clock tree, whole run from an empty build folder, tree stage onward at 4e4483f
-     - leakage ECO; sign-off begun, not recorded
+     - sign-off (SIGNOFF FAIL on clock-pin slew at TT only, both databases)
      - 87,349 (final)
      - +2.2 (flow SDC, after the routed ECO)
      - 0

@@ -77,8 +77,8 @@ Open, none of them a sign-off miss:
   extracted database at SS the clk registers lie within 34.6 ps (124.6 in release 1.1), 152 of the 153 gates'
   means within 15 ps of the free registers' (one clone at +17.5 ps, a first miss of that target), 1,480 hold
   buffers by release 1.1's count (1,912; 2,657 with those inside modules), setup +2.2 ps and hold +5.2 ps on the
-  flow's SDC. Its sign-off, port skew, clock power, own checks and views are not yet recorded, so release 1.1
-  stands.
+  flow's SDC. Its sign-off failed only on clock-pin slew at TT, 64.3 ps against 60 on 10 pins of one leaf
+  (the leaf-buffer moves that mended this were removed with the old steps), so release 1.1 stands.
 - Known weaknesses: the rtl check leaves accumulator bits to random cycles that move them only from a random
   start (S9); in release 1.1 the gated clock branches spread over 126.8 to 371.9 ps at their gates (S7). The kit's SRAM and
   register-file views are typical only, so macro arcs, the worst hold path (into an SRAM address pin) and
