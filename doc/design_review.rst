@@ -257,7 +257,7 @@ empty (runs/rel1.rst, runs/rel2.rst).
        (``flow/clock_gates.tcl``). From 4e4483f the step is gone with the rest of that script: the tree of S7
        leaves no late leaf to feed.
      - sign-off ``clocks`` (port skew)
-     - closed by S7's tree: run10 and rel2 passed port skew with the step (43.1 ps); rel3's sign-off, without it, is not yet run
+     - closed: run10 and rel2 passed port skew with the step (43.1 ps), and rel3's sign-off without it (sign-off figure 17.6 ps)
    * - S5
      - Scan chains stitched by location before the tree crossed leaves on 7,260 of 10,769 hops. Those hops
        carried 5,322 of the tree stage's 6,247 hold buffers (run7), and one of them missed hold by 0.285 ps at
@@ -289,7 +289,7 @@ empty (runs/rel1.rst, runs/rel2.rst).
      - ``4_clock_figures.txt`` and ``6_clock_figures.txt`` of each run
      - open: on rel3's final extracted database the clk registers lie within 353.3 to 387.9 ps at SS (34.6 ps;
        124.6 in run10), and 152 of 153 gates' means within 15 ps of the free registers' (one clone at +17.5 ps,
-       within 9.2 at the tree stage); rel3's sign-off is not yet recorded (runs/rel3.rst)
+       within 9.2 at the tree stage); rel3's sign-off failed only on clock-pin slew at TT, 64.3 ps on 10 pins of one leaf against 60 (runs/rel3.rst)
    * - S8
      - Once the chains are cut again in leaf order after the tree (S5), a chain's first or last register can lie
        on a late gated leaf. The last register of chain 4 drives ``scan_out[4]`` and arrived 60.8 ps after
@@ -299,7 +299,7 @@ empty (runs/rel1.rst, runs/rel2.rst).
        tree stage, the nearest to the port (``flow/scan_reorder.tcl``, ``MUD_SCAN_END_OFFSET``; run10). From
        4e4483f no register lies far from the mean (S7), and the step is gone.
      - sign-off ``clocks`` (port skew), scan shift simulation through all 16 chains of the final netlist
-     - closed in run10 with the step (port skew 43.1 ps at SS in func, at most 50, 0 of 1,735 port registers over); without it, rel3's tree stage has the clk registers at 366.0 to 395.3 ps at SS against their mean of 381.0; its sign-off is not yet run
+     - closed in run10 with the step (port skew 43.1 ps at SS in func, at most 50, 0 of 1,735 port registers over); without it, rel3's sign-off passed port skew (sign-off figure 17.6 ps)
    * - S9
      - The rtl check leaves the accumulator ``u_seq.u_pivot.d_acc`` to its random cycles: the bits fed by the
        ``[[retimed]]`` multiplier sum bits 63:51 are unmatched, and lower bits are undecided in some netlists.

@@ -150,7 +150,8 @@ Not yet done
     fail slew/func/TT: 64.254 ps (at most 60), u_ingest/g_slot[4].slot_tag[5]$_DFF_P_/CLK; 10 of 10789 pins over
     fail slew/shift/TT: the same
 
-14 of the 16 items of ``clocks`` passed, port skew among them; only the clock-pin slew at TT failed, on one
+14 of the 16 items of ``clocks`` passed, port skew among them (sign-off figure ``port_skew_ns`` 17.6 ps;
+43.1 ps in rel2); power for the workload at TT 88.87 mW (``mud``, figure ``power_mw``; 88.33 in rel2); only the clock-pin slew at TT failed, on one
 leaf of an ingest slot. That is the failure that the leaf-buffer moves removed in 5820ff2 had mended (run4),
 so the step, or a tree that does not need it, is the next fix. Clock power, the own checks, ``--record``
 and ``make views`` are not yet recorded. Its build folder is kept outside the repository; a ``make signoff`` on a later commit that changes

@@ -69,7 +69,7 @@ leakage ECO with its own sign-off configuration (signoff/mud_eco.toml) and SIGNO
 hand-off views from the ECO's database; the integration notes (doc/integration.rst). In 1.1 the ECO's SLVT
 step keeps 838 of its swaps, where in 1.0 one path end with nothing to blame sent all of them back.
 
-Open, none of them a sign-off miss:
+Open (release 1.1 has no sign-off miss; the next release's candidate rel3 has one):
 
 - The balanced clock tree of the next release (1.2): every clock gate sized, split by location and balanced
   against the free registers by measured delays (doc/plan.rst, Clock trees). Its whole run rel3 began from an
@@ -78,10 +78,11 @@ Open, none of them a sign-off miss:
   means within 15 ps of the free registers' (one clone at +17.5 ps, a first miss of that target), 1,480 hold
   buffers by release 1.1's count (1,912; 2,657 with those inside modules), setup +2.2 ps and hold +5.2 ps on the
   flow's SDC. Its sign-off failed only on clock-pin slew at TT, 64.3 ps against 60 on 10 pins of one leaf
-  (the leaf-buffer moves that mended this were removed with the old steps), so release 1.1 stands.
+  (the leaf-buffer moves that mended this were removed with the old steps); port skew passed (sign-off figure 17.6 ps
+  against 43.1 in release 1.1) without the removed port steps. Release 1.1 stands.
 - Known weaknesses: the rtl check leaves accumulator bits to random cycles that move them only from a random
-  start (S9); in release 1.1 the gated clock branches spread over 126.8 to 371.9 ps at their gates (S7). The kit's SRAM and
-  register-file views are typical only, so macro arcs, the worst hold path (into an SRAM address pin) and
+  start (S9); in release 1.1 the gated clock branches spread over 126.8 to 371.9 ps at their gates (S7). The
+  kit's SRAM and register-file views are typical only, so macro arcs, the worst hold path (into an SRAM address pin) and
   the macro powers are estimates.
 - Not run: dynamic IR and electromigration, gate-level simulation with delays, ATPG (doc/integration.rst).
 
