@@ -975,13 +975,20 @@ trunks run, so the tree is built and judged with M5's resistance (``flow/cts.tcl
      root and every gate that is early get buffers ahead of them, by delays measured on the built tree
      (BUFx12 at the root, BUFx2 ahead of a gate, about 22 and 18 ps at SS), until every gate's registers lie
      within half a buffer of the free registers' mean. Only delay is added, so no step undoes another. Leaves
-     still 20 ps or more early get buffers ahead of their sinks, and the gates are balanced again.
+     still 20 ps or more early get buffers ahead of their sinks, at the sinks' centre, and the gates are
+     balanced again, once more after legalization. A gate still more than 5 ps off then takes the SLVT (if
+     late) or RVT (if early) flavour of ICGx4, a step of a few ps with the same footprint, and keeps it only
+     if it comes nearer the mean: in rel3 the BUFx2 step of 18.2 ps left gates up to 9.2 ps off at the tree
+     stage, and one of them ended 17.5 ps late on the final database (at most 15).
 
   On that placement this took the ``clk`` registers' spread at SS from 126.7 ps (the earlier tree
   stage) to 30.1 ps, with every gate's mean within 8.9 ps of the free registers' (trial tree, placement
   wires). The earlier flow's steps for port registers (gate moves, late-leaf feeds, early-leaf and branch
-  moves, leaf-buffer moves, and scan chain ends moved to registers near the mean) are no longer needed and
-  have left it.
+  moves, and scan chain ends moved to registers near the mean) are no longer needed and have left it; rel3
+  signed off port skew without them. The leaf-buffer moves left too, but rel3's sign-off then read 64.3 ps
+  of clock-pin slew at TT on ten registers of one ingest slot (at most 60), which is what run4's move had
+  mended, so the move is back: a leaf buffer that the builder leaves more than 10 um outside its sinks' box
+  moves to their centre, before the balance.
 - Every path between ``clk`` and ``axil_clk`` is timed single-cycle on the shared edge, with the port skew in
   its uncertainty. The small register tree reaches its registers far earlier than the core tree, so
   ``flow/cts_repair.tcl`` puts buffers of the tree's own cell at the root of ``axil_clk`` until the two mean

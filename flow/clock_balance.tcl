@@ -1,13 +1,14 @@
 # GATED BRANCHES BALANCED AGAINST THE FREE REGISTERS
-# The tree builder clocks the clock gates from a tree of their own and balances each gate's subtree against the
-# free registers with delay buffers, from its own estimate of each subtree's insertion delay. That estimate is
-# coarse: on the placement that cfc7135 builds, with the gates and clones of flow/cts.tcl, each gate's registers
-# came 45 ps before to 54 ps after the free registers' mean at SS. Here every gate is brought to that mean by
-# delays that static timing measures on the built tree, adding delay only, so that no step undoes another: the
-# free tree's root and each gate are first delayed to the latest gate, then each gate still early gets more
-# buffers ahead of its clock pin, and one over takes one of these buffers away. Leaves still early get buffers
-# of the tree's cell ahead of their sinks, and the gates are balanced again, also once the buffers are
-# legalized. Sourced in flow/cts_repair.tcl with the clocks propagated, before timing repair.
+# The builder balances a gate's subtree against the free registers from its own coarse estimate (45 ps early to
+# 54 ps late at SS on cfc7135's placement), so every gate is brought to the free registers' mean by delays that
+# static timing measures on the built tree, adding delay only: the free tree's root, each early gate, each early
+# leaf; a gate left late gives back one of its own buffers, and one left outside gate_ps after the buffer steps
+# is trimmed by its Vt flavour, which keeps its footprint. Sourced in flow/cts_repair.tcl with the clocks
+# propagated, before timing repair; mud_figures::gate_of comes from flow/clock_figures.tcl.
+
+if {[info commands ::mud_figures::gate_of] eq ""} {
+  source flow/clock_figures.tcl
+}
 
 namespace eval mud_balance {
   # A gate is left once its registers' mean is within this many ps of the free registers' mean.
@@ -19,9 +20,11 @@ namespace eval mud_balance {
   variable gate_delay_cell BUFx2_ASAP7_75t_L
   # Ahead of a leaf's sinks, the tree's own cell, which keeps the leaf's edge.
   variable leaf_delay_cell BUFx12_ASAP7_75t_L
+  # The gate's own cell in the faster and the slower flavour, for the last trim.
+  variable gate_fast_cell ICGx4_ASAP7_75t_SL
+  variable gate_slow_cell ICGx4_ASAP7_75t_R
   variable inserted 0
   variable gate_stage_ps 0.0
-  variable root_ps 0.0
 }
 
 proc mud_balance::driver {net} {
@@ -55,26 +58,6 @@ proc mud_balance::is_buffer {inst} {
   return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
 }
 
-# The clock gate above a register through buffers, or "".
-proc mud_balance::gate_of {inst} {
-  set net [[$inst findITerm CLK] getNet]
-  while {$net ne "NULL"} {
-    set up [driver $net]
-    if {$up eq ""} {
-      return ""
-    }
-    set master [[$up getMaster] getName]
-    if {[regexp {^ICG} $master]} {
-      return $up
-    }
-    if {![regexp {^(BUF|INV|CKINV|HB)} $master]} {
-      return ""
-    }
-    set net [input_net $up]
-  }
-  return ""
-}
-
 proc mud_balance::mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
@@ -89,23 +72,30 @@ proc mud_balance::measure {} {
   dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
     set time [expr {[dict get $corners slow] * 1e12}]
     set inst [sta::sta_to_db_inst [$pin instance]]
-    set gate [gate_of $inst]
+    set gate [::mud_figures::gate_of $inst]
     if {$gate eq ""} {
       lappend free $time
     } else {
-      dict lappend gates [$gate getName] $time
+      dict lappend gates $gate $time
     }
     dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $time
   }
   return [dict create free $free gates $gates leaves $leaves]
 }
 
-# A chain of COUNT buffers of CELL ahead of the given clock pins, beside their instance.
+# A chain of COUNT buffers of CELL ahead of the given clock pins, at their centre: a leaf's buffer at its first
+# sink drove the far sinks of an ingest slot at 64 ps of slew at TT in rel3 (at most 60).
 proc mud_balance::delay {iterms count cell} {
   variable inserted
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  lassign [[[lindex $iterms 0] getInst] getLocation] x y
+  set x 0.0
+  set y 0.0
+  foreach iterm $iterms {
+    set box [$iterm getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / [llength $iterms]}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / [llength $iterms]}]
+  }
   for {set stage 0} {$stage < $count} {incr stage} {
     set name mud_clock_delay_[incr inserted]
     set pins {}
@@ -126,7 +116,7 @@ proc mud_balance::free_root {clock} {
   set port_net [[$block findBTerm $clock] getNet]
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isSequential] || [string match ICG* [[$inst getMaster] getName]]
-        || [$inst findITerm CLK] eq "NULL" || [gate_of $inst] ne ""} {
+        || [$inst findITerm CLK] eq "NULL" || [::mud_figures::gate_of $inst] ne ""} {
       continue
     }
     set net [[$inst findITerm CLK] getNet]
@@ -211,7 +201,6 @@ proc mud_balance::gates {label {first 0}} {
   variable gate_delay_cell
   variable leaf_delay_cell
   variable gate_stage_ps
-  variable root_ps
   set block [ord::get_db_block]
   set changes 0
   set figures [measure]
@@ -222,7 +211,8 @@ proc mud_balance::gates {label {first 0}} {
   # On the first call the free tree's root takes buffers of the tree's cell up to the latest gate, the first of
   # which gives their delay. Later a late gate gives back one of its own buffers instead.
   set count 0
-  if {$root_ps == 0 && $first && $latest > 11.0} {
+  set root_ps 0.0
+  if {$first && $latest > 11.0} {
     delay [list [free_root clk]] 1 $leaf_delay_cell
     set after [measure]
     set root_ps [expr {[mean [dict get $after free]] - [mean [dict get $figures free]]}]
@@ -232,7 +222,7 @@ proc mud_balance::gates {label {first 0}} {
     set count 1
     set figures $after
   }
-  if {$root_ps > 0 && $first} {
+  if {$root_ps > 0} {
     set more [expr {int(round($latest / $root_ps)) - $count}]
     if {$more > 0} {
       delay [list [free_root clk]] $more $leaf_delay_cell
@@ -351,8 +341,54 @@ proc mud_balance::hold_in_place {} {
   utl::info FLW 982 "$count clock cells held in place"
 }
 
-# The delay buffers go in where their gate or leaf stands, over other cells; once legalized, the gates are
-# measured and balanced again, and the new buffers legalized, before the clock cells are held in place.
+# A gate still more than gate_ps from the free mean once the buffers are in, which step by 18 ps or so, takes the
+# faster or the slower flavour of its cell, a step of a few ps with the same footprint; one that this leaves no
+# nearer the mean goes back. Returns the gates kept in the new flavour.
+proc mud_balance::trim {} {
+  variable gate_ps
+  variable gate_fast_cell
+  variable gate_slow_cell
+  set block [ord::get_db_block]
+  set before [offsets [measure]]
+  set swapped {}
+  dict for {name offset} $before {
+    if {$offset > $gate_ps} {
+      set cell $gate_fast_cell
+    } elseif {$offset < -$gate_ps} {
+      set cell $gate_slow_cell
+    } else {
+      continue
+    }
+    set inst [$block findInst $name]
+    dict set swapped $name [[$inst getMaster] getName]
+    $inst swapMaster [[ord::get_db] findMaster $cell]
+  }
+  if {![dict size $swapped]} {
+    return 0
+  }
+  set after [offsets [measure]]
+  set kept 0
+  dict for {name master} $swapped {
+    set inst [$block findInst $name]
+    set was [dict get $before $name]
+    set now [dict get $after $name]
+    if {abs($now) < abs($was)} {
+      incr kept
+      utl::info FLW 983 [format "gate %s as %s: %+.1f to %+.1f ps from the free mean" $name \
+        [[$inst getMaster] getName] $was $now]
+    } else {
+      $inst swapMaster [[ord::get_db] findMaster $master]
+      utl::info FLW 984 [format "gate %s keeps %s: %+.1f ps would become %+.1f" $name $master $was $now]
+    }
+  }
+  set values [dict values [offsets [measure]]]
+  utl::info FLW 985 [format "%d of %d gates trimmed by flavour; gates %+.1f to %+.1f ps from the free mean" $kept \
+    [dict size $swapped] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+  return $kept
+}
+
+# The delay buffers go in where their gate or leaf stands, over other cells, so the gates are balanced again once
+# they are legalized; then the flavour trim, and the clock cells are held in place.
 proc mud_balance::run {} {
   set changes [gates "gates" 1]
   set leaves [leaves]
@@ -360,6 +396,7 @@ proc mud_balance::run {} {
   detailed_placement
   incr changes [gates "gates after legalization"]
   detailed_placement
+  incr changes [trim]
   hold_in_place
   return [expr {$changes + $leaves}]
 }

@@ -2,9 +2,9 @@
 # mud_clock_figures FILE writes, for each clock and loaded corner, the insertion delay (the mean of the early and
 # late arrival of the active edge, as sign-off's port budgets measure it) of the registers, of the clock gates'
 # clock pins and of the macros' clock pins, each kind apart, with the spread among the registers; the registers
-# that no clock gate drives (free) and each gate's registers' mean against theirs; then the hold
-# buffers (instances named holdN, as the repair names them, at the top or inside a module: the repair puts a
-# buffer in its load's module, and the count up to 9346be7 took only the top's, missing 36 to 42% of them at the tree
+# that no clock gate drives (free) and each gate's registers' mean against theirs; then the hold buffers
+# (instances named holdN, as the repair names them, at the top or inside a module: the repair puts a buffer in
+# its load's module, and the count up to 9346be7 took only the top's, missing 36 to 42% of them at the tree
 # stage; the line 'hold buffers at the top' still gives that count) by the class of path that they sit on:
 #   scan shift hop  the buffer leads to a scan flop's SI pin
 #   input port      it is fed, through other buffers, from an input port or the port's buffer

@@ -1,11 +1,9 @@
 # CLOCK WIRES
-# The platform estimates clock wires at the stack's mean resistance, almost three times that of M5, where the
-# trunks run. The tree is built for M5.
+# The platform's estimate is the stack's mean resistance, almost three times that of M5, where the trunks run.
 set_wire_rc -clock -layer M5
 
 # MACRO CLOCK PINS
-# The tree builder gives the SRAMs a tree of their own and clocks them well ahead of the registers around them.
-# Their clock pins come off the net here and join the register tree's leaves once it is built.
+# The builder clocks SRAMs on a tree of their own, well ahead of their registers: off now, on the leaves later.
 global mud_macro_clock_pins
 set mud_macro_clock_pins {}
 foreach inst [[ord::get_db_block] getInsts] {
@@ -27,13 +25,10 @@ foreach inst [[ord::get_db_block] getInsts] {
 utl::info FLW 920 "[llength $mud_macro_clock_pins] macro clock pins taken off the clock nets"
 
 # CLOCK GATES AT THEIR SINKS
-# A gate's subtree is built from the gate, so a gate far from its registers, or one whose registers lie in
-# groups far apart, gets a long subtree with leaves at very different delays: the antenna bus's two gates clock
-# 528 registers each along the south edge and near the north pins, and their leaves spread over 70 ps at SS.
-# Each gate's registers are therefore split into groups of at most MUD_GATE_RADIUS um (Manhattan) from their
-# centre, by k-means from the farthest registers; each further group gets a clone of the gate with the same clock,
-# enable and test enable. Every gate and clone is of the LVT ICGx4 cell, which drives its subtree's root faster
-# than the RTL's ICGx1, and stands at its group's centre.
+# A far gate's subtree spreads its leaves (antenna bus: 70 ps at SS): one ICGx4 LVT gate or clone a group of its
+# registers within MUD_GATE_RADIUS um, at the group's centre.
+
+# K-means on Manhattan distance: returns {groups centres radius}, groups as lists of indices into points.
 proc mud_kmeans {points k} {
   # Seeds: the first point, then each time the point farthest from every seed so far.
   set seeds [list [lindex $points 0]]
@@ -162,9 +157,8 @@ foreach gate $gates {
       [llength $sinks] $k $radius]
   }
 }
-utl::info FLW 971 "[llength $gates] clock gates sized to [$gate_master getName] and placed at their registers' centre, $clones clones"
-# A gate's clones share its enable net, which then spans all their groups (the antenna bus's reached 1 ns of slew
-# at SS): repaired for slew and load before the tree, then legalized.
+utl::info FLW 971 "[llength $gates] clock gates sized to [$gate_master getName] at their registers' centre, $clones clones"
+# The clones' shared enable nets span their groups (antenna bus: 1 ns of slew at SS): repaired, then legalized.
 estimate_parasitics -placement
 set_dont_use $::env(DONT_USE_CELLS)
 repair_design

@@ -1,6 +1,5 @@
 # MACRO CLOCK PINS
-# Each macro clock pin joins the leaf net of the nearest register on its former clock net that no gate drives,
-# so the macro is clocked with the registers that feed and sample it.
+# Each macro is clocked with the registers that feed and sample it: from the leaf of its nearest free register.
 global mud_macro_clock_pins
 set block [ord::get_db_block]
 proc mud_pin_center {iterm} {
@@ -36,8 +35,7 @@ proc mud_root_net {net} {
   }
 }
 
-# A leaf counts only registers: clock gates are sequential cells too, and in run7 an SRAM joined a net of the
-# upper tree that fed a clock gate, and was clocked 250 ps ahead of the registers (108 ps against their mean).
+# A leaf counts only registers (run7: an SRAM on an upper net that fed a clock gate came 108 ps before the mean).
 proc mud_register {inst} {
   set master [$inst getMaster]
   return [expr {[$inst isPlaced] && [$master isSequential] && ![regexp {^ICG} [$master getName]]}]
@@ -61,10 +59,7 @@ foreach net [$block getNets] {
   }
 }
 
-# Each macro's clock pins then get a buffer of their own, of the tree's cell, fed by the net that feeds that leaf's
-# buffer, so that the macro stays at the leaf's depth on the register tree. A macro clock pin loads 25 fF against
-# under 1 fF for a register pin, and in run3 two of them on a leaf of eleven registers slowed that leaf's edge to
-# 90.8 ps at TT, over the clock-pin slew limit of 60 ps.
+# Each macro gets a buffer of its own beside that leaf's buffer (run3: two 25 fF pins on a leaf gave 90.8 ps at TT).
 set macro_pins [dict create]
 foreach entry $mud_macro_clock_pins {
   lassign $entry iterm root_name
@@ -129,12 +124,54 @@ dict for {macro_name pins} $macro_pins {
   }
   incr macro_buffers
 }
+
+# LEAF BUFFERS AMONG THEIR SINKS
+# A leaf buffer that the builder left over 10 um outside its sinks' box moves to their centre (rel3: 64 ps of
+# clock-pin slew at TT on an ingest slot's far registers, at most 60).
+set leaf_moves 0
+set limit [expr {10 * [$block getDbUnitsPerMicron]}]
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver ""
+  set xs {}
+  set ys {}
+  set sequential 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {[$master isSequential] || [$master isBlock]} {
+      incr sequential
+    }
+    lassign [mud_pin_center $iterm] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {$driver eq "" || $sequential == 0 || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+    continue
+  }
+  lassign [mud_pin_center [$driver findITerm Y]] x y
+  set outside [expr {max(0, [tcl::mathfunc::min {*}$xs] - $x) + max(0, $x - [tcl::mathfunc::max {*}$xs])
+                     + max(0, [tcl::mathfunc::min {*}$ys] - $y) + max(0, $y - [tcl::mathfunc::max {*}$ys])}]
+  if {$outside <= $limit} {
+    continue
+  }
+  set master [$driver getMaster]
+  set x [expr {round(([tcl::mathop::+ {*}$xs] / double([llength $xs])) - [$master getWidth] / 2.0)}]
+  set y [expr {round(([tcl::mathop::+ {*}$ys] / double([llength $ys])) - [$master getHeight] / 2.0)}]
+  $driver setLocation $x $y
+  incr leaf_moves
+}
+utl::info FLW 951 "$leaf_moves leaf buffers moved among their sinks"
 global_connect
 estimate_parasitics -placement
 
 # GATED BRANCHES BALANCED
-# Every gate's registers are brought to the free registers' mean by delays measured on the built tree
-# (flow/clock_balance.tcl); the builder's own balance is coarse.
+# The builder balances gated branches coarsely; delays measured on the built tree do it (flow/clock_balance.tcl).
 source /opt/signoff/sdc.tcl
 set_propagated_clock [all_clocks]
 source flow/clock_balance.tcl
@@ -142,25 +179,20 @@ utl::info FLW 933 "[mud_balance::run] clock tree changes to balance the gated br
 global_connect
 
 # SCAN CHAINS IN CLOCK-LEAF ORDER
-# Hops within one leaf need no hold buffer, so the chains are put in leaf order once the leaves are final
-# (flow/scan_reorder.tcl).
+# Hops within one leaf need no hold buffer, so the final leaves order the chains (flow/scan_reorder.tcl).
 source flow/scan_reorder.tcl
 mud_scan::reorder
 estimate_parasitics -placement
 
 # PORT BUDGETS ON THE BUILT TREE
-# The port budgets count from the registers' mean clock arrival, so the constraints are read again now that the
-# tree exists, ahead of timing repair.
+# The port budgets count from the registers' mean clock arrival, which exists only now.
 set ::clock_tree_built 1
 source $::env(MUD_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # BALANCE BETWEEN THE CLOCKS
-# Every path between clk and axil_clk is timed single-cycle on the shared edge. The builder balances each clock
-# alone, and the register clock's small tree reaches its registers far earlier than the core clock's, which
-# costs setup on one side of the crossing and hold buffers on the other. Buffers of the tree's own cell at the
-# root of axil_clk close the difference of the mean arrivals at the slow corner.
+# Paths between clk and axil_clk are single-cycle, and axil_clk's small tree is early: buffers at its root close it.
 proc mud_clock_offset {} {
   return [expr {[mean_clock_arrival clk slow] - [mean_clock_arrival axil_clk slow]}]
 }
@@ -196,10 +228,12 @@ if {$offset > 20} {
 }
 
 # TIMING REPAIR
+# Setup and hold on the built tree, at both corners (SKIP_CTS_REPAIR_TIMING leaves it to this hook).
 repair_timing_helper
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 
 # CLOCK REPORT
+# The tree's figures at both corners (flow/clock_report.tcl).
 source flow/clock_report.tcl
