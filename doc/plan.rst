@@ -980,6 +980,12 @@ trunks run, so the tree is built and judged with M5's resistance (``flow/cts.tcl
      late) or RVT (if early) flavour of ICGx4, a step of a few ps with the same footprint, and keeps it only
      if it comes nearer the mean: in rel3 the BUFx2 step of 18.2 ps left gates up to 9.2 ps off at the tree
      stage, and one of them ended 17.5 ps late on the final database (at most 15).
+  4. Routing moves each gate's registers against the free ones again: in rel4 by -4.7 to +11.1 ps (mean
+     +3.1) from the tree stage to the final extracted database, which left one gate at +15.1 ps. The ECO on
+     the routed database (``flow/eco.tcl``) therefore reads each gate's offset with the extracted
+     parasitics, and a gate more than 10 ps off takes the faster (if late) or slower (if early) flavour on
+     itself and every buffer below it, kept only where the gate comes nearer the mean and hold stays met.
+     Flavours share footprints, so no wire changes.
 
   On that placement this took the ``clk`` registers' spread at SS from 126.7 ps (the earlier tree
   stage) to 30.1 ps, with every gate's mean within 8.9 ps of the free registers' (trial tree, placement

@@ -1,5 +1,6 @@
 # ECO ON THE ROUTED DATABASE
-# Timing is read with extracted parasitics at both corners (flow/eco_extract.tcl). Where slew, capacitance,
+# Timing is read with extracted parasitics at both corners (flow/eco_extract.tcl). Gated clock branches that
+# routing has left over 10 ps from the free registers take another flavour. Where slew, capacitance,
 # setup or hold misses, the design is repaired by sizing and buffering; cells that are not new or resized are
 # locked while the new ones are legalized, and only the nets of new and resized cells are routed again. The
 # result is 5_route.odb, which the final stage takes; with nothing to repair it is the routed database unchanged.
@@ -132,11 +133,93 @@ proc mud_vt_swap {target_ps} {
   }
   return [lsort -unique $swaps]
 }
-set vt_swaps {}
-if {$setup < 0} {
-  set vt_swaps [mud_vt_swap $setup_target_ps]
-  lassign [mud_eco_report "after [llength $vt_swaps] Vt swaps"] setup hold electrical
+# GATED BRANCHES ON THE EXTRACTED WIRES
+# Routing moved the gates' registers -4.7 to +11.1 ps against the free ones from the tree stage (rel4, mean
+# +3.1), so a gate still over gate_limit_ps from the free registers' mean at SS takes the faster (if late) or
+# slower (if early) flavour on itself and on every buffer down to its registers: same footprints, no wire changed.
+# A gate is kept so only when it comes nearer the mean and the worst hold slack stays at or above zero.
+set gate_limit_ps 10.0
+if {[info commands ::clock_arrival::at_vertex] eq ""} {
+  source /opt/signoff/sdc.tcl
 }
+source flow/clock_figures.tcl
+proc mud_gate_offsets {} {
+  sta::worst_slack_cmd max
+  set free {}
+  set gates {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+    set time [expr {[dict get $corners slow] * 1e12}]
+    set gate [::mud_figures::gate_of [sta::sta_to_db_inst [$pin instance]]]
+    if {$gate eq ""} {
+      lappend free $time
+    } else {
+      dict lappend gates $gate $time
+    }
+  }
+  set free_mean [expr {[tcl::mathop::+ {*}$free] / double([llength $free])}]
+  set offsets {}
+  dict for {gate times} $gates {
+    dict set offsets $gate [expr {[tcl::mathop::+ {*}$times] / double([llength $times]) - $free_mean}]
+  }
+  return $offsets
+}
+# The gate and the buffers of its subtree, by name.
+proc mud_gate_cells {gate} {
+  set cells [list [$gate getName]]
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      foreach term [$net getITerms] {
+        set inst [$term getInst]
+        if {[$term isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+          lappend cells [$inst getName]
+          lappend next [::mud_figures::output_net $inst]
+        }
+      }
+    }
+    set nets $next
+  }
+  return $cells
+}
+proc mud_gate_trim {limit_ps} {
+  set block [ord::get_db_block]
+  set offsets [mud_gate_offsets]
+  set swaps {}
+  dict for {name offset} $offsets {
+    if {abs($offset) <= $limit_ps} {
+      continue
+    }
+    set hold [worst_slack -min]
+    set changed {}
+    foreach cell_name [mud_gate_cells [$block findInst $name]] {
+      set cell [get_cells $cell_name]
+      set master [get_property $cell ref_name]
+      set other [expr {$offset > 0 ? [mud_faster_master $master] : [mud_slower_master $master]}]
+      if {$other ne ""} {
+        replace_cell $cell [lindex [get_lib_cells */[$other getName]] 0]
+        lappend changed [list $cell $cell_name $master]
+      }
+    }
+    set now [dict get [mud_gate_offsets] $name]
+    set kept [expr {[llength $changed] && abs($now) < abs($offset) && [worst_slack -min] >= min($hold, 0.0)}]
+    utl::info FLW 986 [format "gate %s %+.1f ps from the free mean: %d cells to the %s flavour give %+.1f ps, %s" \
+      $name $offset [llength $changed] [expr {$offset > 0 ? "faster" : "slower"}] $now [expr {$kept ? "kept" : "taken back"}]]
+    foreach entry $changed {
+      lassign $entry cell cell_name master
+      if {$kept} {
+        lappend swaps $cell_name
+      } else {
+        replace_cell $cell [lindex [get_lib_cells */$master] 0]
+      }
+    }
+  }
+  set values [dict values [mud_gate_offsets]]
+  utl::info FLW 987 [format "gates %+.1f to %+.1f ps from the free mean after %d flavour swaps on gated branches" \
+    [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [llength $swaps]]
+  return $swaps
+}
+set vt_swaps {}
 
 # VT SWAPS ON SLEW AND HOLD
 # Routing an ECO's new cells on this block took hours: in run4 the router stopped with DRT-1231 on untouched
@@ -235,6 +318,14 @@ proc mud_hold_swap {setup_target_ps} {
   }
   return $swaps
 }
+set gate_swaps [mud_gate_trim $gate_limit_ps]
+lappend vt_swaps {*}$gate_swaps
+lassign [mud_eco_report "after [llength $gate_swaps] flavour swaps on gated branches"] setup hold electrical
+if {$setup < 0} {
+  set setup_swaps [mud_vt_swap $setup_target_ps]
+  lappend vt_swaps {*}$setup_swaps
+  lassign [mud_eco_report "after [llength $setup_swaps] Vt swaps on setup paths"] setup hold electrical
+}
 if {$electrical > 0} {
   set slew_swaps [mud_slew_swap $setup_target_ps]
   lappend vt_swaps {*}$slew_swaps
@@ -256,7 +347,7 @@ if {$clean || !$new_cells} {
     utl::info FLW 941 "no cell changed; the routed database is taken unchanged"
     file copy -force $::env(RESULTS_DIR)/5_3_fillcell.odb $::env(RESULTS_DIR)/5_route.odb
   } else {
-    utl::info FLW 945 "[llength $vt_swaps] cells swapped to another flavour; no wire changed"
+    utl::info FLW 945 "[llength [lsort -unique $vt_swaps]] cells swapped to another flavour; no wire changed"
     orfs_write_db $::env(RESULTS_DIR)/5_route.odb
   }
   file copy -force $::env(RESULTS_DIR)/5_1_grt.sdc $::env(RESULTS_DIR)/5_route.sdc
