@@ -211,9 +211,10 @@ Closure
 
 The first whole layouts (runs run3 to run7) were read against the sign-off limits and the plan. Each finding
 below was fixed where it arose, and run8 and run9 are the layouts with all the fixes (run9 reached sign-off).
-S8 and S9 were found in run9's sign-off, and run10 carries the fix of S8. The release runs rel1 (release 1.0)
-and rel2 (release 1.1), on run10's stages, gave SIGNOFF PASS on ``mud`` and ``mud_eco`` with the pending list
-empty (runs/rel1.rst, runs/rel2.rst).
+S8 and S9 were found in run9's sign-off, and run10 carries the fix of S8; S10 was found in rel3's. The release
+runs rel1 (release 1.0) and rel2 (release 1.1), on run10's stages, and rel5 (release 1.2, on rel4's stages up to
+routing) gave SIGNOFF PASS on ``mud`` and ``mud_eco`` with the pending list empty (runs/rel1.rst, runs/rel2.rst,
+runs/rel5.rst).
 
 .. list-table::
    :header-rows: 1
@@ -287,9 +288,11 @@ empty (runs/rel1.rst, runs/rel2.rst).
        and placed at its registers' centre before the tree, and after it every gate is balanced against the
        free registers by measured delays (``flow/cts.tcl``, ``flow/clock_balance.tcl``).
      - ``4_clock_figures.txt`` and ``6_clock_figures.txt`` of each run
-     - open: on rel3's final extracted database the clk registers lie within 353.3 to 387.9 ps at SS (34.6 ps;
-       124.6 in run10), and 152 of 153 gates' means within 15 ps of the free registers' (one clone at +17.5 ps,
-       within 9.2 at the tree stage); rel3's sign-off failed only on clock-pin slew at TT, 64.3 ps on 10 pins of one leaf against 60 (runs/rel3.rst)
+     - closed in rel5 (release 1.2, runs/rel5.rst): on its final extracted database the clk registers lie within
+       372.7 to 407.5 ps at SS (34.8 ps; 124.6 in run10), and every gate's mean within -7.0 to +9.5 ps of the
+       free registers' (rel3: one clone at +17.5 ps; rel4: one at +15.1, which the routed ECO's flavour step of
+       da90bc6 brought in). The clock power that the balance's delay buffers cost (8.05 mW against release
+       1.1's 7.22) is open
    * - S8
      - Once the chains are cut again in leaf order after the tree (S5), a chain's first or last register can lie
        on a late gated leaf. The last register of chain 4 drives ``scan_out[4]`` and arrived 60.8 ps after
@@ -299,7 +302,7 @@ empty (runs/rel1.rst, runs/rel2.rst).
        tree stage, the nearest to the port (``flow/scan_reorder.tcl``, ``MUD_SCAN_END_OFFSET``; run10). From
        4e4483f no register lies far from the mean (S7), and the step is gone.
      - sign-off ``clocks`` (port skew), scan shift simulation through all 16 chains of the final netlist
-     - closed in run10 with the step (port skew 43.1 ps at SS in func, at most 50, 0 of 1,735 port registers over); without it, rel3's sign-off passed port skew (sign-off figure 17.6 ps)
+     - closed in run10 with the step (port skew 43.1 ps at SS in func, at most 50, 0 of 1,735 port registers over); without it, rel3's, rel4's and rel5's sign-offs passed port skew (sign-off figure 17.6, 20.8 and 21.1 ps), and scan shift passes through all 16 chains of rel4's and rel5's final netlists
    * - S9
      - The rtl check leaves the accumulator ``u_seq.u_pivot.d_acc`` to its random cycles: the bits fed by the
        ``[[retimed]]`` multiplier sum bits 63:51 are unmatched, and lower bits are undecided in some netlists.
@@ -313,3 +316,13 @@ empty (runs/rel1.rst, runs/rel2.rst).
        compares every ``flt_`` word with the model's vectors
      - closed in run10: every point matched, 63 of 34,309 on the random cycles, which moved some of them; the pending row is removed. Whether a later netlist leaves only bits 63:51 to the random cycles again is not in the project's hands, so this row stays as a known weakness
 
+   * - S10
+     - With the leaf-buffer moves removed together with the port steps (5820ff2), a builder's leaf buffer
+       again stood at the edge of an ingest slot's registers, and sign-off read 64.3 ps of clock-pin slew at
+       TT on ten of them, against 60 (rel3).
+     - serious
+     - The move is back (``flow/cts_repair.tcl``, 475acca): a leaf buffer more than 10 um outside its sinks'
+       box moves to their centre before the balance, and the balance's own delay buffers stand at their loads'
+       centre.
+     - sign-off ``clocks`` (slew at TT in both modes)
+     - closed in rel4 and rel5: ``clocks`` 16 of 16 on ``mud`` and ``mud_eco``

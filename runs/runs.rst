@@ -209,3 +209,25 @@ the end of the stage named; routed figures are sign-off's. Area is standard-cell
      - 0
      - 12,691
      - rel3.rst
+   * - rel4
+     - 475acca, whole run from an empty build folder (leaf-buffer move back, gate flavour trim at the tree stage)
+     - sign-off (SIGNOFF PASS on ``mud`` and ``mud_eco``; one gate at +15.1 ps against the free mean)
+     - 87,884 (final)
+     - +2.1 (sign-off, ``mud``)
+     - 0
+     - +1.6 (sign-off, ``mud``)
+     - 0
+     - 0
+     - 12,731
+     - rel5.rst
+   * - rel5
+     - da90bc6 (release 1.2), rel4's stages to routing kept by key, routed ECO onward rebuilt
+     - sign-off (SIGNOFF PASS on ``mud`` and ``mud_eco``), own checks 8 of 8, views
+     - 87,884 (final)
+     - +2.1 (sign-off, ``mud``)
+     - 0
+     - +2.6 (sign-off, ``mud``)
+     - 0
+     - 0
+     - 12,731
+     - rel5.rst

@@ -9,57 +9,63 @@ two register stages. Registers sit on a 500 MHz AXI4-Lite port. The block holds 
 design is flat: `mud` is its only level. The hand-off is `mud_eco`, the signed-off `mud` after a
 leakage-recovery ECO that only swaps cells between Vt flavours of one footprint.
 
-**Release 1.1 is commit fd6e81d**. Its release run, rel2, a whole `make signoff` on a fresh
-clone of that commit, gave SIGNOFF PASS on `mud` and on `mud_eco`, and the own checks passed 8 of 8
-(runs/rel2.rst). It reused run10's stages by their content keys (runs/run10.rst records how they were built)
-and rebuilt the leakage ECO. Release 1.0 (commit 8057245, run rel1, runs/rel1.rst) signed off
-the same `mud`; 1.1 differs only in the ECO, whose SLVT step now keeps its swaps.
+**Release 1.2 is commit da90bc6**. Its release run, rel5, a `make signoff` on a fresh clone of that commit,
+gave SIGNOFF PASS on `mud` and on `mud_eco`, and the own checks passed 8 of 8 (runs/rel5.rst). Its build folder
+was a copy of rel4's, a whole `make signoff` at 475acca from an empty build folder (which also signed off both);
+rel5 kept rel4's stages up to routing by their content keys, which da90bc6 does not change, and built the routed
+ECO, whose clock-gate step da90bc6 adds, and everything after it again. Release 1.2 rebuilds the clock tree: every
+gated branch is balanced against the free registers (doc/plan.rst, Clock trees). The previous release, 1.1, is
+commit fd6e81d (run rel2, runs/rel2.rst), and 1.0 is commit 8057245 (run rel1, runs/rel1.rst).
 
-![Final layout](runs/mud_release.png)
+![Final layout](runs/mud_rel5.png)
 
 ## Targets and results
 
-Every figure below, but for the model error and the update loop, is from rel2 at fd6e81d: its sign-off
-reports, own checks and views, and the flow's reports of the stages that it reused (cells placed, clock
-insertion, hold buffers). Where `mud` and `mud_eco` differ, both are given.
+Every figure below, but for the model error and the update loop, is from rel5 at da90bc6: its sign-off
+reports, own checks and views, and the flow's reports of the stages that it built or reused (cells placed,
+clock figures, hold buffers). Where `mud` and `mud_eco` differ, both are given; release 1.1's figure follows
+where the release changed it.
 
-| target | specification | rel2 |
+| target | specification | rel5 (release 1.2) |
 |---|---|---|
 | sign-off | SIGNOFF PASS | SIGNOFF PASS on `mud` (28 checks) and `mud_eco` (29 checks); signoff/pending empty |
 | cycles per PRB (LANES = 2) | at most 1,280 | 1,154 (sign-off bench, workload run) |
 | lanes | 2 to 4, planned 2 | 2 |
-| model error, 0 to 30 dB | 0.05 dB SINR, 2e-2 weights | 0.021 dB, 6.0e-3 (tests/cases/model_error.txt, `make ci` at 046e789, not part of rel2) |
-| update loop | at most 60 cycles | 59 (RTL assertion in the engine bench, `make ci` at 046e789, not part of rel2) |
-| cells | about 50,000 placed; plan corrected to the frozen RTL's 81,202 (doc/plan.rst) | 81,194 synthesized, 80,452 placed, 87,552 final (fill, tap and decap aside) |
+| model error, 0 to 30 dB | 0.05 dB SINR, 2e-2 weights | 0.021 dB, 6.0e-3 (tests/cases/model_error.txt, `make ci` at 046e789, not part of rel5) |
+| update loop | at most 60 cycles | 59 (RTL assertion in the engine bench, `make ci` at 046e789, not part of rel5) |
+| cells | about 50,000 placed; plan corrected to the frozen RTL's 81,202 (doc/plan.rst) | 81,194 synthesized, 87,884 final (fill, tap and decap aside) |
 | die | 1.6:1 at 53% starting utilization, at most 31,200 um2 | 222.912 x 139.320 um (1.600:1), 31,056 um2, core at 53.08% |
-| setup, sign-off | 0 ps at every corner in both modes | +2.4 ps (`mud`), +2.5 ps (`mud_eco`), SS in func |
-| hold, sign-off | 0 ps at every corner in both modes | +4.7 ps at FF, both |
-| slew and capacitance | Liberty's limits | none over |
-| port registers against the mean clock arrival | within 5% of the period or 30 ps (sign-off `clocks`, at most 50 ps here) | 43.1 ps at SS in func, 0 of 1,735 port registers over |
-| clock insertion, clk registers at SS | reported | 323.4 to 448.0 ps, mean 372.6 ps; axil_clk 381.6 to 385.8 ps |
-| hold buffers | reported | 1,912 named at the top: 676 on scan hops, 51 functional, 1,185 on input ports. The count left out those that the repair puts inside modules (from 4e4483f counted too; on cfc7135's tree stage rebuilt here, 703 of 1,932) |
-| static IR | at most 2% per rail | 1.10% (7.7 mV) on VSS, fed at the bump landings |
-| power, workload at TT | reported | 88.33 mW (`mud`), 88.07 mW (`mud_eco`); clock 7.2 mW |
+| setup, sign-off | 0 ps at every corner in both modes | +2.1 ps (`mud`), +2.3 ps (`mud_eco`), SS in func |
+| hold, sign-off | 0 ps at every corner in both modes | +2.6 ps (`mud`), +1.3 ps (`mud_eco`), at FF, `scan_in[8]` into a packer register's SI (release 1.1: +4.7) |
+| slew and capacitance | Liberty's limits | none over; clock-pin slew at TT within 60 ps (sign-off `clocks`) |
+| port registers against the mean clock arrival | within 5% of the period or 30 ps (sign-off `clocks`, at most 50 ps here) | 21.1 ps (`port_skew_ns`; release 1.1: 43.1), with no port-register or chain-end step |
+| clock insertion, clk registers at SS | reported; the tree's release: spread at most 50 ps | 372.7 to 407.5 ps, spread 34.8 ps (release 1.1: 323.4 to 448.0, 124.6); axil_clk 404.0 to 407.2 ps |
+| gated branches | the tree's release: each gate's registers within 15 ps of the free registers' mean | -7.0 to +9.5 ps at SS, -10.9 to +3.4 ps at FF, 153 gates |
+| hold buffers | reported; the tree's release: below release 1.1's 1,912 | 1,560 by release 1.1's count (those named at the top); 3,003 with those inside modules: 375 on scan hops, 1,474 functional, 1,154 on input ports |
+| static IR | at most 2% per rail | 1.14% (8.0 mV) on the worst rail, fed at the bump landings |
+| power, workload at TT | reported; the tree's release: clock not above release 1.1's 7.22 mW | 89.19 mW (`mud`), 88.94 mW (`mud_eco`); clock 8.05 and 8.04 mW: **missed** (first attempt, runs/rel5.rst) |
 | leakage at TT, before and after the ECO | reported | see the table below |
-| Vt mix, standard cells (`mud_eco`) | SLVT at most 28%, RVT at least 30% | SLVT 2.1%, LVT 12.6%, RVT 85.2% (own check) |
-| ECO frozen database | ports, logic, tree, placement, pins, outline and M1 to M9 unchanged | `mud_eco` `frozen`: 25 of 25 items, 0 changes |
+| Vt mix, standard cells (`mud_eco`) | SLVT at most 28%, RVT at least 30% | SLVT 2.3%, LVT 12.9%, RVT 84.8% (own check) |
+| ECO frozen database | ports, logic, tree, placement, pins, outline and M1 to M9 unchanged | `mud_eco` `frozen`: 25 of 25 items |
 | routing | no overflow, no violation | no overflow; 0 DRC; sign-off `routing`, `drc` and `lvs` pass |
 | scan | 16 chains, balanced within 5% | 15 x 707 or 708 (clk), 1 x 168 (axil_clk); shift passes through all 16 on both final netlists |
-| coverage | lines and branches at 90% | passes (sign-off `coverage`) |
-| mutants | 26 of 30, 14 of 20 in control | passes (sign-off `mutants`; survivors traced in doc/plan.rst) |
-| hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC by mode | `make views` on rel2's build: view check passes; FF clock-to-output 0.52 to 0.59 of SS (doc/integration.rst) |
+| coverage | lines and branches at 90% | 99.2% and 98.4% (sign-off `coverage`) |
+| mutants | 26 of 30, 14 of 20 in control | 86.7%, 95.0% in control (sign-off `mutants`; survivors traced in doc/plan.rst) |
+| hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC by mode | `make views` on rel5's build: view check passes; FF clock-to-output 0.51 to 0.59 of SS; clock arcs at SS clk 333.4 to 392.4 ps, axil_clk 392.5 to 403.8 ps (doc/integration.rst) |
 
 Leakage at TT and the Vt share of the standard cells (fill, tap and decap aside) before and after the
-leakage-recovery ECO, rel2:
+leakage-recovery ECO, rel5:
 
 | figure, corner TT | before (`mud`) | after (`mud_eco`) |
 |---|---|---|
-| leakage of the block, workload run (sign-off `power`, macros included) | 1.116 mW | 1.091 mW |
-| leakage of the standard cells (the ECO's report) | 119.37 uW | 85.35 uW |
-| SLVT (own check, of 87,552 cells) | 2,716 (3.1%) | 1,878 (2.1%) |
-| LVT | 18,806 (21.5%) | 11,073 (12.6%) |
-| RVT | 66,030 (75.4%) | 74,601 (85.2%) |
+| leakage of the block, workload run (sign-off `power`, macros included) | 1.125 mW | 1.100 mW |
+| leakage of the standard cells (the ECO's report) | 128.82 uW | 95.22 uW |
+| SLVT (own check, of 87,884 cells) | 2,837 (3.2%) | 2,030 (2.3%) |
+| LVT | 19,175 (21.8%) | 11,330 (12.9%) |
+| RVT | 65,872 (75.0%) | 74,524 (84.8%) |
 
+Release 1.1's standard cells leaked 119.37 uW before its ECO and 85.35 after. In release 1.2 the routed ECO's
+112 faster clock cells add about 7 uW before the leakage ECO (rel4, without them: 121.87 to 88.61 uW).
 The macros' typical figure is most of the block's leakage, and no Vt swap reaches it.
 
 ## Closed and open
@@ -69,21 +75,23 @@ leakage ECO with its own sign-off configuration (signoff/mud_eco.toml) and SIGNO
 hand-off views from the ECO's database; the integration notes (doc/integration.rst). In 1.1 the ECO's SLVT
 step keeps 838 of its swaps, where in 1.0 one path end with nothing to blame sent all of them back.
 
-Open (release 1.1 has no sign-off miss; the next release's candidate rel3 has one):
+Closed in release 1.2: the clock tree's balance. Every clock gate is sized, split by location and balanced
+against the free registers by measured delays, and a gated branch that routing leaves over 10 ps off takes
+another flavour in the routed ECO. The clk registers' spread at SS is 34.8 ps (124.6 in 1.1), every gate's
+mean lies within 15 ps of the free registers', and port skew passes (21.1 ps) without the port-register and
+chain-end steps, which have left the flow. Hold buffers by release 1.1's count fell from 1,912 to 1,560.
 
-- The balanced clock tree of the next release (1.2): every clock gate sized, split by location and balanced
-  against the free registers by measured delays (doc/plan.rst, Clock trees). Its whole run rel3 began from an
-  empty build folder and reached the leakage ECO (runs/rel3.rst, picture runs/mud_rel3.png). On its final
-  extracted database at SS the clk registers lie within 34.6 ps (124.6 in release 1.1), 152 of the 153 gates'
-  means within 15 ps of the free registers' (one clone at +17.5 ps, a first miss of that target), 1,480 hold
-  buffers by release 1.1's count (1,912; 2,657 with those inside modules), setup +2.2 ps and hold +5.2 ps on the
-  flow's SDC. Its sign-off failed only on clock-pin slew at TT, 64.3 ps against 60 on 10 pins of one leaf
-  (the leaf-buffer moves that mended this were removed with the old steps); port skew passed (sign-off figure 17.6 ps
-  against 43.1 in release 1.1) without the removed port steps. Release 1.1 stands.
+Open:
+
+- Clock power at TT for the workload is 8.05 mW (`mud`), over release 1.1's 7.22 mW, a target of the tree's
+  release. The balance adds delay only, and its 528 delay buffers took 0.90 mW in rel4 (runs/rel5.rst). This is the
+  first attempt at that target.
+- Hold at sign-off is thinner than in release 1.1: +1.3 ps on `mud_eco` (+4.7 in 1.1), on the port path
+  `scan_in[8]` into a packer register's SI at FF. The flow's own timing reads the worst hold at FF as 4.1 ps;
+  the difference was not traced.
 - Known weaknesses: the rtl check leaves accumulator bits to random cycles that move them only from a random
-  start (S9); in release 1.1 the gated clock branches spread over 126.8 to 371.9 ps at their gates (S7). The
-  kit's SRAM and register-file views are typical only, so macro arcs, the worst hold path (into an SRAM address pin) and
-  the macro powers are estimates.
+  start (S9). The kit's SRAM and register-file views are typical only, so the macro arcs and the macro powers
+  are estimates.
 - Not run: dynamic IR and electromigration, gate-level simulation with delays, ATPG (doc/integration.rst).
 
 The RTL is frozen at commit ecd6a9d. From here an RTL change needs a reason from a report, a review finding or
@@ -118,7 +126,7 @@ verdict SIGNOFF PASS signs the block off.
 | `make ir-floorplan` | static IR on the floorplan at the macro powers |
 | `make power-sources` | writes sign-off's IR feed points at the assumed bump landings (`signoff/power_sources.toml`) |
 | `make cts`, `make route` | clock trees; global and detailed routing |
-| `make eco` | ECO on the routed database: extracted timing at both corners, Vt swaps for setup, slew and hold, then repair and routing of the changed nets for what the swaps leave (`ECO_NEW_CELLS=0`: swaps alone, no new wire) |
+| `make eco` | ECO on the routed database: extracted timing at both corners, another flavour for gated clock branches over 10 ps from the free registers, Vt swaps for setup, slew and hold, then repair and routing of the changed nets for what the swaps leave (`ECO_NEW_CELLS=0`: swaps alone, no new wire) |
 | `make final` | fill, final report and GDS |
 | `make eco-leakage` | the leakage-recovery ECO on the final database (`flow/eco_leakage.tcl`): Vt swaps only, written with its GDS as the variant `leakage`, signed off as `mud_eco` (signoff/mud_eco.toml) |
 | `make views` | the hand-off views in `build/views/` from the ECO's database (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC by mode, pins by edge and layer) and their check (doc/integration.rst, Views) |
@@ -128,7 +136,7 @@ Each stage is kept while the content of its inputs is unchanged (`scripts/stage.
 beside a fresh checkout is reused up to the first stage whose inputs differ, and everything from there on is
 built again. Every stage runs on 12 threads, the count of the release runs: the Makefile fixes it (a
 `NUM_CORES` on the command line is overridden) and it is part of the first stage's key, so `make signoff`
-as given here is the command that built the released databases. Releases 1.0 and 1.1 were built with
+as given here is the command that built the databases of release 1.2. Releases 1.0 and 1.1 were built with
 `NUM_CORES=12` on the command line, which their Makefile did not fix.
 
 The design is flat, so `mud` is the only level, and flat timing across a hierarchy does not apply. The own
