@@ -964,7 +964,7 @@ trunks run, so the tree is built and judged with M5's resistance (``flow/cts.tcl
   subtree: on the placement that cfc7135 builds (12 threads) the gates' means came 47 ps before to 61 ps
   after the free registers' mean at SS, and the antenna bus's two gates, whose 528 registers each lie along
   the south edge and near the north pins, spread their own registers over 70 ps. The tree stage therefore
-  works in three steps:
+  works in these steps, the last of them in the ECO on the routed database:
 
   1. Before the tree (``flow/cts.tcl``) every gate becomes ICGx4_ASAP7_75t_L, and its registers are split by
      k-means into groups within ``MUD_GATE_RADIUS`` (40 um, Manhattan) of their centre; each further group
@@ -994,7 +994,10 @@ trunks run, so the tree is built and judged with M5's resistance (``flow/cts.tcl
   signed off port skew without them. The leaf-buffer moves left too, but rel3's sign-off then read 64.3 ps
   of clock-pin slew at TT on ten registers of one ingest slot (at most 60), which is what run4's move had
   mended, so the move is back: a leaf buffer that the builder leaves more than 10 um outside its sinks' box
-  moves to their centre, before the balance.
+  moves to their centre, before the balance. In release 1.2 (rel5, runs/rel5.rst) the final extracted
+  database has the ``clk`` registers within 34.8 ps at SS and every gate's mean within -7.0 to +9.5 ps of the
+  free registers'; the balance's delay buffers cost clock power (8.05 mW at TT for the workload, 7.22 in
+  release 1.1).
 - Every path between ``clk`` and ``axil_clk`` is timed single-cycle on the shared edge, with the port skew in
   its uncertainty. The small register tree reaches its registers far earlier than the core tree, so
   ``flow/cts_repair.tcl`` puts buffers of the tree's own cell at the root of ``axil_clk`` until the two mean

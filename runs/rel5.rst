@@ -203,8 +203,14 @@ was not traced.
 Clock power is 0.8 mW over release 1.1's. Of rel4's 8.03 mW, sign-off's clock group of 3,054 cells, the
 balance's 528 delay buffers (BUFx12 at the free root, BUFx2 ahead of the gates) take 0.90 mW and the builder's
 own delay buffers 0.37 mW (summed from sign-off's ``power/instances.tsv`` over ``power/clocks.log``'s clock
-group). The delay-only balance is therefore the cost; a balance that removes delay as well as adding it, or
-that delays with fewer, smaller cells, is the next attempt. This is the first attempt at that target.
+group). At the tree stage, with OpenROAD's ``report_power`` at TT and its default activity (every clock net
+toggling, no gate closed), cfc7135's tree (release 1.1's flow, rebuilt on this machine from an empty build
+folder to its tree stage) reads 10.5 mW in its clock group and rel5's 10.9 mW: 1,619 BUFx12 and 104 gates
+against 1,476 BUFx12, 525 BUFx2 and 153 ICGx4. With the workload's activity the gap is twice that, which
+points at the cells that toggle whatever the enables: the BUFx2 delays stand ahead of the gates' clock pins,
+on the free side. This is the first attempt at that target; the next is to put a gate's delay behind it, where
+its enable stops it, or to tap an early gate on a deeper net of the free tree instead of adding buffers, and
+to read the clock enables' setup after it, since either makes a gate's clock pin earlier.
 
 Leakage ECO
 ===========
