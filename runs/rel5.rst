@@ -212,6 +212,11 @@ on the free side. This is the first attempt at that target; the next is to put a
 its enable stops it, or to tap an early gate on a deeper net of the free tree instead of adding buffers, and
 to read the clock enables' setup after it, since either makes a gate's clock pin earlier.
 
+A trial of the tree stage (trial-hb4, da90bc6 with HB4xp67_ASAP7_75t_R as the gate delay cell in place of
+BUFx2, not committed) was stopped in the balance: one HB4 added 85.0 ps at SS against gates at most 44.6 ps
+early, so the first round put every gate 70 to 390 ps late and the later rounds swung between -52 and +55 ps.
+A single coarse delay cell does not serve alone.
+
 Leakage ECO
 ===========
 

@@ -231,3 +231,25 @@ the end of the stage named; routed figures are sign-off's. Area is standard-cell
      - 0
      - 12,731
      - rel5.rst
+   * - base11
+     - cfc7135 (release 1.1's tree), NUM_CORES=12, from an empty build folder, not committed
+     - tree stage, for the clock-power comparison (rel5.rst, Sign-off)
+     - 84,982 (tree stage)
+     - +0.014
+     - not recorded
+     - +10.0
+     - not routed
+     - not routed
+     - not recorded
+     - rel5.rst
+   * - trial-hb4
+     - da90bc6 with HB4xp67 RVT as the gate delay cell, rel5's placement
+     - tree stage, stopped in the balance (85 ps a cell; the rounds oscillated)
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not routed
+     - not routed
+     - not recorded
+     - rel5.rst
