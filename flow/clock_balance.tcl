@@ -1,10 +1,12 @@
 # GATED BRANCHES BALANCED AGAINST THE FREE REGISTERS
-# The builder balances a gate's subtree against the free registers from its own coarse estimate (45 ps early to
-# 54 ps late at SS on cfc7135's placement), so every gate is brought to the free registers' mean by delays that
-# static timing measures on the built tree, adding delay only: the free tree's root, each early gate, each early
-# leaf; a gate left late gives back one of its own buffers, and one left outside gate_ps after the buffer steps
-# is trimmed by its Vt flavour, which keeps its footprint. Sourced in flow/cts_repair.tcl with the clocks
-# propagated, before timing repair; mud_figures::gate_of comes from flow/clock_figures.tcl.
+# The builder clocks the gates from a tree of its own and balances each gate's subtree against the free
+# registers from its own coarse estimate (-44.6 to +56.3 ps at SS on rel5's placement), so every gate is brought
+# to the free registers' mean on the built tree, as static timing measures it: a late gate moves up the gates'
+# tree, the free tree's root is delayed to the latest gate left, a gate still off takes another flavour on its
+# whole subtree, an early gate gets delay buffers and an early leaf a buffer of the tree's cell; a gate left
+# outside gate_ps after that is trimmed by its own Vt flavour, which keeps its footprint. Sourced in
+# flow/cts_repair.tcl with the clocks propagated, before timing repair; mud_figures::gate_of, gate_offsets,
+# gate_cells and the flavours come from flow/clock_figures.tcl.
 
 if {[info commands ::mud_figures::gate_of] eq ""} {
   source flow/clock_figures.tcl
@@ -25,6 +27,7 @@ namespace eval mud_balance {
   variable gate_slow_cell ICGx4_ASAP7_75t_R
   variable inserted 0
   variable gate_stage_ps 0.0
+  variable feeds {}
 }
 
 proc mud_balance::driver {net} {
@@ -62,25 +65,10 @@ proc mud_balance::mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
-# Arrivals of clk's registers at SS in ps: {free {ps ...} gates {gate {ps ...}} leaves {net {ps ...}}}.
+# Arrivals of clk's registers at SS in ps on the placement's wires (mud_figures::clk_arrivals).
 proc mud_balance::measure {} {
   estimate_parasitics -placement
-  sta::worst_slack_cmd max
-  set free {}
-  set gates {}
-  set leaves {}
-  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
-    set time [expr {[dict get $corners slow] * 1e12}]
-    set inst [sta::sta_to_db_inst [$pin instance]]
-    set gate [::mud_figures::gate_of $inst]
-    if {$gate eq ""} {
-      lappend free $time
-    } else {
-      dict lappend gates $gate $time
-    }
-    dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $time
-  }
-  return [dict create free $free gates $gates leaves $leaves]
+  return [::mud_figures::clk_arrivals slow]
 }
 
 # A chain of COUNT buffers of CELL ahead of the given clock pins, at their centre: a leaf's buffer at its first
@@ -137,6 +125,146 @@ proc mud_balance::free_root {clock} {
   utl::error FLW 979 "no buffer of $clock's free tree on the port's net"
 }
 
+# Whether free registers or macros lie below a clock net, through buffers (gates stop the walk); memo per round.
+proc mud_balance::feeds_registers {net} {
+  variable feeds
+  set name [$net getName]
+  if {[dict exists $feeds $name]} {
+    return [dict get $feeds $name]
+  }
+  set found 0
+  foreach term [$net getITerms] {
+    if {![$term isInputSignal]} {
+      continue
+    }
+    set inst [$term getInst]
+    set master [$inst getMaster]
+    if {[is_buffer $inst]} {
+      set out [output_net $inst]
+      set found [expr {$out ne "NULL" && [feeds_registers $out]}]
+    } else {
+      set found [expr {([$master isSequential] && ![string match ICG* [$master getName]]) || [$master isBlock]}]
+    }
+    if {$found} {
+      break
+    }
+  }
+  dict set feeds $name $found
+  return $found
+}
+
+# The arrival in ps of the rising clock at SS at an instance's pin.
+proc mud_balance::arrival {inst pin} {
+  set found [::clock_arrival::at_vertex [lindex [[sta::find_pin "[$inst getName]/$pin"] vertices] 0] rise]
+  return [expr {[dict get $found clk slow] * 1e12}]
+}
+
+# A gate late by more than gate_ps moves its clock pin up the gates' own tree, to the input net of the buffer
+# that drives it, where that comes nearer the free registers' mean; a round at a time, each step one buffer's
+# delay as measured. The builder clocks the gates from that tree, whose branches it balances against the
+# registers coarsely (-44.6 to +56.3 ps at SS on rel5's placement): delaying the free tree to the latest gate
+# then took 525 delay buffers ahead of the gates, 0.88 of rel5's 8.05 mW of clock power at TT. Nets with free
+# registers or macros below stay as they are, so the registers' tree keeps its balance (trials on rel5's
+# placement that tapped gates on it, or across the gates' tree, left them -48 to +38 ps from the free mean);
+# buffers left without a load go. Returns the gates moved.
+proc mud_balance::hop {} {
+  variable gate_ps
+  variable rounds
+  variable feeds
+  set block [ord::get_db_block]
+  set moved 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set feeds {}
+    set moves {}
+    dict for {name offset} [::mud_figures::gate_offsets [measure]] {
+      if {$offset <= $gate_ps} {
+        continue
+      }
+      set gate [$block findInst $name]
+      set pin [$gate findITerm CLK]
+      set feed [driver [$pin getNet]]
+      if {$feed eq "" || ![is_buffer $feed] || [feeds_registers [$pin getNet]]} {
+        continue
+      }
+      set up [input_net $feed]
+      if {$up eq "NULL" || [feeds_registers $up]} {
+        continue
+      }
+      set step [expr {[arrival $gate CLK] - [arrival $feed A]}]
+      if {abs($offset - $step) < $offset} {
+        lappend moves [list $pin $up]
+      }
+    }
+    if {![llength $moves]} {
+      break
+    }
+    foreach move $moves {
+      lassign $move pin up
+      $pin disconnect
+      $pin connect $up
+    }
+    incr moved [llength $moves]
+    set swept 0
+    while {[set removed [sweep]] > 0} {
+      incr swept $removed
+    }
+    set values [dict values [::mud_figures::gate_offsets [measure]]]
+    utl::info FLW 988 [format "hop round %d: %d late gates moved up the gates' tree, %d buffers left without load\
+ removed; gates %+.1f to %+.1f ps from the free mean" $round [llength $moves] $swept [tcl::mathfunc::min {*}$values] \
+      [tcl::mathfunc::max {*}$values]]
+  }
+  return $moved
+}
+
+# A gate still over gate_ps from the free registers' mean takes the faster (late) or slower (early) flavour on
+# itself and on every buffer of its subtree, as the routed ECO's trim does: the step is a share of the gate's
+# whole delay down to its registers (66 to 133 ps at SS on rel5's placement), no cell is added, and the subtree
+# toggles only with its gate, where a delay buffer ahead of the gate toggles on every cycle. Kept where it comes
+# nearer the mean. Returns the gates changed.
+proc mud_balance::subtree_flavour {} {
+  variable gate_ps
+  set block [ord::get_db_block]
+  set before [::mud_figures::gate_offsets [measure]]
+  set swapped {}
+  dict for {name offset} $before {
+    if {abs($offset) <= $gate_ps} {
+      continue
+    }
+    set cells {}
+    foreach cell_name [::mud_figures::gate_cells [$block findInst $name]] {
+      set inst [$block findInst $cell_name]
+      set master [[$inst getMaster] getName]
+      set other [expr {$offset > 0 ? [::mud_figures::faster_master $master] : [::mud_figures::slower_master $master]}]
+      if {$other ne ""} {
+        lappend cells [list $inst $master]
+        $inst swapMaster $other
+      }
+    }
+    if {[llength $cells]} {
+      dict set swapped $name $cells
+    }
+  }
+  if {![dict size $swapped]} {
+    return 0
+  }
+  set after [::mud_figures::gate_offsets [measure]]
+  set kept 0
+  dict for {name cells} $swapped {
+    if {abs([dict get $after $name]) < abs([dict get $before $name])} {
+      incr kept
+      continue
+    }
+    foreach cell $cells {
+      lassign $cell inst master
+      $inst swapMaster [[ord::get_db] findMaster $master]
+    }
+  }
+  set values [dict values [::mud_figures::gate_offsets [measure]]]
+  utl::info FLW 990 [format "%d of %d gates took another flavour on their subtrees; gates %+.1f to %+.1f ps from the\
+ free mean" $kept [dict size $swapped] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+  return $kept
+}
+
 # A gate over the target that has delay buffers of this step ahead of it drops the last of them.
 proc mud_balance::drop_delay {gate} {
   set pin [$gate findITerm CLK]
@@ -182,19 +310,9 @@ proc mud_balance::stage_delay {before after counts} {
   return [expr {[llength $gains] ? [mean $gains] : 0.0}]
 }
 
-# Offsets in ps of each gate's registers' mean from the free registers' mean.
-proc mud_balance::offsets {figures} {
-  set free_mean [mean [dict get $figures free]]
-  set offsets {}
-  dict for {name times} [dict get $figures gates] {
-    dict set offsets $name [expr {[mean $times] - $free_mean}]
-  }
-  return $offsets
-}
-
-# Brings every gate's registers within gate_ps of the free registers' mean by adding delay only, so that no step
-# undoes another: first the free tree and every gate are delayed to the latest gate, then each gate that is
-# still early gets one more buffer, and one over gets one of its own buffers taken away. Returns the changes.
+# Brings every gate's registers within gate_ps of the free registers' mean: on the first call the free tree's
+# root is delayed to the latest gate and the gates' subtrees take their flavour, then each gate that is still
+# early gets delay buffers, and one over gets one of its own buffers taken away. Returns the changes.
 proc mud_balance::gates {label {first 0}} {
   variable gate_ps
   variable rounds
@@ -204,7 +322,7 @@ proc mud_balance::gates {label {first 0}} {
   set block [ord::get_db_block]
   set changes 0
   set figures [measure]
-  set offsets [offsets $figures]
+  set offsets [::mud_figures::gate_offsets $figures]
   set latest [tcl::mathfunc::max 0.0 {*}[dict values $offsets]]
   utl::info FLW 972 [format "%s: free mean %.1f ps, gates %+.1f to %+.1f ps from it" $label \
     [mean [dict get $figures free]] [tcl::mathfunc::min {*}[dict values $offsets]] $latest]
@@ -234,20 +352,28 @@ proc mud_balance::gates {label {first 0}} {
     incr changes
     set figures [measure]
   }
-  set offsets [offsets $figures]
+  if {$first} {
+    incr changes [subtree_flavour]
+    set figures [measure]
+  }
+  set offsets [::mud_figures::gate_offsets $figures]
+  # A gate is never moved back the way an earlier round moved it: where a buffer steps by more than twice the
+  # distance to the mean the two would take turns (a trial on rel5's placement did, for six rounds).
+  set last {}
   for {set round 1} {$round <= $rounds} {incr round} {
     set counts {}
     set late {}
     set step [expr {$gate_stage_ps > 0 ? $gate_stage_ps : 19.0}]
     dict for {name offset} $offsets {
+      set previous [expr {[dict exists $last $name] ? [dict get $last $name] : 0}]
       if {$offset < -$gate_ps} {
         set count [expr {int(round(-$offset / $step))}]
-        if {$count == 0} {
+        if {$count == 0 || $previous < 0} {
           continue
         }
         delay [list [[$block findInst $name] findITerm CLK]] $count $gate_delay_cell
         dict set counts $name $count
-      } elseif {$offset > $gate_ps && $offset > $step / 2} {
+      } elseif {$offset > $gate_ps && $offset > $step / 2 && $previous <= 0} {
         lappend late $name
       }
     }
@@ -259,9 +385,12 @@ proc mud_balance::gates {label {first 0}} {
       }
     }
     sweep
+    dict for {name count} $counts {
+      dict set last $name $count
+    }
     incr changes [dict size $counts]
     set figures [measure]
-    set after [offsets $figures]
+    set after [::mud_figures::gate_offsets $figures]
     if {$gate_stage_ps == 0 && [llength [lmap count [dict values $counts] {expr {$count > 0 ? 1 : [continue]}}]]} {
       set gate_stage_ps [stage_delay $offsets $after $counts]
       utl::info FLW 975 [format "a %s ahead of a gate adds %.1f ps at SS" $gate_delay_cell $gate_stage_ps]
@@ -349,7 +478,7 @@ proc mud_balance::trim {} {
   variable gate_fast_cell
   variable gate_slow_cell
   set block [ord::get_db_block]
-  set before [offsets [measure]]
+  set before [::mud_figures::gate_offsets [measure]]
   set swapped {}
   dict for {name offset} $before {
     if {$offset > $gate_ps} {
@@ -366,7 +495,7 @@ proc mud_balance::trim {} {
   if {![dict size $swapped]} {
     return 0
   }
-  set after [offsets [measure]]
+  set after [::mud_figures::gate_offsets [measure]]
   set kept 0
   dict for {name master} $swapped {
     set inst [$block findInst $name]
@@ -381,16 +510,18 @@ proc mud_balance::trim {} {
       utl::info FLW 984 [format "gate %s keeps %s: %+.1f ps would become %+.1f" $name $master $was $now]
     }
   }
-  set values [dict values [offsets [measure]]]
+  set values [dict values [::mud_figures::gate_offsets [measure]]]
   utl::info FLW 985 [format "%d of %d gates trimmed by flavour; gates %+.1f to %+.1f ps from the free mean" $kept \
     [dict size $swapped] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
   return $kept
 }
 
-# The delay buffers go in where their gate or leaf stands, over other cells, so the gates are balanced again once
-# they are legalized; then the flavour trim, and the clock cells are held in place.
+# Late gates move up the gates' tree first. The delay buffers go in where their gate or leaf stands, over other
+# cells, so the gates are balanced again once they are legalized; then the flavour trim, and the clock cells are
+# held in place.
 proc mud_balance::run {} {
-  set changes [gates "gates" 1]
+  set changes [hop]
+  incr changes [gates "gates" 1]
   set leaves [leaves]
   incr changes [gates "gates after the leaves"]
   detailed_placement

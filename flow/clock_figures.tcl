@@ -11,7 +11,8 @@
 #   output port     it leads to an output port
 #   functional      any other path
 # Needs the clocks propagated and parasitics in place. Used by the tree stage (flow/clock_report.tcl) and by
-# flow/clock_figures_final.tcl on the final database.
+# flow/clock_figures_final.tcl on the final database; its helpers (clk arrivals, gate offsets, a gate's cells,
+# the flavours) serve the tree's balance (flow/clock_balance.tcl) and the routed ECO (flow/eco.tcl).
 
 if {[info commands ::clock_arrival::at_vertex] eq ""} {
   source /opt/signoff/sdc.tcl
@@ -73,6 +74,115 @@ proc mud_figures::gate_of {inst} {
     set net [input_net $driver]
   }
   return ""
+}
+
+# clk's registers' arrivals at CORNER in ps: {free {ps ...} gates {gate {ps ...}} leaves {net {ps ...}}}, the
+# gates by name, the leaves by the name of the net at the registers' clock pins.
+proc mud_figures::clk_arrivals {corner} {
+  set free {}
+  set gates {}
+  set leaves {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+    set time [expr {[dict get $corners $corner] * 1e12}]
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    set gate [gate_of $inst]
+    if {$gate eq ""} {
+      lappend free $time
+    } else {
+      dict lappend gates $gate $time
+    }
+    dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $time
+  }
+  return [dict create free $free gates $gates leaves $leaves]
+}
+
+# Each gate's registers' mean in ps from the free registers' mean, from clk_arrivals' figures.
+proc mud_figures::gate_offsets {figures} {
+  set free_mean [mean [dict get $figures free]]
+  set offsets {}
+  dict for {name times} [dict get $figures gates] {
+    dict set offsets $name [expr {[mean $times] - $free_mean}]
+  }
+  return $offsets
+}
+
+# The mean arrival in ps at CORNER of the registers below one gate (an odb instance), measured as clk_arrivals
+# measures them.
+proc mud_figures::gate_mean {gate corner} {
+  sta::worst_slack_cmd max
+  set times {}
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      foreach term [$net getITerms] {
+        if {![$term isInputSignal]} {
+          continue
+        }
+        set inst [$term getInst]
+        if {[is_buffer $inst]} {
+          lappend next [output_net $inst]
+          continue
+        }
+        set pin [sta::find_pin "[$inst getName]/[[$term getMTerm] getName]"]
+        set vertex [lindex [$pin vertices] 0]
+        set edge [::clock_arrival::active_edge $vertex]
+        if {$edge eq ""} {
+          continue
+        }
+        set found [::clock_arrival::at_vertex $vertex $edge]
+        if {[dict exists $found clk $corner]} {
+          lappend times [expr {[dict get $found clk $corner] * 1e12}]
+        }
+      }
+    }
+    set nets $next
+  }
+  return [mean $times]
+}
+
+# A cell's faster (R to L, L to SL) or slower (SL to L, L to R) flavour, of the same size and pins, or "".
+proc mud_figures::faster_master {master_name} {
+  if {[regexp {^(.*_ASAP7_75t_)(R|L)$} $master_name -> base flavour]} {
+    set faster [[ord::get_db] findMaster ${base}[expr {$flavour eq "R" ? "L" : "SL"}]]
+    if {$faster ne "NULL"} {
+      return $faster
+    }
+  }
+  return ""
+}
+
+proc mud_figures::slower_master {master_name} {
+  if {[regexp {^(.*_ASAP7_75t_)(SL|L)$} $master_name -> base flavour]} {
+    set slower [[ord::get_db] findMaster ${base}[expr {$flavour eq "SL" ? "L" : "R"}]]
+    if {$slower ne "NULL"} {
+      return $slower
+    }
+  }
+  return ""
+}
+
+# A clock gate (an odb instance) and the buffers of its subtree, by name.
+proc mud_figures::gate_cells {gate} {
+  set cells [list [$gate getName]]
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      foreach term [$net getITerms] {
+        set inst [$term getInst]
+        if {[$term isInputSignal] && [is_buffer $inst]} {
+          lappend cells [$inst getName]
+          # The tree builder's dummy loads drive nothing.
+          if {[output_net $inst] ne "NULL"} {
+            lappend next [output_net $inst]
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  return $cells
 }
 
 proc mud_figures::is_buffer {inst} {

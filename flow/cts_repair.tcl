@@ -171,7 +171,8 @@ global_connect
 estimate_parasitics -placement
 
 # GATED BRANCHES BALANCED
-# The builder balances gated branches coarsely; delays measured on the built tree do it (flow/clock_balance.tcl).
+# The builder balances gated branches coarsely; moves, flavours and delays measured on the built tree do it
+# (flow/clock_balance.tcl).
 source /opt/signoff/sdc.tcl
 set_propagated_clock [all_clocks]
 source flow/clock_balance.tcl

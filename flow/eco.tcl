@@ -11,6 +11,7 @@ foreach corner {slow fast} {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco.spef
 }
 set block [ord::get_db_block]
+source flow/clock_figures.tcl
 
 # The timing is updated by the slack queries ahead of the slew and capacitance counts. (A fanout count crashed
 # OpenSTA here, in CheckFanouts, with the SPEF read; sign-off's fanout items pass.)
@@ -35,15 +36,6 @@ lassign [mud_eco_report "routed"] setup hold electrical
 # swap; where none is left, the capturing register is. A swap that adds a slew violation, or puts a hold path
 # below zero, is taken back and not tried again.
 set setup_target_ps 2.0
-proc mud_faster_master {master_name} {
-  if {[regexp {^(.*_ASAP7_75t_)(R|L)$} $master_name -> base flavour]} {
-    set faster [[ord::get_db] findMaster ${base}[expr {$flavour eq "R" ? "L" : "SL"}]]
-    if {$faster ne "NULL"} {
-      return $faster
-    }
-  }
-  return ""
-}
 proc mud_slowest_cell {path_end frozen} {
   # The data path's cell with the longest arc that has a faster flavour; registers are not taken here.
   set best ""
@@ -57,7 +49,7 @@ proc mud_slowest_cell {path_end frozen} {
       lassign $previous previous_cell previous_arrival
       set name [get_full_name $cell]
       if {$cell eq $previous_cell && ![dict exists $frozen $name] && ![[[sta::sta_to_db_inst $cell] getMaster] isSequential]
-          && [mud_faster_master [get_property $cell ref_name]] ne "" && $arrival - $previous_arrival > $best_delay} {
+          && [::mud_figures::faster_master [get_property $cell ref_name]] ne "" && $arrival - $previous_arrival > $best_delay} {
         set best $cell
         set best_delay [expr {$arrival - $previous_arrival}]
       }
@@ -67,7 +59,7 @@ proc mud_slowest_cell {path_end frozen} {
   if {$best eq ""} {
     # With no such cell left on the path, the capturing register's faster flavour sets up sooner.
     set cell [get_cells -of_objects [get_property $path_end endpoint]]
-    if {![dict exists $frozen [get_full_name $cell]] && [mud_faster_master [get_property $cell ref_name]] ne ""} {
+    if {![dict exists $frozen [get_full_name $cell]] && [::mud_figures::faster_master [get_property $cell ref_name]] ne ""} {
       set best $cell
     }
   }
@@ -93,7 +85,7 @@ proc mud_vt_swap {target_ps} {
       lassign $entry cell name
       set master [get_property $cell ref_name]
       set slews [sta::max_slew_violation_count]
-      replace_cell $cell [lindex [get_lib_cells */[[mud_faster_master $master] getName]] 0]
+      replace_cell $cell [lindex [get_lib_cells */[[::mud_figures::faster_master $master] getName]] 0]
       if {[sta::max_slew_violation_count] > $slews} {
         # The faster flavour's larger input pins slowed an edge past its limit.
         replace_cell $cell [lindex [get_lib_cells */$master] 0]
@@ -139,69 +131,29 @@ proc mud_vt_swap {target_ps} {
 # slower (if early) flavour on itself and on every buffer down to its registers: same footprints, no wire changed.
 # A gate is kept so only when it comes nearer the mean and the worst hold slack stays at or above zero.
 set gate_limit_ps 10.0
-if {[info commands ::clock_arrival::at_vertex] eq ""} {
-  source /opt/signoff/sdc.tcl
-}
-source flow/clock_figures.tcl
-proc mud_gate_offsets {} {
-  sta::worst_slack_cmd max
-  set free {}
-  set gates {}
-  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
-    set time [expr {[dict get $corners slow] * 1e12}]
-    set gate [::mud_figures::gate_of [sta::sta_to_db_inst [$pin instance]]]
-    if {$gate eq ""} {
-      lappend free $time
-    } else {
-      dict lappend gates $gate $time
-    }
-  }
-  set free_mean [expr {[tcl::mathop::+ {*}$free] / double([llength $free])}]
-  set offsets {}
-  dict for {gate times} $gates {
-    dict set offsets $gate [expr {[tcl::mathop::+ {*}$times] / double([llength $times]) - $free_mean}]
-  }
-  return $offsets
-}
-# The gate and the buffers of its subtree, by name.
-proc mud_gate_cells {gate} {
-  set cells [list [$gate getName]]
-  set nets [list [[$gate findITerm GCLK] getNet]]
-  while {[llength $nets]} {
-    set next {}
-    foreach net $nets {
-      foreach term [$net getITerms] {
-        set inst [$term getInst]
-        if {[$term isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
-          lappend cells [$inst getName]
-          lappend next [::mud_figures::output_net $inst]
-        }
-      }
-    }
-    set nets $next
-  }
-  return $cells
-}
+# The free registers' mean is read once: a gate's flavour moves its own registers, whose mean is read again.
 proc mud_gate_trim {limit_ps} {
   set block [ord::get_db_block]
-  set offsets [mud_gate_offsets]
+  set figures [::mud_figures::clk_arrivals slow]
+  set free_mean [::mud_figures::mean [dict get $figures free]]
   set swaps {}
-  dict for {name offset} $offsets {
+  dict for {name offset} [::mud_figures::gate_offsets $figures] {
     if {abs($offset) <= $limit_ps} {
       continue
     }
+    set gate [$block findInst $name]
     set hold [worst_slack -min]
     set changed {}
-    foreach cell_name [mud_gate_cells [$block findInst $name]] {
+    foreach cell_name [::mud_figures::gate_cells $gate] {
       set cell [get_cells $cell_name]
       set master [get_property $cell ref_name]
-      set other [expr {$offset > 0 ? [mud_faster_master $master] : [mud_slower_master $master]}]
+      set other [expr {$offset > 0 ? [::mud_figures::faster_master $master] : [::mud_figures::slower_master $master]}]
       if {$other ne ""} {
         replace_cell $cell [lindex [get_lib_cells */[$other getName]] 0]
         lappend changed [list $cell $cell_name $master]
       }
     }
-    set now [dict get [mud_gate_offsets] $name]
+    set now [expr {[::mud_figures::gate_mean $gate slow] - $free_mean}]
     set kept [expr {[llength $changed] && abs($now) < abs($offset) && [worst_slack -min] >= min($hold, 0.0)}]
     utl::info FLW 986 [format "gate %s %+.1f ps from the free mean: %d cells to the %s flavour give %+.1f ps, %s" \
       $name $offset [llength $changed] [expr {$offset > 0 ? "faster" : "slower"}] $now [expr {$kept ? "kept" : "taken back"}]]
@@ -214,7 +166,7 @@ proc mud_gate_trim {limit_ps} {
       }
     }
   }
-  set values [dict values [mud_gate_offsets]]
+  set values [dict values [::mud_figures::gate_offsets [::mud_figures::clk_arrivals slow]]]
   utl::info FLW 987 [format "gates %+.1f to %+.1f ps from the free mean after %d flavour swaps on gated branches" \
     [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [llength $swaps]]
   return $swaps
@@ -226,15 +178,6 @@ set vt_swaps {}
 # pins twice, each time after a full pass over the die. Slew and hold are mended first without a new wire where
 # a flavour serves. A pin over its slew limit gets its driver's faster flavour, and a hold path a slower flavour
 # on one of its cells while setup keeps the target; a swap that helps nothing is taken back.
-proc mud_slower_master {master_name} {
-  if {[regexp {^(.*_ASAP7_75t_)(SL|L)$} $master_name -> base flavour]} {
-    set slower [[ord::get_db] findMaster ${base}[expr {$flavour eq "SL" ? "L" : "R"}]]
-    if {$slower ne "NULL"} {
-      return $slower
-    }
-  }
-  return ""
-}
 proc mud_slew_pins {} {
   utl::teeStringBegin
   report_check_types -max_slew -violators
@@ -258,12 +201,12 @@ proc mud_slew_swap {setup_target_ps} {
     foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
       set cell [get_cells -of_objects $driver]
       set master [get_property $cell ref_name]
-      if {[mud_faster_master $master] eq ""} {
+      if {[::mud_figures::faster_master $master] eq ""} {
         continue
       }
       set slews [sta::max_slew_violation_count]
       set hold [worst_slack -min]
-      replace_cell $cell [lindex [get_lib_cells */[[mud_faster_master $master] getName]] 0]
+      replace_cell $cell [lindex [get_lib_cells */[[::mud_figures::faster_master $master] getName]] 0]
       if {[sta::max_slew_violation_count] >= $slews || [worst_slack -min] < min($hold, 0.0)} {
         replace_cell $cell [lindex [get_lib_cells */$master] 0]
         continue
@@ -297,12 +240,12 @@ proc mud_hold_swap {setup_target_ps} {
       lassign $entry cell name
       dict set tried $name 1
       set master [get_property $cell ref_name]
-      if {[mud_slower_master $master] eq ""} {
+      if {[::mud_figures::slower_master $master] eq ""} {
         continue
       }
       set hold [worst_slack -min]
       set slews [sta::max_slew_violation_count]
-      replace_cell $cell [lindex [get_lib_cells */[[mud_slower_master $master] getName]] 0]
+      replace_cell $cell [lindex [get_lib_cells */[[::mud_figures::slower_master $master] getName]] 0]
       if {[worst_slack -max] < min($setup_target_ps, 0.0) || [sta::max_slew_violation_count] > $slews
           || [worst_slack -min] <= $hold} {
         replace_cell $cell [lindex [get_lib_cells */$master] 0]
@@ -318,23 +261,22 @@ proc mud_hold_swap {setup_target_ps} {
   }
   return $swaps
 }
-set gate_swaps [mud_gate_trim $gate_limit_ps]
-lappend vt_swaps {*}$gate_swaps
-lassign [mud_eco_report "after [llength $gate_swaps] flavour swaps on gated branches"] setup hold electrical
+# One step: its swaps join vt_swaps, and the timing is read again.
+proc mud_eco_step {label command} {
+  upvar 1 vt_swaps vt_swaps
+  set swaps [uplevel 1 $command]
+  lappend vt_swaps {*}$swaps
+  return [mud_eco_report "after [llength $swaps] $label"]
+}
+lassign [mud_eco_step "flavour swaps on gated branches" {mud_gate_trim $gate_limit_ps}] setup hold electrical
 if {$setup < 0} {
-  set setup_swaps [mud_vt_swap $setup_target_ps]
-  lappend vt_swaps {*}$setup_swaps
-  lassign [mud_eco_report "after [llength $setup_swaps] Vt swaps on setup paths"] setup hold electrical
+  lassign [mud_eco_step "Vt swaps on setup paths" {mud_vt_swap $setup_target_ps}] setup hold electrical
 }
 if {$electrical > 0} {
-  set slew_swaps [mud_slew_swap $setup_target_ps]
-  lappend vt_swaps {*}$slew_swaps
-  lassign [mud_eco_report "after [llength $slew_swaps] faster drivers on slews"] setup hold electrical
+  lassign [mud_eco_step "faster drivers on slews" {mud_slew_swap $setup_target_ps}] setup hold electrical
 }
 if {$hold < 0} {
-  set hold_swaps [mud_hold_swap $setup_target_ps]
-  lappend vt_swaps {*}$hold_swaps
-  lassign [mud_eco_report "after [llength $hold_swaps] slower cells on hold paths"] setup hold electrical
+  lassign [mud_eco_step "slower cells on hold paths" {mud_hold_swap $setup_target_ps}] setup hold electrical
 }
 set clean [expr {$setup >= 0 && $hold >= 0 && $electrical == 0}]
 set new_cells [expr {![info exists ::env(MUD_ECO_NEW_CELLS)] || $::env(MUD_ECO_NEW_CELLS)}]
