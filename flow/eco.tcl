@@ -131,13 +131,12 @@ proc mud_vt_swap {target_ps} {
 # slower (if early) flavour on itself and on every buffer down to its registers: same footprints, no wire changed.
 # A gate is kept so only when it comes nearer the mean and the worst hold slack stays at or above zero.
 set gate_limit_ps 10.0
-# The free registers' mean is read once: a gate's flavour moves its own registers, whose mean is read again.
+# Every register's latency is read again after each gate's swap (mud_figures::gate_mean, which would read only
+# the gate's own, stops on a subtree buffer without a load, as rel6's routed database holds).
 proc mud_gate_trim {limit_ps} {
   set block [ord::get_db_block]
-  set figures [::mud_figures::clk_arrivals slow]
-  set free_mean [::mud_figures::mean [dict get $figures free]]
   set swaps {}
-  dict for {name offset} [::mud_figures::gate_offsets $figures] {
+  dict for {name offset} [::mud_figures::gate_offsets [::mud_figures::clk_arrivals slow]] {
     if {abs($offset) <= $limit_ps} {
       continue
     }
@@ -153,7 +152,7 @@ proc mud_gate_trim {limit_ps} {
         lappend changed [list $cell $cell_name $master]
       }
     }
-    set now [expr {[::mud_figures::gate_mean $gate slow] - $free_mean}]
+    set now [dict get [::mud_figures::gate_offsets [::mud_figures::clk_arrivals slow]] $name]
     set kept [expr {[llength $changed] && abs($now) < abs($offset) && [worst_slack -min] >= min($hold, 0.0)}]
     utl::info FLW 986 [format "gate %s %+.1f ps from the free mean: %d cells to the %s flavour give %+.1f ps, %s" \
       $name $offset [llength $changed] [expr {$offset > 0 ? "faster" : "slower"}] $now [expr {$kept ? "kept" : "taken back"}]]
