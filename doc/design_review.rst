@@ -212,9 +212,9 @@ Closure
 The first whole layouts (runs run3 to run7) were read against the sign-off limits and the plan. Each finding
 below was fixed where it arose, and run8 and run9 are the layouts with all the fixes (run9 reached sign-off).
 S8 and S9 were found in run9's sign-off, and run10 carries the fix of S8; S10 was found in rel3's. The release
-runs rel1 (release 1.0) and rel2 (release 1.1), on run10's stages, and rel5 (release 1.2, on rel4's stages up to
-routing) gave SIGNOFF PASS on ``mud`` and ``mud_eco`` with the pending list empty (runs/rel1.rst, runs/rel2.rst,
-runs/rel5.rst).
+runs rel1 (release 1.0) and rel2 (release 1.1), on run10's stages, rel5 (release 1.2, on rel4's stages up to
+routing) and rel6 (release 1.3, on rel4's stages up to placement) gave SIGNOFF PASS on ``mud`` and ``mud_eco``
+with the pending list empty (runs/rel1.rst, runs/rel2.rst, runs/rel5.rst, runs/rel6.rst).
 
 .. list-table::
    :header-rows: 1
@@ -291,8 +291,9 @@ runs/rel5.rst).
      - closed in rel5 (release 1.2, runs/rel5.rst): on its final extracted database the clk registers lie within
        372.7 to 407.5 ps at SS (34.8 ps; 124.6 in run10), and every gate's mean within -7.0 to +9.5 ps of the
        free registers' (rel3: one clone at +17.5 ps; rel4: one at +15.1, which the routed ECO's flavour step of
-       da90bc6 brought in). The clock power that the balance's delay buffers cost (8.05 mW against release
-       1.1's 7.22) is open
+       da90bc6 brought in). The clock power that rel5's delay buffers cost (8.05 mW against release 1.1's 7.22)
+       is met in rel6 (release 1.3, runs/rel6.rst): 7.11 mW, with the registers within 324.7 to 359.6 ps
+       (35.0 ps) and every gate's mean within -13.0 to +14.0 ps at SS
    * - S8
      - Once the chains are cut again in leaf order after the tree (S5), a chain's first or last register can lie
        on a late gated leaf. The last register of chain 4 drives ``scan_out[4]`` and arrived 60.8 ps after
@@ -302,7 +303,7 @@ runs/rel5.rst).
        tree stage, the nearest to the port (``flow/scan_reorder.tcl``, ``MUD_SCAN_END_OFFSET``; run10). From
        4e4483f no register lies far from the mean (S7), and the step is gone.
      - sign-off ``clocks`` (port skew), scan shift simulation through all 16 chains of the final netlist
-     - closed in run10 with the step (port skew 43.1 ps at SS in func, at most 50, 0 of 1,735 port registers over); without it, rel3's, rel4's and rel5's sign-offs passed port skew (sign-off figure 17.6, 20.8 and 21.1 ps), and scan shift passes through all 16 chains of rel4's and rel5's final netlists
+     - closed in run10 with the step (port skew 43.1 ps at SS in func, at most 50, 0 of 1,735 port registers over); without it, rel3's, rel4's, rel5's and rel6's sign-offs passed port skew (sign-off figure 17.6, 20.8, 21.1 and 20.7 ps), and scan shift passes through all 16 chains of rel4's, rel5's and rel6's final netlists
    * - S9
      - The rtl check leaves the accumulator ``u_seq.u_pivot.d_acc`` to its random cycles: the bits fed by the
        ``[[retimed]]`` multiplier sum bits 63:51 are unmatched, and lower bits are undecided in some netlists.
@@ -325,4 +326,4 @@ runs/rel5.rst).
        box moves to their centre before the balance, and the balance's own delay buffers stand at their loads'
        centre.
      - sign-off ``clocks`` (slew at TT in both modes)
-     - closed in rel4 and rel5: ``clocks`` 16 of 16 on ``mud`` and ``mud_eco``
+     - closed in rel4, rel5 and rel6: ``clocks`` 16 of 16 on ``mud`` and ``mud_eco``

@@ -32,7 +32,7 @@ Neighbours
 - Pins are on three edges: antenna bus in and channel stream on the west, bus out and filter stream on the
   east, and AXI4-Lite, ``irq``, clocks, resets and scan on the north. The south edge has none. ``make views``
   writes each pin's edge, layer and place along its edge to ``build/views/pins.txt`` (``flow/pins.tcl``). The
-  pins are placed at the floorplan and do not move after it. ``make views`` on the release database (run rel5,
+  pins are placed at the floorplan and do not move after it. ``make views`` on the release database (run rel6,
   the ECO's database) gave:
 
   .. list-table::
@@ -88,14 +88,14 @@ Power
   on a 10 um segment of the block's M9 strap for that rail (``signoff/power_sources.toml``, written by
   ``make power-sources``). A coarser bump grid or a shorter landing makes the block's figure optimistic.
 - The macro powers in the analysis are 4 mW per 256x128, 2.5 mW per 256x64 and 1.5 mW per 64x64 macro.
-- The block's own static IR drop, at the workload power below and fed at those sites, is 1.14% (7.95 mV)
-  of the supply at the worst rail, VDD (VSS 0.96%, 6.7 mV; sign-off ``ir`` in run rel5, release 1.2, on both
-  ``mud`` and ``mud_eco``). The limit is 2% per rail from the bumps down to the cells.
+- The block's own static IR drop, at the workload power below and fed at those sites, is 1.13% (7.93 mV)
+  of the supply at the worst rail, VDD (VSS 0.98%, 6.8 mV; sign-off ``ir`` in run rel6, release 1.3, on
+  ``mud``; 1.13%, 7.92 mV on ``mud_eco``). The limit is 2% per rail from the bumps down to the cells.
   In the SoC the drops of the levels add: the drop of the SoC's own grid and package between the bump and the
   block's M9 landing comes on top of the block's, so the SoC must keep its share within 2% less the block's
-  figure (0.86% at these figures). Where the bumps land directly on the block's straps, as the analysis
+  figure (0.87% at these figures). Where the bumps land directly on the block's straps, as the analysis
   assumes, the SoC's share is the package alone.
-- Power at TT for the workload (bench ``+test=workload``, sign-off ``power`` in run rel5, release 1.2):
+- Power at TT for the workload (bench ``+test=workload``, sign-off ``power`` in run rel6, release 1.3):
 
   .. list-table::
      :header-rows: 1
@@ -105,13 +105,13 @@ Power
        - clock
        - leakage
      * - ``mud`` (final, before the leakage ECO)
-       - 89.19 mW
-       - 8.05 mW
-       - 1.125 mW (standard cells alone 128.82 uW, by the ECO's report)
+       - 88.20 mW
+       - 7.11 mW
+       - 1.118 mW (standard cells alone 119.73 uW, by the ECO's report)
      * - ``mud_eco`` (handed off)
-       - 88.94 mW
-       - 8.04 mW
-       - 1.100 mW (standard cells alone 95.22 uW, by the ECO's report)
+       - 87.94 mW
+       - 7.11 mW
+       - 1.092 mW (standard cells alone 85.97 uW, by the ECO's report)
 
 - The macros' power is the typical figure above at every corner, since the kit's SRAM and register-file
   views are typical only. Leakage at SS is about seven times that at TT.
@@ -124,14 +124,14 @@ Power
        - SLVT
        - LVT
        - RVT
-     * - ``mud`` (final, run rel5)
+     * - ``mud`` (final, run rel6)
        - 3.2%
-       - 21.8%
-       - 75.0%
-     * - ``mud_eco`` (handed off, run rel5)
+       - 20.7%
+       - 76.1%
+     * - ``mud_eco`` (handed off, run rel6)
        - 2.3%
-       - 12.9%
-       - 84.8%
+       - 11.8%
+       - 85.9%
 
 Test
 ====
@@ -199,7 +199,7 @@ of 0.97 to 1.00 times the SS view's, against 0.52 to 0.65 from a session with th
   that wire and the SoC's load together.
 
 The clock pins carry the insertion delay from the port to the registers and macros as clock tree path arcs.
-From ``make views`` on the release database (run rel5, release 1.2), the rising edge's ``min_clock_tree_path``
+From ``make views`` on the release database (run rel6, release 1.3), the rising edge's ``min_clock_tree_path``
 and ``max_clock_tree_path`` values:
 
 .. list-table::
@@ -209,11 +209,11 @@ and ``max_clock_tree_path`` values:
      - SS, min to max
      - FF, min to max
    * - ``clk``
-     - 333.4 to 392.4 ps
-     - 200.7 to 248.8 ps
+     - 287.3 to 345.9 ps
+     - 170.7 to 220.4 ps
    * - ``axil_clk``
-     - 392.5 to 403.8 ps
-     - 238.2 to 245.1 ps
+     - 349.6 to 360.5 ps
+     - 212.0 to 218.8 ps
 
 The SoC's clock tree must allow for these latencies, and for the ±20 ps between the two clock ports of
 *Clocks* above.
@@ -249,7 +249,7 @@ View check
 
 ``make check-views-bad`` runs it on copies that ``tests/cases/bad_views.tcl`` writes, with the pin
 ``flt_tuser`` removed, ``irq`` without its clock-to-output arc and the SS figures in the FF view. It passes
-only when all three faults are reported. On the release database (run rel5) the check passed:
+only when all three faults are reported. On the release database (run rel6) the check passed:
 
 .. list-table::
    :header-rows: 1
@@ -258,8 +258,8 @@ only when all three faults are reported. On the release database (run rel5) the 
      - SS
      - FF
    * - clock-to-output at 10 fF, 651 outputs
-     - 531.5 to 944.8 ps
-     - 297.9 to 547.5 ps
+     - 488.6 to 902.2 ps
+     - 273.0 to 524.9 ps
    * - FF against SS
      -
      - 0.51 to 0.59

@@ -971,15 +971,34 @@ trunks run, so the tree is built and judged with M5's resistance (``flow/cts.tcl
      gets a clone of the gate on the same clock, enable and test enable, and each gate and clone stands at its
      group's centre. The clones' shared enable net is repaired for slew before the tree.
   2. The builder builds the trees.
-  3. After it (``flow/clock_balance.tcl``), with the clocks propagated and placement wires, the free tree's
-     root and every gate that is early get buffers ahead of them, by delays measured on the built tree
-     (BUFx12 at the root, BUFx2 ahead of a gate, about 22 and 18 ps at SS), until every gate's registers lie
-     within half a buffer of the free registers' mean. Only delay is added, so no step undoes another. Leaves
-     still 20 ps or more early get buffers ahead of their sinks, at the sinks' centre, and the gates are
-     balanced again, once more after legalization. A gate still more than 5 ps off then takes the SLVT (if
-     late) or RVT (if early) flavour of ICGx4, a step of a few ps with the same footprint, and keeps it only
-     if it comes nearer the mean: in rel3 the BUFx2 step of 18.2 ps left gates up to 9.2 ps off at the tree
-     stage, and one of them ended 17.5 ps late on the final database (at most 15).
+  3. After it (``flow/clock_balance.tcl``), with the clocks propagated and placement wires, every gate is
+     brought to the free registers' mean by steps measured on the built tree. The builder's own balance
+     leaves the gates 45 ps before to 56 ps after it (rel5's placement), and delay buffers ahead of a gate
+     toggle on every cycle whatever its enable: in release 1.2 the free tree's root was delayed to the latest
+     gate, and the 525 BUFx2 that this put ahead of the gates took 0.88 of its 8.05 mW of clock power at TT.
+     So, in order:
+
+     a. A gate more than 5 ps late moves its clock pin up the gates' own tree, to the input net of the buffer
+        that drives it, where that comes nearer the mean (a step of one buffer's delay, as measured); nets with
+        free registers or macros below are left alone, so the registers' tree keeps its balance, and buffers
+        left without a load are removed.
+     b. The free tree's root gets buffers of the tree's cell (about 22 ps each at SS) up to the latest gate left.
+     c. A gate still more than 5 ps off takes the faster (late) or slower (early) flavour on itself and on every
+        buffer of its subtree, kept only where it comes nearer: a share of the gate's whole delay to its
+        registers (66 to 133 ps at SS for twelve gates read on rel5's placement), with no cell added and nothing
+        that toggles while the gate is closed.
+     d. A gate still early gets BUFx2 ahead of it (about 18 ps each); one that a buffer leaves late gives one
+        back, and no gate is moved back the way an earlier round moved it. Leaves still 20 ps or more early get
+        buffers ahead of their sinks, at the sinks' centre, and the gates are balanced again, once more after
+        legalization.
+     e. A gate still more than 5 ps off takes the SLVT (if late) or RVT (if early) flavour of ICGx4, a step of a
+        few ps with the same footprint, kept only if it comes nearer the mean: in rel3 the BUFx2 step of
+        18.2 ps left gates up to 9.2 ps off at the tree stage, and one of them ended 17.5 ps late on the final
+        database (at most 15).
+
+     Trials on the gates' clock pins (runs/rel6.rst) showed why the moves stay on the gates' tree: gates tapped
+     on the registers' tree, or anywhere across the gates' tree, landed up to 48 ps from where the arrivals
+     before the move foretold, as each move loads a net that other gates or registers share.
   4. Routing moves each gate's registers against the free ones again: in rel4 by -4.7 to +11.1 ps (mean
      +3.1) from the tree stage to the final extracted database, which left one gate at +15.1 ps. The ECO on
      the routed database (``flow/eco.tcl``) therefore reads each gate's offset with the extracted
@@ -997,7 +1016,10 @@ trunks run, so the tree is built and judged with M5's resistance (``flow/cts.tcl
   moves to their centre, before the balance. In release 1.2 (rel5, runs/rel5.rst) the final extracted
   database has the ``clk`` registers within 34.8 ps at SS and every gate's mean within -7.0 to +9.5 ps of the
   free registers'; the balance's delay buffers cost clock power (8.05 mW at TT for the workload, 7.22 in
-  release 1.1).
+  release 1.1). In release 1.3 (rel6, runs/rel6.rst), with the moves up the gates' tree and the subtree
+  flavours of step 3, 45 BUFx2 stand ahead of the gates; the final extracted database has the ``clk``
+  registers within 35.0 ps at SS, every gate's mean within -13.0 to +14.0 ps of the free registers' (routing
+  had moved some up to +31.4 ps before the routed ECO's trim), and clock power reads 7.11 mW.
 - Every path between ``clk`` and ``axil_clk`` is timed single-cycle on the shared edge, with the port skew in
   its uncertainty. The small register tree reaches its registers far earlier than the core tree, so
   ``flow/cts_repair.tcl`` puts buffers of the tree's own cell at the root of ``axil_clk`` until the two mean

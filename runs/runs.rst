@@ -253,3 +253,69 @@ the end of the stage named; routed figures are sign-off's. Area is standard-cell
      - not routed
      - not recorded
      - rel5.rst
+   * - trial-tapreg
+     - 99acb80 with gate clock pins moved to nets of the registers' tree (not committed), rel5's placement
+     - tree stage, balance only, on the builder's saved output; clock power estimated
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not routed
+     - not routed
+     - not recorded
+     - rel6.rst
+   * - trial-tapgates
+     - 99acb80 with gate clock pins moved across the gates' tree (not committed), rel5's placement
+     - tree stage, balance only, on the builder's saved output; clock power estimated
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not routed
+     - not routed
+     - not recorded
+     - rel6.rst
+   * - trial-hop
+     - 99acb80 with late gates moved up the gates' tree (not committed), rel5's placement
+     - tree stage, balance only, on the builder's saved output; clock power estimated
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not routed
+     - not routed
+     - not recorded
+     - rel6.rst
+   * - trial-hopflavour
+     - 58e1b6e's balance, rel5's placement
+     - tree stage, balance only, on the builder's saved output; clock power estimated
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not routed
+     - not routed
+     - not recorded
+     - rel6.rst
+   * - trial-hopfloor
+     - trial-hopflavour letting late gates move up to 40 ps early (not committed)
+     - tree stage, stopped in the balance (the moves did not settle; gates to +68.6 ps)
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not routed
+     - not routed
+     - not recorded
+     - rel6.rst
+   * - rel6
+     - 9575117 (release 1.3); 58e1b6e up to routing (its routed ECO stopped), rel5's stages to placement kept by key
+     - sign-off (SIGNOFF PASS on ``mud`` and ``mud_eco``), own checks 8 of 8, views
+     - 86,847 (final)
+     - +2.0 (sign-off, ``mud``)
+     - 0
+     - +1.7 (sign-off, ``mud``)
+     - 0
+     - 0
+     - 12,653
+     - rel6.rst

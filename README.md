@@ -9,64 +9,67 @@ two register stages. Registers sit on a 500 MHz AXI4-Lite port. The block holds 
 design is flat: `mud` is its only level. The hand-off is `mud_eco`, the signed-off `mud` after a
 leakage-recovery ECO that only swaps cells between Vt flavours of one footprint.
 
-**Release 1.2 is commit da90bc6**. Its release run, rel5, a `make signoff` on a fresh clone of that commit,
-gave SIGNOFF PASS on `mud` and on `mud_eco`, and the own checks passed 8 of 8 (runs/rel5.rst). Its build folder
-was a copy of rel4's, a whole `make signoff` at 475acca from an empty build folder (which also signed off both);
-rel5 kept rel4's stages up to routing by their content keys, which da90bc6 does not change, and built the routed
-ECO, whose clock-gate step da90bc6 adds, and everything after it again. Release 1.2 rebuilds the clock tree: every
-gated branch is balanced against the free registers (doc/plan.rst, Clock trees). The previous release, 1.1, is
-commit fd6e81d (run rel2, runs/rel2.rst), and 1.0 is commit 8057245 (run rel1, runs/rel1.rst).
+**Release 1.3 is commit 9575117**. Its release run, rel6, a `make signoff` on a fresh clone of 58e1b6e that
+stopped in the routed ECO and ran again at 9575117, whose one change mends that step, gave SIGNOFF PASS on
+`mud` and on `mud_eco`, and the own checks passed 8 of 8 (runs/rel6.rst). Its build folder was a copy of
+rel5's: the stage keys kept synthesis, floorplan and placement, which rel4 had built from an empty build folder
+at 475acca, and every stage from the clock tree on was built again. Release 1.3 balances the gated clock
+branches by moving late gates up the gates' own tree and by the Vt flavour of a gate's whole subtree, so that
+few delay buffers toggle ahead of the gates, and meets release 1.1's clock power (doc/plan.rst, Clock trees).
+The previous release, 1.2, is commit da90bc6 (run rel5, runs/rel5.rst); 1.1 is commit fd6e81d (run rel2,
+runs/rel2.rst), and 1.0 is commit 8057245 (run rel1, runs/rel1.rst).
 
-![Final layout](runs/mud_rel5.png)
+![Final layout](runs/mud_rel6.png)
 
 ## Targets and results
 
-Every figure below, but for the model error and the update loop, is from rel5 at da90bc6: its sign-off
+Every figure below, but for the model error and the update loop, is from rel6 at 9575117: its sign-off
 reports, own checks and views, and the flow's reports of the stages that it built or reused (cells placed,
 clock figures, hold buffers). Where `mud` and `mud_eco` differ, both are given; release 1.1's figure follows
-where the release changed it.
+where a later release changed it.
 
-| target | specification | rel5 (release 1.2) |
+| target | specification | rel6 (release 1.3) |
 |---|---|---|
 | sign-off | SIGNOFF PASS | SIGNOFF PASS on `mud` (28 checks) and `mud_eco` (29 checks); signoff/pending empty |
 | cycles per PRB (LANES = 2) | at most 1,280 | 1,154 (sign-off bench, workload run) |
 | lanes | 2 to 4, planned 2 | 2 |
-| model error, 0 to 30 dB | 0.05 dB SINR, 2e-2 weights | 0.021 dB, 6.0e-3 (tests/cases/model_error.txt, `make ci` at 046e789, not part of rel5) |
-| update loop | at most 60 cycles | 59 (RTL assertion in the engine bench, `make ci` at 046e789, not part of rel5) |
-| cells | about 50,000 placed; plan corrected to the frozen RTL's 81,202 (doc/plan.rst) | 81,194 synthesized, 87,884 final (fill, tap and decap aside) |
+| model error, 0 to 30 dB | 0.05 dB SINR, 2e-2 weights | 0.021 dB, 6.0e-3 (tests/cases/model_error.txt, `make ci` at 046e789, not part of rel6) |
+| update loop | at most 60 cycles | 59 (RTL assertion in the engine bench, `make ci` at 046e789, not part of rel6) |
+| cells | about 50,000 placed; plan corrected to the frozen RTL's 81,202 (doc/plan.rst) | 81,194 synthesized, 86,847 final (fill, tap and decap aside) |
 | die | 1.6:1 at 53% starting utilization, at most 31,200 um2 | 222.912 x 139.320 um (1.600:1), 31,056 um2, core at 53.08% |
-| setup, sign-off | 0 ps at every corner in both modes | +2.1 ps (`mud`), +2.3 ps (`mud_eco`), SS in func |
-| hold, sign-off | 0 ps at every corner in both modes | +2.6 ps (`mud`), +1.3 ps (`mud_eco`), at FF, `scan_in[8]` into a packer register's SI (release 1.1: +4.7) |
+| setup, sign-off | 0 ps at every corner in both modes | +2.0 ps (`mud`), +2.4 ps (`mud_eco`), SS in func |
+| hold, sign-off | 0 ps at every corner in both modes | +1.7 ps (`mud`), +2.5 ps (`mud_eco`), at FF, `scan_in[8]` into a packer register's SI (release 1.1: +4.7) |
 | slew and capacitance | Liberty's limits | none over; clock-pin slew at TT within 60 ps (sign-off `clocks`) |
-| port registers against the mean clock arrival | within 5% of the period or 30 ps (sign-off `clocks`, at most 50 ps here) | 21.1 ps (`port_skew_ns`; release 1.1: 43.1), with no port-register or chain-end step |
-| clock insertion, clk registers at SS | reported; the tree's release: spread at most 50 ps | 372.7 to 407.5 ps, spread 34.8 ps (release 1.1: 323.4 to 448.0, 124.6); axil_clk 404.0 to 407.2 ps |
-| gated branches | the tree's release: each gate's registers within 15 ps of the free registers' mean | -7.0 to +9.5 ps at SS, -10.9 to +3.4 ps at FF, 153 gates |
-| hold buffers | reported; the tree's release: below release 1.1's 1,912 | 1,560 by release 1.1's count (those named at the top); 3,003 with those inside modules: 375 on scan hops, 1,474 functional, 1,154 on input ports |
-| static IR | at most 2% per rail | 1.14% (8.0 mV) on the worst rail, fed at the bump landings |
-| power, workload at TT | reported; the tree's release: clock not above release 1.1's 7.22 mW | 89.19 mW (`mud`), 88.94 mW (`mud_eco`); clock 8.05 and 8.04 mW: **missed** (first attempt, runs/rel5.rst) |
+| port registers against the mean clock arrival | within 5% of the period or 30 ps (sign-off `clocks`, at most 50 ps here) | 20.7 ps (`port_skew_ns`; release 1.1: 43.1), with no port-register or chain-end step |
+| clock insertion, clk registers at SS | reported; the tree's release: spread at most 50 ps | 324.7 to 359.6 ps, spread 35.0 ps (release 1.1: 323.4 to 448.0, 124.6); axil_clk 360.7 to 364.1 ps |
+| gated branches | the tree's release: each gate's registers within 15 ps of the free registers' mean | -13.0 to +14.0 ps at SS, -16.0 to +12.7 ps at FF, 153 gates |
+| hold buffers | reported; the tree's release: below release 1.1's 1,912 | 1,303 by release 1.1's count (those named at the top); 2,423 with those inside modules: 333 on scan hops, 1,128 functional, 962 on input ports |
+| static IR | at most 2% per rail | 1.13% (7.9 mV) on the worst rail, fed at the bump landings |
+| power, workload at TT | reported; the tree's release: clock not above release 1.1's 7.22 mW | 88.20 mW (`mud`), 87.94 mW (`mud_eco`); clock 7.11 and 7.11 mW: met (second attempt; release 1.2: 8.05) |
 | leakage at TT, before and after the ECO | reported | see the table below |
-| Vt mix, standard cells (`mud_eco`) | SLVT at most 28%, RVT at least 30% | SLVT 2.3%, LVT 12.9%, RVT 84.8% (own check) |
+| Vt mix, standard cells (`mud_eco`) | SLVT at most 28%, RVT at least 30% | SLVT 2.3%, LVT 11.8%, RVT 85.9% (own check) |
 | ECO frozen database | ports, logic, tree, placement, pins, outline and M1 to M9 unchanged | `mud_eco` `frozen`: 25 of 25 items |
 | routing | no overflow, no violation | no overflow; 0 DRC; sign-off `routing`, `drc` and `lvs` pass |
 | scan | 16 chains, balanced within 5% | 15 x 707 or 708 (clk), 1 x 168 (axil_clk); shift passes through all 16 on both final netlists |
 | coverage | lines and branches at 90% | 99.2% and 98.4% (sign-off `coverage`) |
 | mutants | 26 of 30, 14 of 20 in control | 86.7%, 95.0% in control (sign-off `mutants`; survivors traced in doc/plan.rst) |
-| hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC by mode | `make views` on rel5's build: view check passes; FF clock-to-output 0.51 to 0.59 of SS; clock arcs at SS clk 333.4 to 392.4 ps, axil_clk 392.5 to 403.8 ps (doc/integration.rst) |
+| hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC by mode | `make views` on rel6's build: view check passes; FF clock-to-output 0.51 to 0.59 of SS; clock arcs at SS clk 287.3 to 345.9 ps, axil_clk 349.6 to 360.5 ps (doc/integration.rst) |
 
 Leakage at TT and the Vt share of the standard cells (fill, tap and decap aside) before and after the
-leakage-recovery ECO, rel5:
+leakage-recovery ECO, rel6:
 
 | figure, corner TT | before (`mud`) | after (`mud_eco`) |
 |---|---|---|
-| leakage of the block, workload run (sign-off `power`, macros included) | 1.125 mW | 1.100 mW |
-| leakage of the standard cells (the ECO's report) | 128.82 uW | 95.22 uW |
-| SLVT (own check, of 87,884 cells) | 2,837 (3.2%) | 2,030 (2.3%) |
-| LVT | 19,175 (21.8%) | 11,330 (12.9%) |
-| RVT | 65,872 (75.0%) | 74,524 (84.8%) |
+| leakage of the block, workload run (sign-off `power`, macros included) | 1.118 mW | 1.092 mW |
+| leakage of the standard cells (the ECO's report) | 119.73 uW | 85.97 uW |
+| SLVT (own check, of 86,847 cells) | 2,766 (3.2%) | 1,962 (2.3%) |
+| LVT | 18,002 (20.7%) | 10,254 (11.8%) |
+| RVT | 66,079 (76.1%) | 74,631 (85.9%) |
 
-Release 1.1's standard cells leaked 119.37 uW before its ECO and 85.35 after. In release 1.2 the routed ECO's
-112 faster clock cells add about 7 uW before the leakage ECO (rel4, without them: 121.87 to 88.61 uW).
-The macros' typical figure is most of the block's leakage, and no Vt swap reaches it.
+Release 1.1's standard cells leaked 119.37 uW before its ECO and 85.35 after, release 1.2's 128.82 and 95.22,
+of which about 7 uW were the routed ECO's faster clock cells. In release 1.3 most gated clock subtrees are
+RVT, which the tree's balance chose for their delay. The macros' typical figure is most of the block's
+leakage, and no Vt swap reaches it.
 
 ## Closed and open
 
@@ -75,20 +78,28 @@ leakage ECO with its own sign-off configuration (signoff/mud_eco.toml) and SIGNO
 hand-off views from the ECO's database; the integration notes (doc/integration.rst). In 1.1 the ECO's SLVT
 step keeps 838 of its swaps, where in 1.0 one path end with nothing to blame sent all of them back.
 
-Closed in release 1.2: the clock tree's balance. Every clock gate is sized, split by location and balanced
-against the free registers by measured delays, and a gated branch that routing leaves over 10 ps off takes
-another flavour in the routed ECO. The clk registers' spread at SS is 34.8 ps (124.6 in 1.1), every gate's
-mean lies within 15 ps of the free registers', and port skew passes (21.1 ps) without the port-register and
-chain-end steps, which have left the flow. Hold buffers by release 1.1's count fell from 1,912 to 1,560.
+Closed in releases 1.2 and 1.3, the clock tree's release: every clock gate is sized, split by location and
+balanced against the free registers on the built tree, and a gated branch that routing leaves over 10 ps off
+takes another flavour in the routed ECO. The clk registers' spread at SS is 35.0 ps (124.6 in 1.1), every
+gate's mean lies within 15 ps of the free registers' at SS, and port skew passes (20.7 ps) without the
+port-register and chain-end steps, which have left the flow. Hold buffers by release 1.1's count fell from
+1,912 to 1,303. Release 1.2 missed release 1.1's clock power (8.05 mW against 7.22), as its balance delayed the
+free tree to the latest gate and put 525 delay buffers ahead of the gates; release 1.3 moves late gates up the
+gates' own tree and trims gates by their subtrees' flavour first, which leaves 45 such buffers, and reads
+7.11 mW.
 
 Open:
 
-- Clock power at TT for the workload is 8.05 mW (`mud`), over release 1.1's 7.22 mW, a target of the tree's
-  release. The balance adds delay only, and its 528 delay buffers took 0.90 mW in rel4 (runs/rel5.rst). This is the
-  first attempt at that target.
-- Hold at sign-off is thinner than in release 1.1: +1.3 ps on `mud_eco` (+4.7 in 1.1), on the port path
-  `scan_in[8]` into a packer register's SI at FF. The flow's own timing reads the worst hold at FF as 4.1 ps;
-  the difference was not traced.
+- Hold at sign-off is thinner than in release 1.1: +1.7 ps on `mud` and +2.5 ps on `mud_eco` (+4.7 in
+  1.1), on the port path `scan_in[8]` into a packer register's SI at FF, a register clocked 27.9 ps after the
+  port's reference register there. The flow times port budgets from one register chosen at global route for
+  both corners, where sign-off takes at each corner the register nearest that corner's mean (rel6:
+  `u_antenna/out_data[221]` in the flow, `u_seq/u_pivot/mul_carry[0][13]` at FF in sign-off), so the flow's
+  hold repair does not see sign-off's figure for port paths (runs/rel6.rst). Not mended.
+- At FF two gates' registers lie more than 15 ps from the free registers' mean (-16.0 ps); the target is set at
+  SS, where all lie within it.
+- `mud_figures::gate_mean` in flow/clock_figures.tcl is unused since 9575117 and would stop on a dummy load;
+  the file is a tree-stage input, so it goes with the next change to the tree stage.
 - Known weaknesses: the rtl check leaves accumulator bits to random cycles that move them only from a random
   start (S9). The kit's SRAM and register-file views are typical only, so the macro arcs and the macro powers
   are estimates.
@@ -107,7 +118,7 @@ a failing test, stated in its commit.
 | tests/ | generated vectors (tests/cases/) and the arithmetic unit benches |
 | constraints/ | SDC for the modes `func` and `shift` |
 | flow/ | ORFS configuration and the project's Tcl for each stage |
-| scripts/ | CI driver, floorplan and scan check, cell count by unit |
+| scripts/ | CI driver, floorplan and scan check, cell count by unit, clock-power estimate of a tree-stage database |
 | signoff/ | sign-off configuration, locked limits, pending list |
 | doc/ | specification, interface, integration notes, design review |
 | runs/ | table of runs, run records and layout pictures |
@@ -136,7 +147,7 @@ Each stage is kept while the content of its inputs is unchanged (`scripts/stage.
 beside a fresh checkout is reused up to the first stage whose inputs differ, and everything from there on is
 built again. Every stage runs on 12 threads, the count of the release runs: the Makefile fixes it (a
 `NUM_CORES` on the command line is overridden) and it is part of the first stage's key, so `make signoff`
-as given here is the command that built the databases of release 1.2. Releases 1.0 and 1.1 were built with
+as given here is the command that built the databases of releases 1.2 and 1.3. Releases 1.0 and 1.1 were built with
 `NUM_CORES=12` on the command line, which their Makefile did not fix.
 
 The design is flat, so `mud` is the only level, and flat timing across a hierarchy does not apply. The own
