@@ -111,7 +111,7 @@ The gates' offsets are from the free registers' mean at SS after the whole balan
 - trial-tapreg. The arrivals before a move did not foretell those after it: after its first round of moves
   the gates lay -48.0 to +38.0 ps from the mean (they had been -44.6 to +56.3), while the free registers moved
   little (325.5 to 351.0 ps, mean +2.2 ps). A moved gate loads a net shared by other gates and registers, and
-  the gates' tree, left with fewer loads, speeds up under the gates that stay. The balance then cannot bring
+  the gates' tree loses loads under the gates that stay; which of the two weighed more was not separated. The balance then cannot bring
   a late gate back (it adds delay only, or drops its own buffers), so gates stayed up to 32.9 ps late.
 - trial-tapgates. The same within the gates' tree: -30.6 to +26.9 ps after two rounds of moves, and the
   delay-buffer rounds then took turns on the same 25 gates (a buffer stepped one of them by more than twice
@@ -154,7 +154,7 @@ The tree stage
   of 50 gates: -9.4 to +8.5 ps, and 1,645 clock cells held in place (rel5: 2,140).
 
 The tree's clock figures (``4_clock_figures.txt``): clk registers 337.8 to 372.8 ps (spread 34.9; rel5 33.1),
-hold buffers 1,638 (rel5 1,940: 130 scan hop, 721 functional, 787 input port). The estimate of the clock
+hold buffers 1,638: 130 scan hop, 721 functional, 787 input port (rel5 1,940). The estimate of the clock
 cells' power at TT is 6.88 mW (rel5's tree 7.82), with 45 BUFx2 (0.10 mW; rel5 525, 0.88), 34 of the builder's
 delay buffers (0.39), and 783 of the 923 gated buffers RVT.
 
