@@ -190,8 +190,7 @@ module mud #(
     .wacc_re            (wacc_re),
     .wacc_im            (wacc_im),
     .packer_ready       (packer_ready),
-    .out_free_words     (out_free_words),
-    .cfg_enable         (cfg_enable)
+    .out_free_words     (out_free_words)
   );
 
   // OUTPUT PACKER

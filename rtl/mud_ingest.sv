@@ -102,8 +102,10 @@ module mud_ingest (
     end
   end
 
+  // ENABLE is sampled once, at the take: a closed batch waits in the filling bank while it is 0, and a batch
+  // that has been taken runs whatever ENABLE does later.
   assign engine_free = (~batch_valid | batch_release) & ~swap_delay;
-  assign swap = (close | fill_closed) & engine_free;
+  assign swap = (close | fill_closed) & engine_free & cfg_enable;
 
   // PARSER STATE
   always_ff @(posedge clk) begin

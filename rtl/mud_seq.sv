@@ -36,10 +36,7 @@ module mud_seq #(
   output logic [LANES*40-1:0] wacc_re,
   output logic [LANES*40-1:0] wacc_im,
   input  logic                packer_ready,
-  input  logic [9:0]          out_free_words,
-
-  // CONTROL
-  input  logic                cfg_enable
+  input  logic [9:0]          out_free_words
 );
 
   localparam int A_CYCLES = 64 / LANES;
@@ -205,7 +202,7 @@ module mud_seq #(
   logic       batch_start;
   logic       release_now;
 
-  assign batch_start = !batch_active && batch_valid && cfg_enable && start_guard == 2'd0;
+  assign batch_start = !batch_active && batch_valid && start_guard == 2'd0;
 
   // ENGINE PHASE
   logic [1:0] phase;
