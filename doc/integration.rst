@@ -24,7 +24,8 @@ Resets
 - ``rst_n`` and ``axil_rst_n`` may change at any time and may be asserted alone. Each must stay low for at
   least four rising edges of its own clock.
 - A core reset alone leaves the registers as they are, and an AXI4-Lite reset alone lets the core finish its
-  work and then stop with ENABLE = 0. Software must set ENABLE again after an AXI4-Lite reset.
+  work and then stop with ENABLE = 0. Software must set ENABLE again after an AXI4-Lite reset. Until then a
+  closed batch that the engine has not taken waits in the filling bank (STATUS.INGEST_FULL = 1, BUSY = 0).
 
 Neighbours
 ==========

@@ -116,6 +116,8 @@ that is stored. The end-of-slot flag of a dropped packet still takes effect.
 - It is 0 in the three cycles after every beat accepted with ``ch_tlast``.
 - At a packet boundary it is 0 while CTRL.ENABLE is 0 and while STATUS.INGEST_FULL is 1.
 - It is 0 while the core domain is in reset (section Resets).
+- Otherwise it is 1. It rises at the first ``clk`` edge after the write that sets ENABLE takes effect and
+  after INGEST_FULL falls, and it is 0 for one cycle after a FLUSH closes the batch between packets.
 
 
 Filter stream
@@ -205,21 +207,23 @@ AXI4-Lite transfers
 - AW and W are accepted independently, in either order or at one edge. The write takes effect at the edge at
   which ``axil_bvalid`` rises, once both are held.
 - One write is outstanding at a time. ``axil_awready`` and ``axil_wready`` are 0 from their channel's
-  handshake until the B handshake of that write.
-- One read is outstanding at a time. ``axil_arready`` is 0 from the AR handshake until the R handshake. A
-  read returns the register as it was just before the edge of its AR handshake.
+  handshake until the B handshake of that write, that edge included.
+- One read is outstanding at a time. ``axil_arready`` is 0 from the AR handshake until the R handshake, that
+  edge included. A read returns the register as it was just before the edge of its AR handshake.
 - Reads and writes proceed independently of each other. Their latencies are not fixed.
 
 ENABLE and FLUSH in the core
 ----------------------------
 
 ENABLE gates new work only. Ingest accepts a header only while it sees ENABLE = 1, and the engine takes a
-closed batch only while it sees ENABLE = 1. A packet or a batch in progress completes whatever ENABLE does
-later.
+closed batch only while it sees ENABLE = 1. With ENABLE = 0 a closed batch waits in the filling bank
+(STATUS.INGEST_FULL = 1, BUSY = 0). A packet in progress, or a batch that the engine has taken, completes
+whatever ENABLE does later.
 
 A FLUSH closes the open batch at the next packet boundary, after the packet in progress, or at once between
 packets. It is discarded when the open batch is empty. CTRL.FLUSH reads 1 from the write until the request
-has been applied or discarded.
+has been applied or discarded, and 0 at every AR handshake after the ``clk`` edge at which it is applied or
+discarded.
 
 
 Resets
@@ -252,11 +256,12 @@ Core reset alone:
 
 AXI4-Lite reset alone:
 
-- The registers, counters and sticky flags return to their reset values, and ``irq`` is 0 from e3.
+- The registers, counters and sticky flags return to their reset values, and ``irq`` is 0 from e2.
 - The core finishes the packet and the batch in progress and records leave on ``flt_`` as usual. Because
   ENABLE is 0, no new packet or batch starts until software sets it again.
-- ENABLE is cleared at e3. A header offered then is treated as one offered while a write clears
-  CTRL.ENABLE, with e3 as the edge at which the write takes effect (section Where requests meet).
+- ENABLE is cleared at e3. A header offered or a batch closed then is treated as one offered or closed while
+  a write clears CTRL.ENABLE, with e3 as the edge at which the write takes effect (section Where requests
+  meet).
 - Events that occur while the domain is in reset are not counted, and the reset raises no FLUSH.
 
 
@@ -285,6 +290,10 @@ Where requests meet
    * - CTRL.ENABLE cleared while a header is offered
      - the order is free up to the third ``clk`` edge after the write takes effect, so a header may still be
        accepted there, and none is accepted from the fourth
+   * - CTRL.ENABLE cleared as a batch closes, or while a closed batch waits for the engine
+     - the order is free up to the third ``clk`` edge after the write takes effect, so the engine may still
+       take the batch there, and takes none from the fourth. A taken batch runs and completes, and one not
+       taken waits in the filling bank until ENABLE is set again
    * - FLUSH written during a packet
      - applied at the boundary after that packet
    * - FLUSH written between packets while a header is offered

@@ -267,7 +267,8 @@ Error against double precision
 ==============================
 
 The number formats are judged by the model's emitted outputs against a double-precision computation from the
-same rounded H and encoded σ², over ordinary channels at 0 to 30 dB SNR. In every record at every point:
+same rounded H and encoded σ², over channels with independent complex Gaussian entries at 0 to 30 dB SNR. In
+every record at every point:
 
 - the weight error ‖w_model − w_double‖ / ‖w_double‖ must be at most 0.02,
 - the SINR error, the magnitude of 10 log10(SINR_model / SINR_double), must be at most 0.05 dB.
@@ -705,8 +706,9 @@ starts at word 72b + 9s.
 A batch takes one block for each PRB, in order around the ring, when the PRB's first record starts. The
 stream reads the blocks in the same order, record by record, and reads a record once its last word is written.
 Records of one batch are written stage by stage across its PRBs, so the blocks put them back in PRB order for
-the stream. Words become free as they are read. The free count that the sequencer sees (``out_free_words``) is
-504 less the words of taken blocks not yet read, so it counts up to 504.
+the stream. Words become free as they are read, and the stream holds at most four words read ahead of
+``flt_``. The free count that the sequencer sees (``out_free_words``) is 504 less the words of taken blocks
+not yet read, so it counts up to 504.
 
 The packer writes a record's nine words when it has the header fields and all sixteen weights, and at most two
 records are in flight in the packer. When the packer's write and the stream's read need one bank in the same
@@ -734,12 +736,13 @@ packets the boundary is immediate.
 Bank swap
 ---------
 
-The banks swap when the engine has released its bank (its batch has finished reading H) and the filling bank
-holds a closed batch. Ingest then opens a new batch in the other bank. While the filling bank holds a closed
-batch that the engine has not taken, ingest accepts no beat (STATUS.INGEST_FULL).
+The banks swap when the engine has released its bank (its batch has finished reading H), the filling bank
+holds a closed batch and ENABLE is 1. Ingest then opens a new batch in the other bank. While the filling
+bank holds a closed batch that the engine has not taken, ingest accepts no beat (STATUS.INGEST_FULL).
 
-ENABLE gates new work only. Ingest starts a packet only while ENABLE is 1, and the engine starts a batch only
-while ENABLE is 1, sampled when the batch is taken. A packet or a batch in progress always completes.
+ENABLE gates new work only. Ingest starts a packet only while ENABLE is 1, and the engine takes a batch only
+while ENABLE is 1, so ENABLE is sampled once, at the swap. A packet in progress, or a batch that has been
+taken, always completes.
 
 Output-room rule
 ----------------
