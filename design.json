@@ -64,6 +64,7 @@
       "+test=malformed",
       "+test=resets",
       "+test=regs",
+      "+test=enable",
       "+test=antenna"
     ]
   },

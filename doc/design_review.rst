@@ -7,9 +7,9 @@ findings R1 to R12, the second cases C1 to C6. Each fault was checked against th
 fixed without easing any requirement. The fixes stand in *Balclutha-MUD specification and plan*, *Balclutha-MUD
 interface* and *Balclutha-MUD integration notes*.
 
-The bench runs are the nine runs of the testbench ``tb/mud_tb.sv``, each selected by ``+test=NAME``: workload,
-random (``+seed=1`` and ``+seed=2``), corners, stalls, malformed, resets, regs and antenna. All nine pass at the
-current RTL in the sign-off bench check. Three checks are made in every run, whatever its traffic. The antenna
+The bench runs are the ten runs of the testbench ``tb/mud_tb.sv``, each selected by ``+test=NAME``: workload,
+random (``+seed=1`` and ``+seed=2``), corners, stalls, malformed, resets, regs, enable and antenna. All ten pass at
+the current RTL in the sign-off bench check. Three checks are made in every run, whatever its traffic. The antenna
 checker compares the antenna outputs with the inputs of two cycles earlier, the reset monitor requires every
 ready and valid output to be 0 while its domain is in reset, and the RTL's assertions run, among them the
 sequencer's 60-cycle loop bound. Every run that sends packets compares each ``flt_`` word bit for bit with the

@@ -1091,7 +1091,7 @@ What has been run
 - The reciprocal's ranges over every f, the error table and the figure for case C1, all from the model
   alone, by scripts that are not kept.
 - ``model/gen_vectors.py`` has written its error report, which states that the model is within the limits.
-- The nine bench runs pass at the current RTL in the sign-off bench check, and the CI runs them with coverage
+- The ten bench runs pass at the current RTL in the sign-off bench check, and the CI runs them with coverage
   and mutants. The workload run gives the PRB rate of section Work and schedule.
 - The engine's own testbench gives the loop figures of section Update loop and the rate at LANES = 4.
 - The benches catch 26 of sign-off's 30 mutants over all modules (19 of 20 in control logic). The corners run

@@ -415,6 +415,29 @@ def registers():
     return stream
 
 
+def enable():
+    # The testbench sends these in phases of 2, 2, 2, 4 and 13 packets, and reads STATUS whole, so no PRB may
+    # raise a flag.
+    stream = Stream("enable", 0x8000, np.random.default_rng(8008))
+
+    # batch closed by FLUSH with ENABLE 0
+    flags = [stream.prb(), stream.prb()]
+
+    # batch running when ENABLE falls, and the batch that FLUSH closes behind it
+    flags += [stream.prb(), stream.prb(end_of_slot=True)]
+    flags += [stream.prb(), stream.prb()]
+
+    # batch running when ENABLE falls, with a closed batch waiting behind it
+    for index in range(4):
+        flags.append(stream.prb(end_of_slot=index % 2 == 1))
+
+    # ENABLE cleared around the end of slot
+    for index in range(13):
+        flags.append(stream.prb(end_of_slot=True))
+    assert not any(zero_divisor or saturation for zero_divisor, saturation in flags)
+    return stream
+
+
 # MODEL ERROR
 
 def reference(channel, noise, order):
@@ -477,7 +500,7 @@ def main():
     streams = [workload(),
                random_batches("random1", 2001, (3, 1, 6, 2, 5, 4), True),
                random_batches("random2", 2002, (6, 2, 4, 1, 6, 3), False),
-               corners(), stalls(), malformed(), resets(), registers()]
+               corners(), stalls(), malformed(), resets(), registers(), enable()]
     for stream in streams:
         stream.write()
         print(f"{stream.name}: {stream.packets} packets, {stream.accepted} PRBs")
