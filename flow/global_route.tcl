@@ -3,11 +3,14 @@
 # detailed routing then met 26,000 violations after its first pass, most of them on M2. A larger reduction on
 # the lower layers moved a quarter of M2's wire to M5 and M6, still without overflow. It is set here, not in
 # FASTROUTE_TCL, so that placement is not changed.
+# M4 and M6 carry the antenna bus's 512 input pins, which lie within the lowest 25 um of the west edge with
+# their input and hold buffers beside them. At 0.35 and 0.20 the gcell column just inside those pins ran out
+# of horizontal tracks, so these two layers are reduced less.
 set_global_routing_layer_adjustment M2 0.50
 set_global_routing_layer_adjustment M3 0.35
-set_global_routing_layer_adjustment M4 0.35
+set_global_routing_layer_adjustment M4 0.25
 set_global_routing_layer_adjustment M5 0.20
-set_global_routing_layer_adjustment M6 0.20
+set_global_routing_layer_adjustment M6 0.10
 set_global_routing_layer_adjustment M7 0.20
 
 # SLEW MARGIN
