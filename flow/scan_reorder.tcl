@@ -25,7 +25,8 @@ proc mud_scan::is_buffer {inst} {
 }
 
 # From a net, through buffers only, to the scan inputs and the scan_out port that it reaches: a list of
-# {kind object}, kind SI (an iterm) or PORT (a bterm), and the pins of the first loads on the way.
+# {kind object pin}, kind SI (an iterm) or PORT (a bterm). The pin is the first one on the way whose path
+# serves that input or port alone, so that moving it leaves every other load where it was.
 proc mud_scan::reach {net} {
   set found {}
   foreach bterm [$net getBTerms] {
@@ -43,8 +44,13 @@ proc mud_scan::reach {net} {
     } elseif {[is_buffer $inst]} {
       foreach out [$inst getITerms] {
         if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-          foreach entry [reach [$out getNet]] {
-            lappend found [list [lindex $entry 0] [lindex $entry 1] $term]
+          # A buffer whose output also feeds functional loads stays where it is.
+          set out_net [$out getNet]
+          set loads [expr {[llength [$out_net getBTerms]]
+                           + [llength [lsearch -all [lmap load [$out_net getITerms] {$load isInputSignal}] 1]]}]
+          foreach entry [reach $out_net] {
+            set pin [expr {$loads == 1 ? $term : [lindex $entry 2]}]
+            lappend found [list [lindex $entry 0] [lindex $entry 1] $pin]
           }
         }
       }
