@@ -7,6 +7,11 @@ it shares with the FFT and cancellation blocks, and the instances share nothing.
 specified in *Balclutha-MUD interface*. This note lists what the SoC must provide for the block's sign-off to
 hold.
 
+The views and figures below are those of release 1.3 (run rel6). Its RTL differs from the interface in one
+rule: with CTRL.ENABLE = 0 it takes a closed batch (STATUS.BUSY = 1) and holds it without running until ENABLE
+is set, where the interface keeps the batch in the filling bank (STATUS.INGEST_FULL = 1). Software for release
+1.3 that clears ENABLE must therefore not wait for BUSY to fall while a batch may be closed.
+
 Clocks
 ======
 

@@ -319,3 +319,25 @@ the end of the stage named; routed figures are sign-off's. Area is standard-cell
      - 0
      - 12,653
      - rel6.rst
+   * - rel7
+     - c332b5a (``cfg_enable`` in the bank swap) from an empty build folder; 4fd1854 (M4 and M6 layer adjustment) from global routing on
+     - sign-off (SIGNOFF FAIL on ``mud``: equiv, gatesim, rtl, power, ir); the first global route at c332b5a stopped with 16 gcells over
+     - 88,235 (final)
+     - +2.2 (sign-off, ``mud``)
+     - 0
+     - +7.6 (sign-off, ``mud``)
+     - 0
+     - 0
+     - 12,801
+     - rel7.rst
+   * - rel8
+     - c61af10 (scan re-cut mended), rel7's stages to placement kept by key
+     - tree stage; stopped in global routing with the session
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not routed
+     - not routed
+     - not recorded
+     - rel7.rst

@@ -19,14 +19,23 @@ few delay buffers toggle ahead of the gates, and meets release 1.1's clock power
 The previous release, 1.2, is commit da90bc6 (run rel5, runs/rel5.rst); 1.1 is commit fd6e81d (run rel2,
 runs/rel2.rst), and 1.0 is commit 8057245 (run rel1, runs/rel1.rst).
 
+**The RTL has changed since release 1.3 and its layout is not signed off.** At c332b5a the engine takes a
+closed batch only while CTRL.ENABLE is 1, where release 1.3's RTL took it and then held it without running
+(doc/interface.rst, ENABLE and FLUSH in the core). Release 1.3's layout keeps the old behaviour. The run of the
+new RTL, rel7 (runs/rel7.rst), failed sign-off of `mud` on `equiv`, `gatesim`, `rtl`, `power` and `ir`: the
+tree stage's re-cut of the scan chains had rewired three bits of the antenna bus, a flaw of
+flow/scan_reorder.tcl that this placement exposed and that c61af10 mends. rel7 also missed three targets of the
+tree's release (table below). The layout of the current RTL is open.
+
 ![Final layout](runs/mud_rel6.png)
 
 ## Targets and results
 
-Every figure below, but for the model error and the update loop, is from rel6 at 9575117: its sign-off
-reports, own checks and views, and the flow's reports of the stages that it built or reused (cells placed,
-clock figures, hold buffers). Where `mud` and `mud_eco` differ, both are given; release 1.1's figure follows
-where a later release changed it.
+Every figure in the first table, but for the model error and the update loop, is from rel6 at 9575117, release
+1.3, whose RTL is older than the current one: its sign-off reports, own checks and views, and the flow's reports
+of the stages that it built or reused (cells placed, clock figures, hold buffers). Where `mud` and `mud_eco`
+differ, both are given; release 1.1's figure follows where a later release changed it. The second table gives
+rel7's figures, from the current RTL at 4fd1854, which are not signed off.
 
 | target | specification | rel6 (release 1.3) |
 |---|---|---|
@@ -54,6 +63,18 @@ where a later release changed it.
 | coverage | lines and branches at 90% | 99.2% and 98.4% (sign-off `coverage`) |
 | mutants | 26 of 30, 14 of 20 in control | 86.7%, 95.0% in control (sign-off `mutants`; survivors traced in doc/plan.rst) |
 | hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC by mode | `make views` on rel6's build: view check passes; FF clock-to-output 0.51 to 0.59 of SS; clock arcs at SS clk 287.3 to 345.9 ps, axil_clk 349.6 to 360.5 ps (doc/integration.rst) |
+
+rel7, the current RTL at 4fd1854 (runs/rel7.rst), `mud` only; `mud_eco` and the own checks were not run:
+
+| target | specification | rel7 (not signed off) |
+|---|---|---|
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL on `mud`: 23 passed; `equiv`, `gatesim` and `rtl` fail on three antenna-bus bits rewired by the scan re-cut (mended at c61af10, not yet run through sign-off), `power` and `ir` could not run, and `rtl` also finds `u_seq.u_pivot.d_acc[51]` to `[63]` without a partner in the netlist (cause not found) |
+| setup, hold, sign-off | 0 ps | +2.2 ps (SS, func), +7.6 ps (FF) |
+| port registers against the mean clock arrival | at most 50 ps here | 36.0 ps |
+| clock insertion, clk registers at SS | the tree's release: spread at most 50 ps | 341.6 to 396.0 ps, spread 54.4 ps: missed |
+| gated branches | the tree's release: within 15 ps of the free registers' mean | -15.2 to +11.7 ps at SS, 1 of 152 over: missed |
+| hold buffers | the tree's release: below release 1.1's 1,912 | 2,080 by release 1.1's count, 3,531 in all: missed |
+| routing | no overflow, no violation | no overflow at 4fd1854 (the first global route, at c332b5a, stopped with 16 gcells over beside the antenna bus's pins); sign-off `drc` 0 and `routing` pass, with one M2 spacing marker of the router left |
 
 Leakage at TT and the Vt share of the standard cells (fill, tap and decap aside) before and after the
 leakage-recovery ECO, rel6:
@@ -90,6 +111,16 @@ gates' own tree and trims gates by their subtrees' flavour first, which leaves 4
 
 Open:
 
+- The layout of the current RTL (c332b5a and later). rel7 failed sign-off, and rel8, the same placement with
+  the scan re-cut mended at c61af10, from the tree stage on, had not finished when this was written. On this
+  placement the tree stage left the clk registers' spread at 44.3 ps and 1,454 hold buffers on input ports
+  (rel6: 34.9 and 787), with a second buffer at the free tree's root, and rel7 ended over three of the tree's
+  targets (second table). Not yet worked on.
+- rel7's `rtl` check finds `u_seq.u_pivot.d_acc[51]` to `[63]` without a partner in the netlist, which
+  release 1.3's netlist did not show. The cause was not found.
+- rel7's first global route stopped with 16 gcells over beside the antenna bus's 512 west pins, where the
+  tree stage had put their input and hold buffers; 4fd1854 reduces M4 and M6 less (0.25 and 0.10) and
+  routed without overflow. The release runs 1.0 to 1.3 used 0.35 and 0.20.
 - Hold at sign-off is thinner than in release 1.1: +1.7 ps on `mud` and +2.5 ps on `mud_eco` (+4.7 in
   1.1), on the port path `scan_in[8]` into a packer register's SI at FF, a register clocked 27.9 ps after the
   port's reference register there. The flow times port budgets from one register chosen at global route for
@@ -105,8 +136,9 @@ Open:
   are estimates.
 - Not run: dynamic IR and electromigration, gate-level simulation with delays, ATPG (doc/integration.rst).
 
-The RTL is frozen at commit ecd6a9d. From here an RTL change needs a reason from a report, a review finding or
-a failing test, stated in its commit.
+The RTL was frozen at commit ecd6a9d and has changed once since, at c332b5a, where a closed batch is taken only
+while CTRL.ENABLE is 1 (the bench run `+test=enable` failed before it). An RTL change needs a reason from a
+report, a review finding or a failing test, stated in its commit.
 
 ## Layout of the repository
 
