@@ -151,6 +151,35 @@ rel8 rebuilds the tree stage with only the scan re-cut changed, so these three a
 there. Their cause lies in the tree stage on this placement (the wider free-register spread, the second root
 buffer, the input ports' hold buffers) and has not been worked on.
 
+Paths from ``cfg_enable``
+=========================
+
+On rel7's final database, with the flow's constraints (``6_final.sdc``) and the final SPEF, one corner loaded a
+session (``report_checks -from u_regs/cfg_enable$_SDFFE_PP0P_/CLK``; the scan flaw above does not touch these
+paths). Every path into the clk domain ends in ``u_ingest``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - endpoint (clk)
+     - setup slack SS / FF (ps)
+     - hold slack SS / FF (ps)
+   * - ``u_engine_gate/u_icg/ENA`` (the engine-side clock gate)
+     - 325.9 / 621.1
+     - 416.0 / 206.3
+   * - ``fill_count[0]`` to ``[2]``, ``fill_bank``
+     - 524.0 to 537.9 / 734.6 to 749.8
+     - 170.7 to 176.6 / 56.1 to 57.9 (``fill_count[0]`` not among the six worst)
+   * - ``swap_delay``
+     - 591.7 / not among the six worst
+     - 131.8 / 43.7
+   * - ``ready`` (``ch_tready``)
+     - not among the six worst
+     - 96.3 / 25.7
+
+The worst is the clock gate's enable, whose check counts from the gate's early clock pin; it keeps a third of the
+cycle at SS.
+
 rel8
 ====
 
