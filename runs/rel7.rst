@@ -189,5 +189,7 @@ and everything after it built again. Its tree stage repeated rel7's to the scan 
 and flavours, 1,772 clock cells held in place, 6,992 scan inputs moved and 27 buffers of old hops removed). The
 same comparison of every logic cell's inputs between ``3_place.odb`` and ``4_cts.odb`` now finds no change but
 the repair's cloned gates (rel7: the three antenna-bus inverters as well), and ``ant_out_data[25]``, ``[136]`` and
-``[297]`` are driven from ``u_antenna/out_data[25]``, ``[136]`` and ``[297]`` again. The run was stopped with the
-session, in global routing; nothing after the tree stage is recorded from it.
+``[297]`` are driven from ``u_antenna/out_data[25]``, ``[136]`` and ``[297]`` again. Its ``make`` was stopped by
+mistake during the tree stage, together with rel7's remaining sign-off, so the stage finished without its stage
+key; the same command started again rebuilds the tree stage and goes on, and nothing after the tree stage is
+recorded from rel8.

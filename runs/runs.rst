@@ -332,7 +332,7 @@ the end of the stage named; routed figures are sign-off's. Area is standard-cell
      - rel7.rst
    * - rel8
      - c61af10 (scan re-cut mended), rel7's stages to placement kept by key
-     - tree stage; stopped in global routing with the session
+     - tree stage (its ``make`` stopped by mistake, the stage unkeyed); started again, not finished
      - not recorded
      - not recorded
      - not recorded
