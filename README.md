@@ -112,11 +112,10 @@ gates' own tree and trims gates by their subtrees' flavour first, which leaves 4
 Open:
 
 - The layout of the current RTL (c332b5a and later). rel7 failed sign-off, and rel8, the same placement with
-  the scan re-cut mended at c61af10, from the tree stage on, had only built the tree stage when this was
-  written. On this
-  placement the tree stage left the clk registers' spread at 44.3 ps and 1,454 hold buffers on input ports
-  (rel6: 34.9 and 787), with a second buffer at the free tree's root, and rel7 ended over three of the tree's
-  targets (second table). Not yet worked on.
+  the scan re-cut mended at c61af10, had only built the tree stage when this was written. On this placement
+  the tree stage left the clk registers' spread at 44.3 ps and 1,454 hold buffers on input ports (rel6: 34.9
+  and 787), with a second buffer at the free tree's root, and rel7 ended over three of the tree's targets
+  (second table). Not yet worked on.
 - rel7's `rtl` check finds `u_seq.u_pivot.d_acc[51]` to `[63]` without a partner in the netlist, which
   release 1.3's netlist did not show. The cause was not found.
 - rel7's first global route stopped with 16 gcells over beside the antenna bus's 512 west pins, where the
