@@ -44,12 +44,15 @@ proc mud_scan::reach {net} {
     } elseif {[is_buffer $inst]} {
       foreach out [$inst getITerms] {
         if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-          # A buffer whose output also feeds functional loads stays where it is.
+          # The buffer moves with the path only where the path's pin below it is its output's one load.
           set out_net [$out getNet]
           set loads [expr {[llength [$out_net getBTerms]]
                            + [llength [lsearch -all [lmap load [$out_net getITerms] {$load isInputSignal}] 1]]}]
           foreach entry [reach $out_net] {
-            set pin [expr {$loads == 1 ? $term : [lindex $entry 2]}]
+            set pin [lindex $entry 2]
+            if {$loads == 1 && [$pin getNet] eq $out_net} {
+              set pin $term
+            }
             lappend found [list [lindex $entry 0] [lindex $entry 1] $pin]
           }
         }
