@@ -116,7 +116,12 @@ driven through ``output1228``, ``u_antenna/_1559_`` and the repair buffer ``wire
 the new chain end. For three chains that pin was the input of a repair buffer that also drives the antenna
 bus's output, so the bus bit moved with it. A comparison of every logic cell's input, traced back through
 buffers, between ``3_place.odb`` and ``4_cts.odb`` found these three and otherwise only pin swaps and cloned
-gates of the repair. c61af10 moves the first pin below which the path serves scan_out alone.
+gates of the repair. c61af10 moves the first pin below which the path serves scan_out alone. 0b59d8f narrows
+that to pins whose buffers' outputs carry the path alone all the way down (c61af10 would still have moved a
+buffer whose one load led to a shared one). Run on rel8's tree-stage database, 0b59d8f's re-cut moved 138 scan
+inputs and kept every logic cell's inputs, and the own scan-shift check passed through all 16 chains of the
+result; the own floorplan check could not run on that scratch database, which lies outside the flow's results.
+rel8 ran c61af10, so the next run's tree stage is 0b59d8f's.
 
 Other sign-off figures of ``mud``: setup +2.2 ps (SS, func), hold +7.6 ps (FF), port skew 36.0 ps (at most
 50), clock skew 54.4 ps, 88,235 placed cells, cell area 12,801.3 um2, drc 0, lvs passed.

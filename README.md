@@ -24,7 +24,7 @@ closed batch only while CTRL.ENABLE is 1, where release 1.3's RTL took it and th
 (doc/interface.rst, ENABLE and FLUSH in the core). Release 1.3's layout keeps the old behaviour. The run of the
 new RTL, rel7 (runs/rel7.rst), failed sign-off of `mud` on `equiv`, `gatesim`, `rtl`, `power` and `ir`: the
 tree stage's re-cut of the scan chains had rewired three bits of the antenna bus, a flaw of
-flow/scan_reorder.tcl that this placement exposed and that c61af10 mends. rel7 also missed three targets of the
+flow/scan_reorder.tcl that this placement exposed and that c61af10 and 0b59d8f mend. rel7 also missed three targets of the
 tree's release (table below). The layout of the current RTL is open.
 
 ![Final layout](runs/mud_rel6.png)
@@ -112,7 +112,8 @@ gates' own tree and trims gates by their subtrees' flavour first, which leaves 4
 Open:
 
 - The layout of the current RTL (c332b5a and later). rel7 failed sign-off, and rel8, the same placement with
-  the scan re-cut mended at c61af10, had only built the tree stage when this was written. On this placement
+  the scan re-cut mended at c61af10, had only built the tree stage when this was written (0b59d8f narrows that
+  mend, so the next run builds the tree stage again). On this placement
   the tree stage left the clk registers' spread at 44.3 ps and 1,454 hold buffers on input ports (rel6: 34.9
   and 787), with a second buffer at the free tree's root, and rel7 ended over three of the tree's targets
   (second table). Not yet worked on.
