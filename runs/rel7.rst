@@ -198,3 +198,9 @@ the repair's cloned gates (rel7: the three antenna-bus inverters as well), and `
 mistake during the tree stage, together with rel7's remaining sign-off, so the stage finished without its stage
 key; the same command started again rebuilds the tree stage and goes on, and nothing after the tree stage is
 recorded from rel8.
+
+Picture
+=======
+
+``runs/mud_rel7.png`` is rel7's ``6_final.png`` (the final database at 4fd1854, not signed off), reduced by
+``convert 6_final.png -resize 640x -colors 256 PNG8:runs/mud_rel7.png``.
