@@ -1,13 +1,13 @@
 # GATED BRANCHES BALANCED AGAINST THE FREE REGISTERS
 # The builder clocks the gates from a tree of its own and balances each gate's subtree against the free
 # registers from its own coarse estimate (-44.6 to +56.3 ps at SS on rel5's placement), so every gate is brought
-# to the free registers' mean on the built tree, as static timing measures it: a late gate moves up the gates'
-# tree, the free tree's root is delayed to the latest gate left, a gate still off takes another flavour on its
-# whole subtree, an early gate gets delay buffers and an early leaf a buffer of the tree's cell; a gate left
-# outside gate_ps after that is trimmed by its own Vt flavour, which keeps its footprint. Sourced in
-# flow/cts_repair.tcl with the clocks propagated, before timing repair; mud_figures::gate_of, gate_offsets,
-# gate_cells and the flavours come from flow/clock_figures.tcl.
-
+# to the free registers' mean on the built tree, as static timing measures it: a buffer that drives a star of
+# long wires is split first, a late gate moves up the gates' tree, the free tree's root is delayed to the latest
+# gate left, a gate still off takes another flavour on its whole subtree, an early gate gets delay buffers and an
+# early leaf a buffer of the tree's cell; a gate left outside gate_ps after that is trimmed by its own Vt flavour,
+# which keeps its footprint. Sourced in flow/cts_repair.tcl with the clocks propagated, before timing repair;
+# mud_figures::gate_of, gate_offsets, gate_cells and the flavours come from flow/clock_figures.tcl, mud_kmeans
+# from flow/cts.tcl.
 if {[info commands ::mud_figures::gate_of] eq ""} {
   source flow/clock_figures.tcl
 }
@@ -17,6 +17,8 @@ namespace eval mud_balance {
   variable gate_ps 5.0
   # A leaf is delayed once its registers arrive this many ps before the free registers' mean.
   variable leaf_ps 20.0
+  # A buffer of the registers' tree is split once its farthest load's input arrives this many ps after its output.
+  variable split_ps 12.0
   variable rounds 6
   # Ahead of a clock gate a small buffer serves: it drives one clock pin.
   variable gate_delay_cell BUFx2_ASAP7_75t_L
@@ -159,6 +161,110 @@ proc mud_balance::arrival {inst pin} {
   return [expr {[dict get $found clk slow] * 1e12}]
 }
 
+# A clock buffer whose loads are all clock buffers (or the builder's dummy loads), on the registers' tree or
+# inside a gate's subtree, and whose farthest load's input arrives split_ps or more after the buffer's output,
+# drives a star of long wires that slows the edge at every load. On rel7's placement the builder's
+# clkbuf_5_10__f_clk_regs drove eight leaf buffers among the ingest's input registers and two macro buffers 40 um
+# west of it: 27.5 ps of wire, and those leaves' registers came 25 to 29 ps after the free registers' mean. Such a
+# buffer gets a clone of its own cell on its input net, half way to the farther of two groups of its loads
+# (k-means, mud_kmeans of flow/cts.tcl), and that group moves to the clone. Nets with only gates below them are
+# left to the gates' balance. Returns the buffers cloned.
+proc mud_balance::split {} {
+  variable split_ps
+  variable feeds
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  measure
+  set feeds {}
+  set far_nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set buffer [driver $net]
+    if {$buffer eq "" || ![is_buffer $buffer] || ![feeds_registers $net]} {
+      continue
+    }
+    set loads_buffers 1
+    foreach term [$net getITerms] {
+      if {[$term isInputSignal] && ![regexp {^(BUF|HB|INV|CKINV)} [[[$term getInst] getMaster] getName]]} {
+        set loads_buffers 0
+      }
+    }
+    if {!$loads_buffers} {
+      continue
+    }
+    # axil_clk's nets have no clk arrival.
+    if {[catch {arrival $buffer Y} out]} {
+      continue
+    }
+    set far 0.0
+    foreach term [$net getITerms] {
+      if {[$term isInputSignal] && ![catch {arrival [$term getInst] [[$term getMTerm] getName]} time]} {
+        set far [expr {max($far, $time - $out)}]
+      }
+    }
+    if {$far >= $split_ps} {
+      lappend far_nets [list $net $buffer $far]
+    }
+  }
+  set count 0
+  foreach entry $far_nets {
+    lassign $entry net buffer far
+    set loads {}
+    set points {}
+    foreach term [$net getITerms] {
+      if {[$term isInputSignal]} {
+        set box [$term getBBox]
+        lappend loads $term
+        lappend points [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+          [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+      }
+    }
+    if {[llength $loads] < 2} {
+      continue
+    }
+    lassign [::mud_kmeans $points 2] groups centres
+    set box [[$buffer findITerm Y] getBBox]
+    set bx [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set by [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    set distances {}
+    foreach centre $centres {
+      lappend distances [expr {abs([lindex $centre 0] - $bx) + abs([lindex $centre 1] - $by)}]
+    }
+    set far_group [expr {[lindex $distances 1] > [lindex $distances 0] ? 1 : 0}]
+    set members [lindex $groups $far_group]
+    if {![llength $members] || [llength $members] == [llength $loads]} {
+      continue
+    }
+    lassign [lindex $centres $far_group] fx fy
+    set master [$buffer getMaster]
+    set clone [odb::dbInst_create $block $master "[$buffer getName]_far"]
+    set clone_net [odb::dbNet_create $block "[$net getName]_far"]
+    $clone_net setSigType CLOCK
+    [$clone findITerm A] connect [input_net $buffer]
+    [$clone findITerm Y] connect $clone_net
+    foreach m $members {
+      set term [lindex $loads $m]
+      $term disconnect
+      $term connect $clone_net
+    }
+    $clone setLocation [expr {round(($bx + $fx) / 2.0 * $dbu - [$master getWidth] / 2.0)}] \
+      [expr {round(($by + $fy) / 2.0 * $dbu - [$master getHeight] / 2.0)}]
+    $clone setPlacementStatus PLACED
+    incr count
+    utl::info FLW 986 [format "%s: farthest load %.1f ps after its output; %d of %d loads moved to a clone half way to\
+ them" [$buffer getName] $far [llength $members] [llength $loads]]
+  }
+  set feeds {}
+  if {$count} {
+    set figures [measure]
+    utl::info FLW 987 [format "%d clock buffers split; free registers %s" $count \
+      [::mud_figures::stats [dict get $figures free]]]
+  }
+  return $count
+}
+
 # A gate late by more than gate_ps moves its clock pin up the gates' own tree, to the input net of the buffer
 # that drives it, where that comes nearer the free registers' mean; a round at a time, each step one buffer's
 # delay as measured. The builder clocks the gates from that tree, whose branches it balances against the
@@ -234,7 +340,7 @@ proc mud_balance::subtree_flavour {} {
     foreach cell_name [::mud_figures::gate_cells [$block findInst $name]] {
       set inst [$block findInst $cell_name]
       set master [[$inst getMaster] getName]
-      set other [expr {$offset > 0 ? [::mud_figures::faster_master $master] : [::mud_figures::slower_master $master]}]
+      set other [expr {$offset > 0 ? [::mud_figures::flavour_master $master faster] : [::mud_figures::flavour_master $master slower]}]
       if {$other ne ""} {
         lappend cells [list $inst $master]
         $inst swapMaster $other
@@ -516,11 +622,12 @@ proc mud_balance::trim {} {
   return $kept
 }
 
-# Late gates move up the gates' tree first. The delay buffers go in where their gate or leaf stands, over other
+# Buffers with far loads are split first, then late gates move up the gates' tree. The delay buffers go in where their gate or leaf stands, over other
 # cells, so the gates are balanced again once they are legalized; then the flavour trim, and the clock cells are
 # held in place.
 proc mud_balance::run {} {
-  set changes [hop]
+  set changes [split]
+  incr changes [hop]
   incr changes [gates "gates" 1]
   set leaves [leaves]
   incr changes [gates "gates after the leaves"]

@@ -106,60 +106,18 @@ proc mud_figures::gate_offsets {figures} {
   return $offsets
 }
 
-# The mean arrival in ps at CORNER of the registers below one gate (an odb instance), measured as clk_arrivals
-# measures them.
-proc mud_figures::gate_mean {gate corner} {
-  sta::worst_slack_cmd max
-  set times {}
-  set nets [list [[$gate findITerm GCLK] getNet]]
-  while {[llength $nets]} {
-    set next {}
-    foreach net $nets {
-      foreach term [$net getITerms] {
-        if {![$term isInputSignal]} {
-          continue
-        }
-        set inst [$term getInst]
-        if {[is_buffer $inst]} {
-          lappend next [output_net $inst]
-          continue
-        }
-        set pin [sta::find_pin "[$inst getName]/[[$term getMTerm] getName]"]
-        set vertex [lindex [$pin vertices] 0]
-        set edge [::clock_arrival::active_edge $vertex]
-        if {$edge eq ""} {
-          continue
-        }
-        set found [::clock_arrival::at_vertex $vertex $edge]
-        if {[dict exists $found clk $corner]} {
-          lappend times [expr {[dict get $found clk $corner] * 1e12}]
-        }
-      }
-    }
-    set nets $next
-  }
-  return [mean $times]
-}
-
 # A cell's faster (R to L, L to SL) or slower (SL to L, L to R) flavour, of the same size and pins, or "".
-proc mud_figures::faster_master {master_name} {
-  if {[regexp {^(.*_ASAP7_75t_)(R|L)$} $master_name -> base flavour]} {
-    set faster [[ord::get_db] findMaster ${base}[expr {$flavour eq "R" ? "L" : "SL"}]]
-    if {$faster ne "NULL"} {
-      return $faster
-    }
+proc mud_figures::flavour_master {master_name direction} {
+  set flavours {R L SL}
+  if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master_name -> base flavour]} {
+    return ""
   }
-  return ""
-}
-
-proc mud_figures::slower_master {master_name} {
-  if {[regexp {^(.*_ASAP7_75t_)(SL|L)$} $master_name -> base flavour]} {
-    set slower [[ord::get_db] findMaster ${base}[expr {$flavour eq "SL" ? "L" : "R"}]]
-    if {$slower ne "NULL"} {
-      return $slower
-    }
+  set index [expr {[lsearch -exact $flavours $flavour] + ($direction eq "faster" ? 1 : -1)}]
+  if {$index < 0 || $index >= [llength $flavours]} {
+    return ""
   }
-  return ""
+  set other [[ord::get_db] findMaster ${base}[lindex $flavours $index]]
+  return [expr {$other eq "NULL" ? "" : $other}]
 }
 
 # A clock gate (an odb instance) and the buffers of its subtree, by name.

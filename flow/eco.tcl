@@ -49,7 +49,7 @@ proc mud_slowest_cell {path_end frozen} {
       lassign $previous previous_cell previous_arrival
       set name [get_full_name $cell]
       if {$cell eq $previous_cell && ![dict exists $frozen $name] && ![[[sta::sta_to_db_inst $cell] getMaster] isSequential]
-          && [::mud_figures::faster_master [get_property $cell ref_name]] ne "" && $arrival - $previous_arrival > $best_delay} {
+          && [::mud_figures::flavour_master [get_property $cell ref_name] faster] ne "" && $arrival - $previous_arrival > $best_delay} {
         set best $cell
         set best_delay [expr {$arrival - $previous_arrival}]
       }
@@ -59,7 +59,7 @@ proc mud_slowest_cell {path_end frozen} {
   if {$best eq ""} {
     # With no such cell left on the path, the capturing register's faster flavour sets up sooner.
     set cell [get_cells -of_objects [get_property $path_end endpoint]]
-    if {![dict exists $frozen [get_full_name $cell]] && [::mud_figures::faster_master [get_property $cell ref_name]] ne ""} {
+    if {![dict exists $frozen [get_full_name $cell]] && [::mud_figures::flavour_master [get_property $cell ref_name] faster] ne ""} {
       set best $cell
     }
   }
@@ -85,7 +85,7 @@ proc mud_vt_swap {target_ps} {
       lassign $entry cell name
       set master [get_property $cell ref_name]
       set slews [sta::max_slew_violation_count]
-      replace_cell $cell [lindex [get_lib_cells */[[::mud_figures::faster_master $master] getName]] 0]
+      replace_cell $cell [lindex [get_lib_cells */[[::mud_figures::flavour_master $master faster] getName]] 0]
       if {[sta::max_slew_violation_count] > $slews} {
         # The faster flavour's larger input pins slowed an edge past its limit.
         replace_cell $cell [lindex [get_lib_cells */$master] 0]
@@ -131,8 +131,8 @@ proc mud_vt_swap {target_ps} {
 # slower (if early) flavour on itself and on every buffer down to its registers: same footprints, no wire changed.
 # A gate is kept so only when it comes nearer the mean and the worst hold slack stays at or above zero.
 set gate_limit_ps 10.0
-# Every register's latency is read again after each gate's swap (mud_figures::gate_mean, which would read only
-# the gate's own, stops on a subtree buffer without a load, as rel6's routed database holds).
+# Every register's latency is read again after each gate's swap, not only the swapped gate's: a walk down one
+# gate's subtree stops on a subtree buffer without a load, as rel6's routed database holds.
 proc mud_gate_trim {limit_ps} {
   set block [ord::get_db_block]
   set swaps {}
@@ -146,7 +146,7 @@ proc mud_gate_trim {limit_ps} {
     foreach cell_name [::mud_figures::gate_cells $gate] {
       set cell [get_cells $cell_name]
       set master [get_property $cell ref_name]
-      set other [expr {$offset > 0 ? [::mud_figures::faster_master $master] : [::mud_figures::slower_master $master]}]
+      set other [expr {$offset > 0 ? [::mud_figures::flavour_master $master faster] : [::mud_figures::flavour_master $master slower]}]
       if {$other ne ""} {
         replace_cell $cell [lindex [get_lib_cells */[$other getName]] 0]
         lappend changed [list $cell $cell_name $master]
@@ -200,12 +200,12 @@ proc mud_slew_swap {setup_target_ps} {
     foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
       set cell [get_cells -of_objects $driver]
       set master [get_property $cell ref_name]
-      if {[::mud_figures::faster_master $master] eq ""} {
+      if {[::mud_figures::flavour_master $master faster] eq ""} {
         continue
       }
       set slews [sta::max_slew_violation_count]
       set hold [worst_slack -min]
-      replace_cell $cell [lindex [get_lib_cells */[[::mud_figures::faster_master $master] getName]] 0]
+      replace_cell $cell [lindex [get_lib_cells */[[::mud_figures::flavour_master $master faster] getName]] 0]
       if {[sta::max_slew_violation_count] >= $slews || [worst_slack -min] < min($hold, 0.0)} {
         replace_cell $cell [lindex [get_lib_cells */$master] 0]
         continue
@@ -239,12 +239,12 @@ proc mud_hold_swap {setup_target_ps} {
       lassign $entry cell name
       dict set tried $name 1
       set master [get_property $cell ref_name]
-      if {[::mud_figures::slower_master $master] eq ""} {
+      if {[::mud_figures::flavour_master $master slower] eq ""} {
         continue
       }
       set hold [worst_slack -min]
       set slews [sta::max_slew_violation_count]
-      replace_cell $cell [lindex [get_lib_cells */[[::mud_figures::slower_master $master] getName]] 0]
+      replace_cell $cell [lindex [get_lib_cells */[[::mud_figures::flavour_master $master slower] getName]] 0]
       if {[worst_slack -max] < min($setup_target_ps, 0.0) || [sta::max_slew_violation_count] > $slews
           || [worst_slack -min] <= $hold} {
         replace_cell $cell [lindex [get_lib_cells */$master] 0]
