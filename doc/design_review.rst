@@ -211,10 +211,12 @@ Closure
 
 The first whole layouts (runs run3 to run7) were read against the sign-off limits and the plan. Each finding
 below was fixed where it arose, and run8 and run9 are the layouts with all the fixes (run9 reached sign-off).
-S8 and S9 were found in run9's sign-off, and run10 carries the fix of S8; S10 was found in rel3's. The release
-runs rel1 (release 1.0) and rel2 (release 1.1), on run10's stages, rel5 (release 1.2, on rel4's stages up to
-routing) and rel6 (release 1.3, on rel4's stages up to placement) gave SIGNOFF PASS on ``mud`` and ``mud_eco``
-with the pending list empty (runs/rel1.rst, runs/rel2.rst, runs/rel5.rst, runs/rel6.rst).
+S8 and S9 were found in run9's sign-off, and run10 carries the fix of S8; S10 was found in rel3's, S11 in
+rel7's and S12 in rel9's tree stage. The release runs rel1 (release 1.0) and rel2 (release 1.1), on run10's
+stages, rel5 (release 1.2, on rel4's stages up to routing), rel6 (release 1.3, on rel4's stages up to
+placement) and rel10 (release 1.4, on rel9's stages up to placement) gave SIGNOFF PASS on ``mud`` and
+``mud_eco`` with the pending list empty (runs/rel1.rst, runs/rel2.rst, runs/rel5.rst, runs/rel6.rst,
+runs/rel10.rst).
 
 .. list-table::
    :header-rows: 1
@@ -293,7 +295,9 @@ with the pending list empty (runs/rel1.rst, runs/rel2.rst, runs/rel5.rst, runs/r
        free registers' (rel3: one clone at +17.5 ps; rel4: one at +15.1, which the routed ECO's flavour step of
        da90bc6 brought in). The clock power that rel5's delay buffers cost (8.05 mW against release 1.1's 7.22)
        is met in rel6 (release 1.3, runs/rel6.rst): 7.11 mW, with the registers within 324.7 to 359.6 ps
-       (35.0 ps) and every gate's mean within -13.0 to +14.0 ps at SS
+       (35.0 ps) and every gate's mean within -13.0 to +14.0 ps at SS; and in rel10 (release 1.4, the current
+       RTL's placement, with S12's split): 7.17 mW, registers within 342.1 to 377.6 ps (35.5 ps), gates within
+       -13.1 to +11.9 ps at SS
    * - S8
      - Once the chains are cut again in leaf order after the tree (S5), a chain's first or last register can lie
        on a late gated leaf. The last register of chain 4 drives ``scan_out[4]`` and arrived 60.8 ps after
@@ -303,7 +307,7 @@ with the pending list empty (runs/rel1.rst, runs/rel2.rst, runs/rel5.rst, runs/r
        tree stage, the nearest to the port (``flow/scan_reorder.tcl``, ``MUD_SCAN_END_OFFSET``; run10). From
        4e4483f no register lies far from the mean (S7), and the step is gone.
      - sign-off ``clocks`` (port skew), scan shift simulation through all 16 chains of the final netlist
-     - closed in run10 with the step (port skew 43.1 ps at SS in func, at most 50, 0 of 1,735 port registers over); without it, rel3's, rel4's, rel5's and rel6's sign-offs passed port skew (sign-off figure 17.6, 20.8, 21.1 and 20.7 ps), and scan shift passes through all 16 chains of rel4's, rel5's and rel6's final netlists
+     - closed in run10 with the step (port skew 43.1 ps at SS in func, at most 50, 0 of 1,735 port registers over); without it, rel3's, rel4's, rel5's, rel6's and rel10's sign-offs passed port skew (sign-off figure 17.6, 20.8, 21.1, 20.7 and 20.9 ps), and scan shift passes through all 16 chains of rel4's, rel5's, rel6's and rel10's final netlists
    * - S9
      - The rtl check leaves the accumulator ``u_seq.u_pivot.d_acc`` to its random cycles: the bits fed by the
        ``[[retimed]]`` multiplier sum bits 63:51 are unmatched, and lower bits are undecided in some netlists.
@@ -315,7 +319,7 @@ with the pending list empty (runs/rel1.rst, runs/rel2.rst, runs/rel5.rst, runs/r
      - None in the design. The multiplier's constant sum bits are tied off by synthesis as the RTL allows.
      - sign-off ``rtl``; sign-off ``gatesim``, which runs the nine bench runs on the final netlist and
        compares every ``flt_`` word with the model's vectors
-     - closed in run10: every point matched, 63 of 34,309 on the random cycles, which moved some of them; the pending row is removed. Whether a later netlist leaves only bits 63:51 to the random cycles again is not in the project's hands, so this row stays as a known weakness
+     - closed in run10: every point matched, 63 of 34,309 on the random cycles, which moved some of them; the pending row is removed. Whether a later netlist leaves only bits 63:51 to the random cycles again is not in the project's hands, so this row stays as a known weakness. rel7's netlist, with three antenna-bus bits rewired (S11), also left ``d_acc[51]`` to ``[63]`` without a partner; in rel10 the check passed on ``mud`` and ``mud_eco``, with 65 of 34,309 points on the random cycles
 
    * - S10
      - With the leaf-buffer moves removed together with the port steps (5820ff2), a builder's leaf buffer
@@ -326,4 +330,30 @@ with the pending list empty (runs/rel1.rst, runs/rel2.rst, runs/rel5.rst, runs/r
        box moves to their centre before the balance, and the balance's own delay buffers stand at their loads'
        centre.
      - sign-off ``clocks`` (slew at TT in both modes)
-     - closed in rel4, rel5 and rel6: ``clocks`` 16 of 16 on ``mud`` and ``mud_eco``
+     - closed in rel4, rel5, rel6 and rel10: ``clocks`` 16 of 16 on ``mud`` and ``mud_eco``
+   * - S11
+     - The tree stage's re-cut of the scan chains in leaf order moves, for each old chain end, the first pin on
+       the way to ``scan_out``. On rel7's placement that pin was, for three chains, the input of a repair buffer
+       that also drove an antenna-bus output, so ``ant_out_data[25]``, ``[136]`` and ``[297]`` moved with the
+       chain end; ``equiv``, ``gatesim`` and ``rtl`` failed, and ``power`` and ``ir`` could not run (rel7).
+     - serious
+     - A buffer moves with a chain's end only where the path's pin below it is its output's one load
+       (``flow/scan_reorder.tcl``, c61af10 and 0b59d8f).
+     - a comparison of every logic cell's inputs between ``3_place.odb`` and ``4_cts.odb`` (rel8, a script
+       outside the repository); sign-off ``equiv``, ``rtl`` and ``gatesim``; scan shift through all 16 chains
+     - closed in rel10: ``equiv``, ``rtl`` and ``gatesim`` pass on ``mud`` and ``mud_eco``, and scan shift
+       passes through all 16 chains of both final netlists. No test of the project plants such a buffer, so the
+       two-buffer case of the mend is exercised by no test
+   * - S12
+     - After the leaf buffers move among their sinks (S10), one buffer of the builder's could drive leaves
+       40 um away: on rel7's and rel9's placement ``clkbuf_5_10__f_clk_regs`` drove eight leaves among the
+       ingest's input registers through 26.6 ps of wire, their registers came 25 to 29 ps after the free
+       registers' mean, the clk registers spread over 54.4 ps at SS on rel7's final database (at most 50 for
+       the tree's release), and ``ch_tdata`` carried 593 hold buffers at the tree stage.
+     - moderate
+     - A clock buffer whose farthest load's input arrives 12 ps or more after its output gets a clone of its cell,
+       half way to the farther of two groups of its loads, before the gates' balance (``flow/clock_balance.tcl``,
+       e844710).
+     - ``4_clock_figures.txt`` and ``6_clock_figures.txt``; trials on rel9's tree-stage database (runs/rel10.rst)
+     - closed in rel10: four buffers split; clk registers 342.1 to 377.6 ps at SS on the final database (35.5
+       ps), ``ch_tdata``'s hold buffers 466 at the tree stage

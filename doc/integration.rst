@@ -7,10 +7,11 @@ it shares with the FFT and cancellation blocks, and the instances share nothing.
 specified in *Balclutha-MUD interface*. This note lists what the SoC must provide for the block's sign-off to
 hold.
 
-The views and figures below are those of release 1.3 (run rel6). Its RTL differs from the interface in one
-rule: with CTRL.ENABLE = 0 it takes a closed batch (STATUS.BUSY = 1) and holds it without running until ENABLE
-is set, where the interface keeps the batch in the filling bank (STATUS.INGEST_FULL = 1). Software for release
-1.3 that clears ENABLE must therefore not wait for BUSY to fall while a batch may be closed.
+The views and figures below are those of release 1.4 (run rel10), whose RTL keeps to the interface. Releases
+1.0 to 1.3 differ from it in one rule: with CTRL.ENABLE = 0 they take a closed batch (STATUS.BUSY = 1) and hold
+it without running until ENABLE is set, where the interface keeps the batch in the filling bank
+(STATUS.INGEST_FULL = 1). Software for those releases that clears ENABLE must therefore not wait for BUSY to
+fall while a batch may be closed.
 
 Clocks
 ======
@@ -38,7 +39,7 @@ Neighbours
 - Pins are on three edges: antenna bus in and channel stream on the west, bus out and filter stream on the
   east, and AXI4-Lite, ``irq``, clocks, resets and scan on the north. The south edge has none. ``make views``
   writes each pin's edge, layer and place along its edge to ``build/views/pins.txt`` (``flow/pins.tcl``). The
-  pins are placed at the floorplan and do not move after it. ``make views`` on the release database (run rel6,
+  pins are placed at the floorplan and do not move after it. ``make views`` on the release database (run rel10,
   the ECO's database) gave:
 
   .. list-table::
@@ -94,14 +95,14 @@ Power
   on a 10 um segment of the block's M9 strap for that rail (``signoff/power_sources.toml``, written by
   ``make power-sources``). A coarser bump grid or a shorter landing makes the block's figure optimistic.
 - The macro powers in the analysis are 4 mW per 256x128, 2.5 mW per 256x64 and 1.5 mW per 64x64 macro.
-- The block's own static IR drop, at the workload power below and fed at those sites, is 1.13% (7.93 mV)
-  of the supply at the worst rail, VDD (VSS 0.98%, 6.8 mV; sign-off ``ir`` in run rel6, release 1.3, on
-  ``mud``; 1.13%, 7.92 mV on ``mud_eco``). The limit is 2% per rail from the bumps down to the cells.
+- The block's own static IR drop, at the workload power below and fed at those sites, is 1.31% (9.19 mV)
+  of the supply at the worst rail, VSS (VDD 1.19%, 8.35 mV; sign-off ``ir`` in run rel10, release 1.4, on
+  ``mud``; 1.31%, 9.17 mV on ``mud_eco``). The limit is 2% per rail from the bumps down to the cells.
   In the SoC the drops of the levels add: the drop of the SoC's own grid and package between the bump and the
   block's M9 landing comes on top of the block's, so the SoC must keep its share within 2% less the block's
-  figure (0.87% at these figures). Where the bumps land directly on the block's straps, as the analysis
+  figure (0.69% at these figures). Where the bumps land directly on the block's straps, as the analysis
   assumes, the SoC's share is the package alone.
-- Power at TT for the workload (bench ``+test=workload``, sign-off ``power`` in run rel6, release 1.3):
+- Power at TT for the workload (bench ``+test=workload``, sign-off ``power`` in run rel10, release 1.4):
 
   .. list-table::
      :header-rows: 1
@@ -111,13 +112,13 @@ Power
        - clock
        - leakage
      * - ``mud`` (final, before the leakage ECO)
-       - 88.20 mW
-       - 7.11 mW
-       - 1.118 mW (standard cells alone 119.73 uW, by the ECO's report)
+       - 88.19 mW
+       - 7.17 mW
+       - 1.116 mW (standard cells alone 121.80 uW, by the ECO's report)
      * - ``mud_eco`` (handed off)
        - 87.94 mW
-       - 7.11 mW
-       - 1.092 mW (standard cells alone 85.97 uW, by the ECO's report)
+       - 7.16 mW
+       - 1.091 mW (standard cells alone 87.74 uW, by the ECO's report)
 
 - The macros' power is the typical figure above at every corner, since the kit's SRAM and register-file
   views are typical only. Leakage at SS is about seven times that at TT.
@@ -130,14 +131,14 @@ Power
        - SLVT
        - LVT
        - RVT
-     * - ``mud`` (final, run rel6)
-       - 3.2%
-       - 20.7%
-       - 76.1%
-     * - ``mud_eco`` (handed off, run rel6)
-       - 2.3%
-       - 11.8%
-       - 85.9%
+     * - ``mud`` (final, run rel10)
+       - 3.3%
+       - 23.1%
+       - 73.5%
+     * - ``mud_eco`` (handed off, run rel10)
+       - 2.4%
+       - 13.2%
+       - 84.4%
 
 Test
 ====
@@ -205,7 +206,7 @@ of 0.97 to 1.00 times the SS view's, against 0.52 to 0.65 from a session with th
   that wire and the SoC's load together.
 
 The clock pins carry the insertion delay from the port to the registers and macros as clock tree path arcs.
-From ``make views`` on the release database (run rel6, release 1.3), the rising edge's ``min_clock_tree_path``
+From ``make views`` on the release database (run rel10, release 1.4), the rising edge's ``min_clock_tree_path``
 and ``max_clock_tree_path`` values:
 
 .. list-table::
@@ -215,11 +216,11 @@ and ``max_clock_tree_path`` values:
      - SS, min to max
      - FF, min to max
    * - ``clk``
-     - 287.3 to 345.9 ps
-     - 170.7 to 220.4 ps
+     - 306.1 to 368.2 ps
+     - 179.5 to 227.6 ps
    * - ``axil_clk``
-     - 349.6 to 360.5 ps
-     - 212.0 to 218.8 ps
+     - 370.8 to 388.1 ps
+     - 224.6 to 236.6 ps
 
 The SoC's clock tree must allow for these latencies, and for the ±20 ps between the two clock ports of
 *Clocks* above.
@@ -255,7 +256,7 @@ View check
 
 ``make check-views-bad`` runs it on copies that ``tests/cases/bad_views.tcl`` writes, with the pin
 ``flt_tuser`` removed, ``irq`` without its clock-to-output arc and the SS figures in the FF view. It passes
-only when all three faults are reported. On the release database (run rel6) the check passed:
+only when all three faults are reported. On the release database (run rel10) the check passed:
 
 .. list-table::
    :header-rows: 1
@@ -264,11 +265,11 @@ only when all three faults are reported. On the release database (run rel6) the 
      - SS
      - FF
    * - clock-to-output at 10 fF, 651 outputs
-     - 488.6 to 902.2 ps
-     - 273.0 to 524.9 ps
+     - 507.0 to 916.8 ps
+     - 276.0 to 534.5 ps
    * - FF against SS
      -
-     - 0.51 to 0.59
+     - 0.52 to 0.60
 
 What was not run or checked
 ===========================

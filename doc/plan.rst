@@ -981,20 +981,29 @@ trunks run, so the tree is built and judged with M5's resistance (``flow/cts.tcl
      gate, and the 525 BUFx2 that this put ahead of the gates took 0.88 of its 8.05 mW of clock power at TT.
      So, in order:
 
-     a. A gate more than 5 ps late moves its clock pin up the gates' own tree, to the input net of the buffer
+     a. A clock buffer whose loads are all clock buffers, above registers, and whose farthest load's input
+        arrives 12 ps or more after its output drives a star of long wires, which slows the edge at every
+        load. It gets a clone of its own cell on its input net, half way to the farther of two k-means groups
+        of its loads, and that group moves to the clone. On rel7's placement the builder's
+        ``clkbuf_5_10__f_clk_regs`` drove eight leaf buffers among the ingest's input registers, 40 um west
+        of it, with 27.5 ps of wire: their registers came 25 to 29 ps after the free registers' mean, and the
+        free registers spread over 43.0 ps at SS. Tried on rel9's tree-stage database (the same placement,
+        built without the step), it split four buffers and left 30.4 ps; moving or resizing that one buffer
+        instead left 34.7 to 36.3 ps.
+     b. A gate more than 5 ps late moves its clock pin up the gates' own tree, to the input net of the buffer
         that drives it, where that comes nearer the mean (a step of one buffer's delay, as measured); nets with
         free registers or macros below are left alone, so the registers' tree keeps its balance, and buffers
         left without a load are removed.
-     b. The free tree's root gets buffers of the tree's cell (about 22 ps each at SS) up to the latest gate left.
-     c. A gate still more than 5 ps off takes the faster (late) or slower (early) flavour on itself and on every
+     c. The free tree's root gets buffers of the tree's cell (about 22 ps each at SS) up to the latest gate left.
+     d. A gate still more than 5 ps off takes the faster (late) or slower (early) flavour on itself and on every
         buffer of its subtree, kept only where it comes nearer: a share of the gate's whole delay to its
         registers (66 to 133 ps at SS for twelve gates read on rel5's placement), with no cell added and nothing
         that toggles while the gate is closed.
-     d. A gate still early gets BUFx2 ahead of it (about 18 ps each); one that a buffer leaves late gives one
+     e. A gate still early gets BUFx2 ahead of it (about 18 ps each); one that a buffer leaves late gives one
         back, and no gate is moved back the way an earlier round moved it. Leaves still 20 ps or more early get
         buffers ahead of their sinks, at the sinks' centre, and the gates are balanced again, once more after
         legalization.
-     e. A gate still more than 5 ps off takes the SLVT (if late) or RVT (if early) flavour of ICGx4, a step of a
+     f. A gate still more than 5 ps off takes the SLVT (if late) or RVT (if early) flavour of ICGx4, a step of a
         few ps with the same footprint, kept only if it comes nearer the mean: in rel3 the BUFx2 step of
         18.2 ps left gates up to 9.2 ps off at the tree stage, and one of them ended 17.5 ps late on the final
         database (at most 15).
@@ -1022,7 +1031,10 @@ trunks run, so the tree is built and judged with M5's resistance (``flow/cts.tcl
   release 1.1). In release 1.3 (rel6, runs/rel6.rst), with the moves up the gates' tree and the subtree
   flavours of step 3, 45 BUFx2 stand ahead of the gates; the final extracted database has the ``clk``
   registers within 35.0 ps at SS, every gate's mean within -13.0 to +14.0 ps of the free registers' (routing
-  had moved some up to +31.4 ps before the routed ECO's trim), and clock power reads 7.11 mW.
+  had moved some up to +31.4 ps before the routed ECO's trim), and clock power reads 7.11 mW. In release 1.4
+  (rel10, runs/rel10.rst), on a new placement of the current RTL where step 3a split four buffers, the final
+  extracted database has the ``clk`` registers within 35.5 ps at SS, every gate's mean within -13.1 to
+  +11.9 ps of the free registers', and clock power reads 7.17 mW.
 - Every path between ``clk`` and ``axil_clk`` is timed single-cycle on the shared edge, with the port skew in
   its uncertainty. The small register tree reaches its registers far earlier than the core tree, so
   ``flow/cts_repair.tcl`` puts buffers of the tree's own cell at the root of ``axil_clk`` until the two mean

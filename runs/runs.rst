@@ -332,7 +332,7 @@ the end of the stage named; routed figures are sign-off's. Area is standard-cell
      - rel7.rst
    * - rel8
      - c61af10 (scan re-cut mended), rel7's stages to placement kept by key
-     - tree stage (its ``make`` stopped by mistake, the stage unkeyed); started again, not finished
+     - tree stage (its ``make`` stopped by mistake, the stage unkeyed); started again and stopped in global routing when its session ended
      - not recorded
      - not recorded
      - not recorded
@@ -341,3 +341,25 @@ the end of the stage named; routed figures are sign-off's. Area is standard-cell
      - not routed
      - not recorded
      - rel7.rst
+   * - rel9
+     - 84f949c (scan re-cut mended at 0b59d8f) from an empty build folder
+     - detailed routing, stopped by the out-of-memory killer beside rel10's
+     - 80,873 (placed)
+     - -11.7 (global route)
+     - -0.123
+     - not recorded
+     - 0
+     - not routed
+     - not recorded
+     - rel10.rst
+   * - rel10
+     - e844710 (clock buffers with far loads split in the tree stage), rel9's stages to placement kept by key
+     - sign-off (SIGNOFF PASS on ``mud`` and ``mud_eco``); leakage ECO, own checks and views
+     - 87,901 (final)
+     - +2.0 (sign-off, ``mud``)
+     - 0
+     - +7.8 (sign-off, ``mud``)
+     - 0
+     - 0
+     - 12,780
+     - rel10.rst

@@ -9,88 +9,70 @@ two register stages. Registers sit on a 500 MHz AXI4-Lite port. The block holds 
 design is flat: `mud` is its only level. The hand-off is `mud_eco`, the signed-off `mud` after a
 leakage-recovery ECO that only swaps cells between Vt flavours of one footprint.
 
-**Release 1.3 is commit 9575117**. Its release run, rel6, a `make signoff` on a fresh clone of 58e1b6e that
-stopped in the routed ECO and ran again at 9575117, whose one change mends that step, gave SIGNOFF PASS on
-`mud` and on `mud_eco`, and the own checks passed 8 of 8 (runs/rel6.rst). Its build folder was a copy of
-rel5's: the stage keys kept synthesis, floorplan and placement, which rel4 had built from an empty build folder
-at 475acca, and every stage from the clock tree on was built again. Release 1.3 balances the gated clock
-branches by moving late gates up the gates' own tree and by the Vt flavour of a gate's whole subtree, so that
-few delay buffers toggle ahead of the gates, and meets release 1.1's clock power (doc/plan.rst, Clock trees).
-The previous release, 1.2, is commit da90bc6 (run rel5, runs/rel5.rst); 1.1 is commit fd6e81d (run rel2,
-runs/rel2.rst), and 1.0 is commit 8057245 (run rel1, runs/rel1.rst).
+**Release 1.4 is commit e844710**. Its release run, rel10, a `make signoff SIGNOFF_ARGS=--record` on a fresh
+clone of e844710, gave SIGNOFF PASS on `mud` and on `mud_eco`, and the own checks passed 8 of 8
+(runs/rel10.rst). Its build folder took synthesis, floorplan and placement by stage key from rel9, which had
+built them from an empty build folder at 84f949c; every stage from the clock tree on was built again. To fit
+the session, the three commands of the sign-off step ran by hand side by side, with the Makefile's arguments,
+and the sign-off of `mud` ran a second time after the out-of-memory killer had stopped it (runs/rel10.rst, How
+the sign-off step ran). Release 1.4 lays out the current RTL, in which the engine takes a closed batch only
+while CTRL.ENABLE is 1 (c332b5a; releases 1.0 to 1.3 took it and held it without running, doc/integration.rst).
+Its tree stage splits a clock buffer that drives a star of long wires before the gates' balance (doc/plan.rst,
+Clock trees), and the scan chains' re-cut after the tree keeps every functional connection (0b59d8f). The
+previous release, 1.3, is commit 9575117 (run rel6, runs/rel6.rst); 1.2 is commit da90bc6 (run rel5), 1.1 is
+commit fd6e81d (run rel2), and 1.0 is commit 8057245 (run rel1).
 
-**The RTL has changed since release 1.3 and its layout is not signed off.** At c332b5a the engine takes a
-closed batch only while CTRL.ENABLE is 1, where release 1.3's RTL took it and then held it without running
-(doc/interface.rst, ENABLE and FLUSH in the core). Release 1.3's layout keeps the old behaviour. The run of the
-new RTL, rel7 (runs/rel7.rst), failed sign-off of `mud` on `equiv`, `gatesim`, `rtl`, `power` and `ir`: the
-tree stage's re-cut of the scan chains had rewired three bits of the antenna bus, a flaw of
-flow/scan_reorder.tcl that this placement exposed and that c61af10 and 0b59d8f mend. rel7 also missed three targets of the
-tree's release (table below). The layout of the current RTL is open.
-
-![Final layout](runs/mud_rel6.png)
+![Final layout](runs/mud_rel10.png)
 
 ## Targets and results
 
-Every figure in the first table, but for the model error and the update loop, is from rel6 at 9575117, release
-1.3, whose RTL is older than the current one: its sign-off reports, own checks and views, and the flow's reports
-of the stages that it built or reused (cells placed, clock figures, hold buffers). Where `mud` and `mud_eco`
-differ, both are given; release 1.1's figure follows where a later release changed it. The second table gives
-rel7's figures, from the current RTL at 4fd1854, which are not signed off.
+Every figure in the table, but for the model error and the update loop, is from rel10 at e844710, release
+1.4: its sign-off reports, own checks and views, and the flow's reports of the stages that it built or reused
+(cells placed, clock figures, hold buffers). Where `mud` and `mud_eco` differ, both are given; release 1.3's
+figure follows where this release changed it.
 
-| target | specification | rel6 (release 1.3) |
+| target | specification | rel10 (release 1.4) |
 |---|---|---|
 | sign-off | SIGNOFF PASS | SIGNOFF PASS on `mud` (28 checks) and `mud_eco` (29 checks); signoff/pending empty |
 | cycles per PRB (LANES = 2) | at most 1,280 | 1,154 (sign-off bench, workload run) |
 | lanes | 2 to 4, planned 2 | 2 |
-| model error, 0 to 30 dB | 0.05 dB SINR, 2e-2 weights | 0.021 dB, 6.0e-3 (tests/cases/model_error.txt, `make ci` at 046e789, not part of rel6) |
-| update loop | at most 60 cycles | 59 (RTL assertion in the engine bench, `make ci` at 046e789, not part of rel6) |
-| cells | about 50,000 placed; plan corrected to the frozen RTL's 81,202 (doc/plan.rst) | 81,194 synthesized, 86,847 final (fill, tap and decap aside) |
+| model error, 0 to 30 dB | 0.05 dB SINR, 2e-2 weights | 0.021 dB, 6.0e-3 (tests/cases/model_error.txt, `make ci` at 046e789, not part of rel10) |
+| update loop | at most 60 cycles | 59 (RTL assertion in the engine bench, `make ci` at 046e789, not part of rel10) |
+| cells | about 50,000 placed; plan corrected to the frozen RTL's 81,202 (doc/plan.rst) | 81,414 synthesized (release 1.3: 81,194), 87,901 final (fill, tap and decap aside) |
 | die | 1.6:1 at 53% starting utilization, at most 31,200 um2 | 222.912 x 139.320 um (1.600:1), 31,056 um2, core at 53.08% |
 | setup, sign-off | 0 ps at every corner in both modes | +2.0 ps (`mud`), +2.4 ps (`mud_eco`), SS in func |
-| hold, sign-off | 0 ps at every corner in both modes | +1.7 ps (`mud`), +2.5 ps (`mud_eco`), at FF, `scan_in[8]` into a packer register's SI (release 1.1: +4.7) |
-| slew and capacitance | Liberty's limits | none over; clock-pin slew at TT within 60 ps (sign-off `clocks`) |
-| port registers against the mean clock arrival | within 5% of the period or 30 ps (sign-off `clocks`, at most 50 ps here) | 20.7 ps (`port_skew_ns`; release 1.1: 43.1), with no port-register or chain-end step |
-| clock insertion, clk registers at SS | reported; the tree's release: spread at most 50 ps | 324.7 to 359.6 ps, spread 35.0 ps (release 1.1: 323.4 to 448.0, 124.6); axil_clk 360.7 to 364.1 ps |
-| gated branches | the tree's release: each gate's registers within 15 ps of the free registers' mean | -13.0 to +14.0 ps at SS, -16.0 to +12.7 ps at FF, 153 gates |
-| hold buffers | reported; the tree's release: below release 1.1's 1,912 | 1,303 by release 1.1's count (those named at the top); 2,423 with those inside modules: 333 on scan hops, 1,128 functional, 962 on input ports |
-| static IR | at most 2% per rail | 1.13% (7.9 mV) on the worst rail, fed at the bump landings |
-| power, workload at TT | reported; the tree's release: clock not above release 1.1's 7.22 mW | 88.20 mW (`mud`), 87.94 mW (`mud_eco`); clock 7.11 and 7.11 mW: met (second attempt; release 1.2: 8.05) |
+| hold, sign-off | 0 ps at every corner in both modes | +7.8 ps (`mud` and `mud_eco`) at FF (release 1.3: +1.7, on a port path) |
+| slew and capacitance | Liberty's limits | none over; clock-pin slew at TT 44.2 ps, within 60 (sign-off `clocks`) |
+| port registers against the mean clock arrival | within 5% of the period or 30 ps (sign-off `clocks`, at most 50 ps here) | 20.9 ps (`port_skew_ns`), with no port-register or chain-end step |
+| clock insertion, clk registers at SS | reported; the tree's release: spread at most 50 ps | 342.1 to 377.6 ps, spread 35.5 ps: met (release 1.3: 324.7 to 359.6, 35.0); axil_clk 381.7 to 390.7 ps |
+| gated branches | the tree's release: each gate's registers within 15 ps of the free registers' mean | -13.1 to +11.9 ps at SS: met; -15.7 to +15.8 ps at FF; 152 gates |
+| hold buffers | reported; the tree's release: below release 1.1's 1,912 | 1,905 by release 1.1's count (those named at the top): met, by 7 (release 1.3: 1,303); 3,158 with those inside modules: 373 on scan hops, 1,295 functional, 1,490 on input ports |
+| static IR | at most 2% per rail | 1.31% (9.19 mV) on the worst rail, VSS, fed at the bump landings |
+| power, workload at TT | reported; the tree's release: clock not above release 1.1's 7.22 mW | 88.19 mW (`mud`), 87.94 mW (`mud_eco`); clock 7.17 and 7.16 mW: met (release 1.3: 7.11) |
 | leakage at TT, before and after the ECO | reported | see the table below |
-| Vt mix, standard cells (`mud_eco`) | SLVT at most 28%, RVT at least 30% | SLVT 2.3%, LVT 11.8%, RVT 85.9% (own check) |
+| Vt mix, standard cells (`mud_eco`) | SLVT at most 28%, RVT at least 30% | SLVT 2.4%, LVT 13.2%, RVT 84.4% (own check) |
 | ECO frozen database | ports, logic, tree, placement, pins, outline and M1 to M9 unchanged | `mud_eco` `frozen`: 25 of 25 items |
-| routing | no overflow, no violation | no overflow; 0 DRC; sign-off `routing`, `drc` and `lvs` pass |
+| routing | no overflow, no violation | no overflow; 0 DRC; sign-off `routing`, `drc` and `lvs` pass (the router's own report keeps one M2 spacing marker, runs/rel10.rst) |
 | scan | 16 chains, balanced within 5% | 15 x 707 or 708 (clk), 1 x 168 (axil_clk); shift passes through all 16 on both final netlists |
 | coverage | lines and branches at 90% | 99.2% and 98.4% (sign-off `coverage`) |
 | mutants | 26 of 30, 14 of 20 in control | 86.7%, 95.0% in control (sign-off `mutants`; survivors traced in doc/plan.rst) |
-| hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC by mode | `make views` on rel6's build: view check passes; FF clock-to-output 0.51 to 0.59 of SS; clock arcs at SS clk 287.3 to 345.9 ps, axil_clk 349.6 to 360.5 ps (doc/integration.rst) |
-
-rel7, the current RTL at 4fd1854 (runs/rel7.rst), `mud` only; `mud_eco` and the own checks were not run:
-
-| target | specification | rel7 (not signed off) |
-|---|---|---|
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL on `mud`: 23 passed; `equiv`, `gatesim` and `rtl` fail on three antenna-bus bits rewired by the scan re-cut (mended at c61af10, not yet run through sign-off), `power` and `ir` could not run, and `rtl` also finds `u_seq.u_pivot.d_acc[51]` to `[63]` without a partner in the netlist (cause not found) |
-| setup, hold, sign-off | 0 ps | +2.2 ps (SS, func), +7.6 ps (FF) |
-| port registers against the mean clock arrival | at most 50 ps here | 36.0 ps |
-| clock insertion, clk registers at SS | the tree's release: spread at most 50 ps | 341.6 to 396.0 ps, spread 54.4 ps: missed |
-| gated branches | the tree's release: within 15 ps of the free registers' mean | -15.2 to +11.7 ps at SS, 1 of 152 over: missed |
-| hold buffers | the tree's release: below release 1.1's 1,912 | 2,080 by release 1.1's count, 3,531 in all: missed |
-| routing | no overflow, no violation | no overflow at 4fd1854 (the first global route, at c332b5a, stopped with 16 gcells over beside the antenna bus's pins); sign-off `drc` 0 and `routing` pass, with one M2 spacing marker of the router left |
+| hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC by mode | `make views` on rel10's build: view check passes; FF clock-to-output 0.52 to 0.60 of SS; clock arcs at SS clk 306.1 to 368.2 ps, axil_clk 370.8 to 388.1 ps (doc/integration.rst) |
 
 Leakage at TT and the Vt share of the standard cells (fill, tap and decap aside) before and after the
-leakage-recovery ECO, rel6:
+leakage-recovery ECO, rel10:
 
 | figure, corner TT | before (`mud`) | after (`mud_eco`) |
 |---|---|---|
-| leakage of the block, workload run (sign-off `power`, macros included) | 1.118 mW | 1.092 mW |
-| leakage of the standard cells (the ECO's report) | 119.73 uW | 85.97 uW |
-| SLVT (own check, of 86,847 cells) | 2,766 (3.2%) | 1,962 (2.3%) |
-| LVT | 18,002 (20.7%) | 10,254 (11.8%) |
-| RVT | 66,079 (76.1%) | 74,631 (85.9%) |
+| leakage of the block, workload run (sign-off `power`, macros included) | 1.116 mW | 1.091 mW |
+| leakage of the standard cells (the ECO's report) | 121.80 uW | 87.74 uW |
+| SLVT (own check, of 87,901 cells) | 2,941 (3.3%) | 2,131 (2.4%) |
+| LVT | 20,320 (23.1%) | 11,607 (13.2%) |
+| RVT | 64,640 (73.5%) | 74,163 (84.4%) |
 
 Release 1.1's standard cells leaked 119.37 uW before its ECO and 85.35 after, release 1.2's 128.82 and 95.22,
-of which about 7 uW were the routed ECO's faster clock cells. In release 1.3 most gated clock subtrees are
-RVT, which the tree's balance chose for their delay. The macros' typical figure is most of the block's
-leakage, and no Vt swap reaches it.
+of which about 7 uW were the routed ECO's faster clock cells, and release 1.3's 119.73 and 85.97. From release
+1.3 on, most gated clock subtrees are RVT, which the tree's balance chose for their delay. The macros' typical
+figure is most of the block's leakage, and no Vt swap reaches it.
 
 ## Closed and open
 
@@ -109,32 +91,40 @@ free tree to the latest gate and put 525 delay buffers ahead of the gates; relea
 gates' own tree and trims gates by their subtrees' flavour first, which leaves 45 such buffers, and reads
 7.11 mW.
 
+Closed in release 1.4: the current RTL, where a closed batch is taken only while CTRL.ENABLE is 1 (the bench
+run `+test=enable` failed before c332b5a and passes), laid out and signed off on `mud` and `mud_eco`, with
+the leakage ECO, the own checks and the views on the new database. The scan chains' re-cut after the tree no
+longer moves a buffer that serves a functional path with a chain's end (rel7 had rewired three antenna-bus
+bits), and the `rtl` check's report of `u_seq.u_pivot.d_acc[51]` to `[63]` without a partner, seen only on
+rel7's netlist with those bits rewired, did not come back. On this placement one of the builder's buffers drove
+eight leaves among the ingest's input registers through 26.6 ps of wire, which took the clk registers' spread to
+54.4 ps in rel7; the tree stage now splits such buffers, and all three of the tree's targets are met again.
+The ENABLE register's paths into the engine-side clock gate and the bank state are read in runs/rel10.rst
+(worst setup +347.2 ps at SS, worst hold +38.3 ps at FF).
+
 Open:
 
-- The layout of the current RTL (c332b5a and later). rel7 failed sign-off, and rel8, the same placement with
-  the scan re-cut mended at c61af10, had only built the tree stage when this was written (0b59d8f narrows that
-  mend, so the next run builds the tree stage again). On this placement
-  the tree stage left the clk registers' spread at 44.3 ps and 1,454 hold buffers on input ports (rel6: 34.9
-  and 787), with a second buffer at the free tree's root, and rel7 ended over three of the tree's targets
-  (second table). Not yet worked on.
-- rel7's `rtl` check finds `u_seq.u_pivot.d_acc[51]` to `[63]` without a partner in the netlist, which
-  release 1.3's netlist did not show. The cause was not found.
-- rel7's first global route stopped with 16 gcells over beside the antenna bus's 512 west pins, where the
-  tree stage had put their input and hold buffers; 4fd1854 reduces M4 and M6 less (0.25 and 0.10) and
-  routed without overflow. The release runs 1.0 to 1.3 used 0.35 and 0.20.
-- Hold at sign-off is thinner than in release 1.1: +1.7 ps on `mud` and +2.5 ps on `mud_eco` (+4.7 in
-  1.1), on the port path `scan_in[8]` into a packer register's SI at FF, a register clocked 27.9 ps after the
-  port's reference register there. The flow times port budgets from one register chosen at global route for
-  both corners, where sign-off takes at each corner the register nearest that corner's mean (rel6:
-  `u_antenna/out_data[221]` in the flow, `u_seq/u_pivot/mul_carry[0][13]` at FF in sign-off), so the flow's
-  hold repair does not see sign-off's figure for port paths (runs/rel6.rst). Not mended.
-- At FF two gates' registers lie more than 15 ps from the free registers' mean (-16.0 ps); the target is set at
-  SS, where all lie within it.
-- `mud_figures::gate_mean` in flow/clock_figures.tcl is unused since 9575117 and would stop on a dummy load;
-  the file is a tree-stage input, so it goes with the next change to the tree stage.
+- The hold-buffer target is met by 7 buffers (1,905 against 1,912), and the input ports carry 1,490 hold
+  buffers, against 962 in release 1.3: `ant_in_data`'s (792 at the tree stage) did not fall with the split.
+  Their cause was not looked into.
+- The tree stage's fourth round of moves up the gates' tree leaves the latest gate later than before it
+  (+43.5 to +55.3 ps from the free mean in rel10, the same in rel7 and rel9), which sets the two buffers at the
+  free tree's root (release 1.3: one) and a clk tree 17 to 18 ps longer than release 1.3's. Not mended.
+- The split step's messages reuse the numbers FLW-0986 and FLW-0987, which flow/eco.tcl's gate trim also
+  prints. The file is a tree-stage input; it goes with the next change to the tree stage.
+- The router leaves one M2 spacing marker between `u_seq/u_pivot/g_scale[4].scale_clk` and a VDD rail
+  (rel7 and rel10), which sign-off's `drc` and `routing` do not report. Not mended.
+- Global routing uses adjustments of 0.25 on M4 and 0.10 on M6 from 4fd1854 (releases 1.0 to 1.3: 0.35 and
+  0.20), after rel7's first global route stopped with 16 gcells over beside the antenna bus's west pins.
+- The flow times port budgets from one register chosen at global route for both corners, where sign-off takes
+  at each corner the register nearest that corner's mean, so the flow's hold repair does not see sign-off's
+  figure for port paths (runs/rel6.rst). In release 1.4 the worst hold is on internal paths (+7.8 ps at FF);
+  not mended.
+- At FF two gates' registers lie more than 15 ps from the free registers' mean (-15.7 and +15.8 ps); the
+  target is set at SS, where all lie within it.
 - Known weaknesses: the rtl check leaves accumulator bits to random cycles that move them only from a random
-  start (S9). The kit's SRAM and register-file views are typical only, so the macro arcs and the macro powers
-  are estimates.
+  start (S9). The scan re-cut's case of two buffers in a row is exercised by no test (S11). The kit's SRAM and
+  register-file views are typical only, so the macro arcs and the macro powers are estimates.
 - Not run: dynamic IR and electromigration, gate-level simulation with delays, ATPG (doc/integration.rst).
 
 The RTL was frozen at commit ecd6a9d and has changed once since, at c332b5a, where a closed batch is taken only
@@ -180,7 +170,7 @@ Each stage is kept while the content of its inputs is unchanged (`scripts/stage.
 beside a fresh checkout is reused up to the first stage whose inputs differ, and everything from there on is
 built again. Every stage runs on 12 threads, the count of the release runs: the Makefile fixes it (a
 `NUM_CORES` on the command line is overridden) and it is part of the first stage's key, so `make signoff`
-as given here is the command that built the databases of releases 1.2 and 1.3. Releases 1.0 and 1.1 were built with
+as given here is the command that built the databases of releases 1.2, 1.3 and 1.4. Releases 1.0 and 1.1 were built with
 `NUM_CORES=12` on the command line, which their Makefile did not fix.
 
 The design is flat, so `mud` is the only level, and flat timing across a hierarchy does not apply. The own
