@@ -15,7 +15,9 @@ folders was left, and rel9 started from an empty build folder.
 - rel10 is ``make signoff SIGNOFF_ARGS=--record`` on a fresh clone of e844710, whose one change to the flow is
   the split of clock buffers with far loads at the start of the tree's balance (below). Its build folder
   (``/var/cache/mud-rel10``, not committed) took rel9's synthesis, floorplan and placement with their stage
-  keys, which held, and built every stage from the tree on.
+  keys, which held, and built every stage from the tree on. Its first start stopped at once in placement's
+  report, since the copy had left out the reports that placement's report reads (``floorplan.txt`` among
+  them); with those copied, the same command started again at 01:26.
 
 Every figure here names the run that made it.
 
@@ -326,7 +328,10 @@ after another (``signoff run signoff/mud.toml``, ``signoff run signoff/mud_eco.t
 started, and the other two were started by hand beside it, with the same arguments, and ``make views`` too.
 The kernel's out-of-memory killer then stopped the sign-off of ``mud`` at about 04:20, after its ``equiv``;
 it was started again by hand alone beside ``mud_eco``'s at 04:31. Every figure of this record is from those
-runs.
+runs. Times: tree stage 01:26 to about 02:00 and global route to 02:34, both beside rel9's routing, detailed
+route 83 min, routed ECO, final stage and leakage ECO to 04:16; ``mud_eco``'s sign-off 04:17 to about 04:41,
+``mud``'s second 04:31 to 04:47; the own checks and ``make views`` ended within the first 15 minutes of the
+sign-off step.
 
 Picture
 =======
