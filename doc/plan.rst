@@ -981,12 +981,12 @@ trunks run, so the tree is built and judged with M5's resistance (``flow/cts.tcl
      gate, and the 525 BUFx2 that this put ahead of the gates took 0.88 of its 8.05 mW of clock power at TT.
      So, in order:
 
-     a. A clock buffer whose loads are all clock buffers, above registers, and whose farthest load's input
-        arrives 12 ps or more after its output drives a star of long wires, which slows the edge at every
-        load. It gets a clone of its own cell on its input net, half way to the farther of two k-means groups
-        of its loads, and that group moves to the clone. On rel7's placement the builder's
-        ``clkbuf_5_10__f_clk_regs`` drove eight leaf buffers among the ingest's input registers, 40 um west
-        of it, with 27.5 ps of wire: their registers came 25 to 29 ps after the free registers' mean, and the
+     a. A clock buffer whose loads are all clock buffers (or the builder's dummy loads), above registers, and
+        whose farthest load's input arrives 12 ps or more after its output drives a star of long wires, which
+        slows the edge at every load. It gets a clone of its own cell on its input net, half way to the
+        farther of two k-means groups of its loads, and that group moves to the clone. On rel7's placement the
+        builder's ``clkbuf_5_10__f_clk_regs`` drove eight leaf buffers among the ingest's input registers,
+        40 um west of it, with 27.5 ps of wire: their registers came 25 to 29 ps after the free registers' mean, and the
         free registers spread over 43.0 ps at SS. Tried on rel9's tree-stage database (the same placement,
         built without the step), it split four buffers and left 30.4 ps; moving or resizing that one buffer
         instead left 34.7 to 36.3 ps.
